@@ -1,0 +1,455 @@
+Chain router specification
+==========================
+
+The chain router is the link and buffer block of the memory-module buffer chip. One buffer chip sits on each memory module, and up to eight modules hang in a daisy chain from the host. Southbound frames from the host enter on the west edge and are repeated to the next module on the east edge. Northbound frames from further down the chain enter on the east edge and leave west toward the host. Commands and write data that carry this module's ID are terminated and handed to the SDRAM controller on the south edge. Read data comes back from the controller out of order, waits in the read-return buffer, and goes north in frame slots that the host has scheduled.
+
+The block is one flat level, ``chain_router``, in IHP SG13G2, with six two-port SRAM macros. Ports and registers are specified in the interface document (:doc:`interface`). This document gives the frames, the units and their pipelines, the clocks, resets and modes, and the floorplan with its budgets.
+
+Links and frames
+----------------
+
+Both links carry back-to-back frames of four cycles. A start marker (``sbi_sof``, ``nbi_sof``, and the outputs ``sbo_sof``, ``nbo_sof``) is high in the first cycle of each frame. Word 0 carries the most significant bits of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - word
+     - frame
+     - contents
+   * - southbound
+     - 24 bits
+     - 96 bits
+     - payload in bits 95:16, CRC-16 in bits 15:0
+   * - northbound
+     - 36 bits
+     - 144 bits
+     - data in bits 143:16, CRC-16 in bits 15:0
+
+The CRC is x^16 + x^12 + x^5 + 1, seeded with all ones, computed over the payload or data from its most significant bit down, with no reflection and no final inversion. A frame is good when the CRC in its last 16 bits equals the CRC of the rest.
+
+Southbound payload
+~~~~~~~~~~~~~~~~~~
+
+The payload P[79:0] is frame bits 95:16. Its type is P[79:76]. Every type but IDLE and SYNC carries the module ID in P[75:73].
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - code
+     - fields
+   * - IDLE
+     - 0
+     - none
+   * - SYNC
+     - 1
+     - frame number V in P[75:64]
+   * - READ
+     - 2
+     - tag P[72:66], scheduled frame S P[65:54], address P[53:22]
+   * - WRITE
+     - 3
+     - write slot P[72:69], address P[68:37]
+   * - WDATA
+     - 4
+     - write slot P[72:69], beat P[68:64], data P[63:0]
+   * - CFG_WR
+     - 5
+     - register P[72:65], value P[64:33]
+   * - CFG_RD
+     - 6
+     - register P[72:65], scheduled frame S P[64:53]
+
+Codes 7 to 15 are unknown types. Unused payload bits are ignored. Addresses count 256-byte bursts.
+
+Northbound data
+~~~~~~~~~~~~~~~
+
+A north frame has no type. The host knows what it scheduled in each slot.
+
+- A read release fills 16 consecutive frames. Frame r of the release (r = 0 to 15) carries beat 2r in data bits 127:64 and beat 2r+1 in bits 63:0, each beat as the controller returned it on ``mc_rd_data``.
+- A configuration read response fills one frame: the register address in data bits 127:120, zeros in 119:32 and the register value in 31:0.
+- A module configured as chain end sends idle frames in every slot that it does not fill: data all zeros and the CRC inverted. The host therefore sees a bad CRC in any scheduled slot whose data never came, whatever the reason.
+- A release of a tag whose 32 beats were not all written at its decision goes out with every CRC inverted.
+
+Frame numbers
+~~~~~~~~~~~~~
+
+Frame numbers are 12 bits and wrap. A south frame is numbered when its start marker is on ``sbi_sof``. SYNC, which every module takes when its CRC is good, numbers itself V. The next south frame is V + 1, and each later one adds one. SYNC also sets the synced bit, which every clk_frm reset clears.
+
+A north frame whose start marker leaves on ``nbo_sof`` in cycle c is numbered n + ``NORTH_OFFSET``, where n is the number of the latest south frame that started on ``sbi_sof`` in cycle c - 4 or earlier. The host writes ``NORTH_OFFSET`` because only the host knows the chain.
+
+A READ or CFG_RD is taken only if its scheduled frame S lies between 4 and 2047 frames ahead, counted as (S - F - ``NORTH_OFFSET``) mod 4096, where F is the number of the south frame that follows the command frame (the current frame when the command is dispatched). Its data then leaves in the north frame numbered S.
+
+South unit
+----------
+
+The south unit repeats every frame and terminates those that address this module.
+
+- Repeat. ``sbi_*`` is registered at the west pins, passes one transfer register in the middle of the band, and leaves from the ``sbo_*`` register at the east pins. A word on ``sbi`` in cycle t is on ``sbo`` in cycle t + 3, start marker included. Every frame is repeated unchanged, good or bad, addressed to this module or not.
+- Assembly. Termination taps the input register. The four words are shifted into a 96-bit frame register while a running CRC takes 24 bits a cycle.
+- Decode and dispatch. The frame is decoded in the cycle after its last word and dispatched one cycle later, as a one-cycle pulse of one command with its fields.
+- Frame counter. The counter F advances when a start marker is in the input register. SYNC loads it at dispatch with V + 1 plus any advance in the same cycle. A SYNC that finds F different from V + 1 has moved the counter, and every live tag is retired (see the tracker).
+
+Edges of the south pipeline are counted from the edge e0 that loads word 0 into the input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - e0 to e3
+     - words 0 to 3 in the input register; the start marker at e0 advances F at e1
+   * - e1 to e4
+     - word k shifted into the frame register, CRC updated, at e(k+1)
+   * - e2
+     - word 0 in the ``sbo`` register (on the pin in the next cycle)
+   * - e5
+     - decode: type, ID match, CRC good, fields
+   * - e6
+     - dispatch register: the command is valid in the cycle after e6
+   * - e7
+     - units update their state (tags, write buffer, registers, response register)
+
+The checks at dispatch are made in this order, and a dropped command counts only the first check that fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - applies to
+     - counter
+   * - CRC bad
+     - every frame
+     - ``CRC_ERR``
+   * - ID differs
+     - all but IDLE and SYNC
+     - none (not ours)
+   * - unknown type
+     - types 7 to 15
+     - ``UNKNOWN_TYPE``
+   * - not synced
+     - READ, CFG_RD
+     - ``UNSYNCED``
+   * - S outside 4 to 2047 frames ahead
+     - READ, CFG_RD
+     - ``WINDOW``
+   * - slots not reported since a reset
+     - READ (read slots), WRITE and WDATA (write slots)
+     - ``NOT_READY``
+   * - tag at or above N_TAGS, or live
+     - READ
+     - ``TAG_BAD``
+   * - write slot busy
+     - WRITE, WDATA
+     - ``WSLOT_BUSY``
+   * - fill mask of the slot not full
+     - WRITE
+     - ``WSLOT_NOT_FULL``, and the slot in ``WDROP``
+   * - no free read slot
+     - READ
+     - ``NO_SLOT``
+   * - no room in ``cmd_fifo``
+     - READ, WRITE
+     - ``CMD_FULL``
+   * - response register in use
+     - CFG_RD
+     - ``CFG_RSP_DROP``
+
+Configuration registers
+-----------------------
+
+CFG_WR writes its register at e7, two cycles after decode. CFG_RD samples the register value at e7 into a one-deep response register together with its frame S. The response leaves as a one-frame release (see the tracker). Writes to read-only or unknown addresses are ignored, and reads of unknown addresses return zero. The register map is in :doc:`interface`.
+
+Reorder tracker
+---------------
+
+The tracker holds one entry per tag: a live bit, the read slot, the beat count (0 to 32) and the scheduled frame S. It also holds the slot state of each of the 64 read slots, a slot-to-tag table and the head pointer.
+
+Taking a READ
+~~~~~~~~~~~~~
+
+A READ that passes every check takes the lowest-numbered free read slot, makes its tag live with a beat count of zero, writes the slot-to-tag entry, and pushes the command {read, slot, address} into ``cmd_fifo``, all at e7. Room in ``cmd_fifo`` is checked before a tag or slot is taken.
+
+Completions
+~~~~~~~~~~~
+
+Each beat written into the read buffer sends a completion word (the slot) through the completion FIFO. In clk_frm the slot-to-tag table is read in one cycle, and the tag's beat count rises in the next. A completion for a slot whose slot-to-tag entry is clear counts for nobody. A tag is complete at 32 beats.
+
+Read slot states
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - leaves when
+   * - free
+     - on the free list
+     - a READ takes it (owned)
+   * - owned
+     - its tag is live
+     - the tag wins its decision (sending), or retires late (waiting, or free if done)
+   * - sending
+     - the north reader reads its 16 rows
+     - the last row is read (free if done, else waiting)
+   * - waiting
+     - tag retired, 32nd beat not yet written
+     - a last-beat or walk report for the slot arrives (free)
+
+A done bit per slot records a last-beat report that arrives while the slot is owned or sending. A slot therefore goes back to the free list only when its tag is retired and its 32nd beat is written, so leftover beats of a late read never land in the slot's next owner.
+
+Release
+~~~~~~~
+
+The tracker decides three frames ahead. At each north frame start (slot cycle 0 of north frame N, see the north unit) the target is T = N + 3.
+
+- Every live entry with S = T is a candidate, and so is the response register when its frame equals T.
+- If a tag release still covers frame T, every candidate tag is retired late and a candidate response is dropped.
+- Otherwise the first candidate tag at or after the head pointer, in circular tag order, wins. Other candidate tags are retired late, and a candidate response is dropped. The head pointer moves to the winner's tag plus one.
+- With no candidate tag, a candidate response is released in frame T alone.
+- The winner's entry and slot-to-tag entry are cleared at the decision, and its slot becomes sending. If its beat count is below 32 the release is marked bad and ``LATE`` counts.
+
+Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts.
+
+The decision takes three cycles, and the read data path eight more. Edges are counted from the edge E0 that starts slot cycle 0 of north frame T - 3. Row r of the release follows 4r edges later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E1
+     - every entry has registered whether S = T
+   * - E2
+     - groups of 8 entries have registered their first due entry from the head pointer
+   * - E3
+     - the group winners are reduced, the slot is looked up, the completeness check (beat count = 32) is made, and the release request is registered
+   * - E4
+     - row address {slot, r} registered at the read macros' B port
+   * - E5
+     - B_CLK edge: the four macros read the 128-bit row (DOUT 7.48 ns later at the slow corner)
+   * - E6
+     - capture register beside the macro pins
+   * - E7
+     - transfer register
+   * - E8
+     - CRC stage over data bits 127:64
+   * - E9
+     - CRC stage over data bits 63:0
+   * - E10
+     - 144-bit hold register, CRC inverted for a bad release
+   * - E12
+     - output shift register loaded from the hold register in slot cycle 0 of frame T (= E0 + 12)
+
+A response takes the same path from E4 on, with the response register in place of the macro row. The slot leaves the sending state after row 15's capture (E66), and ``rel_done`` tells the tracker.
+
+North unit
+----------
+
+- Pass. ``nbi_*`` is registered at the east pins, passes two transfer registers, and leaves from the ``nbo_*`` register at the west pins through a 2:1 merge mux. A word on ``nbi`` in cycle t is on ``nbo`` in cycle t + 4.
+- Phase. A phase counter follows ``nbi_sof`` in the input register, so the unit knows each north frame start in advance. Slot cycle 0 of a frame is the cycle in which its word 0 passes the merge mux. A chain end takes its frame starts from ``sbi_sof`` instead, with the same four-cycle delay, and builds idle frames in place of the pass data.
+- Numbering. In slot cycle 0 the unit presents the frame number N and the target N + 3 to the tracker.
+- Merge. The merge select is a register loaded at least one frame ahead. In an own slot the output shift register feeds the merge mux, 36 bits a cycle, and the pass word is dropped.
+- Own frame. The frame, CRC included, is built in the 144-bit hold register and copied into the output shift register in slot cycle 0 (at E12 + 4r), so one frame goes out while the next is built. The CRC is computed ahead of the hold register over 64 bits a cycle.
+
+Read buffer
+-----------
+
+The read-return buffer is four 1024x32 macros organized as two 64-bit banks: even beats in ``u_rb_e_lo`` and ``u_rb_e_hi``, odd beats in ``u_rb_o_lo`` and ``u_rb_o_hi``. Beat b of slot s is written at address {s, b[4:1]} of bank b[0]. The north reader reads one 128-bit row (all four macros) per frame.
+
+- ``mc_rd_*`` is registered at the south pins. A beat is taken at a rising edge of clk_mem where ``mc_rd_valid`` and ``mc_rd_ready`` are both high.
+- clk_mem keeps a pending bit and a beat counter for each read slot. The pending bit is set when the controller accepts the slot's READ command on ``mc_cmd``, and cleared by the 32nd beat. Neither is cleared by ``rst_frm_n``.
+- A beat for a pending slot is written into its bank one cycle after the input register, and its completion word (beat, or last beat for the 32nd) is pushed into the completion FIFO in the same cycle. The SRAM write is therefore done before the completion can pass the synchronizer, so the north reader never reads a row early.
+- A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
+- ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries.
+
+Write buffer and memory port
+----------------------------
+
+The write buffer is two 512x32 macros (``u_wb_lo`` for data bits 31:0, ``u_wb_hi`` for 63:0): 16 write slots of 32 beats, addressed {slot, beat}.
+
+- WDATA to a slot that is not busy writes its beat at e7 and sets the beat's bit in the slot's 32-bit fill mask. Beats may arrive in any order, and a repeated beat overwrites.
+- WRITE to a slot that is not busy and whose mask is full sets the slot busy and pushes {write, slot, address} into ``cmd_fifo``.
+- In clk_mem, ``mem_port`` pops ``cmd_fifo`` in order and presents each command on ``mc_cmd`` with valid and ready. Popping a WRITE sets the write slot's pending bit. After the WRITE's command is accepted, its 32 beats stream from the buffer on ``mc_wd`` in beat order, with ``mc_wd_last`` on beat 31, through a skid buffer that absorbs the macro's one-cycle read latency. Bursts follow in the order of their commands. READ commands are issued while a burst streams.
+- After the last beat is accepted, the pending bit is cleared and the slot returns through the write-free FIFO to clk_frm, which clears its busy bit and fill mask.
+- The busy map and the full masks can be read in ``WBUSY``.
+
+Command FIFO
+------------
+
+``cmd_fifo`` carries terminated 64-bit commands from clk_frm to clk_mem in a flop FIFO of 8 words with Gray pointers. The word is the ``mc_cmd_data`` format of :doc:`interface`.
+
+Pacing
+~~~~~~
+
+The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles). The host therefore sends at most one READ or WRITE in 9 south frames (36 cycles) on average, and the 8 words absorb bursts of up to 8 commands. A full-rate read stream needs one READ in 16 frames, well within this. A command that meets a full FIFO is dropped and counted before it takes a tag, slot or busy bit.
+
+The host keeps at most 64 reads live per module, one per read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 2 us after its command (180 clk_mem cycles), plus 64 cycles for the completion to reach the tracker.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - clk_frm
+     - port, north edge
+     - 10.000 ns
+     - links, tracker, registers, read side of the read buffer, write side of the write buffer
+   * - clk_mem
+     - port, north edge
+     - 11.111 ns
+     - controller interface, the other side of each buffer
+   * - clk_scan
+     - port, north edge
+     - 40 ns
+     - scan shift of both domains
+
+clk_frm and clk_mem are asynchronous. The only paths between them are the synchronizers of the Gray pointers and resets, and the FIFO words that those qualify (``cmd_fifo``, the completion FIFO and the write-free FIFO). The SRAMs carry data between the domains, and each read is qualified by a synchronized completion.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each fast domain has a clock controller (``u_ctl_frm``, ``u_ctl_mem``) whose output is the root of the domain's tree.
+
+- The functional clock passes through a latch-based clock gate. Its enable is high in functional mode, and ``test_mode`` changes only while that clock is low.
+- In test mode the gate is closed while ``scan_en`` is high. Four functional cycles after the synchronized fall of ``scan_en``, the gate opens for exactly two cycles if the capture enable (``test_cap_frm`` or ``test_cap_mem``) is high, then stays closed until the next shift. The two pulses launch and capture at the functional period.
+- The mux between the gated clock and clk_scan is a NAND-NAND pair selected by ``test_mode`` and ``scan_en`` directly. It switches glitch-free because the test protocol holds clk_scan low while ``scan_en`` changes, and the gate is closed then.
+- The controller's own flops are kept out of the scan chains and held clear while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_frm, clk_mem
+   * - shift
+     - 1
+     - 1
+     - clk_scan through both controllers
+   * - capture
+     - 1
+     - 0
+     - two pulses of clk_frm, clk_mem or both
+
+Test protocol: clk_scan is low while ``scan_en`` changes, stays low from the fall of ``scan_en`` until the next rise, and capture enables are set before ``scan_en`` falls.
+
+Resets
+~~~~~~
+
+``rst_frm_n`` and ``rst_mem_n`` are asynchronous, active low, and asserted asynchronously. Each is released through a ``reset_sync`` of two flops in its own domain, so a domain leaves reset on the second rising edge of its clock after the pin rises. In test mode the synchronizers are bypassed.
+
+A third and fourth ``reset_sync`` in each domain take the AND of both pins and reset the crossing structures: both halves of the three FIFOs, and the clk_frm state that depends on clk_mem (the tracker, the write-buffer busy map and masks, and the release pipeline of the north unit). The clk_mem walker is reset the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - survives
+   * - ``rst_frm_n`` alone
+     - all clk_frm state, the synced bit and frame counter, the registers and counters, every tag, the crossing FIFOs
+     - clk_mem pending bits and beat counters, a command on ``mc_cmd`` and a write burst in progress
+   * - ``rst_mem_n`` alone
+     - all clk_mem state, the crossing FIFOs, the tracker, the busy map and masks, a release in progress
+     - the frame counter, synced bit, registers, counters, repeater and north pass
+
+After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. A walk takes 65 clk_mem cycles, and the host waits 1 us after a reset before it sends a command.
+
+While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
+
+The minimum reset length is 16 clk_mem cycles (178 ns), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain, a slowest clock of 11.1 ns and a margin of eight for filtering at the pad, 16 clk_mem cycles cover both domains.
+
+Scan
+----
+
+Every flop becomes a scan flop with ``scan_en`` as its enable, except the clock controllers' own flops. There are no clock gates in the logic. Chains stay within one domain, so they need no lockup latch, and no chain ends on a synchronizer's first stage. There are 8 chains, 6 in clk_frm and 2 in clk_mem, balanced by flop count, on ``scan_in[7:0]`` and ``scan_out[7:0]``. The SRAMs are outside the chains.
+
+Size
+----
+
+N_TAGS is a parameter of ``chain_router``, 64 by default and accepted from 48 to 96. The first synthesis sets it within that range to come nearest 31,000 placed cells. With N_TAGS above 64 the extra entries widen the tag space only, since there are 64 read slots.
+
+Floorplan
+---------
+
+Utilization is standard cells and macros over the core area. The six macros cover 1,357,969 um2 (four of 685.49 x 385.37 um and two of 685.49 x 219.77 um). The core is (standard-cell area at the floorplan + 1,357,969 um2) / 0.56, with a width of 1.5 times its height. With 0.45 mm2 of cells this gives about 2,200 by 1,467 um.
+
+- Row A lies along the north core edge, pins facing south (R0): ``u_rb_e_lo``, ``u_rb_e_hi``, ``u_wb_lo`` from west to east.
+- Row B lies along the south core edge, pins facing north (MX): ``u_rb_o_lo``, ``u_rb_o_hi``, ``u_wb_hi``.
+- The read macros fill the west two thirds, close to the north merge. The write macros fill the east third.
+- Every standard cell sits in the band between the rows, about 680 um tall. Its west end holds the south input side, the north merge and staging, the tracker and the read capture. Its middle holds the registers, ``cmd_fifo`` and the repeater's middle stage. Its east end holds the repeater output, the north input registers and the write side of the write buffer. The clk_mem logic lies along the band's south side.
+- A gap in row A between ``u_rb_e_lo`` and ``u_rb_e_hi``, near x = 700 um, brings in the clock, reset, scan and test pins, and both clock controllers sit at its mouth. Gaps in row B carry the controller pins. Gaps get soft blockages, so that only buffers land there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``sbi_*``, ``nbo_*`` at band height
+   * - east
+     - ``sbo_*``, ``nbi_*`` at band height
+   * - south
+     - ``mc_rd_*`` in a row B gap beside the read macros, ``mc_cmd_*`` and ``mc_wd_*`` beside the write macros
+   * - north
+     - ``clk_*``, ``rst_*``, ``scan_*``, ``test_*``, ``mod_id`` in the row A gap
+
+The controller interface has about 210 pins. At two tracks a pin on Metal2 and Metal4 they need about 100 um of gap.
+
+Power and clock trees
+---------------------
+
+Metal1 followpin rails, TopMetal1 straps upright and TopMetal2 straps across cover the core. Over each SRAM a macro grid of Metal5 straps crosses its upright Metal4 VDD!, VDDARRAY! and VSS! pins and joins TopMetal1. VDDARRAY! is on VDD. The block's supply pins are on TopMetal2. Signals use Metal1 to Metal5.
+
+The static drop limit of 3% per rail is shared with the chip top, since the drops add. The block takes 1.5% of 1.2 V (18 mV), and the integration notes give the chip top the rest.
+
+Each tree is rooted at its controller's output. The budget from the port is 2.7 ns of insertion at the slow corner with derates: 0.2 ns to the controller, 0.5 ns through it and 1.9 ns in the tree. Skew stays within 0.6 ns in each domain in all three modes. The SRAM clock pins are sinks of their domain's tree.
+
+Timing budgets at the slow corner
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - available
+     - estimate
+   * - read macro DOUT to capture register
+     - 10 - 0.30 = 9.70 ns
+     - 7.48 x 1.05 + 0.30 = 8.15 ns
+   * - write macro DOUT to register (clk_mem)
+     - 11.111 - 0.334 = 10.78 ns
+     - 6.62 x 1.05 + 0.30 = 7.25 ns
+   * - ``sbi_*`` to input register
+     - 10 - 4.5 - 0.30 = 5.20 ns
+     - next to the pins
+   * - ``nbo_*`` register to pin
+     - 10 - 4.0 - 0.30 = 5.70 ns
+     - next to the pins
+   * - ``mc_*`` to or from registers
+     - 11.111 - 5.5 - 0.334 = 5.28 ns
+     - 400 um through a gap
+   * - scan ports
+     - 40 - 16 - 1.2 = 22.8 ns
+     -
+   * - repeater hop, about 1.1 mm
+     - 9.70 ns
+     - about 1 ns
+
+Verification
+------------
+
+The Python reference model (``model/``) follows this document at frame level. The slot ownership, release order and resets are model-checked in two Murphi models (``make model``). The top-level bench is written from this document and :doc:`interface`, and a separate bench drives each clock controller through every mode change.
