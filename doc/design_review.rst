@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added two cases. Each row gives the failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs in design.json. A row whose cover has not yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 34 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A late tag is retired and its read slot freed while the controller still returns beats. The leftover beats overwrite the slot's next owner or count toward a reissued tag, which then leaves with a good CRC and stale rows.
+     - high
+     - A read slot returns to the free list only when its tag is retired and its 32nd beat is written. clk_mem keeps pending bits that ``rst_frm_n`` does not clear. A retired tag's slot-to-tag entry is cleared at once. Beats for a slot that is not pending are dropped and counted. Model-checked in the messages model.
+     - bench ``test=late``; bench ``test=reset_frm``; ``make model``
+   * - R2
+     - A WDATA frame with a bad CRC is not written, the WRITE arrives intact, and the SDRAM gets the previous burst's beat.
+     - high
+     - A 32-bit fill mask per write slot. WRITE to a slot whose mask is not full is dropped, and its slot kept in ``WDROP``.
+     - bench ``test=writes``
+   * - R3
+     - With clk_mem in reset, commands are decoded and lost without a count, busy write slots stay set for good, a full ``cmd_fifo`` has no rule, and a lost WRITE leaks its slot.
+     - high
+     - While either domain is in reset, and until clk_mem has reported its slots, READ, WRITE and WDATA are dropped and counted. Write slots are held busy until the walk reports them. Room in ``cmd_fifo`` is checked before a tag, slot or busy bit is taken. The host paces commands by the rule in the specification. The busy map is readable.
+     - bench ``test=reset_mem``, ``test=pacing``
+   * - R4
+     - With clk_scan held low after shift, a mux selected on clk_scan edges never switches, so no capture pulse comes. A running clk_scan makes the switch outlast the two-cycle window. The controller's own flops would shift chain data.
+     - high
+     - The mux is selected by ``scan_en`` and ``test_mode`` directly. The gate opens a fixed number of cycles after the synchronized fall of ``scan_en``. The controller's flops are out of scan and held clear while ``scan_en`` is high.
+     - clock controller simulation (``make ctl-sim``), not yet run
+   * - R5
+     - After a reset of clk_frm alone the frame counter is unsynchronized, so a READ matches in frames that belong to other modules. A READ scheduled too close never matches and is sent 4,096 frames later.
+     - high
+     - A synced bit, cleared by reset and set by SYNC, gates READ and CFG_RD. A READ is taken only if its frame is 4 to 2047 frames ahead. Every entry is decided in the frame it names, and a SYNC that moves the counter retires every live tag.
+     - bench ``test=sync_window``
+   * - R6
+     - Row 0 of a release reaches a single staging register after its slot has started, and each later row overwrites the frame being sent, so back-to-back reads miss 3.2 Gb/s and fail their CRC.
+     - high
+     - The tracker decides three frames ahead. A 144-bit hold register feeds an output shift register loaded in the slot's first cycle. The specification gives the edge table.
+     - bench ``test=workload`` (``FIGURE read_gbps``), ``test=ties``
+   * - R7
+     - The controller's cells take 0.46 to 0.70 ns at the slow corner, so 0.2 + 0.7 + 2.0 ns of insertion misses 2.7 ns, and the controllers sat 2.1 mm from the west-end registers.
+     - medium
+     - NAND-NAND mux, and a budget of 0.2 ns to the controller, 0.5 ns in it and 1.9 ns in the tree. The clock gap in row A is near x = 700 um.
+     - insertion and skew per domain in all three modes after the tree, not yet run
+   * - R8
+     - The block took the whole 3% static drop, but the chip top's drop adds to it.
+     - medium
+     - The block's limit is 1.5% per rail. The integration notes give the chip top the other 1.5%.
+     - ``signoff`` ir check with the locked 1.5%, not yet run
+   * - S1
+     - A READ dropped for a bad CRC, a full ``cmd_fifo`` or no free slot, or a tag retired unsent, leaves its scheduled slots to the chain end's idle frames, whose good CRCs the host takes as 256 bytes of data.
+     - high
+     - Chain-end idle frames carry an inverted CRC and are passed through unchanged, so every scheduled slot without data shows a bad CRC.
+     - bench ``test=chain_end``
+   * - S2
+     - A reset of clk_frm alone clears the write busy map while clk_mem still streams a burst. The host refills the slot, the rest of the old burst carries new data, and the old burst's free report clears the new burst's busy bit.
+     - high
+     - clk_mem keeps a pending bit per write slot that ``rst_frm_n`` does not clear. After a reset every write slot is busy until clk_mem reports it free, and a streaming slot is reported only when its burst ends.
+     - bench ``test=reset_frm``; ``make model``
