@@ -199,7 +199,7 @@ Read slot states
      - tag retired, 32nd beat not yet written
      - a last-beat or walk report for the slot arrives (free)
 
-A done bit per slot records a last-beat report that arrives while the slot is owned or sending. A slot therefore goes back to the free list only when its tag is retired and its 32nd beat is written, so leftover beats of a late read never land in the slot's next owner.
+A done bit per slot records a last-beat report that arrives while the slot is owned or sending. A walk or last-beat report for a slot that is already free is ignored. This happens when a burst ends after a reset but before the walk reaches its slot, and it is harmless because no slot is taken before the walk end. A last beat that is still in the second completion stage when its tag retires or its release ends is seen by that retirement, so the slot never stays waiting with its done bit set. A slot therefore goes back to the free list only when its tag is retired and its 32nd beat is written, so leftover beats of a late read never land in the slot's next owner.
 
 Release
 ~~~~~~~
@@ -212,7 +212,7 @@ The tracker decides three frames ahead. At each north frame start (slot cycle 0 
 - With no candidate tag, a candidate response is released in frame T alone.
 - The winner's entry and slot-to-tag entry are cleared at the decision, and its slot becomes sending. If its beat count is below 32 the release is marked bad and ``LATE`` counts.
 
-Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts.
+Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag also clears a decision in flight (its due bits, group winners and the pending reduction), so no retired entry is released. A release already sending goes on.
 
 The decision takes three cycles, and the read data path eight more. Edges are counted from the edge E0 that starts slot cycle 0 of north frame T - 3. Row r of the release follows 4r edges later.
 
@@ -452,4 +452,6 @@ Timing budgets at the slow corner
 Verification
 ------------
 
-The Python reference model (``model/``) follows this document at frame level. The slot ownership, release order and resets are model-checked in two Murphi models (``make model``). The top-level bench is written from this document and :doc:`interface`, and a separate bench drives each clock controller through every mode change.
+The Python reference model (``model/``) follows this document at frame level. The slot ownership, release order and resets are model-checked in two Murphi models (``make model``): one of the messages between the host, both clock domains and the controller, with resets of either domain at any time, and one of the tracker pipeline cycle by cycle. They run at 2 tags, 2 read slots, 2 beats per burst and FIFOs of 2 words, and check ownership, data, order, the return of every slot and deadlock. The messages model folds the decision into one step a frame and leaves out the frame counter, the window and configuration reads. The pipeline model leaves out write slots and holds each reset for one cycle.
+
+The models found three rules that the first draft lacked, all now above: reports for a slot already free are ignored, a retirement of every tag cancels the decision in flight, and a retirement sees a last beat in the same cycle. They also rest on one rule of the controller: it drops its outstanding reads when ``rst_mem_n`` is asserted, since it shares that reset. The top-level bench is written from this document and :doc:`interface`, and a separate bench drives each clock controller through every mode change.
