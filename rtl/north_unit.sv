@@ -1,0 +1,261 @@
+// North link pass, frame numbering and the merge of own frames.
+module north_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         xrst_n,
+
+  // NORTHBOUND LINK
+  input  logic [35:0]  nbi_data,
+  input  logic         nbi_sof,
+  output logic [35:0]  nbo_data,
+  output logic         nbo_sof,
+  input  logic         sbi_sof,
+
+  // NUMBERING
+  input  logic         chain_end,
+  input  logic [11:0]  frame_count,
+  input  logic [11:0]  north_offset,
+  output logic         nf_start,
+  output logic [11:0]  nf_target,
+  output logic         nf_jump,
+
+  // RELEASE
+  input  logic         rel_valid,
+  input  logic         rel_cfg,
+  input  logic         rel_bad,
+  input  logic [5:0]   rel_slot,
+  output logic         rel_done,
+  // Bits 119:32 of a response are zero by format and are not stored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] rsp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // READ-RETURN MACROS
+  output logic         rb_rd_en,
+  output logic [9:0]   rb_rd_addr,
+  input  logic [127:0] rb_rd_data
+);
+
+  localparam logic [15:0] CRC_SEED = 16'hFFFF;
+  localparam logic [15:0] IDLE_CRC = 16'h95F5;                  // CRC of 128 zero bits, inverted
+
+  function automatic logic [15:0] crc_update(input logic [15:0] crc_in, input logic [63:0] data);
+    logic [15:0] crc;
+    crc = crc_in;
+    for (int i = 63; i >= 0; i--) begin
+      if (crc[15] ^ data[i]) begin
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      end else begin
+        crc = {crc[14:0], 1'b0};
+      end
+    end
+    return crc;
+  endfunction
+
+  // PASS PATH
+  logic [35:0] in_data;
+  logic        in_sof;
+  logic [35:0] hop_data;
+  logic        hop_sof;
+  logic [35:0] merge_data;
+  logic        merge_sof;
+  logic        south_sof;                                       // sbi_sof at the west pins
+  logic        south_sof_hop;
+  logic        frame_sof;
+  logic [1:0]  phase;                                           // slot cycle at the merge mux
+  logic        slot_last;
+  logic        merge_sel;
+  logic [35:0] shift_word [3];
+
+  assign frame_sof = chain_end ? south_sof : in_sof;
+  assign slot_last = phase == 2'd3;
+
+  always_ff @(posedge clk) begin
+    in_data  <= nbi_data;
+    hop_data <= in_data;
+
+    // Idle frame in place of the pass data, word 3 entering in slot cycle 2
+    if (chain_end) begin
+      merge_data <= {20'd0, (phase == 2'd2) ? IDLE_CRC : 16'd0};
+    end else begin
+      merge_data <= hop_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_sof        <= 1'b0;
+      hop_sof       <= 1'b0;
+      merge_sof     <= 1'b0;
+      south_sof     <= 1'b0;
+      south_sof_hop <= 1'b0;
+      phase         <= 2'd0;
+      nbo_data      <= '0;
+      nbo_sof       <= 1'b0;
+    end else begin
+      in_sof        <= nbi_sof;
+      hop_sof       <= in_sof;
+      south_sof     <= sbi_sof;
+      south_sof_hop <= south_sof;
+      merge_sof     <= chain_end ? south_sof_hop : hop_sof;
+
+      // A start marker in the input register is two cycles ahead of slot cycle 0.
+      if (frame_sof) begin
+        phase <= 2'd3;
+      end else begin
+        phase <= phase + 2'd1;
+      end
+
+      nbo_data <= merge_sel ? shift_word[0] : merge_data;
+      nbo_sof  <= merge_sof;
+    end
+  end
+
+  // NUMBERING
+  logic [11:0] target_next;
+  logic        numbered;
+
+  assign target_next = frame_count + north_offset + 12'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nf_start <= 1'b0;
+      nf_jump  <= 1'b0;
+      numbered <= 1'b0;
+    end else begin
+      nf_start <= slot_last;
+      nf_jump  <= slot_last && numbered && target_next != nf_target + 12'd1;
+      if (slot_last) begin
+        numbered <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_last) begin
+      nf_target <= target_next;
+    end
+  end
+
+  // ROW READS
+  logic       tag_start;
+  logic       rsp_start;
+  logic       reading;
+  logic [1:0] row_cycle;
+  logic       row_issue;
+  logic       release_bad;
+
+  assign tag_start = rel_valid && !rel_cfg;
+  assign rsp_start = rel_valid && rel_cfg;
+  assign row_issue = reading && row_cycle == 2'd3;
+
+  always_ff @(posedge clk or negedge xrst_n) begin
+    if (!xrst_n) begin
+      reading   <= 1'b0;
+      row_cycle <= 2'd0;
+      rb_rd_en  <= 1'b0;
+    end else begin
+      assert (!(tag_start && reading));
+
+      rb_rd_en <= tag_start || row_issue;
+      if (tag_start) begin
+        reading   <= 1'b1;
+        row_cycle <= 2'd0;
+      end else if (reading) begin
+        row_cycle <= row_cycle + 2'd1;
+        if (row_issue && rb_rd_addr[3:0] == 4'd14) begin
+          reading <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_start) begin
+      rb_rd_addr  <= {rel_slot, 4'd0};
+      release_bad <= rel_bad;
+    end else if (row_issue) begin
+      rb_rd_addr[3:0] <= rb_rd_addr[3:0] + 4'd1;
+    end
+  end
+
+  // FRAME BUILD
+  logic [127:0] capture;
+  logic [127:0] transfer;
+  logic         transfer_bad;
+  logic [7:0]   rsp_register;
+  logic [31:0]  rsp_value;
+  logic [15:0]  crc_high;
+  logic [15:0]  crc_full;
+  logic [143:0] hold;
+  logic         hold_full;
+  logic [1:0]   row_pipe;                                       // row at the macro, row in capture
+  logic [2:0]   rsp_pipe;                                       // response waiting for the transfer slot
+  logic [2:0]   build_pipe;                                     // transfer, first CRC half, second CRC half
+
+  always_ff @(posedge clk or negedge xrst_n) begin
+    if (!xrst_n) begin
+      row_pipe   <= '0;
+      rsp_pipe   <= '0;
+      build_pipe <= '0;
+      rel_done   <= 1'b0;
+      hold_full  <= 1'b0;
+      merge_sel  <= 1'b0;
+    end else begin
+      row_pipe   <= {row_pipe[0], rb_rd_en};
+      rsp_pipe   <= {rsp_pipe[1:0], rsp_start};
+      build_pipe <= {build_pipe[1:0], row_pipe[1] || rsp_pipe[2]};
+      rel_done   <= row_pipe[0] && rb_rd_addr[3:0] == 4'd15;
+      hold_full  <= build_pipe[2] || (hold_full && !slot_last);
+      if (slot_last) begin
+        merge_sel <= hold_full;
+      end
+    end
+  end
+
+  // The macro output is taken every cycle with no logic in front, because DOUT
+  // arrives late in the cycle.
+  always_ff @(posedge clk) begin
+    capture <= rb_rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_start) begin
+      rsp_register <= rsp_data[127:120];
+      rsp_value    <= rsp_data[31:0];
+    end
+
+    if (row_pipe[1]) begin
+      transfer     <= capture;
+      transfer_bad <= release_bad;
+    end else if (rsp_pipe[2]) begin
+      transfer     <= {rsp_register, 88'd0, rsp_value};
+      transfer_bad <= 1'b0;
+    end
+
+    // The transfer register holds for four cycles, so the CRC stages run unqualified.
+    crc_high <= crc_update(CRC_SEED, transfer[127:64]);
+    crc_full <= crc_update(crc_high, transfer[63:0]);
+
+    if (build_pipe[2]) begin
+      hold <= {transfer, crc_full ^ {16{transfer_bad}}};
+    end
+  end
+
+  // OUTPUT SHIFT
+  // Word 3 is taken from the hold register one cycle after the load. The next
+  // frame reaches the hold register two cycles after the load, so word 3 is
+  // still there, and the shift register needs only three words.
+  always_ff @(posedge clk) begin
+    if (slot_last) begin
+      shift_word[0] <= hold[143:108];
+      shift_word[1] <= hold[107:72];
+      shift_word[2] <= hold[71:36];
+    end else begin
+      shift_word[0] <= shift_word[1];
+      shift_word[1] <= shift_word[2];
+      shift_word[2] <= hold[35:0];
+    end
+  end
+
+endmodule
