@@ -287,7 +287,7 @@ Pacing
 
 The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles). The host therefore sends at most one READ or WRITE in 9 south frames (36 cycles) on average, and the 8 words absorb bursts of up to 8 commands. A full-rate read stream needs one READ in 16 frames, well within this. A command that meets a full FIFO is dropped and counted before it takes a tag, slot or busy bit.
 
-The host keeps at most 64 reads live per module, one per read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 2 us after its command (180 clk_mem cycles), plus 64 cycles for the completion to reach the tracker.
+The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 2 us after its command (180 clk_mem cycles), plus 64 cycles for the completion to reach the tracker.
 
 Clocks, resets and modes
 ------------------------
@@ -380,7 +380,9 @@ Every flop becomes a scan flop with ``scan_en`` as its enable, except the clock 
 Size
 ----
 
-N_TAGS is a parameter of ``chain_router``, 64 by default and accepted from 48 to 96. The first synthesis sets it within that range to come nearest 31,000 placed cells. With N_TAGS above 64 the extra entries widen the tag space only, since there are 64 read slots.
+N_TAGS is a parameter of ``chain_router``, accepted from 48 to 96, and set to 48 in this build. The first synthesis of the whole design, with 64 tags, gave 34,810 mapped cells (6,162 flops) in the flow's delay-driven mapping, and a quick area-driven mapping gave 24,732, 27,658 and 34,018 cells at 48, 64 and 96 tags, about 195 cells a tag. Placement and repair add buffers to that, so 64 tags would land near 37,000 placed cells. 48 tags come nearest the planned 31,000.
+
+With 48 tags the host keeps at most 48 reads live. The 64 read slots stay, so a slot held by a late read's leftover beats never blocks a new READ while tags are free. Tags 48 to 127 are dropped (``TAG_BAD``).
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 // Chain router of the memory-module buffer: link repeat, termination, buffering and north merge.
 module chain_router #(
-  parameter int N_TAGS = 64
+  parameter int N_TAGS = 48
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_frm,
