@@ -171,10 +171,10 @@ class ChainRouterModel:
             return
         if kind == TYPE_IDLE:
             return
+        if (body >> 73) & 7 != self.mod_id:
+            return
         if kind > TYPE_CFG_RD:
             self.count("UNKNOWN_TYPE")
-            return
-        if (body >> 73) & 7 != self.mod_id:
             return
         if kind in (TYPE_READ, TYPE_CFG_RD):
             if not self.synced:

@@ -64,10 +64,6 @@ module cfg_regs #(
   localparam logic [7:0] ADDR_WBUSY        = 8'h05;
   localparam logic [7:0] ADDR_WDROP        = 8'h06;
 
-  localparam int CNT_CMD_FULL     = 6;
-  localparam int CNT_NOT_READY    = 7;
-  localparam int CNT_CFG_RSP_DROP = 13;
-
   localparam logic [15:0] ID_MAGIC = 16'h4352;
   localparam logic [7:0]  ID_TAGS  = 8'(N_TAGS);
 
@@ -103,21 +99,20 @@ module cfg_regs #(
   assign rsp_busy_drop = dsp_cfg_rd && rsp_valid;
 
   always_comb begin
-    increment                   = '0;
-    increment[0]                = {1'b0, ev_crc};
-    increment[1]                = {1'b0, ev_unknown};
-    increment[2]                = {1'b0, ev_unsynced};
-    increment[3]                = {1'b0, ev_window};
-    increment[4]                = {1'b0, ev_tag};
-    increment[5]                = {1'b0, ev_noslot};
-    increment[CNT_CMD_FULL]     = {1'b0, ev_rd_full || ev_wr_full};
-    increment[CNT_NOT_READY]    = {1'b0, ev_rd_notready || ev_wr_notready};
-    increment[8]                = {1'b0, ev_wbusy};
-    increment[9]                = {1'b0, ev_wnotfull};
-    increment[10]               = {1'b0, ev_late};
-    increment[11]               = {1'b0, ev_retire_all};
-    increment[12]               = {1'b0, ev_beat_drop};
-    increment[CNT_CFG_RSP_DROP] = {1'b0, rsp_busy_drop} + {1'b0, rsp_late};
+    increment[0]  = {1'b0, ev_crc};
+    increment[1]  = {1'b0, ev_unknown};
+    increment[2]  = {1'b0, ev_unsynced};
+    increment[3]  = {1'b0, ev_window};
+    increment[4]  = {1'b0, ev_tag};
+    increment[5]  = {1'b0, ev_noslot};
+    increment[6]  = {1'b0, ev_rd_full || ev_wr_full};
+    increment[7]  = {1'b0, ev_rd_notready || ev_wr_notready};
+    increment[8]  = {1'b0, ev_wbusy};
+    increment[9]  = {1'b0, ev_wnotfull};
+    increment[10] = {1'b0, ev_late};
+    increment[11] = {1'b0, ev_retire_all};
+    increment[12] = {1'b0, ev_beat_drop};
+    increment[13] = {1'b0, rsp_busy_drop} + {1'b0, rsp_late};
 
     for (int i = 0; i < COUNTERS; i++) begin
       counts[i] = increment[i] != 2'd0;
@@ -154,7 +149,7 @@ module cfg_regs #(
       wdrop_valid  <= 1'b0;
       wdrop_slot   <= '0;
     end else begin
-      // READ and WRITE drops come at least three cycles apart, so their sources are merged by an OR.
+      // READ and WRITE drops are reported at least three cycles apart, so each pair is merged by an OR.
       assert (!(ev_rd_full && ev_wr_full));
       assert (!(ev_rd_notready && ev_wr_notready));
 

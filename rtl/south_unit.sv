@@ -140,8 +140,9 @@ module south_unit (
     end
   end
 
-  // Both shift every cycle. After word 3 the frame register holds the last four words, which are
-  // exactly the frame, and word 0 reseeds the CRC, so neither needs an enable.
+  // Both run every cycle without an enable. After word 3 the frame register holds exactly the last
+  // four words, and word 0 reseeds the CRC. Synthesis merges frame_bits[23:0] with middle_data,
+  // since both load input_data.
   always_ff @(posedge clk) begin
     frame_bits <= {frame_bits[71:0], input_data};
     crc        <= (word_index == 3'd3) ? crc_after_8 : crc_after_24;
