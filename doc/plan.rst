@@ -261,7 +261,7 @@ Read buffer
 The read-return buffer is four 1024x32 macros organized as two 64-bit banks: even beats in ``u_rb_e_lo`` and ``u_rb_e_hi``, odd beats in ``u_rb_o_lo`` and ``u_rb_o_hi``. Beat b of slot s is written at address {s, b[4:1]} of bank b[0]. The north reader reads one 128-bit row (all four macros) per frame.
 
 - ``mc_rd_*`` is registered at the south pins. A beat is taken at a rising edge of clk_mem where ``mc_rd_valid`` and ``mc_rd_ready`` are both high.
-- clk_mem keeps a pending bit and a beat counter for each read slot. The pending bit is set when the controller accepts the slot's READ command on ``mc_cmd``, and cleared by the 32nd beat. Neither is cleared by ``rst_frm_n``.
+- clk_mem keeps a pending bit and a beat counter for each read slot. The pending bit is set when ``mem_port`` takes the slot's READ command from ``cmd_fifo``, and cleared by the 32nd beat. Setting it at the pop rather than at the controller's acceptance matters after a reset of clk_frm alone: a READ still waiting on ``mc_cmd`` keeps its slot out of the walk, so the slot cannot be reported free and taken again before its beats return. Neither is cleared by ``rst_frm_n``.
 - A beat for a pending slot is written into its bank one cycle after the input register, and its completion word (beat, or last beat for the 32nd) is pushed into the completion FIFO in the same cycle. The SRAM write is therefore done before the completion can pass the synchronizer, so the north reader never reads a row early.
 - A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
 - ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries.

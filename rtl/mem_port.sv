@@ -101,17 +101,10 @@ module mem_port (
   end
 
   // READ ISSUE
-  // rd_issue follows acceptance by one edge. The register is reloaded no earlier than that cycle,
-  // so it still shows the slot while rd_issue is high.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_issue <= 1'b0;
-    end else begin
-      rd_issue <= cmd_accept & ~mc_cmd_data[63];
-    end
-  end
-
-  assign rd_issue_slot = mc_cmd_data[61:56];
+  // The read slot turns pending when its command leaves the FIFO, not when the controller takes it.
+  // A command held on mc_cmd through a reset of clk_frm alone then keeps its slot out of the walk.
+  assign rd_issue      = cmd_pop & ~cmd_write;
+  assign rd_issue_slot = cmd_data[61:56];
 
   // WRITE QUEUE
   assign burst_start = queue_valid & ~burst_active;

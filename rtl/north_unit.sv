@@ -36,18 +36,36 @@ module north_unit (
   input  logic [127:0] rb_rd_data
 );
 
+  localparam logic [15:0] CRC_POLY = 16'h1021;
   localparam logic [15:0] CRC_SEED = 16'hFFFF;
   localparam logic [15:0] IDLE_CRC = 16'h95F5;                  // CRC of 128 zero bits, inverted
 
+  // CRC MATRIX
+  // The 64-bit CRC step is expanded at elaboration into one XOR mask per output
+  // bit over {crc, data}, so that each bit maps to a balanced tree and not to a
+  // 64-stage ripple.
+  function automatic logic [1279:0] crc_matrix();
+    logic [1279:0] state;
+    logic [79:0]   feedback;
+    for (int k = 0; k < 16; k++) begin
+      state[80*k +: 80] = 80'd1 << (64 + k);
+    end
+    for (int i = 63; i >= 0; i--) begin
+      feedback = state[80*15 +: 80] ^ (80'd1 << i);
+      for (int k = 15; k > 0; k--) begin
+        state[80*k +: 80] = CRC_POLY[k] ? state[80*(k-1) +: 80] ^ feedback : state[80*(k-1) +: 80];
+      end
+      state[0 +: 80] = feedback;
+    end
+    return state;
+  endfunction
+
+  localparam logic [1279:0] CRC_MATRIX = crc_matrix();
+
   function automatic logic [15:0] crc_update(input logic [15:0] crc_in, input logic [63:0] data);
     logic [15:0] crc;
-    crc = crc_in;
-    for (int i = 63; i >= 0; i--) begin
-      if (crc[15] ^ data[i]) begin
-        crc = {crc[14:0], 1'b0} ^ 16'h1021;
-      end else begin
-        crc = {crc[14:0], 1'b0};
-      end
+    for (int k = 0; k < 16; k++) begin
+      crc[k] = ^({crc_in, data} & CRC_MATRIX[80*k +: 80]);
     end
     return crc;
   endfunction
@@ -74,7 +92,7 @@ module north_unit (
     in_data  <= nbi_data;
     hop_data <= in_data;
 
-    // Idle frame in place of the pass data, word 3 entering in slot cycle 2
+    // Idle frames at a chain end
     if (chain_end) begin
       merge_data <= {20'd0, (phase == 2'd2) ? IDLE_CRC : 16'd0};
     end else begin
@@ -99,6 +117,7 @@ module north_unit (
       south_sof_hop <= south_sof;
       merge_sof     <= chain_end ? south_sof_hop : hop_sof;
 
+      // Phase lock
       // A start marker in the input register is two cycles ahead of slot cycle 0.
       if (frame_sof) begin
         phase <= 2'd3;
@@ -106,6 +125,7 @@ module north_unit (
         phase <= phase + 2'd1;
       end
 
+      // Merge and output register
       nbo_data <= merge_sel ? shift_word[0] : merge_data;
       nbo_sof  <= merge_sof;
     end
@@ -220,11 +240,13 @@ module north_unit (
   end
 
   always_ff @(posedge clk) begin
+    // Response capture
     if (rsp_start) begin
       rsp_register <= rsp_data[127:120];
       rsp_value    <= rsp_data[31:0];
     end
 
+    // Transfer register
     if (row_pipe[1]) begin
       transfer     <= capture;
       transfer_bad <= release_bad;
@@ -233,10 +255,11 @@ module north_unit (
       transfer_bad <= 1'b0;
     end
 
-    // The transfer register holds for four cycles, so the CRC stages run unqualified.
+    // The CRC stages run every cycle because the transfer register holds a row for four cycles.
     crc_high <= crc_update(CRC_SEED, transfer[127:64]);
     crc_full <= crc_update(crc_high, transfer[63:0]);
 
+    // Hold register
     if (build_pipe[2]) begin
       hold <= {transfer, crc_full ^ {16{transfer_bad}}};
     end

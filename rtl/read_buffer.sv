@@ -76,11 +76,13 @@ module read_buffer (
       end
     end else begin
       assert (!(rd_issue && pending[rd_issue_slot]));
+      assert (!(rd_issue && beat_count[rd_issue_slot] != 5'd0));
 
+      // A new READ leaves the counter alone. It is already zero, since the 32nd
+      // beat wraps it and mem_rst_n clears it.
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (rd_issue && rd_issue_slot == 6'(slot)) begin
-          pending[slot]    <= 1'b1;
-          beat_count[slot] <= '0;
+          pending[slot] <= 1'b1;
         end else if (hit && in_slot == 6'(slot)) begin
           pending[slot]    <= !last_beat;
           beat_count[slot] <= hit_count + 5'd1;
@@ -160,7 +162,7 @@ module read_buffer (
   gray_fifo #(
     .WIDTH      (9),
     .DEPTH_LOG2 (4),
-    .ROOM       (4)
+    .ROOM       (4)                                             // beats already past mc_rd_ready
   ) u_cpl_fifo (
     .wr_clk   (clk_mem),
     .wr_rst_n (xmem_rst_n),
