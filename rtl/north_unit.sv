@@ -132,8 +132,12 @@ module north_unit (
   end
 
   // NUMBERING
+  // Frame starts reach the tracker only once the phase has locked. A start marker out of
+  // phase later (a relock) puts two starts closer than a frame, so it counts as a jump.
   logic [11:0] target_next;
   logic        numbered;
+  logic        locked;
+  logic        relock;
 
   assign target_next = frame_count + north_offset + 12'd3;
 
@@ -142,10 +146,16 @@ module north_unit (
       nf_start <= 1'b0;
       nf_jump  <= 1'b0;
       numbered <= 1'b0;
+      locked   <= 1'b0;
+      relock   <= 1'b0;
     end else begin
-      nf_start <= slot_last;
-      nf_jump  <= slot_last && numbered && target_next != nf_target + 12'd1;
-      if (slot_last) begin
+      relock   <= frame_sof && locked && phase != 2'd2;
+      nf_start <= slot_last && locked;
+      nf_jump  <= slot_last && locked && numbered && (relock || target_next != nf_target + 12'd1);
+      if (frame_sof) begin
+        locked <= 1'b1;
+      end
+      if (slot_last && locked) begin
         numbered <= 1'b1;
       end
     end

@@ -59,4 +59,4 @@ xsim:
 	test $$status -eq 0 || { echo "FAIL xsim: vvp ended with status $$status"; exit 1; }; \
 	grep -q "^PASS xsim" $(XSIM_DIR)/sim.log || { echo "FAIL xsim: no PASS line"; exit 1; }; \
 	assertions=$$(grep -c "^ERROR: rtl/" $(XSIM_DIR)/sim.log); \
-	test $$assertions -eq 0 || echo "NOTE xsim: $$assertions RTL assertion messages above, outside this check"
+	test $$assertions -eq 0 || { echo "FAIL xsim: $$assertions RTL assertions failed"; exit 1; }
