@@ -1,0 +1,122 @@
+source flow/open.tcl
+
+read_db [file join $results 3_place.odb]
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one in one session,
+# so both corners' Liberty is read, the SRAMs' included. The SRAM views have
+# no fast corner at -40 C, only at -55 C.
+set cell_lib(fast) [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  set macro_lib(fast,$master) [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
+}
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach master $macro_masters {
+    read_liberty -corner $corner $macro_lib($corner,$master)
+  }
+}
+read_constraints flow/sdc/func.sdc
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TREE ROOTS
+# Each tree starts at the net on which a clock controller drives the register
+# clock pins, the output of the controller's clock mux.
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^u_ctl_(frm|mem)\.} [[$iterm getInst] getName] -> domain]} {
+      set root($domain) $net
+    }
+  }
+  if {[info exists root(frm)] && [info exists root(mem)]} {
+    break
+  }
+}
+foreach domain {frm mem} {
+  if {![info exists root($domain)]} {
+    error "no register is clocked from u_ctl_$domain"
+  }
+  puts "clk_$domain tree root [$root($domain) getName]"
+}
+
+# ROOT BUFFERS
+# The tree builder moves the driver of a root net to the middle of its sinks,
+# which left the controller's NAND2 driving 400 um of trunk. The controllers
+# are therefore fixed where they were placed, and a strong buffer beside each
+# mux output drives the trunk.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ctl_(frm|mem)\.} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+foreach domain {frm mem} {
+  foreach iterm [$root($domain) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$root($domain) getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clk_${domain}_root -net_name clk_${domain}_trunk
+}
+detailed_placement
+foreach domain {frm mem} {
+  set buffer [$block findInst clk_${domain}_root]
+  $buffer setPlacementStatus FIRM
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set trunk($domain) [[$iterm getNet] getName]
+    }
+  }
+}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
+# most 8 sinks and the trunk is buffered every 200 um.
+clock_tree_synthesis -clk_nets [list $trunk(frm) $trunk(mem)] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+report_cts -out_file [file join $reports cts_tree.txt]
+
+# Port budgets count from the mean clock arrival at the registers, which only
+# exists once the tree is built, so the constraints are read again now.
+set ::clock_tree_built 1
+read_constraints flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+
+set timing_report [open [file join $reports cts_timing.txt] w]
+puts $timing_report "after the tree, before repair"
+close $timing_report
+report_worst_slack -max -digits 3 >> [file join $reports cts_timing.txt]
+report_worst_slack -min -digits 3 >> [file join $reports cts_timing.txt]
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db [file join $results 4_cts.odb]
