@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the locked uncertainties; before the clock tree it uses ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - N_TAGS
+     - stage reached
+     - WNS clk_frm / clk_mem (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - synth-64
+     - b730e19
+     - 64
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 34,810
+     - 1,908,786 with macros
+   * - place-64
+     - b730e19
+     - 64
+     - detailed placement
+     - +1.03 / not recorded
+     - 0
+     - not run
+     -
+     -
+     - not recorded
+     -
+   * - place-48
+     - 768edfc
+     - 48
+     - detailed placement, scan stitched
+     - +1.00 / +1.51
+     - 0
+     - not run
+     -
+     -
+     - 31,001 synthesized, 38,335 placed
+     - 643,843 cells, 56.7% utilization
