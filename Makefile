@@ -102,3 +102,7 @@ check_floorplan: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include tests/tests.mk
+include model/murphi/model.mk
+include ci.mk

@@ -1,0 +1,24 @@
+SIGNOFF_CONFIG := signoff/chain_router.toml
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-checks ci-flow signoff
+
+# CHECKS ON EVERY LANDING
+ci: ci-function ci-checks ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-checks:
+	python3 model/chain_router_model.py
+	$(MAKE) -f tests/tests.mk ctl-sim xsim
+
+ci-flow: $(BUILD)/3_1_global.odb
+	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD)/3_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb --out $(CI_OUT)/early
+
+# FULL SIGN-OFF
+signoff: finish
+	$(MAKE) -f tests/tests.mk ctl-sim xsim
+	$(OPENROAD) scripts/clock_report.tcl
+	signoff run $(SIGNOFF_CONFIG)
