@@ -41,7 +41,7 @@ set margin_x 10.08                        ;# die to core, on the 0.48 um site gr
 set margin_y 11.34                        ;# three rows
 set site CoreSite
 set macro_halo 15.0
-set macro_spacing 10.08                   ;# between neighbours in a row
+set macro_spacing 10.08                   ;# between neighbors in a row
 set clock_gap_x 700.0                     ;# row A gap, from the core's west edge
 
 # Scan twins of the mapped flops, and the cells kept out of the chains.

@@ -52,7 +52,7 @@ puts "scan flops: $swapped"
 
 # TIE CELLS
 # One tie cell per load for now, so that placement puts each beside its load.
-# Neighbouring ties are merged again after global placement.
+# Nearby ties are merged again after global placement.
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
@@ -195,21 +195,6 @@ set channel_xl [expr {$x(u_rb_e_hi) + $width(u_rb_e_hi) + $macro_halo}]
 set channel_xh [expr {$x(u_wb_lo) - $macro_halo}]
 if {$channel_xh > $channel_xl} {
   soft_blockage $channel_xl [expr {$core_yh - $height(u_wb_lo)}] $channel_xh $core_yh
-}
-
-# CLOCK CONTROLLERS
-# Both controllers are held in a 40 um strip at the mouth of the row A gap,
-# next to their pins, so that each tree starts close to its port.
-set mouth [list [expr {[lindex $clock_gap 0] + $macro_halo}] [expr {$row_a_bottom - $macro_halo - 40}] \
-  [expr {[lindex $clock_gap 1] - $macro_halo}] [expr {$row_a_bottom - $macro_halo}]]
-set region [odb::dbRegion_create $block clock_controllers]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $mouth {expr {round($value * $dbu)}}]
-set controllers [odb::dbGroup_create $region clock_controllers]
-foreach inst [$block getInsts] {
-  if {[string match u_ctl_frm.* [$inst getName]] || [string match u_ctl_mem.* [$inst getName]]} {
-    $controllers addInst $inst
-  }
 }
 
 # PINS

@@ -6,10 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # TIE SHARING
 # The floorplan gives every constant pin its own tie cell, which global
-# placement puts beside its load. Ties of one kind in a 20 um square now share
+# placement puts beside its load. Ties of one kind in a 50 um square now share
 # one cell for up to eight loads, the library's fanout limit.
 set tie_pin [dict create {*}$tie_low {*}$tie_high]
-set tie_bin [expr {20 * $dbu}]
+set tie_bin [expr {50 * $dbu}]
 set tie_groups {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -21,20 +21,20 @@ foreach inst [$block getInsts] {
 set ties_removed 0
 dict for {key ties} $tie_groups {
   set pin [dict get $tie_pin [lindex $key 0]]
-  set shared_net ""
+  set kept_net ""
   foreach tie $ties {
     set net [[$tie findITerm $pin] getNet]
     set loads [lsearch -all -inline -not [$net getITerms] [$tie findITerm $pin]]
-    if {$shared_net eq "" || $shared_loads + [llength $loads] > 8} {
-      set shared_net $net
-      set shared_loads [llength $loads]
+    if {$kept_net eq "" || $kept_loads + [llength $loads] > 8} {
+      set kept_net $net
+      set kept_loads [llength $loads]
       continue
     }
     foreach load $loads {
       $load disconnect
-      $load connect $shared_net
+      $load connect $kept_net
     }
-    incr shared_loads [llength $loads]
+    incr kept_loads [llength $loads]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
     incr ties_removed

@@ -55,11 +55,6 @@ proc chain_items {insts} {
   return $items
 }
 
-proc item_location {item} {
-  lassign [[lindex $item 0] getLocation] x y
-  return [list $x $y]
-}
-
 # CHAINS BY LOCATION
 # A domain's flops are cut into slabs of equal count from west to east, one
 # slab a chain, and each slab is walked in 50 um rows from north to south.
@@ -68,7 +63,7 @@ set chains {}
 foreach {domain count} [list frm $frm_chains mem $mem_chains] {
   set items {}
   foreach item [chain_items $flops($domain)] {
-    lassign [item_location $item] x y
+    lassign [[lindex $item 0] getLocation] x y
     lappend items [list $x $y $item]
   }
   set items [lsort -integer -index 0 $items]
