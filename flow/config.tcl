@@ -7,6 +7,7 @@ set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
 set cell_lef [file join $platform_dir lef sg13g2_stdcell.lef]
 set cell_lib(slow) [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell_lib(fast) [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]
 
 set macro_masters {
   RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -16,6 +17,8 @@ set macro_lefs {}
 foreach master $macro_masters {
   lappend macro_lefs [file join $sram_dir lef $master.lef]
   set macro_lib(slow,$master) [file join $sram_dir lib ${master}_slow_1p08V_125C.lib]
+  # The SRAM views have no fast corner at -40 C; the -55 C view stands in.
+  set macro_lib(fast,$master) [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
 }
 
 # Read the platform's dont-use list where it lies, so that it follows the installed flow.

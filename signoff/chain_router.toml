@@ -2,10 +2,13 @@ include = "signoff/chain_router.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+run = "build/chain_router"
+
 [files]
-synth = "build/chain_router/synth.v"
-odb = "build/chain_router/final.odb"
-gds = "build/chain_router/final.gds"
+synth = "$run/synth.v"
+odb = "$run/final.odb"
+gds = "$run/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
