@@ -50,8 +50,12 @@ foreach port {test_mode scan_en} {
 }
 
 # DESIGN REPAIR
+# Every mode holds scan_en by case analysis, which hides its 5,700 loads from
+# repair, so the case is lifted while the fanout limit is repaired.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.05
