@@ -144,14 +144,15 @@ module reorder_tracker #(
   end
 
   // Dispatch drop events
+  // Not registered, so that a READ is still counted while the crossing is in reset.
+  assign ev_rd_notready = dsp_read && !rd_slots_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ev_rd_notready <= 1'b0;
       ev_tag         <= 1'b0;
       ev_noslot      <= 1'b0;
       ev_rd_full     <= 1'b0;
     end else begin
-      ev_rd_notready <= dsp_read && !rd_slots_ready;
       ev_tag         <= dsp_read && rd_slots_ready && tag_bad;
       ev_noslot      <= dsp_read && rd_slots_ready && !tag_bad && !slot_available;
       ev_rd_full     <= dsp_read && rd_slots_ready && !tag_bad && slot_available && !cmd_room;
@@ -205,16 +206,26 @@ module reorder_tracker #(
   logic stage1_valid;
   logic stage1_tags;
   logic stage1_rsp;
+  logic stage1_rsp_stale;                                     // response frame already passed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] rsp_ahead;                                     // only the sign bit is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A response whose frame passed without a decision, during a reset of the
+  // crossing, would hold the response register for 4096 frames; it is dropped.
+  assign rsp_ahead = rsp_frame - nf_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_tags  <= 1'b0;
       stage1_rsp   <= 1'b0;
+      stage1_rsp_stale <= 1'b0;
     end else begin
       stage1_valid <= nf_start;
       stage1_tags  <= nf_start && !retire_all;
       stage1_rsp   <= nf_start && rsp_valid && rsp_frame == nf_target;
+      stage1_rsp_stale <= nf_start && rsp_valid && rsp_ahead[11];
     end
   end
 
@@ -370,7 +381,7 @@ module reorder_tracker #(
       rel_cfg   <= rsp_release;
       rel_bad   <= win && !win_complete;
       rsp_taken <= rsp_release;
-      rsp_late  <= rsp_candidate && !rsp_release;
+      rsp_late  <= (rsp_candidate && !rsp_release) || stage1_rsp_stale;
       ev_late   <= decide && ((tags_due && (covered || due_multiple)) || (win && !win_complete));
     end
   end

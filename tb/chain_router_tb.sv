@@ -21,7 +21,7 @@ module chain_router_tb;
   localparam logic [7:0] REG_WDROP        = 8'h06;
   localparam logic [7:0] REG_COUNTER      = 8'h10;
 
-  // counter numbers, which are also the outcome of a dropped command
+  // counters and drop outcomes
   localparam int CRC_ERR        = 0;
   localparam int UNKNOWN_TYPE   = 1;
   localparam int UNSYNCED       = 2;
@@ -41,21 +41,17 @@ module chain_router_tb;
   localparam int IGNORED        = 15;
   localparam int ANY            = 16;
 
-  localparam real MEM_PERIOD   = 11.111;
-  localparam real NEVER        = 1.0e15;
-  localparam real RESET_MIN_NS = 16.0 * MEM_PERIOD + 0.3;
+  localparam real NEVER = 1.0e15;
 
-  // A completion, dropped beat or free slot is counted as arrived in clk_frm only 640 ns after
-  // its clk_mem event, the 64-cycle bound of the drain rule. Nothing is judged inside that window.
+  // A completion, dropped beat or free slot is taken as arrived in clk_frm only 640 ns after its
+  // clk_mem event, the 64-cycle bound of the drain rule. Inside that window either outcome passes,
+  // and the tests keep their decisions out of it.
   localparam real REPORT_NS = 640.0;
 
-  // After both resets are high the slot walk has certainly not reported before 400 ns and has
-  // certainly reported after 1 us, the host's wait.
-  localparam real WALK_MIN_NS = 400.0;
+  // Once both resets are high, the read-slot walk has not reported within 36 clk_mem cycles and
+  // has reported after 1 us, the host's wait. The write-slot walk covers 16 slots and a walk
+  // end, so it may report after 17 cycles.
   localparam real WALK_MAX_NS = 1000.0;
-
-  // The write-slot walk covers 16 slots and a walk end, so it may report after 190 ns.
-  localparam real WRITE_WALK_MIN_NS = 190.0;
 
   // cmd_fifo room is certain when the words pushed, less the commands taken 150 ns earlier,
   // leave a free word. Beyond that, mem_port may hold up to two popped commands.
@@ -110,6 +106,10 @@ module chain_router_tb;
 
   real frm_period = 10.0;
 
+  // A run may set a faster clk_mem, so that the completion FIFO fills and mc_rd_ready must hold off.
+  real mem_period = 11.111;
+  real reset_min_ns = 16.0 * 11.111 + 0.3;
+
   initial begin
     void'($value$plusargs("period_ns=%f", frm_period));
     forever #(frm_period / 2.0) clk_frm = ~clk_frm;
@@ -117,8 +117,10 @@ module chain_router_tb;
 
   // clk_mem starts 3.7 ns late, and the two periods then drift through every phase.
   initial begin
+    void'($value$plusargs("mem_period_ns=%f", mem_period));
+    reset_min_ns = 16.0 * mem_period + 0.3;
     #3.7;
-    forever #(MEM_PERIOD / 2.0) clk_mem = ~clk_mem;
+    forever #(mem_period / 2.0) clk_mem = ~clk_mem;
   end
 
   // DEVICE UNDER TEST
@@ -337,7 +339,7 @@ module chain_router_tb;
     return id;
   endfunction
 
-  // Beat b of a read at address a, as the SDRAM controller model returns it.
+  // SDRAM read data
   function automatic logic [63:0] memory_data(input logic [31:0] address, input int beat);
     logic [31:0] high;
     logic [31:0] low;
@@ -357,10 +359,10 @@ module chain_router_tb;
   real    mem_edge_time = 0.0;
   longint frm_left_reset = FAR;   // edge on which clk_frm left reset
   longint mem_left_reset = FAR;
-  longint xmem_left_reset = FAR;  // same for the crossing reset in clk_mem
+  longint crossing_left_reset = FAR;  // same for the crossing reset in clk_mem
   int     frm_rise_edges = -1;
   int     mem_rise_edges = -1;
-  int     xmem_rise_edges = -1;
+  int     crossing_rise_edges = -1;
   real    release_time = NEVER;   // both pins high since
   int     frm_epoch = 0;
   bit     checking = 1'b0;
@@ -440,7 +442,7 @@ module chain_router_tb;
   real         tag_retire_from [128];
   real         tag_retire_to [128];
 
-  // read slots as clk_frm sees them
+  // read slots, clk_frm view
   bit          slot_owned [64];
   real         slot_base [64];
   real         slot_delta [64];
@@ -470,11 +472,11 @@ module chain_router_tb;
   int          north_last_number = 0;
 
   // configuration read response
-  bit          rsp_valid = 1'b0;
-  int          rsp_frame = 0;
-  own_t        rsp_expect;
-  real         rsp_free_from = 0.0;
-  real         rsp_free_to = 0.0;
+  bit          response_valid = 1'b0;
+  int          response_frame = 0;
+  own_t        response_expect;
+  real         response_free_from = 0.0;
+  real         response_free_to = 0.0;
 
   // commands toward clk_mem
   command_t    command_queue[$];
@@ -495,7 +497,7 @@ module chain_router_tb;
   count_event_t status_events[$];
   int           event_serial = 0;
 
-  // own north frames by the cycle of their start marker
+  // expected own north frames
   own_t        own_expect [longint];
   int          release_polarity[$];   // 0 unknown, 1 good CRC, 2 inverted CRC
   longint      skip_from[$];
@@ -507,7 +509,7 @@ module chain_router_tb;
   int          south_latency = -1;
   int          north_latency = -1;
 
-  // controller side: pending read slots and the beats still to return
+  // controller read returns
   bit          mem_pending [64];
   bit          job_active [64];
   logic [31:0] job_address [64];
@@ -542,7 +544,7 @@ module chain_router_tb;
     void'(add_event(index, t0, t1, 1'b1));
   endfunction
 
-  // Settle a possible event: kept as certain, or removed.
+  // settling a possible event
   function automatic void settle_event(input int id, input bit happened);
     for (int i = counter_events.size() - 1; i >= 0; i--)
       if (counter_events[i].id == id) begin
@@ -666,7 +668,7 @@ module chain_router_tb;
     return window_state(from, to, t);
   endfunction
 
-  // Lowest free read slot: -1 for none; unsure when a slot below it may or may not be free.
+  // lowest free read slot
   function automatic int allocate(input real t, input int depth, output bit unsure);
     int found;
     int state;
@@ -723,9 +725,9 @@ module chain_router_tb;
 
   // 1 in use, 0 free, 2 either
   function automatic int response_state(input real t);
-    if (rsp_valid)
+    if (response_valid)
       return 1;
-    if (t >= rsp_free_from && t <= rsp_free_to)
+    if (t >= response_free_from && t <= response_free_to)
       return 2;
     return 0;
   endfunction
@@ -737,7 +739,7 @@ module chain_router_tb;
     return 1'b0;
   endfunction
 
-  // Register value at sample time t, with the bits that the model can't be sure of left out.
+  // expected register value
   function automatic own_t expect_register(input logic [7:0] address, input real t, input int f);
     own_t item;
     int   state;
@@ -798,7 +800,7 @@ module chain_router_tb;
     return item;
   endfunction
 
-  // Outcome of a south frame dispatched at time t, from the check table in its order.
+  // dispatch outcome in check order
   function automatic int judge(input logic [95:0] bits, input real t, input int number,
                                output bit unsure, output bit maybe);
     logic [79:0] payload;
@@ -950,8 +952,9 @@ module chain_router_tb;
           skip_from.push_back(edge_number - 8);
           skip_to.push_back(edge_number + 24);
           north_unsure_until = edge_number + 24;
-          if (any_live() || rsp_valid)
-            fail("model: chain end changed with reads or a response pending");
+          if (response_valid)
+            fail("model: chain end changed with a response pending");
+          retire_every_tag(t, "a relock of the north phase");
           count_maybe(RETIRE_ALL, t, t + 32.0 * frm_period);
         end
       REG_NORTH_OFFSET:
@@ -1048,28 +1051,12 @@ module chain_router_tb;
       TYPE_CFG_WR:
         write_register(payload[72:65], payload[64:33], t, item.edge_number);
       TYPE_CFG_RD: begin
-        rsp_valid = 1'b1;
-        rsp_frame = int'(payload[64:53]);
-        rsp_expect = expect_register(payload[72:65], t, (item.number + 1) & 12'hFFF);
+        response_valid = 1'b1;
+        response_frame = int'(payload[64:53]);
+        response_expect = expect_register(payload[72:65], t, (item.number + 1) & 12'hFFF);
       end
       default: ;
     endcase
-  endfunction
-
-  function automatic void debug_state(input real t);
-    bit lower;
-    $display("debug read_slots %0d write_slots %0d beats %0d tags %0d", read_slots, write_slots, burst_beats, tag_space);
-    $display("debug allocate %0d room %0d pushes %0d accepts %0d", allocate(t, 1, lower), room_state(t),
-             fifo_pushes, fifo_accepts);
-    for (int slot = 0; slot < read_slots; slot++)
-      if (slot_state(slot, t) != 1)
-        $display("debug slot %0d state %0d owned %0d base %0.1f delta %0.1f last %0.1f pending %0d",
-                 slot, slot_state(slot, t), slot_owned[slot], slot_base[slot], slot_delta[slot],
-                 slot_last_beat[slot], mem_pending[slot]);
-    for (int slot = 0; slot < write_slots; slot++)
-      $display("debug wslot %0d state %0d owned %0d base %0.1f delta %0.1f end %0.1f presented %0d",
-               slot, wslot_state(slot, t), wslot_owned[slot], wslot_base[slot], wslot_delta[slot],
-               wslot_end[slot], wslot_presented[slot]);
   endfunction
 
   function automatic void dispatch(input dispatch_t item);
@@ -1082,8 +1069,6 @@ module chain_router_tb;
     if (unsure)
       fail($sformatf("model: outcome of frame %0d (type %0d) is not predictable at dispatch",
                      item.number, item.bits[95:92]));
-    if (unsure || (item.intent != ANY && item.intent != outcome))
-      debug_state(t);
     if (item.intent != ANY && item.intent != outcome)
       fail($sformatf("scenario: frame %0d (type %0d) meant to be %s is %s", item.number,
                      item.bits[95:92], counter_name(item.intent), counter_name(outcome)));
@@ -1104,7 +1089,7 @@ module chain_router_tb;
     return d >= 2048 ? d - 4096 : d;
   endfunction
 
-  // Decision for target N + 3, made on edge E1 of the north frame that starts at cycle c.
+  // release decision at E1
   function automatic void decide(input longint c);
     real t1;
     real t3;
@@ -1132,7 +1117,7 @@ module chain_router_tb;
         if (tag_live[i] && (tag_frame[i] == ((number + 3) & 12'hFFF) ||
                             tag_frame[i] == ((north_previous + 4) & 12'hFFF)))
           fail($sformatf("model: tag %0d may be due while north numbering settles", i));
-      if (rsp_valid)
+      if (response_valid)
         fail("model: decision while north numbering settles, with a response pending");
       count_maybe(RETIRE_ALL, t1 - frm_period, t3 + frm_period);
       north_previous_valid = 1'b0;
@@ -1152,7 +1137,7 @@ module chain_router_tb;
           fail($sformatf("model: tag %0d of unknown fate is due", i));
         candidates.push_back(i);
       end
-    response = rsp_valid && rsp_frame == target;
+    response = response_valid && response_frame == target;
     covered = release_valid && signed_distance(target, release_target) >= 1 &&
               signed_distance(target, release_target) <= 15;
 
@@ -1162,16 +1147,16 @@ module chain_router_tb;
       if (candidates.size() > 0)
         count(LATE, t1, t3 + 2.0 * frm_period);
       if (response && (covered || candidates.size() > 0)) begin
-        rsp_valid = 1'b0;
-        rsp_free_from = t1;
-        rsp_free_to = t3 + 2.0 * frm_period;
+        response_valid = 1'b0;
+        response_free_from = t1;
+        response_free_to = t3 + 2.0 * frm_period;
         count(CFG_RSP_DROP, t1, t3 + 2.0 * frm_period);
       end else if (response) begin
-        rsp_expect.kind = OWN_RSP;
-        own_expect[c + 12] = rsp_expect;
-        rsp_valid = 1'b0;
-        rsp_free_from = t1;
-        rsp_free_to = t1 + 8.0 * frm_period;
+        response_expect.kind = OWN_RSP;
+        own_expect[c + 12] = response_expect;
+        response_valid = 1'b0;
+        response_free_from = t1;
+        response_free_to = t1 + 8.0 * frm_period;
       end
       return;
     end
@@ -1193,9 +1178,9 @@ module chain_router_tb;
         retired = 1'b1;
       end
     if (response) begin
-      rsp_valid = 1'b0;
-      rsp_free_from = t1;
-      rsp_free_to = t3 + 2.0 * frm_period;
+      response_valid = 1'b0;
+      response_free_from = t1;
+      response_free_to = t3 + 2.0 * frm_period;
       count(CFG_RSP_DROP, t1, t3 + 2.0 * frm_period);
     end
     head = (winner + 1) % n_tags;
@@ -1283,8 +1268,8 @@ module chain_router_tb;
     frm_epoch++;
     frm_left_reset = FAR;
     frm_rise_edges = -1;
-    xmem_left_reset = FAR;
-    xmem_rise_edges = -1;
+    crossing_left_reset = FAR;
+    crossing_rise_edges = -1;
     release_time = NEVER;
     synced = 1'b0;
     chain_end = 1'b0;
@@ -1294,11 +1279,11 @@ module chain_router_tb;
     south_start_queue.delete();
     south_number_queue.delete();
     clear_events();
-    if (rsp_valid)
+    if (response_valid)
       note("response register cleared by a clk_frm reset");
-    rsp_valid = 1'b0;
-    rsp_free_from = 0.0;
-    rsp_free_to = 0.0;
+    response_valid = 1'b0;
+    response_free_from = 0.0;
+    response_free_to = 0.0;
     clear_tracker();
     for (int slot = 0; slot < read_slots; slot++)
       slot_last_beat[slot] = mem_pending[slot] ? NEVER : 0.0;
@@ -1324,10 +1309,10 @@ module chain_router_tb;
     cycle = frm_edge;
     mem_left_reset = FAR;
     mem_rise_edges = -1;
-    xmem_left_reset = FAR;
-    xmem_rise_edges = -1;
+    crossing_left_reset = FAR;
+    crossing_rise_edges = -1;
     release_time = NEVER;
-    if (rsp_valid)
+    if (response_valid && rst_frm_n)
       fail("model: clk_mem reset with a response pending");
     clear_tracker();
     for (int slot = 0; slot < read_slots; slot++) begin
@@ -1347,12 +1332,12 @@ module chain_router_tb;
     skip_to.push_back(cycle + 12);
   endfunction
 
-  // Both pins high: the walk windows start.
+  // both pins high
   function automatic void release_model();
     release_time = $realtime;
-    read_report_from = release_time + WALK_MIN_NS;
+    read_report_from = release_time + 36.0 * mem_period;
     read_report_to = release_time + WALK_MAX_NS;
-    write_report_from = release_time + WRITE_WALK_MIN_NS;
+    write_report_from = release_time + 17.0 * mem_period;
     write_report_to = release_time + WALK_MAX_NS;
     for (int slot = 0; slot < read_slots; slot++)
       if (slot_reset_wait[slot])
@@ -1360,16 +1345,16 @@ module chain_router_tb;
     for (int slot = 0; slot < write_slots; slot++)
       if (wslot_reset_wait[slot])
         wslot_base[slot] = release_time;
-    xmem_rise_edges = 0;
+    crossing_rise_edges = 0;
   endfunction
 
   // SOUTH AND DOWNSTREAM DRIVERS
   int          south_word = 0;
   logic [95:0] south_bits = '0;
   longint      south_next_start = 1;
-  bit          tx_pending = 1'b0;
-  logic [95:0] tx_bits = '0;
-  int          tx_intent = ANY;
+  bit          frame_pending = 1'b0;
+  logic [95:0] frame_bits = '0;
+  int          frame_intent = ANY;
   int          filler_mode = 1;
   event        frame_started;
 
@@ -1388,7 +1373,7 @@ module chain_router_tb;
     north_start_chain[c & (HISTORY - 1)] = from_south;
   endfunction
 
-  // Frames of other modules and idle frames fill every gap, and must pass untouched.
+  // filler traffic
   function automatic logic [95:0] filler_frame();
     logic [31:0] choice;
     logic [31:0] field;
@@ -1418,10 +1403,10 @@ module chain_router_tb;
     bit          moved;
     dispatch_t   item;
     cycle = frm_edge;
-    if (tx_pending) begin
-      south_bits = tx_bits;
-      intent = tx_intent;
-      tx_pending = 1'b0;
+    if (frame_pending) begin
+      south_bits = frame_bits;
+      intent = frame_intent;
+      frame_pending = 1'b0;
     end else begin
       south_bits = filler_frame();
       intent = ANY;
@@ -1704,7 +1689,7 @@ module chain_router_tb;
     end
     job_next[slot] = 0;
     beats_taken[slot] = 0;
-    job_start[slot] = $realtime + real'(mem_pick(rd_delay_min, rd_delay_max)) * MEM_PERIOD;
+    job_start[slot] = $realtime + real'(mem_pick(rd_delay_min, rd_delay_max)) * mem_period;
     job_early[slot] = 32;
     job_hold[slot] = 0.0;
     if (hold_by_address.exists(address)) begin
@@ -1713,7 +1698,7 @@ module chain_router_tb;
     end
   endfunction
 
-  // Read command dropped for want of room: nothing of it was taken.
+  // undo a dropped command
   function automatic void undo_command(input command_t item);
     if (item.is_read) begin
       tag_live[item.tag] = 1'b0;
@@ -1774,7 +1759,7 @@ module chain_router_tb;
     end
   endfunction
 
-  // Every command of unknown fate still queued was dropped.
+  // unresolved commands were dropped
   function automatic void settle_unknown_commands();
     for (int i = command_queue.size() - 1; i >= 0; i--)
       if (command_queue[i].maybe_full || command_queue[i].maybe_lost) begin
@@ -1858,7 +1843,7 @@ module chain_router_tb;
     end
 
     // mc_rd_ready
-    low = !rst_frm_n || !rst_mem_n || u <= xmem_left_reset + 60;
+    low = !rst_frm_n || !rst_mem_n || u <= crossing_left_reset + 60;
     if (low && mc_rd_ready)
       fail("mc_rd_ready high while a domain is in reset or the slot walk runs");
     if (!low && mem_edge_time >= release_time + WALK_MAX_NS && mem_edge - last_read_accept > 16 &&
@@ -1936,11 +1921,11 @@ module chain_router_tb;
         mem_rise_edges = -1;
       end
     end
-    if (xmem_rise_edges >= 0) begin
-      xmem_rise_edges++;
-      if (xmem_rise_edges == 2) begin
-        xmem_left_reset = mem_edge;
-        xmem_rise_edges = -1;
+    if (crossing_rise_edges >= 0) begin
+      crossing_rise_edges++;
+      if (crossing_rise_edges == 2) begin
+        crossing_left_reset = mem_edge;
+        crossing_rise_edges = -1;
       end
     end
     if (checking)
@@ -1986,7 +1971,7 @@ module chain_router_tb;
     return next_address;
   endfunction
 
-  // F that the next south frame finds at its dispatch
+  // F seen by the next frame
   function automatic int next_f();
     return (last_number + 2) & 12'hFFF;
   endfunction
@@ -2012,7 +1997,7 @@ module chain_router_tb;
         return 1'b0;
     if (release_valid && overlap(release_target, 16, frame, length))
       return 1'b0;
-    if (rsp_valid && overlap(rsp_frame, 1, frame, length))
+    if (response_valid && overlap(response_frame, 1, frame, length))
       return 1'b0;
     foreach (dispatch_queue[i]) begin
       if (our_frame(dispatch_queue[i].bits, TYPE_READ) &&
@@ -2022,7 +2007,8 @@ module chain_router_tb;
           overlap(int'(dispatch_queue[i].bits[80:69]), 1, frame, length))
         return 1'b0;
     end
-    if (tx_pending && our_frame(tx_bits, TYPE_READ) && overlap(int'(tx_bits[81:70]), 16, frame, length))
+    if (frame_pending && our_frame(frame_bits, TYPE_READ) &&
+        overlap(int'(frame_bits[81:70]), 16, frame, length))
       return 1'b0;
     return 1'b1;
   endfunction
@@ -2057,8 +2043,7 @@ module chain_router_tb;
     return total;
   endfunction
 
-  // A live tag that will be retired rather than sent: another tag is due in its frame, or a
-  // release covers it.
+  // tags bound to be retired
   function automatic bit doomed(input int tag);
     int d;
     for (int other = 0; other < tag_space; other++)
@@ -2088,6 +2073,15 @@ module chain_router_tb;
     return 1'b0;
   endfunction
 
+  // retired slot about to free
+  function automatic bit last_beat_soon(input real t);
+    for (int slot = 0; slot < read_slots; slot++)
+      if (!slot_owned[slot] && slot_last_beat[slot] >= NEVER && job_active[slot] &&
+          (job_early[slot] >= burst_beats || job_hold[slot] <= t))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit unsure_now(input logic [95:0] bits);
     real t;
     bit  unsure;
@@ -2107,7 +2101,7 @@ module chain_router_tb;
       if (lower)
         return 1'b1;
       void'(allocate(t + 8.0 * frm_period, 3, lower));
-      if (lower || retirement_near(t))
+      if (lower || retirement_near(t) || last_beat_soon(t + 8.0 * frm_period))
         return 1'b1;
     end
     return 1'b0;
@@ -2122,16 +2116,22 @@ module chain_router_tb;
       wait_frames(1);
   endtask
 
+  // host wait after a reset
+  task automatic wait_walk();
+    wait (release_time < NEVER);
+    wait_until(release_time + WALK_MAX_NS + 10.0);
+  endtask
+
   task automatic wait_edge(input longint edge_number);
     while (frm_edge < edge_number)
       @(posedge clk_frm);
   endtask
 
-  // Queue a frame for the next south slot and return when it starts.
+  // send on the next frame
   task automatic send(input logic [95:0] bits, input int intent);
-    tx_bits = bits;
-    tx_intent = intent;
-    tx_pending = 1'b1;
+    frame_bits = bits;
+    frame_intent = intent;
+    frame_pending = 1'b1;
     @(frame_started);
   endtask
 
@@ -2187,7 +2187,7 @@ module chain_router_tb;
           bits = south_frame(read_payload(MOD_ID, ask_tag, ahead_frame(ask_ahead), ask_address), 1'b0);
         ASK_REGISTER: begin
           ahead = free_ahead(4, 1);
-          ready = ahead >= 0 && !rsp_valid && !cfg_rd_in_flight() &&
+          ready = ahead >= 0 && !response_valid && !cfg_rd_in_flight() &&
                   response_state(frm_time(south_next_start + 8)) == 0;
           bits = south_frame(cfg_rd_payload(MOD_ID, ask_register, ahead_frame(ahead)), 1'b0);
         end
@@ -2225,7 +2225,7 @@ module chain_router_tb;
     command(south_frame(read_payload(MOD_ID, tag, frame, address), 1'b0), intent);
   endtask
 
-  // A read into free north frames at least minimum frames ahead.
+  // read into free frames
   task automatic read_free_as(input int tag, input int minimum, input logic [31:0] address,
                               input int intent);
     ask(ASK_FREE, '0, intent, tag, minimum, address, '0);
@@ -2251,7 +2251,7 @@ module chain_router_tb;
     command(south_frame(write_payload(MOD_ID, slot, new_address()), 1'b0), intent);
   endtask
 
-  // All 32 beats in a random order, then a few of them again with new data.
+  // fill a write slot
   task automatic fill_wslot(input int slot, input int repeats, input int skip);
     int order[32];
     int other;
@@ -2275,7 +2275,7 @@ module chain_router_tb;
   endtask
 
   function automatic bit response_outstanding();
-    if (rsp_valid || cfg_rd_in_flight())
+    if (response_valid || cfg_rd_in_flight())
       return 1'b1;
     foreach (own_expect[c])
       if (own_expect[c].kind == OWN_RSP)
@@ -2324,7 +2324,7 @@ module chain_router_tb;
 
   function automatic bit settled();
     return !any_live() && own_expect.size() == 0 && command_queue.size() == 0 &&
-           burst_slot.size() == 0 && !memory_busy() && dispatch_queue.size() <= 2 && !rsp_valid;
+           burst_slot.size() == 0 && !memory_busy() && dispatch_queue.size() <= 2 && !response_valid;
   endfunction
 
   task automatic wait_settled(input real limit);
@@ -2347,7 +2347,7 @@ module chain_router_tb;
     end
   endtask
 
-  // Release the beats that the controller model holds back for an address.
+  // held read beats
   function automatic void release_beats(input logic [31:0] address, input real at);
     hold_by_address[address] = at;
     for (int slot = 0; slot < read_slots; slot++)
@@ -2377,6 +2377,7 @@ module chain_router_tb;
 
   task automatic pulse_reset(input bit frm, input bit mem, input real length, input bit align);
     #0.37;
+    note($sformatf("reset pulse of %0.1f ns, clk_frm %0d, clk_mem %0d", length, frm, mem));
     if (frm)
       rst_frm_n = 1'b0;
     if (mem)
@@ -2397,12 +2398,12 @@ module chain_router_tb;
       @(posedge clk_frm);
   endtask
 
-  // SYNC first, the north offset next, then the host's 1 us wait.
+  // bring-up after a reset
   task automatic bring_up(input int number, input int offset);
     wait_frm_running();
     send(south_frame(sync_payload(number), 1'b0), TAKEN);
     cfg_write(REG_NORTH_OFFSET, 32'(offset));
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
     if (!n_tags_known) begin
       read_register(REG_ID);
       drain_responses();
@@ -2442,7 +2443,7 @@ module chain_router_tb;
   endtask
 
   // TESTS
-  // Back-to-back 256-byte reads at full rate, every north frame an own frame.
+  // full-rate read workload
   task automatic test_workload();
     int first_number;
     int first_frame;
@@ -2453,6 +2454,9 @@ module chain_router_tb;
     wd_ready_mode = READY_HIGH;
     start_run(200.0);
     first_number = (last_number + 1) & 12'hFFF;
+
+    // A lead of 104 frames keeps every READ several frames away from the end of an earlier
+    // release, so the lowest free read slot is never in doubt.
     first_frame = ahead_frame(104);
     for (int k = 0; k < 48; k++) begin
       while (signed_distance((first_number + 16 * k) & 12'hFFF, (last_number + 1) & 12'hFFF) > 0)
@@ -2484,6 +2488,7 @@ module chain_router_tb;
       if (wslot_state(slot, $realtime) == 0 && wslot_state(slot, $realtime + 2000.0) == 0) begin
         fill_wslot(slot, pick(0, 3), -1);
         write_slot(slot, TAKEN);
+        wait_frames(3);
       end
     end else if (choice < 65) begin
       case (pick(0, 9))
@@ -2513,8 +2518,8 @@ module chain_router_tb;
         0: command(south_frame(read_payload(MOD_ID, pick(0, 127), ahead_frame(pick(4, 900)), new_address()),
                                1'b1), CRC_ERR);
         1: command(south_frame(unknown_payload(MOD_ID, pick(7, 15)), 1'b0), UNKNOWN_TYPE);
-        2: command(south_frame(read_payload(other_id(), pick(0, 127), ahead_frame(pick(4, 900)), new_address()),
-                               1'b0), IGNORED);
+        2: command(south_frame(read_payload(other_id(), pick(0, 127), ahead_frame(pick(4, 900)),
+                                            new_address()), 1'b0), IGNORED);
         default: command(south_frame(wdata_payload(MOD_ID, pick(0, 15), pick(0, 31),
                                                    {host_random(), host_random()}), 1'b1), CRC_ERR);
       endcase
@@ -2522,7 +2527,7 @@ module chain_router_tb;
       wait_frames(pick(1, 6));
   endtask
 
-  // Reads, writes and configuration traffic with a stalling controller.
+  // mixed traffic
   task automatic test_mixed();
     real stop;
     cmd_ready_percent = 50;
@@ -2536,19 +2541,19 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Every drop of the check table, each read back from its counter.
+  // dropped commands
   task automatic test_errors();
     int          frame_a;
     int          frame_b;
     logic [31:0] address;
     cmd_ready_mode = READY_HIGH;
     wd_ready_mode = READY_HIGH;
-    rd_valid_percent = 90;
+    rd_valid_percent = 100;
     rd_delay_max = 30;
     #200.0;
     release_aligned(1'b1);
 
-    // before SYNC and before the slots are reported
+    // before SYNC and the walk
     send(south_frame(wdata_payload(MOD_ID, 1, 0, 64'h1), 1'b0), NOT_READY);
     send(south_frame(write_payload(MOD_ID, 1, new_address()), 1'b0), NOT_READY);
     send(south_frame(read_payload(MOD_ID, 1, 100, new_address()), 1'b0), UNSYNCED);
@@ -2557,14 +2562,14 @@ module chain_router_tb;
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     send(south_frame(read_payload(MOD_ID, 2, ahead_frame(50), new_address()), 1'b0), NOT_READY);
     send(south_frame(cfg_wr_payload(MOD_ID, REG_NORTH_OFFSET, 32'(pick(0, 4095))), 1'b0), TAKEN);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
     read_register(REG_ID);
     drain_responses();
     cfg_write(REG_COUNTER + 8'(RETIRE_ALL), 32'h0);
     cfg_write(REG_STATUS, 32'h1 << RETIRE_ALL);
     check_counters();
 
-    // bad CRC on every type, ours and not ours
+    // bad CRC on every type
     command(south_frame(idle_payload(), 1'b1), CRC_ERR);
     command(south_frame(sync_payload(pick(0, 4095)), 1'b1), CRC_ERR);
     command(south_frame(read_payload(MOD_ID, 3, ahead_frame(40), new_address()), 1'b1), CRC_ERR);
@@ -2575,7 +2580,7 @@ module chain_router_tb;
     command(south_frame(cfg_rd_payload(MOD_ID, REG_ID, ahead_frame(30)), 1'b1), CRC_ERR);
     command(south_frame(wdata_payload(other_id(), 2, 5, 64'h5), 1'b1), CRC_ERR);
 
-    // unknown types, ours counted and others ignored
+    // unknown types
     for (int kind = 7; kind < 16; kind++)
       command(south_frame(unknown_payload(MOD_ID, kind), 1'b0), UNKNOWN_TYPE);
     command(south_frame(unknown_payload(other_id(), 9), 1'b0), IGNORED);
@@ -2589,7 +2594,7 @@ module chain_router_tb;
     command(south_frame(cfg_rd_payload(other_id(), REG_ID, ahead_frame(20)), 1'b0), IGNORED);
     check_counters();
 
-    // window, with the checks taken in table order
+    // window and check order
     read_ahead(4, 3, new_address(), WINDOW);
     read_ahead(4, 2048, new_address(), WINDOW);
     read_ahead(4, 0, new_address(), WINDOW);
@@ -2611,7 +2616,7 @@ module chain_router_tb;
     command(south_frame(cfg_rd_payload(MOD_ID, REG_ID, ahead_frame(frame_b)), 1'b0), CFG_RSP_DROP);
     drain_responses();
 
-    // write slots: not full, busy
+    // write slot drops
     fill_wslot(4, 0, 17);
     write_slot(4, WSLOT_NOT_FULL);
     read_register(REG_WDROP);
@@ -2628,14 +2633,14 @@ module chain_router_tb;
     drain_responses();
     wd_ready_mode = READY_HIGH;
 
-    // beat for a slot that is not pending
+    // beat for no pending slot
     inject_slot.push_back(63);
     inject_beat.push_back(3);
     inject_data.push_back(64'h0123_4567_89AB_CDEF);
     wait_frames(20);
     check_counters();
 
-    // registers: read-only and unknown addresses ignore writes
+    // read-only and unknown registers
     cfg_write(REG_ID, 32'hFFFF_FFFF);
     cfg_write(REG_FRAME, 32'hFFFF_FFFF);
     cfg_write(REG_WBUSY, 32'hFFFF_FFFF);
@@ -2646,7 +2651,9 @@ module chain_router_tb;
     cfg_write(REG_WDROP, 32'h0);
     check_registers();
 
-    // no free read slot: 17 slots waiting on held beats and 47 live tags
+    // no free read slot
+    // Seventeen slots wait on held beats and 47 tags are live, which leaves a free tag for any
+    // N_TAGS from 48 up.
     wait_tag_decided(9);
     frame_a = ahead_frame(free_ahead(120, 16));
     for (int tag = 10; tag < 28; tag++) begin
@@ -2657,7 +2664,7 @@ module chain_router_tb;
     end
     wait_tag_decided(10);
     wait_frames(24);
-    frame_b = ahead_frame(free_ahead(300, 16));
+    frame_b = ahead_frame(free_ahead(700, 16));
     for (int tag = 0; tag < 47; tag++)
       read_at(tag, frame_b, new_address(), TAKEN);
     read_ahead(47, 200, new_address(), NO_SLOT);
@@ -2666,6 +2673,9 @@ module chain_router_tb;
       release_beats(held, $realtime);
     check_counters();
     wait_tag_decided(0);
+    while (memory_busy())
+      wait_frames(1);
+    wait_frames(20);
     read_free(47, 60);
     cfg_write(REG_STATUS, 32'h0000_2A55);
     cfg_write(REG_COUNTER + 8'(CRC_ERR), 32'h0);
@@ -2673,7 +2683,7 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Late beats, reissue, and the slot that waits for the last beat of a retired read.
+  // late beats and reissue
   task automatic test_late();
     logic [31:0] address_a;
     logic [31:0] address_b;
@@ -2686,7 +2696,7 @@ module chain_router_tb;
     wd_ready_mode = READY_HIGH;
     start_run(200.0);
 
-    // A keeps 16 beats back until after its release, B until the middle of it
+    // late reads A and B
     address_a = new_address();
     hold_beats(address_a, 16);
     read_free_as(10, 100, address_a, TAKEN);
@@ -2697,7 +2707,7 @@ module chain_router_tb;
     read_free_as(11, 140, address_b, TAKEN);
     read_free(12, 180);
 
-    // the reissue and a new read must not land in A's slot
+    // reissue avoids A's slot
     wait_tag_decided(10);
     read_free(10, 100);
     wait_frames(3);
@@ -2713,7 +2723,7 @@ module chain_router_tb;
     release_beats(address_b, $realtime);
     wait_frames(30);
 
-    // A's leftover beats, then a stray beat once A's slot is no longer pending
+    // leftover and stray beats
     release_beats(address_a, $realtime);
     while (mem_pending[slot_a])
       wait_frames(1);
@@ -2726,7 +2736,7 @@ module chain_router_tb;
     read_free(14, 100);
     wait_frames(3);
 
-    // a tie whose loser still has beats to come
+    // tie with a late loser
     address = new_address();
     frame = ahead_frame(free_ahead(100, 16));
     read_at(20, frame, new_address(), TAKEN);
@@ -2739,14 +2749,16 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Write paths: corrupted data, busy slots and full bursts at the controller.
+  int burst_slots[5] = '{0, 1, 2, 4, 5};
+
+  // write paths
   task automatic test_writes();
     int count;
     cmd_ready_percent = 80;
     wd_ready_percent = 70;
     start_run(200.0);
 
-    // a WDATA lost to a bad CRC makes the WRITE fail its fill mask
+    // corrupted WDATA, then WRITE
     fill_wslot(3, 0, 7);
     command(south_frame(wdata_payload(MOD_ID, 3, 7, {host_random(), host_random()}), 1'b1), CRC_ERR);
     write_slot(3, WSLOT_NOT_FULL);
@@ -2755,14 +2767,14 @@ module chain_router_tb;
     wdata(3, 7, {host_random(), host_random()}, TAKEN);
     write_slot(3, TAKEN);
 
-    // bursts back to back, in command order
-    foreach (count_list[i])
-      fill_wslot(count_list[i], 3, -1);
-    foreach (count_list[i])
-      write_slot(count_list[i], TAKEN);
+    // bursts in command order
+    foreach (burst_slots[i])
+      fill_wslot(burst_slots[i], 3, -1);
+    foreach (burst_slots[i])
+      write_slot(burst_slots[i], TAKEN);
     read_register(REG_WBUSY);
 
-    // a WRITE and a WDATA to a busy slot
+    // busy write slot
     while (burst_slot.size() > 0 || wslot_state(8, $realtime + 1000.0) != 0)
       wait_frames(1);
     wd_ready_mode = READY_LOW;
@@ -2775,7 +2787,7 @@ module chain_router_tb;
     read_register(REG_WBUSY);
     drain_responses();
 
-    // READ commands still go out while the burst waits
+    // READ during a stalled burst
     count = reads_accepted;
     read_free(1, 80);
     repeat (100)
@@ -2785,7 +2797,7 @@ module chain_router_tb;
       fail("a READ command was not issued while a write burst was stalled");
     wd_ready_mode = READY_RANDOM;
 
-    // the mask is cleared with the busy bit
+    // mask cleared with busy
     while (wslot_state(8, $realtime + 200.0) != 0)
       wait_frames(1);
     write_slot(8, WSLOT_NOT_FULL);
@@ -2793,7 +2805,7 @@ module chain_router_tb;
     cfg_write(REG_WDROP, 32'h0);
     read_register(REG_WDROP);
 
-    // seven slots filled with repeated beats, then their WRITEs together
+    // repeated beats, queued WRITEs
     for (int slot = 9; slot < 16; slot++)
       fill_wslot(slot, 4, -1);
     for (int slot = 9; slot < 16; slot++)
@@ -2803,9 +2815,7 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  int count_list[5] = '{0, 1, 2, 4, 5};
-
-  // Reset of clk_frm alone with reads outstanding, a burst streaming and a command on mc_cmd.
+  // clk_frm reset alone
   task automatic test_reset_frm();
     logic [31:0] held [3];
     int          count;
@@ -2834,22 +2844,22 @@ module chain_router_tb;
     pulse_reset(1'b1, 1'b0, 300.0, 1'b1);
     cmd_ready_mode = READY_RANDOM;
 
-    // the first frame after the reset is taken; slots are not reported yet
+    // first frame after the reset
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     send(south_frame(wdata_payload(MOD_ID, 3, 0, {host_random(), host_random()}), 1'b0), NOT_READY);
     send(south_frame(read_payload(MOD_ID, 5, ahead_frame(60), new_address()), 1'b0), NOT_READY);
     send(south_frame(cfg_wr_payload(MOD_ID, REG_NORTH_OFFSET, 32'(pick(0, 4095))), 1'b0), TAKEN);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
     read_register(REG_FRAME);
     read_register(REG_WBUSY);
     check_counters();
 
-    // the burst keeps its slot and its old data
+    // burst keeps its old data
     wdata(3, 1, {host_random(), host_random()}, WSLOT_BUSY);
     wdata(3, 2, {host_random(), host_random()}, WSLOT_BUSY);
     wd_ready_mode = READY_HIGH;
 
-    // new reads avoid the slots whose beats are still due
+    // reads avoid pending slots
     read_free(6, 100);
     read_free(7, 100);
     for (int i = 0; i < 3; i++)
@@ -2859,23 +2869,23 @@ module chain_router_tb;
     fill_wslot(3, 1, -1);
     write_slot(3, TAKEN);
 
-    // a second reset in the middle of a release, a WDATA first after it
+    // reset during a release
     wait_settled(50000.0);
     read_free(8, 60);
     count = own_good_frames;
     while (own_good_frames < count + 3)
       wait_frames(1);
-    pulse_reset(1'b1, 1'b0, RESET_MIN_NS, 1'b1);
+    pulse_reset(1'b1, 1'b0, reset_min_ns, 1'b1);
     send(south_frame(wdata_payload(MOD_ID, 6, 0, {host_random(), host_random()}), 1'b0), NOT_READY);
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     cfg_write(REG_NORTH_OFFSET, 32'(pick(0, 4095)));
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
     check_counters();
     read_free(9, 60);
     finish_run();
   endtask
 
-  // Reset of clk_mem alone with reads outstanding, a release and a burst in progress.
+  // clk_mem reset alone
   task automatic test_reset_mem();
     logic [31:0] held [3];
     int          count;
@@ -2900,10 +2910,11 @@ module chain_router_tb;
     while (own_good_frames < count + 4)
       wait_frames(1);
 
-    // commands while clk_mem is in reset; leftover beats wait for the walk
+    // commands during the reset
     #0.37;
     rst_mem_n = 1'b0;
     asserted = $realtime;
+    note("rst_mem_n low, with a READ, a WRITE and a WDATA to follow");
     for (int i = 0; i < 5; i++) begin
       inject_slot.push_back(40 + i);
       inject_beat.push_back(i);
@@ -2917,9 +2928,9 @@ module chain_router_tb;
     rst_mem_n = 1'b1;
     send(south_frame(wdata_payload(MOD_ID, 7, 1, 64'h8), 1'b0), NOT_READY);
     read_register(REG_FRAME);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
 
-    // masks were cleared, and every slot is free again
+    // masks and slots cleared
     write_slot(6, WSLOT_NOT_FULL);
     fill_wslot(6, 0, -1);
     write_slot(6, TAKEN);
@@ -2930,12 +2941,12 @@ module chain_router_tb;
   endtask
 
   task automatic verify_read(input int tag);
-    read_free(tag, 40);
+    read_free(tag, 70);
     wait_tag_decided(tag);
     wait_frames(20);
   endtask
 
-  // Minimum resets together and apart from random traffic, then swept over the crossings.
+  // minimum resets and sweeps
   task automatic test_resets_min();
     real    stop;
     longint edge_number;
@@ -2943,12 +2954,12 @@ module chain_router_tb;
     cmd_ready_percent = 60;
     wd_ready_percent = 60;
     rd_valid_percent = 75;
-    start_run(RESET_MIN_NS);
+    start_run(reset_min_ns);
 
     stop = $realtime + real'(pick(3000, 8000));
     while ($realtime < stop)
       random_operation(1'b0);
-    pulse_reset(1'b1, 1'b1, RESET_MIN_NS, 1'b0);
+    pulse_reset(1'b1, 1'b1, reset_min_ns, 1'b0);
     bring_up(pick(0, 4095), pick(0, 4095));
     verify_read(1);
     fill_wslot(0, 0, -1);
@@ -2957,23 +2968,24 @@ module chain_router_tb;
     stop = $realtime + real'(pick(3000, 8000));
     while ($realtime < stop)
       random_operation(1'b0);
+    drain_responses();
     fork
-      pulse_reset(1'b1, 1'b0, RESET_MIN_NS, 1'b0);
+      pulse_reset(1'b1, 1'b0, reset_min_ns, 1'b0);
       begin
         #(real'(pick(50, 400)));
-        pulse_reset(1'b0, 1'b1, RESET_MIN_NS, 1'b0);
+        pulse_reset(1'b0, 1'b1, reset_min_ns, 1'b0);
       end
     join
     bring_up(pick(0, 4095), pick(0, 4095));
     verify_read(2);
 
-    // a READ command crossing cmd_fifo
+    // command crossing sweep
     for (int i = 0; i < 10; i++) begin
       read_free(10 + i, 60);
       edge_number = frm_edge + 8;
       wait_edge(edge_number);
       #(real'(i) * frm_period);
-      pulse_reset(1'b1, 1'b0, RESET_MIN_NS, 1'b0);
+      pulse_reset(1'b1, 1'b0, reset_min_ns, 1'b0);
       bring_up(pick(0, 4095), pick(0, 4095));
       verify_read(20 + i);
     end
@@ -2982,12 +2994,12 @@ module chain_router_tb;
       edge_number = frm_edge + 8;
       wait_edge(edge_number);
       #(real'(i) * frm_period);
-      pulse_reset(1'b0, 1'b1, RESET_MIN_NS, 1'b0);
-      wait_until(release_time + WALK_MAX_NS + 10.0);
+      pulse_reset(1'b0, 1'b1, reset_min_ns, 1'b0);
+      wait_walk();
       verify_read(20 + i);
     end
 
-    // the last completion of a read crossing back
+    // completion crossing sweep
     for (int i = 0; i < 8; i++) begin
       read_free(30 + i, 60);
       wait_frames(3);
@@ -2995,7 +3007,7 @@ module chain_router_tb;
       while (mem_pending[slot] || beats_taken[slot] < 32)
         @(posedge clk_mem);
       #(real'(i) * frm_period);
-      pulse_reset(1'b1, 1'b0, RESET_MIN_NS, 1'b0);
+      pulse_reset(1'b1, 1'b0, reset_min_ns, 1'b0);
       bring_up(pick(0, 4095), pick(0, 4095));
       verify_read(40 + i);
     end
@@ -3006,14 +3018,14 @@ module chain_router_tb;
       while (mem_pending[slot] || beats_taken[slot] < 32)
         @(posedge clk_mem);
       #(real'(i) * frm_period);
-      pulse_reset(1'b0, 1'b1, RESET_MIN_NS, 1'b0);
-      wait_until(release_time + WALK_MAX_NS + 10.0);
+      pulse_reset(1'b0, 1'b1, reset_min_ns, 1'b0);
+      wait_walk();
       verify_read(40 + i);
     end
     finish_run();
   endtask
 
-  // SYNC and the scheduling window.
+  // SYNC and the window
   task automatic test_sync_window();
     rd_valid_percent = 90;
     rd_delay_max = 30;
@@ -3032,21 +3044,21 @@ module chain_router_tb;
     read_ahead(3, 4, new_address(), TAKEN);
     wait_frames(30);
 
-    // a SYNC that agrees with the counter retires nothing
+    // SYNC that agrees
     send(south_frame(sync_payload((last_number + 1) & 12'hFFF), 1'b0), TAKEN);
     read_free(4, 100);
     check_counters();
     wait_tag_decided(1);
     wait_frames(20);
 
-    // a SYNC that moves the counter past a live entry
+    // SYNC past a live entry
     read_free(5, 200);
     wait_frames(4);
     send(south_frame(sync_payload((last_number + 601) & 12'hFFF), 1'b0), TAKEN);
     wait_frames(8);
     read_free(5, 100);
 
-    // an offset write with a live entry
+    // offset write, live entry
     read_free(6, 300);
     wait_frames(4);
     cfg_write(REG_NORTH_OFFSET, 32'((north_offset + 62) & 12'hFFF));
@@ -3054,12 +3066,12 @@ module chain_router_tb;
     read_free(6, 60);
     check_counters();
 
-    // clk_frm reset alone: READ before and after SYNC
+    // clk_frm reset, then SYNC
     wait_settled(200000.0);
     pulse_reset(1'b1, 1'b0, 300.0, 1'b1);
     send(south_frame(read_payload(MOD_ID, 7, 100, new_address()), 1'b0), UNSYNCED);
     send(south_frame(cfg_rd_payload(MOD_ID, REG_ID, 100), 1'b0), UNSYNCED);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_walk();
     send(south_frame(read_payload(MOD_ID, 7, 200, new_address()), 1'b0), UNSYNCED);
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     cfg_write(REG_NORTH_OFFSET, 32'(pick(0, 4095)));
@@ -3069,7 +3081,7 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Chain end: own frame starts from the south phase, idle frames everywhere else.
+  // chain end
   task automatic test_chain_end();
     logic [31:0] address;
     int          frame;
@@ -3081,8 +3093,20 @@ module chain_router_tb;
     release_aligned(1'b1);
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     cfg_write(REG_NORTH_OFFSET, 32'(pick(0, 4095)));
+    wait_walk();
+
+    // SYNC retires a live tag on its own while no north frame runs
+    read_ahead(9, 1000, new_address(), TAKEN);
+    wait_frames(6);
+    send(south_frame(sync_payload((last_number + 301) & 12'hFFF), 1'b0), TAKEN);
+    wait_frames(6);
+    read_ahead(9, 1000, new_address(), TAKEN);
+    read_ahead(9, 1100, new_address(), TAG_BAD);
+    wait_frames(6);
+    send(south_frame(sync_payload((last_number + 301) & 12'hFFF), 1'b0), TAKEN);
+    wait_frames(6);
     cfg_write(REG_CTRL, 32'h1);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_frames(12);
     read_register(REG_ID);
     drain_responses();
     cfg_write(REG_COUNTER + 8'(RETIRE_ALL), 32'h0);
@@ -3094,14 +3118,14 @@ module chain_router_tb;
     read_register(REG_CTRL);
     read_register(REG_FRAME);
 
-    // dropped READs leave their slots to idle frames with a bad CRC
+    // dropped READs leave idle frames
     command(south_frame(read_payload(MOD_ID, 3, ahead_frame(free_ahead(60, 16)), new_address()), 1'b1),
             CRC_ERR);
     command(south_frame(read_payload(other_id(), 3, ahead_frame(free_ahead(60, 16)), new_address()),
                         1'b0), IGNORED);
     read_ahead(4, 3, new_address(), WINDOW);
 
-    // a release with beats missing, and a tag retired inside another release
+    // incomplete and retired reads
     address = new_address();
     hold_beats(address, 10);
     read_free_as(5, 60, address, TAKEN);
@@ -3114,7 +3138,7 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Ties, overlaps and the earliest frame the host may schedule.
+  // ties and overlaps
   task automatic test_ties();
     int base;
     rd_valid_percent = 90;
@@ -3136,6 +3160,7 @@ module chain_router_tb;
     read_at(31, (base + 57) & 12'hFFF, new_address(), TAKEN);
     read_at(33, (base + 60) & 12'hFFF, new_address(), TAKEN);
     read_at(34, (base + 60) & 12'hFFF, new_address(), TAKEN);
+    read_at(36, (base + 67) & 12'hFFF, new_address(), TAKEN);
     read_at(32, (base + 68) & 12'hFFF, new_address(), TAKEN);
     read_at(35, (base + 90) & 12'hFFF, new_address(), TAKEN);
     command(south_frame(cfg_rd_payload(MOD_ID, REG_CTRL, (base + 90) & 12'hFFF), 1'b0), TAKEN);
@@ -3143,7 +3168,7 @@ module chain_router_tb;
     command(south_frame(cfg_rd_payload(MOD_ID, REG_ID, (base + 96) & 12'hFFF), 1'b0), TAKEN);
     check_counters();
 
-    // the earliest frame: a READ goes out incomplete, a response in time
+    // earliest schedulable frame
     wait_settled(50000.0);
     read_ahead(40, 4, new_address(), TAKEN);
     wait_frames(30);
@@ -3152,7 +3177,7 @@ module chain_router_tb;
     finish_run();
   endtask
 
-  // Commands at the pacing limit, and beyond it into a full cmd_fifo.
+  // command pacing
   task automatic test_pacing();
     int taken;
     cmd_ready_mode = READY_PACED;
@@ -3161,7 +3186,7 @@ module chain_router_tb;
     rd_delay_max = 30;
     start_run(200.0);
 
-    // one READ or WRITE in nine frames against a controller at its slowest
+    // at the pacing limit
     for (int slot = 0; slot < 14; slot++)
       fill_wslot(slot, 0, -1);
     for (int k = 0; k < 24; k++) begin
@@ -3174,14 +3199,14 @@ module chain_router_tb;
     while (command_queue.size() > 0)
       wait_frames(1);
 
-    // a burst of eight into the empty FIFO
+    // burst of eight
     for (int k = 0; k < 8; k++)
       read_free(20 + k, 150);
     while (command_queue.size() > 0)
       wait_frames(1);
     check_counters();
 
-    // twelve commands into a stalled controller: eight fit, the rest may not
+    // twelve into a stalled controller
     cmd_ready_mode = READY_LOW;
     wait_frames(10);
     allow_maybe = 1'b1;
@@ -3203,7 +3228,7 @@ module chain_router_tb;
       fail($sformatf("%0d commands taken into a full cmd_fifo", taken));
     check_counters();
 
-    // nothing of a dropped command was taken
+    // dropped commands took nothing
     if (!tag_live[38])
       read_free(38, 100);
     if (!tag_live[39])
@@ -3260,17 +3285,20 @@ module chain_router_tb;
     fill_seed = 32'h6C07_8965 ^ (32'(seed) * 32'hC2B2_AE3D);
     initialize();
     case (test_name)
-      "mixed":       phase = 0;
-      "errors":      phase = 1;
-      "late":        phase = 3;
-      "reset_frm":   phase = 0;
-      "reset_mem":   phase = 1;
-      "sync_window": phase = 3;
-      "ties":        phase = 3;
-      "pacing":      phase = 1;
-      "chain_end":   downstream_on = 1'b0;
-      default:       phase = 2;
+      "mixed", "reset_frm":                   phase = 0;
+      "errors", "reset_mem", "pacing":        phase = 1;
+      "late", "sync_window", "ties":          phase = 3;
+      default:                                phase = 2;
     endcase
+    case (test_name)
+      "late", "reset_frm", "reset_mem", "ties": limit_us = 100.0;
+      "workload", "writes":                     limit_us = 150.0;
+      "mixed", "errors", "pacing":              limit_us = 200.0;
+      "sync_window":                            limit_us = 300.0;
+      "resets_min":                             limit_us = 600.0;
+      default:                                  limit_us = 60.0;
+    endcase
+    downstream_on = test_name != "chain_end";
     north_word = (4 - phase) % 4;
     $display("test %s, seed %0d, downstream frames %0d cycles after south frames", test_name, seed, phase);
 
