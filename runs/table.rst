@@ -50,3 +50,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      -
      - 31,001 synthesized, 38,335 placed
      - 643,843 cells, 56.7% utilization
+   * - route-1
+     - 8b1d1d6 with a local copy of the tree stage
+     - 48
+     - global route; detailed route stopped at a deprecated option (DRT-0509)
+     - +0.61 / +1.13 after global route
+     - 0
+     - repaired at the tree (186 buffers)
+     - 0
+     - not run
+     - 37,633 placed before the tree
+     -
+   * - route-2
+     - working tree after 8b1d1d6 (tree and route stages being committed)
+     - 48
+     - detailed route, extracted parasitics
+     - +1.24 / +1.44 (fast corner +4.58 / +3.69)
+     - 0
+     - slow +0.25 / +0.08, fast +0.08 / +0.03
+     - 0
+     - 0 router markers, 10 antenna violations
+     - 39,389 instances with 524 SRAM antenna diodes
+     - 58% utilization
