@@ -103,6 +103,7 @@ check_floorplan: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD)
 
+include flow/backend.mk
 include tests/tests.mk
 include model/murphi/model.mk
 include ci.mk

@@ -49,16 +49,35 @@ foreach domain {frm mem} {
   puts "clk_$domain tree root [$root($domain) getName]"
 }
 
-# ROOT BUFFERS
+# CONTROLLERS IN PLACE
 # The tree builder moves the driver of a root net to the middle of its sinks,
-# which left the controller's NAND2 driving 400 um of trunk. The controllers
-# are therefore fixed where they were placed, and a strong buffer beside each
-# mux output drives the trunk.
+# which left the controller's NAND2 driving 400 um of trunk, so the
+# controllers are fixed where they were placed.
 foreach inst [$block getInsts] {
   if {[regexp {^u_ctl_(frm|mem)\.} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
+# most 8 sinks and the trunk is buffered every 200 um.
+clock_tree_synthesis -clk_nets [list [$root(frm) getName] [$root(mem) getName]] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+report_cts -out_file [file join $reports cts_tree.txt]
+
+# ROOT BUFFERS
+# A buffer beside each mux output drives the wire to the top of the tree. It
+# goes in after the tree, because the tree builder skips a root net that a
+# buffer already drives (CTS-0105).
 foreach domain {frm mem} {
   foreach iterm [$root($domain) getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -69,31 +88,6 @@ foreach domain {frm mem} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clk_${domain}_root -net_name clk_${domain}_trunk
 }
-detailed_placement
-foreach domain {frm mem} {
-  set buffer [$block findInst clk_${domain}_root]
-  $buffer setPlacementStatus FIRM
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set trunk($domain) [[$iterm getNet] getName]
-    }
-  }
-}
-
-# CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
-# most 8 sinks and the trunk is buffered every 200 um.
-clock_tree_synthesis -clk_nets [list $trunk(frm) $trunk(mem)] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
-  -repair_clock_nets \
-  -apply_ndr none \
-  -dont_use_dummy_load
-report_cts -out_file [file join $reports cts_tree.txt]
 
 # Port budgets count from the mean clock arrival at the registers, which only
 # exists once the tree is built, so the constraints are read again now.
@@ -104,19 +98,65 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-set timing_report [open [file join $reports cts_timing.txt] w]
-puts $timing_report "after the tree, before repair"
-close $timing_report
-report_worst_slack -max -digits 3 >> [file join $reports cts_timing.txt]
-report_worst_slack -min -digits 3 >> [file join $reports cts_timing.txt]
+# Worst and total slack of each path group, at each corner, for setup and hold.
+proc report_slack {title file} {
+  set channel [open $file a]
+  puts $channel "$title\n"
+  puts $channel [format "%-6s %-6s %-14s %9s %11s %8s" corner check group wns_ns tns_ns failing]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      sta::redirect_string_begin
+      report_checks -path_delay $delay -scenes $corner -format end -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint
+      set text [sta::redirect_string_end]
+      set groups {}
+      foreach line [split $text \n] {
+        if {[regexp {group (\S+)\s*$} $line -> group]} {
+          lappend groups $group
+          set worst($group) ""
+          set total($group) 0.0
+          set failing($group) 0
+        } elseif {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+          if {$worst($group) eq "" || $slack < $worst($group)} {
+            set worst($group) $slack
+          }
+          if {$slack < 0} {
+            set total($group) [expr {$total($group) + $slack}]
+            incr failing($group)
+          }
+        }
+      }
+      foreach group $groups {
+        puts $channel [format "%-6s %-6s %-14s %9.3f %11.3f %8d" $corner $check $group $worst($group) \
+          $total($group) $failing($group)]
+      }
+    }
+  }
+  puts $channel ""
+  close $channel
+}
+
+set timing_file [file join $reports cts_timing.txt]
+file delete $timing_file
+report_slack "After the tree, before repair" $timing_file
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Hold is repaired to 50 ps beyond the uncertainty, to cover the step from
+# placement estimates to extracted parasitics.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_slack "After repair" $timing_file
+set channel [open $timing_file a]
+puts $channel "instances [llength [$block getInsts]]"
+close $channel
+report_design_area >> $timing_file
 
 write_db [file join $results 4_cts.odb]

@@ -130,9 +130,7 @@ repair_antennas sg13g2_antennanp -iterations 5
 check_antennas -report_file [file join $reports route_antenna.txt]
 
 # DETAILED ROUTE
-detailed_route -output_drc [file join $reports route_drc.rpt] \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc [file join $reports route_drc.rpt] -save_guide_updates -verbose 1
 check_antennas -report_file [file join $reports route_antenna.txt]
 
 # The router's patches are lost once parasitics are extracted, so the

@@ -25,15 +25,6 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # ONE MODE
 # Each mode is timed in an openroad session of its own, as sign-off does, and
 # prints one CLOCK line per domain for the session that started it.
@@ -121,7 +112,11 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         set inst [$iterm getInst]
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         if {[is_repeater $inst]} {
-          lappend pending [output_net $inst]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
         } elseif {[[$inst getMaster] isBlock]} {
           lappend macros $pin
         } elseif {[[$iterm getMTerm] getName] eq "CLK"} {

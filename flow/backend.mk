@@ -1,0 +1,64 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+
+.PHONY: cts route finish gds clock_report
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/final.gds $(BUILD)/layout.png
+gds: $(BUILD)/final.gds
+
+# STAMPS
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call fingerprint,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call fingerprint,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+
+$(STAMPS)/finish: $(BUILD)/5_route.odb FORCE
+	$(call fingerprint,flow/finish.tcl $(FLOW_COMMON) $<)
+
+# STAGES
+# The clock report after the tree is printed but does not stop the flow. The
+# final database is held to the limits by the clock_report target.
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || { tail -20 $(LOGS)/7_cts.log; exit 1; }
+	@cat $(REPORTS)/cts_timing.txt
+	-CLOCK_REPORT_DB=$@ CLOCK_REPORT_DIR=$(REPORTS)/cts $(OPENROAD) scripts/clock_report.tcl
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/8_route.log 2>&1 || { tail -20 $(LOGS)/8_route.log; exit 1; }
+	@grep -h -A12 "Final congestion report" $(LOGS)/8_route.log > $(REPORTS)/route_overflow.txt
+	@echo "detailed route markers: $$(grep -c 'violation type' $(REPORTS)/route_drc.rpt || true)" >> $(REPORTS)/route_overflow.txt
+	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/route_timing.txt
+
+$(BUILD)/final.odb: $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	@cat $(REPORTS)/finish.txt
+
+# GDS
+# KLayout reads the LEFs that a .lyt names relative to the DEF's folder, and
+# drops the signal vias with only a warning when they are not found. The .lyt
+# is therefore written afresh beside the DEF, and both paths are resolved
+# through the build link, as the generator resolves them.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/final.def -rd out_file=$@ \
+	  -rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
+	  -rd seal_file= -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/10_gds.log 2>&1 || { tail -20 $(LOGS)/10_gds.log; rm -f $@; exit 1; }
+	@grep -i "warn\|error" $(LOGS)/10_gds.log || true
+
+$(BUILD)/layout.png: $(BUILD)/final.odb
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd png_file=$@ \
+	  -r scripts/layout_image.py > $(LOGS)/10_layout_image.log 2>&1 || { tail -20 $(LOGS)/10_layout_image.log; exit 1; }
+
+# CLOCK REPORT
+# Skew and insertion per domain in every mode, on the final database unless
+# CLOCK_REPORT_DB names another one.
+clock_report: $(BUILD)/final.odb
+	$(OPENROAD) scripts/clock_report.tcl
