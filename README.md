@@ -6,7 +6,7 @@
 
 The picture is the placed design of run place-48 (commit 768edfc): read macros west, write macros east, standard cells in the band between the rows.
 
-**Status: not signed off.** The design is placed at full size; clock trees, routing, GDS and a whole `signoff` run have not completed yet. See "Open" below.
+**Status: not signed off.** The full-size design is routed (run route-2) with setup and hold met at both corners in the flow's own timer; fill, GDS and a whole `signoff` run have not completed yet. See "Open" below.
 
 ## Targets and results
 
@@ -15,16 +15,22 @@ The picture is the placed design of run place-48 (commit 768edfc): read macros w
 | read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in `signoff --only lock,design,bench`, 768edfc |
 | south pass-through latency | <= 3 cycles | 3 | same |
 | north pass-through latency | <= 4 cycles | 4 | same |
-| placed cells | about 31,000 | 31,001 synthesized, 36,621 placed | place-48 rerun, 768edfc plus uncommitted flow edits (see runs/) |
+| placed cells | about 31,000 | 30,995 synthesized, 37,633 placed | route-2 (see runs/route.rst) |
 | utilization at floorplan | 56% | 56.1% | place-48, 768edfc |
 | aspect ratio | 1.5:1 | 2302 x 1535 um (1.50) | place-48 |
 | setup, clk_frm, slow corner, placed | within 5% of 10 ns | WNS +1.00 ns | place-48 |
 | setup, clk_mem, slow corner, placed | within 5% of 11.111 ns | WNS +1.51 ns | place-48 |
-| setup and hold, every mode and corner, routed | >= 0 | not run | |
-| skew per domain, every mode | <= 0.6 ns | not run | |
-| insertion from the port | <= 2.7 ns | not run | |
+| setup, routed, func, slow corner (flow's timer) | >= 0 | +1.24 ns clk_frm, +1.44 ns clk_mem | route-2 |
+| hold, routed, func, fast corner (flow's timer) | >= 0 | +0.08 ns clk_frm, +0.03 ns clk_mem | route-2 |
+| setup and hold in every mode and corner, by `signoff` | >= 0 | not run | |
+| skew per domain, every mode | <= 0.6 ns | 0.23 ns clk_frm, 0.36 ns clk_mem (estimated parasitics) | route-2 tree, `scripts/clock_report.tcl` |
+| insertion from the port | <= 2.7 ns | 2.62 ns clk_frm, 2.55 ns clk_mem | same |
+| router markers | 0 | 0 | route-2 |
+| antenna | 0 | 10 violations | route-2 |
 | static IR drop per rail | <= 1.5% (block share of 3%) | not run | |
 | DRC, LVS | clean | not run | |
+| mutants | 85% of 30, 70% of 20 | 70% of 30 (fails) | `signoff --only coverage,mutants` at ef79da9 |
+| coverage | 90% lines and branches | pass | same run |
 | clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` |
 | no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` |
 | protocol models | no error | pass, about 2.1 M and 1.6 M states | `make -f model/murphi/model.mk model` |
@@ -54,13 +60,14 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 - Specification, interface and review table, with both review rounds entered and their covers named.
 - RTL of every unit at full size. N_TAGS is 48, set from the first synthesis (34,810 cells at 64 tags).
-- The bench's workload run passes in `signoff run --only lock,design,bench` and meets the three locked goals.
+- All twelve bench runs pass in `signoff run --only lock,design,bench` (29 s together) and meet the three locked goals. Coverage passes.
+- Clock trees within the skew and insertion limits in all three modes, and a routed database with no router markers (route-2).
 - Placement at the slow corner within the 5% bar on both clocks.
 
 ## Open
 
-- Clock trees, routing, fill and GDS: the stage scripts are being brought up; no routed database exists yet.
+- Fill, final views and GDS of the routed database; 10 antenna violations after detailed routing.
 - A whole `signoff run`: not run, so timing in every mode and corner, skew, insertion, power, IR drop, DRC and LVS are unmeasured.
 - Placed cells are 36,621 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 and tie cells for the reset pins of data flops.
-- The bench has more runs than design.json lists yet; only the workload run has been judged by `signoff`.
-- Mutants and coverage have not been run.
+- Mutants: 21 of 30 caught, against 85%. The survivors sit mostly in test-mode logic that the functional bench never drives.
+- The timing figures of route-2 come from the flow's own timer in func mode; `signoff` has not timed the routed design in any mode.
