@@ -13,9 +13,9 @@ ci-checks:
 	python3 model/chain_router_model.py
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 
-ci-flow: $(BUILD)/3_1_global.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD)/3_1_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb --out $(CI_OUT)/early
+ci-flow: $(BUILD)/3_place.odb
+	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
 
 # FULL SIGN-OFF
 signoff: finish

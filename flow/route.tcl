@@ -131,7 +131,15 @@ check_antennas -report_file [file join $reports route_antenna.txt]
 
 # DETAILED ROUTE
 detailed_route -output_drc [file join $reports route_drc.rpt] -save_guide_updates -verbose 1
-check_antennas -report_file [file join $reports route_antenna.txt]
+
+# The detailed wires differ from the guides, so a few nets break the antenna
+# rule again. Diodes go on them and the router mends them, for up to three rounds.
+set round 0
+while {[check_antennas -report_file [file join $reports route_antenna.txt]] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc [file join $reports route_drc.rpt] -save_guide_updates -verbose 1
+  incr round
+}
 
 # The router's patches are lost once parasitics are extracted, so the
 # database is written first.
