@@ -146,6 +146,14 @@ report_slack "After the tree, before repair" $timing_file
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
+# Shift paths run from flop to flop along the chains with little logic, so
+# hold is repaired in shift mode too, then the functional constraints return.
+read_constraints flow/sdc/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05
+read_constraints flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -44,7 +44,13 @@ puts "tie cells removed: $ties_removed"
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so test_mode and scan_en get theirs by name.
-buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# The clock ports get a buffer of their own, which keeps the block's port
+# pins off the clock gates and the controllers' own flops.
+foreach port {clk_frm clk_mem} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
@@ -54,7 +60,7 @@ foreach port {test_mode scan_en} {
 # repair, so the case is lifted while the fanout limit is repaired.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
