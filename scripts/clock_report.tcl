@@ -21,6 +21,12 @@ foreach {variable name} {skew_limit CLOCK_SKEW_LIMIT insertion_limit CLOCK_INSER
   }
 }
 
+set output_dir [file join [file dirname $database] reports]
+if {[info exists ::env(CLOCK_REPORT_DIR)]} {
+  set output_dir $::env(CLOCK_REPORT_DIR)
+}
+file mkdir $output_dir
+
 proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -47,7 +53,11 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     }
   }
   if {$routed} {
+    # The timer sees the extracted parasitics only once they are read back from SPEF.
+    set spef [file join $output_dir clock_report_$mode.spef]
     extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
   } else {
     estimate_parasitics -placement
@@ -57,6 +67,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
   set ::clock_tree_built 1
   read_sdc flow/sdc/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # Pin arrivals crash the timer unless the graph has been built first.
+  sta::find_timing 1
 
   # Tree roots, found backwards from the register clock pins through the
   # repeaters to the first cell of a clock controller.
@@ -111,6 +124,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         }
         set inst [$iterm getInst]
         set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
         if {[is_repeater $inst]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -167,11 +183,6 @@ if {![file exists $database]} {
   puts "FAIL clock_report: $database is missing"
   exit 1
 }
-set output_dir [file join [file dirname $database] reports]
-if {[info exists ::env(CLOCK_REPORT_DIR)]} {
-  set output_dir $::env(CLOCK_REPORT_DIR)
-}
-file mkdir $output_dir
 set threads 8
 if {[info exists ::env(NUM_THREADS)]} {
   set threads $::env(NUM_THREADS)
