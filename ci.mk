@@ -18,7 +18,7 @@ ci-flow: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
 
 # FULL SIGN-OFF
-signoff: finish
+signoff: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
-	$(OPENROAD) scripts/clock_report.tcl
+	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	signoff run $(SIGNOFF_CONFIG)

@@ -62,3 +62,25 @@ $(BUILD)/layout.png: $(BUILD)/final.odb
 # CLOCK_REPORT_DB names another one.
 clock_report: $(BUILD)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl
+
+# ECO
+# The last setup and shift-hold misses are mended on the routed database,
+# timed with sign-off's own extraction of final.odb.
+.PHONY: eco
+eco: $(BUILD)/eco/final.gds
+
+$(BUILD)/signoff_spef/slow_1p08V_125C.spef: $(BUILD)/final.gds
+	signoff run signoff/chain_router.toml -D run=$(BUILD) --only parasitics --out $(BUILD)/signoff_pre
+	@mkdir -p $(BUILD)/signoff_spef
+	cp $(BUILD)/signoff_pre/parasitics/*.spef $(BUILD)/signoff_spef/
+
+$(STAMPS)/eco: $(BUILD)/signoff_spef/slow_1p08V_125C.spef FORCE
+	$(call fingerprint,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $<)
+
+$(BUILD)/eco/final.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }
+	@cat $(REPORTS)/eco/before.txt $(REPORTS)/eco/after.txt | grep -A4 "^group"
+
+$(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
+	cp $(BUILD)/synth.v $(BUILD)/eco/synth.v
+	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(DESIGN) $(BUILD)/eco/final.def $@

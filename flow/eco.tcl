@@ -1,0 +1,72 @@
+source flow/open.tcl
+
+read_db [file join $results final.odb]
+
+# CORNERS
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach master $macro_masters {
+    read_liberty -corner $corner $macro_lib($corner,$master)
+  }
+}
+set ::clock_tree_built 1
+read_constraints flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+# The parasitics are sign-off's own extraction of final.odb, with maximum RC at
+# the slow corner and minimum at the fast one, copied by the make rule.
+read_spef -corner slow [file join $results signoff_spef slow_1p08V_125C.spef]
+read_spef -corner fast [file join $results signoff_spef fast_1p32V_m40C.spef]
+
+set block [ord::get_db_block]
+set eco_reports [file join $reports eco]
+file mkdir $eco_reports
+report_clock_slack [file join $eco_reports before.txt]
+
+remove_fillers
+global_route -start_incremental
+
+# SETUP
+# The tracker's slot table missed by up to 0.22 ns at the slow corner after
+# extraction, on the fan-out from the free list to the 48 entries.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+
+# SHIFT HOLD
+# In shift mode both sides of each Gray pointer crossing run on clk_scan, and
+# the pointer flop sits beside its synchronizer, so the first stages missed hold
+# by up to 26 ps at the fast corner. A delay cell goes in front of each one.
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![regexp {_gray_sync\\?\[[0-9]+\\?\]\.u_sync\.stage1} [$inst getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [sta::find_pin "[$inst getName]/D"] \
+    -buffer_name [string map {. _ [ _ ] _ $ _} [$inst getName]]_hold -net_name [string map {. _ [ _ ] _ $ _} [$inst getName]]_hold_net
+  incr delayed
+}
+puts "synchronizer first stages delayed: $delayed"
+
+# Locking the routed cells left no legal site for the delay cells beside the
+# synchronizers (DPL-0036), so neighbours may move a little.
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc [file join $eco_reports route_drc.rpt] -verbose 1
+check_antennas -report_file [file join $eco_reports antenna.txt]
+
+# VIEWS
+set eco_results [file join $results eco]
+file mkdir $eco_results
+write_db [file join $eco_results final.odb]
+write_def [file join $eco_results final.def]
+write_verilog [file join $eco_results final.v]
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+report_clock_slack [file join $eco_reports after.txt]
