@@ -72,3 +72,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 router markers, 10 antenna violations
      - 39,389 instances with 524 SRAM antenna diodes
      - 58% utilization
+   * - route-3, full-1
+     - 9e0e38e, back-end scripts being edited
+     - 48
+     - GDS; whole sign-off run
+     - -0.222 (sign-off, slow, max RC) / clk_mem met
+     - -1.508
+     - shift fast -0.026, func fast +0.041
+     - 0
+     - 0 DRC, LVS clean, 0 router markers
+     - 39,843 placed
+     - 57.8% utilization
