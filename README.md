@@ -2,38 +2,39 @@
 
 `chain_router` is the link and buffer block of a spacecraft recorder's memory-module buffer chip, in IHP SG13G2. It repeats southbound frames from the host down the module chain, terminates the commands and write data addressed to its module, hands them to the local SDRAM controller, buffers the controller's out-of-order read data in four two-port SRAMs, and merges it into the northbound frames in the slots that the host scheduled. Two more SRAMs hold write data. It runs on a 100 MHz frame clock (`clk_frm`) and a 90 MHz memory clock (`clk_mem`), with a 25 MHz scan clock and three modes (func, shift, capture).
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed design of run place-48 (commit 768edfc): read macros west, write macros east, standard cells in the band between the rows.
+The picture is the routed design of run route-3: read macros west, write macros east, standard cells in the band between the rows.
 
-**Status: not signed off.** The full-size design is routed (run route-2) with setup and hold met at both corners in the flow's own timer; fill, GDS and a whole `signoff` run have not completed yet. See "Open" below.
+**Status: not signed off.** The full-size design is routed and streamed to GDS, and a whole `signoff` run (full-1, see runs/signoff-1.rst) passed DRC, LVS, routing, antenna, IR drop, power, crossings, equivalence, gate-level simulation, mutants and coverage, but missed setup by 0.22 ns at the slow corner and hold by 26 ps in shift mode at the fast corner. The ECO stage mends those on the routed database; its sign-off run (full-eco) had not finished when this was written. See "Open" below.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+Figures from `signoff` are from run full-1 unless the row says otherwise.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in `signoff --only lock,design,bench`, 768edfc |
-| south pass-through latency | <= 3 cycles | 3 | same |
-| north pass-through latency | <= 4 cycles | 4 | same |
-| placed cells | about 31,000 | 30,995 synthesized, 37,633 placed | route-2 (see runs/route.rst) |
-| utilization at floorplan | 56% | 56.1% | place-48, 768edfc |
-| aspect ratio | 1.5:1 | 2302 x 1535 um (1.50) | place-48 |
-| setup, clk_frm, slow corner, placed | within 5% of 10 ns | WNS +1.00 ns | place-48 |
-| setup, clk_mem, slow corner, placed | within 5% of 11.111 ns | WNS +1.51 ns | place-48 |
-| setup, routed, func, slow corner (flow's timer) | >= 0 | +1.24 ns clk_frm, +1.44 ns clk_mem | route-2 |
-| hold, routed, func, fast corner (flow's timer) | >= 0 | +0.08 ns clk_frm, +0.03 ns clk_mem | route-2 |
-| setup and hold in every mode and corner, by `signoff` | >= 0 | not run | |
-| skew per domain, every mode | <= 0.6 ns | 0.23 ns clk_frm, 0.36 ns clk_mem (estimated parasitics) | route-2 tree, `scripts/clock_report.tcl` |
-| insertion from the port | <= 2.7 ns | 2.62 ns clk_frm, 2.55 ns clk_mem | same |
-| router markers | 0 | 0 | route-2 |
-| antenna | 0 | 10 violations | route-2 |
-| static IR drop per rail | <= 1.5% (block share of 3%) | not run | |
-| DRC, LVS | clean | not run | |
-| mutants | 85% of 30, 70% of 20 | 70% of 30 (fails) | `signoff --only coverage,mutants` at ef79da9 |
-| coverage | 90% lines and branches | pass | same run |
-| clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` |
-| no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` |
-| protocol models | no error | pass, about 2.1 M and 1.6 M states | `make -f model/murphi/model.mk model` |
+| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | full-1, bench `test=workload` |
+| south pass-through latency | <= 3 cycles | 3 | full-1 |
+| north pass-through latency | <= 4 cycles | 4 | full-1 |
+| placed cells | about 31,000 | 31,141 synthesized, 39,843 placed | full-1 |
+| utilization | 56% at floorplan | 56.1% at floorplan, 57.8% placed | place-48, full-1 |
+| aspect ratio | 1.5:1 | 2302 x 1535 um core (1.50) | place-48 |
+| setup, every mode, slow corner | >= 0 | -0.222 ns (func and capture, clk_frm, 14 endpoints); shift +4.79 ns | full-1 |
+| setup, fast and typical corners | >= 0 | +3.71 / +2.76 ns | full-1 |
+| hold, func and capture | >= 0 | +0.041 ns (fast) | full-1 |
+| hold, shift | >= 0 | -0.026 ns fast, -0.002 ns typical (Gray synchronizers) | full-1 |
+| skew per domain, every mode | <= 0.6 ns | 0.25 ns clk_frm, 0.18 ns clk_mem | `scripts/clock_report.tcl` on route-3 |
+| insertion from the port | <= 2.7 ns | 2.32 ns clk_frm (2.34 in shift), 2.08 ns clk_mem | same |
+| static IR drop per rail | <= 1.5% (block share of 3%) | 0.094% (1.1 mV), fed over all top straps | full-1 |
+| power on the workload | | 51.7 mW | full-1 |
+| DRC, LVS | clean | clean (0 DRC markers) | full-1 |
+| router markers, antenna | 0 | 0, 0 | full-1 |
+| mutants | 85% of 30, 70% of 20 | pass (83.3% by the main bench alone) | full-1, with the test-mode bench |
+| coverage | 90% lines and branches | pass | full-1 |
+| clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make ctl-sim` |
+| no unknown control output after reset | none | pass | `make xsim` |
+| protocol models | no error | pass, about 2.1 M and 1.6 M states | `make model` |
 
 ## Using it
 
@@ -58,16 +59,18 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Closed
 
-- Specification, interface and review table, with both review rounds entered and their covers named.
+- Specification, interface, integration notes and the review table, with both review rounds entered and their covers named.
 - RTL of every unit at full size. N_TAGS is 48, set from the first synthesis (34,810 cells at 64 tags).
-- All twelve bench runs pass in `signoff run --only lock,design,bench` (29 s together) and meet the three locked goals. Coverage passes.
-- Clock trees within the skew and insertion limits in all three modes, and a routed database with no router markers (route-2).
-- Placement at the slow corner within the 5% bar on both clocks.
+- All twelve bench runs and the test-mode bench pass in `signoff`, and meet the three locked goals. Coverage and mutants pass.
+- A routed, streamed design in which DRC, LVS, routing, antenna, grid, IR drop, power, crossings, structure, equivalence and gate-level simulation pass in a whole `signoff` run.
+- Clock trees within the skew and insertion limits in all three modes.
 
 ## Open
 
-- Fill, final views and GDS of the routed database; 10 antenna violations after detailed routing.
-- A whole `signoff run`: not run, so timing in every mode and corner, skew, insertion, power, IR drop, DRC and LVS are unmeasured.
-- Placed cells are 36,621 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 and tie cells for the reset pins of data flops.
-- Mutants: 21 of 30 caught, against 85%. The survivors sit mostly in test-mode logic that the functional bench never drives.
-- The timing figures of route-2 come from the flow's own timer in func mode; `signoff` has not timed the routed design in any mode.
+- Setup at the slow corner (-0.22 ns) and hold in shift mode (-26 ps) in full-1; the ECO stage addresses both, and its sign-off run is the next result to read.
+- runs/signoff.csv: no whole run has been recorded with `--record` yet.
+- Placed cells are 39,843 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 (scan enable, resets, clock trees) and hold buffers.
+- The flow's own timer extracts with nominal RC, so it reads about 0.65 ns more setup slack than sign-off at the slow corner; only the ECO uses sign-off's parasitics.
+- The IR figure uses the block pins as the feed; the chip top's bump plan is not known.
+- A LEF abstract and Liberty views of the block are not written.
+- The scan chains are stitched and counted, but no shift simulation through every chain has been run on the netlist.
