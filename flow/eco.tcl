@@ -43,8 +43,10 @@ foreach inst [$block getInsts] {
   if {![regexp {_gray_sync\\?\[[0-9]+\\?\]\.u_sync\.stage1} [$inst getName]]} {
     continue
   }
+  # Plain names: an escaped bracket in a new net name breaks the SPEF reader.
+  set base [string map {\\ "" . _ [ _ ] _ $ _} [$inst getName]]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [sta::find_pin "[$inst getName]/D"] \
-    -buffer_name [string map {. _ [ _ ] _ $ _} [$inst getName]]_hold -net_name [string map {. _ [ _ ] _ $ _} [$inst getName]]_hold_net
+    -buffer_name ${base}_hold -net_name ${base}_hold_net
   incr delayed
 }
 puts "synchronizer first stages delayed: $delayed"
