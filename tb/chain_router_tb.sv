@@ -366,6 +366,7 @@ module chain_router_tb;
   real    release_time = NEVER;   // both pins high since
   int     frm_epoch = 0;
   bit     checking = 1'b0;
+  bit     pins_only = 1'b0;       // model and link drivers off for the test-mode epilogue
 
   function automatic real frm_time(input longint edge_number);
     return frm_edge_time + real'(edge_number - frm_edge) * frm_period;
@@ -1463,10 +1464,12 @@ module chain_router_tb;
   endfunction
 
   always @(negedge clk_frm) begin
-    drive_south();
-    drive_north();
-    if (south_word == 1)
-      -> frame_started;
+    if (!pins_only) begin
+      drive_south();
+      drive_north();
+      if (south_word == 1)
+        -> frame_started;
+    end
   end
 
   // LINK MONITORS
@@ -1637,7 +1640,7 @@ module chain_router_tb;
         checking = 1'b1;
       end
     end
-    if (checking) begin
+    if (checking && !pins_only) begin
       monitor_south();
       monitor_north();
     end
@@ -1928,7 +1931,7 @@ module chain_router_tb;
         crossing_rise_edges = -1;
       end
     end
-    if (checking)
+    if (checking && !pins_only)
       monitor_memory();
   end
 
@@ -2360,6 +2363,14 @@ module chain_router_tb;
     early_by_address[address] = early;
   endfunction
 
+  // let more beats of a held read through, the rest still held
+  function automatic void release_some_beats(input logic [31:0] address, input int early);
+    early_by_address[address] = early;
+    for (int slot = 0; slot < read_slots; slot++)
+      if (job_active[slot] && job_address[slot] == address)
+        job_early[slot] = early;
+  endfunction
+
   // RESETS
   // The clk_frm pin rises so that the domain leaves reset on the edge that starts a south frame,
   // and the frame sent next is the first one taken.
@@ -2435,11 +2446,77 @@ module chain_router_tb;
     end
     $display("test %s: %0d own frames good, %0d reads and %0d bursts at the controller, %0d responses",
              test_name, own_good_frames, reads_accepted, bursts_done, responses_seen);
+    if (test_name == "reset_frm")
+      reset_bypass();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  endtask
+
+  // TEST-MODE RESET BYPASS
+  // Capture pulses reach clk_frm on the seventh and eighth edge after scan_en falls. The
+  // recorded bit k is sbo_sof after pin edge k + 1.
+  task automatic wait_clocks_low();
+    while (clk_frm || clk_mem)
+      #0.1;
+  endtask
+
+  task automatic capture_frm(input bit first_sof, input bit later_sof, output logic [11:0] seen);
+    logic [31:0] word;
+    test_cap_frm = 1'b1;
+    wait_clocks_low();
+    scan_en = 1'b1;
+    #40.0;
+    wait_clocks_low();
+    scan_en = 1'b0;
+    for (int k = 1; k <= 12; k++) begin
+      sbi_sof = k == 7 ? first_sof : later_sof;
+      word = host_random();
+      sbi_data = word[23:0];
+      @(posedge clk_frm);
+      #1.0;
+      seen[k - 1] = sbo_sof;
+      @(negedge clk_frm);
+    end
+  endtask
+
+  // The reset pulse comes while the domain clock is stopped, so only the bypass can release the
+  // domain. Start markers held in the repeater must be cleared by the pulse.
+  task automatic reset_bypass();
+    logic [11:0] seen;
+    pins_only = 1'b1;
+    nbi_sof = 1'b0;
+    wait_clocks_low();
+    test_mode = 1'b1;
+    capture_frm(1'b1, 1'b1, seen);
+
+    wait_clocks_low();
+    rst_frm_n = 1'b0;
+    #1.0;
+    if (sbo_data !== '0 || sbo_sof !== 1'b0 || nbo_data !== '0 || nbo_sof !== 1'b0)
+      fail("links not cleared at once by rst_frm_n in test mode");
+    #(reset_min_ns);
+    wait_clocks_low();
+    rst_frm_n = 1'b1;
+
+    capture_frm(1'b1, 1'b0, seen);
+    if (seen !== '0)
+      fail($sformatf("sbo_sof %b in the capture after a reset in test mode", seen));
+
+    sbi_sof = 1'b0;
+    wait_clocks_low();
+    test_mode = 1'b0;
+    test_cap_frm = 1'b0;
+    @(posedge clk_frm);
+    #1.0;
+    if (sbo_sof !== 1'b1)
+      fail("the start marker taken on the first capture pulse did not reach sbo_sof");
+    @(posedge clk_frm);
+    #1.0;
+    if (sbo_sof !== 1'b0)
+      fail("sbo_sof high on the second functional edge after the capture");
   endtask
 
   // TESTS
@@ -2745,8 +2822,98 @@ module chain_router_tb;
     wait_tag_decided(20);
     read_free(22, 60);
     release_beats(address, $realtime + 500.0);
+
+    // release with no beat returned
+    wait_settled(100000.0);
+    address = new_address();
+    hold_beats(address, 0);
+    read_free_as(8, 60, address, TAKEN);
+    wait_tag_decided(8);
+    wait_frames(20);
+    release_beats(address, $realtime);
+
+    deep_slots();
     check_counters();
     finish_run();
+  endtask
+
+  // High read slots, held by reads released far ahead. Each step checks the slot that the next
+  // READ takes, so a slot that frees early or never frees shows on mc_cmd.
+  int          spare_tags[3] = '{44, 46, 47};
+  logic [31:0] held_addresses[14];
+
+  task automatic deep_slots();
+    logic [31:0] address;
+    int          tag;
+    wait_settled(100000.0);
+    for (tag = 0; tag < 42; tag++)
+      read_free(tag, 1200 + 16 * tag);
+    wait_frames(3);
+    for (tag = 0; tag < 42; tag++)
+      if (tag_slot[tag] != tag)
+        fail($sformatf("scenario: tag %0d holds slot %0d, not its own number", tag, tag_slot[tag]));
+
+    // waiting slot and a beat before its last
+    address = new_address();
+    hold_beats(address, 16);
+    read_free_as(42, 60, address, TAKEN);
+    wait_frames(3);
+    if (tag_slot[42] != 42)
+      fail($sformatf("scenario: tag 42 holds slot %0d", tag_slot[42]));
+    wait_tag_decided(42);
+    release_some_beats(address, 31);
+    while (beats_taken[42] < 31)
+      wait_frames(1);
+    wait_until($realtime + REPORT_NS);
+    read_free(43, 500);
+    wait_frames(3);
+    if (tag_slot[43] != 43)
+      fail($sformatf("scenario: tag 43 holds slot %0d while slot 42 waits", tag_slot[43]));
+    release_beats(address, $realtime);
+    while (mem_pending[42])
+      wait_frames(1);
+    wait_until(slot_last_beat[42] + REPORT_NS + 50.0);
+    read_free(42, 500);
+
+    // slot freed after its release
+    read_free(44, 60);
+    wait_frames(3);
+    if (tag_slot[44] != 44)
+      fail($sformatf("scenario: tag 44 holds slot %0d", tag_slot[44]));
+    wait_tag_decided(44);
+    wait_until(latest(slot_base[44] + slot_delta[44], slot_last_beat[44] + REPORT_NS) + 50.0);
+    read_free(45, 500);
+    wait_frames(3);
+    if (tag_slot[45] != 44)
+      fail($sformatf("scenario: tag 45 holds slot %0d, not the released slot 44", tag_slot[45]));
+
+    // Slots 45 to 58 wait on held beats, so that the next READ takes slot 59. Its stray beat
+    // after the 32nd must be dropped.
+    for (int step = 0; step < 14; step++) begin
+      tag = spare_tags[step % 3];
+      wait_tag_decided(tag);
+      held_addresses[step] = new_address();
+      hold_beats(held_addresses[step], 0);
+      read_free_as(tag, 60, held_addresses[step], TAKEN);
+    end
+    for (int k = 0; k < 3; k++)
+      wait_tag_decided(spare_tags[k]);
+    wait_frames(4);
+    read_free(44, 60);
+    wait_frames(3);
+    if (tag_slot[44] != 59)
+      fail($sformatf("scenario: tag 44 holds slot %0d, not slot 59", tag_slot[44]));
+    wait (job_active[59]);
+    while (mem_pending[59])
+      wait_frames(1);
+    wait_frames(2);
+    inject_slot.push_back(59);
+    inject_beat.push_back(7);
+    inject_data.push_back(64'h0BAD_0BAD_5117_0059);
+    while (inject_slot.size() > 0 || rd_presenting)
+      wait_frames(1);
+    for (int step = 0; step < 14; step++)
+      release_beats(held_addresses[step], $realtime);
   endtask
 
   int burst_slots[5] = '{0, 1, 2, 4, 5};
@@ -3066,6 +3233,13 @@ module chain_router_tb;
     read_free(6, 60);
     check_counters();
 
+    // WINDOW saturation
+    cfg_write(REG_COUNTER + 8'(WINDOW), 32'h0);
+    for (int k = 0; k < 65540; k++)
+      send(south_frame(read_payload(MOD_ID, 2, ahead_frame(3000), new_address()), 1'b0), WINDOW);
+    wait_frames(4);
+    check_counters();
+
     // clk_frm reset, then SYNC
     wait_settled(200000.0);
     pulse_reset(1'b1, 1'b0, 300.0, 1'b1);
@@ -3291,10 +3465,11 @@ module chain_router_tb;
       default:                                phase = 2;
     endcase
     case (test_name)
-      "late", "reset_frm", "reset_mem", "ties": limit_us = 100.0;
+      "reset_frm", "reset_mem", "ties":         limit_us = 100.0;
+      "late":                                   limit_us = 300.0;
       "workload", "writes":                     limit_us = 150.0;
       "mixed", "errors", "pacing":              limit_us = 200.0;
-      "sync_window":                            limit_us = 300.0;
+      "sync_window":                            limit_us = 4000.0;
       "resets_min":                             limit_us = 600.0;
       default:                                  limit_us = 60.0;
     endcase
