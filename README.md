@@ -30,8 +30,8 @@ Figures from `signoff` are from run full-1 unless the row says otherwise.
 | power on the workload | | 51.7 mW | full-1 |
 | DRC, LVS | clean | clean (0 DRC markers) | full-1 |
 | router markers, antenna | 0 | 0, 0 | full-1 |
-| mutants | 85% of 30, 70% of 20 | pass (83.3% by the main bench alone) | full-1, with the test-mode bench |
-| coverage | 90% lines and branches | pass | full-1 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (26 of 30 by the main bench alone) | `signoff --only coverage,mutants` at 62f5ffe |
+| coverage | 90% lines and branches | 100% lines, 100% branches | same run |
 | clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make ctl-sim` |
 | no unknown control output after reset | none | pass | `make xsim` |
 | protocol models | no error | pass, about 2.1 M and 1.6 M states | `make model` |
