@@ -51,6 +51,31 @@ foreach inst [$block getInsts] {
 }
 puts "synchronizer first stages delayed: $delayed"
 
+# The tester launches scan_in at the clk_scan edge, and the first flop of a
+# chain can sit beside its pin, so each chain head gets a delay cell too.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set heads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set driver [$iterm getInst]
+    foreach out [$driver getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend heads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          }
+        }
+      }
+    }
+  }
+  set base [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $heads -buffer_name ${base}_hold -net_name ${base}_hold_net
+  incr delayed
+}
+puts "delay cells placed: $delayed"
+
 # Locking the routed cells left no legal site for the delay cells beside the
 # synchronizers (DPL-0036), so neighbours may move a little.
 detailed_placement
