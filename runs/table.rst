@@ -83,3 +83,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 router markers
      - 39,843 placed
      - 57.8% utilization
+   * - full-eco
+     - 3506e73
+     - 48
+     - ECO on route-3; whole sign-off run
+     - met (slow setup positive)
+     - 0
+     - shift fast -0.012 (one chain head)
+     - 0
+     - LVS clean; DRC still running at the time of writing
+     - 39,843 plus 28 delay cells
+     -
+   * - eco-3
+     - b5da640
+     - 48
+     - ECO with chain-head delay cells; sign-off timing only
+     - +0.336 (worst over all modes and corners)
+     - 0
+     - +0.041
+     - 0
+     - 0 router markers after the incremental route
+     - 39,843 plus 36 delay cells
+     -
