@@ -6,7 +6,7 @@
 
 The picture is the routed design of run route-3: read macros west, write macros east, standard cells in the band between the rows.
 
-**Status: not signed off.** The full-size design is routed and streamed to GDS, and a whole `signoff` run (full-1, see runs/signoff-1.rst) passed DRC, LVS, routing, antenna, IR drop, power, crossings, equivalence, gate-level simulation, mutants and coverage, but missed setup by 0.22 ns at the slow corner and hold by 26 ps in shift mode at the fast corner. The ECO stage mends those on the routed database; its sign-off run (full-eco) had not finished when this was written. See "Open" below.
+**Status: not signed off.** The full-size design is routed and streamed to GDS. The first whole `signoff` run (full-1) missed only setup by 0.22 ns at the slow corner and shift-mode hold by 26 ps. The scripted ECO on the routed database (`make eco`) mends both: sign-off's timing of the ECO database (eco-3) meets setup (+0.336 ns) and hold (+0.041 ns) in every mode and corner, and the whole run of the first ECO round (full-eco) passed every other check that finished. A whole run of eco-3 with `--record` (full-eco3) was started last; see runs/ for what it reached.
 
 ## Targets and results
 
@@ -20,10 +20,10 @@ Figures from `signoff` are from run full-1 unless the row says otherwise.
 | placed cells | about 31,000 | 31,141 synthesized, 39,843 placed | full-1 |
 | utilization | 56% at floorplan | 56.1% at floorplan, 57.8% placed | place-48, full-1 |
 | aspect ratio | 1.5:1 | 2302 x 1535 um core (1.50) | place-48 |
-| setup, every mode, slow corner | >= 0 | -0.222 ns (func and capture, clk_frm, 14 endpoints); shift +4.79 ns | full-1 |
+| setup, every mode and corner | >= 0 | -0.222 ns in full-1; +0.336 ns after the ECO | full-1, eco-3 |
 | setup, fast and typical corners | >= 0 | +3.71 / +2.76 ns | full-1 |
 | hold, func and capture | >= 0 | +0.041 ns (fast) | full-1 |
-| hold, shift | >= 0 | -0.026 ns fast, -0.002 ns typical (Gray synchronizers) | full-1 |
+| hold, shift | >= 0 | -0.026 ns in full-1 (Gray synchronizers); +0.041 ns worst over all modes after the ECO | full-1, eco-3 |
 | skew per domain, every mode | <= 0.6 ns | 0.25 ns clk_frm, 0.18 ns clk_mem | `scripts/clock_report.tcl` on route-3 |
 | insertion from the port | <= 2.7 ns | 2.32 ns clk_frm (2.34 in shift), 2.08 ns clk_mem | same |
 | static IR drop per rail | <= 1.5% (block share of 3%) | 0.094% (1.1 mV), fed over all top straps | full-1 |
@@ -67,10 +67,11 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- Setup at the slow corner (-0.22 ns) and hold in shift mode (-26 ps) in full-1; the ECO stage addresses both, and its sign-off run is the next result to read.
-- runs/signoff.csv: no whole run has been recorded with `--record` yet.
-- Placed cells are 39,843 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 (scan enable, resets, clock trees) and hold buffers.
-- The flow's own timer extracts with nominal RC, so it reads about 0.65 ns more setup slack than sign-off at the slow corner; only the ECO uses sign-off's parasitics.
+- A whole sign-off run of the final ECO database (full-eco3) had not finished when this was written; eco-3 was judged for timing only, and full-eco (the ECO without the chain-head delay cells) passed every check that finished.
+- Placed cells are about 39,900 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 (scan enable, resets, clock trees) and hold buffers. It stands as the project's own pending row `placed_cells`.
+- The flow's own timer extracts with nominal RC, so it reads about 0.65 ns more setup slack than sign-off at the slow corner; only the ECO uses sign-off's parasitics, and `make eco` runs a parasitics-only sign-off pass to get them.
+- The flow repairs hold in func mode only: a second constraint file read into the same OpenROAD session keeps the first one's exceptions. Shift-mode hold is mended by the ECO.
 - The IR figure uses the block pins as the feed; the chip top's bump plan is not known.
-- A LEF abstract and Liberty views of the block are not written.
-- The scan chains are stitched and counted, but no shift simulation through every chain has been run on the netlist.
+- A LEF abstract and Liberty views of the block are not written, so the hand-off views are GDS, DEF, netlist and the SDC of each mode.
+- The scan chains are stitched and counted, but the shift simulation through every chain on the netlist has not been written.
+- Two mutants survive: a synchronized read-pointer bit of the write-free FIFO, which only delays a walk, and a write-enable register without reset that only a test-mode reset with stopped clocks would show.
