@@ -13,4 +13,12 @@ The setup miss of full-1 was gone. The remaining path runs from a scan input to 
 
    figures: period_ns=10 setup_slack_ns=0.33593 hold_slack_ns=0.04071
 
-Run full-eco3 is the whole sign-off run of eco-3, made with ``--record``. Its result is in the README if it finished before this session ended; otherwise it is the next thing to read.
+Run full-eco3 is the whole sign-off run of eco-3, made with ``--record`` at commit b5da640. Every check passed (29), including DRC in 1,689 s and LVS. Its verdict line was SIGNOFF FAIL because the pending list it read still had a ``record`` row, under which nothing failed once the run wrote runs/signoff.csv:
+
+::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row chain_router:record: remove the row
+   SIGNOFF FAIL chain_router (not signed off): 29 passed; failed: record
+
+The row is removed and runs/signoff.csv (written by sign-off) is committed. A run on that commit has not been made.

@@ -97,7 +97,7 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
    * - eco-3
      - b5da640
      - 48
-     - ECO with chain-head delay cells; sign-off timing only
+     - ECO with chain-head delay cells; whole sign-off run full-eco3, all 29 checks passed but a stale pending row
      - +0.336 (worst over all modes and corners)
      - 0
      - +0.041

@@ -6,7 +6,7 @@
 
 The picture is the routed design of run route-3: read macros west, write macros east, standard cells in the band between the rows.
 
-**Status: not signed off.** The full-size design is routed and streamed to GDS. The first whole `signoff` run (full-1) missed only setup by 0.22 ns at the slow corner and shift-mode hold by 26 ps. The scripted ECO on the routed database (`make eco`) mends both: sign-off's timing of the ECO database (eco-3) meets setup (+0.336 ns) and hold (+0.041 ns) in every mode and corner, and the whole run of the first ECO round (full-eco) passed every other check that finished. A whole run of eco-3 with `--record` (full-eco3) was started last; see runs/ for what it reached.
+**Status: not signed off.** The whole `signoff` run of the final ECO database (run full-eco3, commit b5da640 with `-D run=` pointing at that database) passed 29 checks, every one that applies: function, logic, timing in every mode and corner (setup +0.336 ns, hold +0.041 ns), layout, DRC, LVS, IR drop and goals. Its verdict was still SIGNOFF FAIL, for one item only: the pending list it read at its start carried a `record` row that this same run made obsolete by writing runs/signoff.csv. The row is gone and the file is committed, but no run has yet been made on this commit, so nothing here is signed off until one gives SIGNOFF PASS.
 
 ## Targets and results
 
@@ -20,15 +20,15 @@ Figures from `signoff` are from run full-1 unless the row says otherwise.
 | placed cells | about 31,000 | 31,141 synthesized, 39,843 placed | full-1 |
 | utilization | 56% at floorplan | 56.1% at floorplan, 57.8% placed | place-48, full-1 |
 | aspect ratio | 1.5:1 | 2302 x 1535 um core (1.50) | place-48 |
-| setup, every mode and corner | >= 0 | -0.222 ns in full-1; +0.336 ns after the ECO | full-1, eco-3 |
+| setup, every mode and corner | >= 0 | -0.222 ns in full-1; +0.336 ns after the ECO | full-1, full-eco3 |
 | setup, fast and typical corners | >= 0 | +3.71 / +2.76 ns | full-1 |
 | hold, func and capture | >= 0 | +0.041 ns (fast) | full-1 |
-| hold, shift | >= 0 | -0.026 ns in full-1 (Gray synchronizers); +0.041 ns worst over all modes after the ECO | full-1, eco-3 |
+| hold, every mode and corner | >= 0 | -0.026 ns in full-1 (shift, Gray synchronizers); +0.041 ns after the ECO | full-1, full-eco3 |
 | skew per domain, every mode | <= 0.6 ns | 0.25 ns clk_frm, 0.18 ns clk_mem | `scripts/clock_report.tcl` on route-3 |
 | insertion from the port | <= 2.7 ns | 2.32 ns clk_frm (2.34 in shift), 2.08 ns clk_mem | same |
 | static IR drop per rail | <= 1.5% (block share of 3%) | 0.094% (1.1 mV), fed over all top straps | full-1 |
 | power on the workload | | 51.7 mW | full-1 |
-| DRC, LVS | clean | clean (0 DRC markers) | full-1 |
+| DRC, LVS | clean | clean (0 DRC markers) | full-1, full-eco3 |
 | router markers, antenna | 0 | 0, 0 | full-1 |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (26 of 30 by the main bench alone) | `signoff --only coverage,mutants` at 62f5ffe |
 | coverage | 90% lines and branches | 100% lines, 100% branches | same run |
@@ -67,7 +67,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- A whole sign-off run of the final ECO database (full-eco3) had not finished when this was written; eco-3 was judged for timing only, and full-eco (the ECO without the chain-head delay cells) passed every check that finished.
+- A whole `signoff` run on the committed state, which should now give SIGNOFF PASS; full-eco3 failed only on the stale `record` row.
 - Placed cells are about 39,900 against about 31,000, at the lowest accepted N_TAGS. The excess is buffers for the kit's fanout limit of 8 (scan enable, resets, clock trees) and hold buffers. It stands as the project's own pending row `placed_cells`.
 - The flow's own timer extracts with nominal RC, so it reads about 0.65 ns more setup slack than sign-off at the slow corner; only the ECO uses sign-off's parasitics, and `make eco` runs a parasitics-only sign-off pass to get them.
 - The flow repairs hold in func mode only: a second constraint file read into the same OpenROAD session keeps the first one's exceptions. Shift-mode hold is mended by the ECO.
