@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added two cases. Each row gives the failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs in design.json. A row whose cover has not yet run says so.
+The plan was reviewed against the requirements before design work, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each row gives the failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs in design.json. A row whose cover has not yet run says so.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,13 @@ The plan was reviewed against the requirements before design work, by readers wh
      - high
      - clk_mem keeps a pending bit per write slot that ``rst_frm_n`` does not clear. After a reset every write slot is busy until clk_mem reports it free, and a streaming slot is reported only when its burst ends.
      - bench ``test=reset_frm``; ``make model``
+   * - S3
+     - A reset of clk_mem alone clears the pending bits of forty outstanding reads. Their last beats never come, so their slots never return, and a second such reset leaves too few slots for the host's live reads.
+     - high
+     - None needed in the design. clk_frm holds every read slot waiting after the reset, and the walk reports every slot that is not pending, which after this reset is all 64. The controller drops its outstanding reads in the same reset, so no old beat reaches a reused slot.
+     - bench ``test=reset_mem`` (two resets with 40 reads outstanding, then the whole tag space live at once)
+   * - S4
+     - A CFG_RD response waits for its frame when SYNC moves the counter. The response register stays full, every later CFG_RD is dropped, and the old response leaves 4,096 frames later, or at once in the new count, over another module's data with a good CRC.
+     - high
+     - CFG_RD has READ's window of 4 to 2047 frames. Every retirement of all tags drops a held response, and a response whose frame has passed is dropped at the next north frame start, both counted in ``CFG_RSP_DROP``. The counter stays the response's own, so ``LATE`` keeps counting tags only.
+     - bench ``test=sync_window`` (forward and backward SYNC, offset write, each with a response held)

@@ -221,7 +221,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
      - beats for a read slot that was not pending
    * - 13
      - ``CFG_RSP_DROP``
-     - CFG_RD with the response register in use, and responses dropped at their decision
+     - CFG_RD with the response register in use, and responses dropped at their decision, by a retirement of every tag or after their frame passed
 
 A counter that counts in the cycle it is written keeps the write's result. A ``STATUS`` bit set in the cycle it is cleared stays set.
 
@@ -267,6 +267,9 @@ Where requests meet
    * - response register
      - CFG_RD while a response waits
      - dropped, ``CFG_RSP_DROP``
+   * - response register
+     - a response waits when every tag is retired
+     - the response is dropped, ``CFG_RSP_DROP``
    * - a register
      - CFG_WR and a counter event in one cycle
      - the write wins

@@ -214,6 +214,10 @@ The tracker decides three frames ahead. At each north frame start (slot cycle 0 
 
 Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag also clears a decision in flight (its due bits, group winners and the pending reduction), so no retired entry is released. A release already sending goes on.
 
+The response register is held to the same rules, so that it never leaves in a frame that the host has given to another module. A retirement of every tag also drops a held response, since its frame was numbered in the old count. A response whose frame has passed without a decision, which can happen only while the crossing was in reset, is dropped at the next north frame start. Both count in ``CFG_RSP_DROP``, as every dropped response does, and free the register for the next CFG_RD.
+
+The host sends no READ or CFG_RD in the 8 south frames after a SYNC that moves the count, a write of ``NORTH_OFFSET`` or a change of the chain-end bit. The north numbering follows such a change at the next north frame start, and that jump retires every entry taken in between.
+
 The decision takes three cycles, and the read data path eight more. Edges are counted from the edge E0 that starts slot cycle 0 of north frame T - 3. Row r of the release follows 4r edges later.
 
 .. list-table::
@@ -366,7 +370,7 @@ A third and fourth ``reset_sync`` in each domain take the AND of both pins and r
      - all clk_mem state, the crossing FIFOs, the tracker, the busy map and masks, a release in progress
      - the frame counter, synced bit, registers, counters, repeater and north pass
 
-After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. A walk takes 65 clk_mem cycles, and the host waits 1 us after a reset before it sends a command.
+After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. After a reset of clk_mem alone the pending bits are clear, so the walk returns every read slot, however many reads were outstanding. This rests on the controller's rule that it drops its outstanding reads while ``rst_mem_n`` is asserted, so that no old beat arrives for a slot after the walk. A walk takes 65 clk_mem cycles, and the host waits 1 us after a reset before it sends a command.
 
 While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
 

@@ -245,8 +245,12 @@ class ChainRouterModel:
     # REGISTERS
     def write_register(self, register, value):
         if register == 0x01:
+            if self.chain_end != bool(value & 1):
+                self.retire_all()
             self.chain_end = bool(value & 1)
         elif register == 0x02:
+            if self.north_offset != value & 0xFFF:
+                self.retire_all()
             self.north_offset = value & 0xFFF
         elif register == 0x04:
             for index, name in enumerate(COUNTERS):
@@ -316,6 +320,9 @@ class ChainRouterModel:
         for tag in list(self.tags):
             self.retire(tag)
         self.count("RETIRE_ALL")
+        if self.response is not None:
+            self.response = None
+            self.count("CFG_RSP_DROP")
 
     def decide(self, target):
         """The decision made three frames ahead of north frame `target`."""
@@ -414,6 +421,16 @@ def self_test(seed):
     writes = ChainRouterModel(mod_id=5)
     writes.take_frame(south_frame(payload(TYPE_WRITE, 5, slot=2, addr=9)))
     assert writes.counters["WSLOT_NOT_FULL"] == 1 and writes.wdrop == 2
+    config = ChainRouterModel(mod_id=5)
+    config.take_frame(south_frame(payload(TYPE_SYNC, frame=100)))
+    config.take_frame(south_frame(payload(TYPE_CFG_RD, 5, reg=0x00, sched=110)))
+    assert config.response is not None and config.response[0] == 110
+    config.take_frame(south_frame(payload(TYPE_SYNC, frame=50)))
+    assert config.response is None and config.counters["CFG_RSP_DROP"] == 1
+    config.take_frame(south_frame(payload(TYPE_CFG_RD, 5, reg=0x00, sched=60)))
+    assert config.response is not None and config.counters["CFG_RSP_DROP"] == 1
+    config.take_frame(south_frame(payload(TYPE_CFG_WR, 5, reg=0x02, value=7)))
+    assert config.response is None and config.counters["CFG_RSP_DROP"] == 2
     print("model self test passed")
     return 0
 

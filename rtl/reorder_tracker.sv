@@ -224,8 +224,8 @@ module reorder_tracker #(
     end else begin
       stage1_valid <= nf_start;
       stage1_tags  <= nf_start && !retire_all;
-      stage1_rsp   <= nf_start && rsp_valid && rsp_frame == nf_target;
-      stage1_rsp_stale <= nf_start && rsp_valid && rsp_ahead[11];
+      stage1_rsp   <= nf_start && !retire_all && rsp_valid && rsp_frame == nf_target;
+      stage1_rsp_stale <= nf_start && !retire_all && rsp_valid && rsp_ahead[11];
     end
   end
 
@@ -302,7 +302,7 @@ module reorder_tracker #(
     end else begin
       stage2_valid <= stage1_valid;
       stage2_tags  <= stage1_tags && !retire_all;
-      stage2_rsp   <= stage1_rsp;
+      stage2_rsp   <= stage1_rsp && !retire_all;
     end
   end
 
@@ -329,6 +329,7 @@ module reorder_tracker #(
   logic [INDEX_BITS-1:0]      head_next;
   logic                       rsp_candidate;
   logic                       rsp_release;
+  logic                       rsp_held;
 
   always_comb begin
     tag_complete = '0;
@@ -347,7 +348,7 @@ module reorder_tracker #(
   assign win_slot     = group_slot[group_first];
   assign win_complete = group_complete[group_first];
 
-  // A retire-all in any cycle of the decision removes its tags, and the response is decided alone.
+  // A retire-all in any cycle of the decision removes its tags and the response.
   assign decide  = stage2_valid && stage2_tags && !retire_all;
   assign covered = cover_left != 4'd0;
   assign win     = decide && tags_due && !covered;
@@ -355,7 +356,11 @@ module reorder_tracker #(
   assign head_next = (win_tag == INDEX_BITS'(N_TAGS - 1)) ? '0 : win_tag + 1'b1;
 
   // Response candidate
-  assign rsp_candidate = stage2_valid && stage2_rsp && rsp_valid;
+  // A held response is numbered in the old count when every tag is retired, so
+  // it is dropped as well. rsp_held masks the cycle in which a drop or release
+  // is already on its way to the register, so that no response counts twice.
+  assign rsp_held      = rsp_valid && !rsp_taken && !rsp_late;
+  assign rsp_candidate = stage2_valid && stage2_rsp && rsp_valid && !retire_all;
   assign rsp_release   = rsp_candidate && !covered && !win;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -381,7 +386,7 @@ module reorder_tracker #(
       rel_cfg   <= rsp_release;
       rel_bad   <= win && !win_complete;
       rsp_taken <= rsp_release;
-      rsp_late  <= (rsp_candidate && !rsp_release) || stage1_rsp_stale;
+      rsp_late  <= (rsp_candidate && !rsp_release) || stage1_rsp_stale || (retire_all && rsp_held);
       ev_late   <= decide && ((tags_due && (covered || due_multiple)) || (win && !win_complete));
     end
   end

@@ -80,3 +80,27 @@ reason = "module ID, strapped on the board"
 scheme = "static"
 from = ["test_cap_frm", "test_cap_mem"]
 reason = "capture enables, set before scan_en falls and held through the capture"
+
+[[fault]]
+patch = "tests/faults/ctl_three_pulses.patch"
+command = "make -f tests/tests.mk ctl-sim"
+says = "FAIL ctl-sim"
+
+[[fault]]
+patch = "tests/faults/xsim_valid_no_reset.patch"
+command = "make -f tests/tests.mk xsim"
+says = "FAIL xsim"
+
+[[fault]]
+name = "macro_turned"
+build = "openroad -no_splash -exit tests/faults/macro_flip.tcl"
+needs = ["build/chain_router/3_place.odb"]
+command = "CHECK_ODB=build/chain_router/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL  u_wb_hi orientation R0"
+
+[[fault]]
+name = "clock_leaf_delayed"
+build = "openroad -no_splash -exit tests/faults/clock_skew.tcl"
+needs = ["build/chain_router/eco/final.odb"]
+command = "CLOCK_REPORT_DB=build/chain_router/eco/final.odb openroad -no_splash -exit -threads 8 scripts/clock_report.tcl"
+says = "FAIL shift clk_frm: skew"
