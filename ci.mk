@@ -21,4 +21,6 @@ ci-flow: $(BUILD)/3_place.odb
 signoff: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
+	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG)

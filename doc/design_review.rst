@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each row gives the failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs in design.json. A row whose cover has not yet run says so.
+The plan was reviewed against the requirements before design work, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each row gives the failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work, by readers wh
      - With clk_scan held low after shift, a mux selected on clk_scan edges never switches, so no capture pulse comes. A running clk_scan makes the switch outlast the two-cycle window. The controller's own flops would shift chain data.
      - high
      - The mux is selected by ``scan_en`` and ``test_mode`` directly. The gate opens a fixed number of cycles after the synchronized fall of ``scan_en``. The controller's flops are out of scan and held clear while ``scan_en`` is high.
-     - clock controller simulation (``make ctl-sim``), not yet run
+     - clock controller simulation (``make -f tests/tests.mk ctl-sim``, in CI), and ``signoff`` in capture and shift mode
    * - R5
      - After a reset of clk_frm alone the frame counter is unsynchronized, so a READ matches in frames that belong to other modules. A READ scheduled too close never matches and is sent 4,096 frames later.
      - high
@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before design work, by readers wh
      - The controller's cells take 0.46 to 0.70 ns at the slow corner, so 0.2 + 0.7 + 2.0 ns of insertion misses 2.7 ns, and the controllers sat 2.1 mm from the west-end registers.
      - medium
      - NAND-NAND mux, and a budget of 0.2 ns to the controller, 0.5 ns in it and 1.9 ns in the tree. The clock gap in row A is near x = 700 um.
-     - insertion and skew per domain in all three modes after the tree, not yet run
+     - ``scripts/clock_report.tcl`` on the final database in every mode, run by ``make signoff``
    * - R8
      - The block took the whole 3% static drop, but the chip top's drop adds to it.
      - medium
      - The block's limit is 1.5% per rail. The integration notes give the chip top the other 1.5%.
-     - ``signoff`` ir check with the locked 1.5%, not yet run
+     - ``signoff`` ir check with the locked 1.5%, in every whole run
    * - S1
      - A READ dropped for a bad CRC, a full ``cmd_fifo`` or no free slot, or a tag retired unsent, leaves its scheduled slots to the chain end's idle frames, whose good CRCs the host takes as 256 bytes of data.
      - high

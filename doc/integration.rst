@@ -6,12 +6,47 @@ These notes are for the chip top that instantiates ``chain_router``. Behaviour a
 Views
 -----
 
-``make finish`` writes the block's views under ``build/chain_router/``: ``final.gds``, ``final.def``, ``final.odb``, the netlist ``final.v`` and the constraints as read (``final.sdc``). The constraints of each mode are in ``flow/sdc/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``), built from parts by clock and interface, and source the mean-arrival helper of the installed sign-off command. A LEF abstract, Liberty timing views and SPEF are not written yet.
+``make finish`` writes the routed database under ``build/chain_router/`` as ``final.gds``, ``final.def``, ``final.odb`` and the netlist ``final.v``, and ``make eco`` writes the signed-off database in the same form under ``build/chain_router/eco/``. The constraints of each mode are in ``flow/sdc/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``), built from parts by clock and interface, and source the mean-arrival helper of the installed sign-off command.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views that the chip top reads into ``build/chain_router/views/``. They describe the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``chain_router.lef``
+     - abstract with the die outline, every signal and supply pin, and an obstruction over the whole die on Metal1 to TopMetal2
+   * - ``chain_router_<corner>.lib``
+     - timing model in func mode: setup and hold at the inputs, clock-to-output, and the clock insertion of clk_frm and clk_mem
+   * - ``chain_router_<corner>.spef``
+     - sign-off's extraction of the same database
+   * - ``chain_router.v``
+     - netlist without fill cells
+   * - ``chain_router.gds``
+     - copy of the layout
+
+The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
+
+- Each timing model is written in an OpenROAD session that has only its own corner loaded. With the slow and fast corners loaded together, the fast model took the slow corner's clock-to-output (2.71 to 3.91 ns instead of 1.17 to 1.61 ns), which would hide hold misses at the top.
+- The models are written from a copy of ``func.sdc`` without ``set_driving_cell``, because the top times the block's ports with its own drivers. The arcs carry neither the block's clock uncertainty nor its derates, so the top applies its own.
+- The SPEF is extracted again from the database that the views describe. The copy in ``build/chain_router/signoff_spef/`` is of the database before the ECO, and 108 loaded drivers of the ECO database are missing from it.
+- Only func mode is modelled, so ``clk_scan`` is a pin without arcs. Shift and capture are timed by the block's own sign-off.
+
+The target ends with ``scripts/check_views.tcl``, which fails it unless:
+
+- the LEF's size equals the die, and every port is a pin of the LEF and of each model
+- the netlist declares every signal port
+- each SPEF is of ``chain_router`` and each model is characterized at its corner's voltage and temperature
+- every delay arc of a model is shorter than the same arc at the next slower corner
 
 Placement and pins
 ------------------
 
-The block is about 2,322 by 1,557 um with a core of 2,302 by 1,535 um. Pins sit on the edges that face their neighbours:
+The block is 2,328 by 1,561.14 um (the LEF's size) with a core of about 2,302 by 1,535 um. Pins sit on the edges that face their neighbours:
 
 .. list-table::
    :header-rows: 1

@@ -84,3 +84,43 @@ $(BUILD)/eco/final.odb: $(STAMPS)/eco
 $(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
 	cp $(BUILD)/synth.v $(BUILD)/eco/synth.v
 	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(DESIGN) $(BUILD)/eco/final.def $@
+
+# VIEWS
+# Abstract, timing models, parasitics, netlist and GDS of the block for the
+# chip top. They are taken from the ECO run unless VIEWS_RUN names another
+# folder that holds final.odb, final.gds and synth.v, as sign-off reads them.
+VIEWS_RUN ?= $(BUILD)/eco
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN).lef
+	VIEWS_DB=$(VIEWS_RUN)/final.odb VIEW_CORNERS='$(VIEW_CORNERS)' $(OPENROAD) scripts/check_views.tcl
+
+$(STAMPS)/views_parasitics: $(VIEWS_RUN)/final.gds FORCE
+	$(call fingerprint,$(VIEWS_RUN)/final.odb)
+
+# The ECO changes nets, so the models read sign-off's extraction of the
+# database they describe, not the copy in signoff_spef.
+$(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef: $(STAMPS)/views_parasitics
+	signoff run signoff/chain_router.toml -D run=$(VIEWS_RUN) --only parasitics --out $(BUILD)/signoff_views
+
+$(STAMPS)/views: $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef FORCE
+	$(call fingerprint,flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEWS_RUN)/final.odb $(VIEWS_RUN)/final.gds \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff_views/parasitics/$(corner).spef))
+
+# The models are written from a copy of func.sdc without set_driving_cell,
+# since write_timing_model counts the clock port's driver into every arc.
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views
+	@mkdir -p $(LOGS) $(VIEWS) $(BUILD)/views_sdc
+	sed '/set_driving_cell/d' flow/sdc/environment.sdc > $(BUILD)/views_sdc/environment.sdc
+	sed 's|flow/sdc/environment.sdc|$(BUILD)/views_sdc/environment.sdc|' flow/sdc/func.sdc > $(BUILD)/views_sdc/func.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/signoff_views/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef || exit 1; \
+	done
+	cp $(VIEWS_RUN)/final.gds $(VIEWS)/$(DESIGN).gds
+	VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl > $(LOGS)/12_views.log 2>&1 || { tail -20 $(LOGS)/12_views.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/12_views_$$corner.log; exit 1; }; \
+	done

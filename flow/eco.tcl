@@ -86,7 +86,26 @@ global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc [file join $eco_reports route_drc.rpt] -verbose 1
-check_antennas -report_file [file join $eco_reports antenna.txt]
+
+# ANTENNAS
+# The chain-head delay cells can sit far from their port buffer, and the new
+# net into a delay cell broke the antenna rule on Metal3 in one run. Fill is
+# taken out so that diodes find room, for up to three rounds.
+set antenna_file [file join $eco_reports antenna.txt]
+set round 0
+while {[check_antennas -report_file $antenna_file] > 0 && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc [file join $eco_reports route_drc.rpt] -verbose 1
+  incr round
+}
+set antenna_nets [check_antennas -report_file $antenna_file]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets still break the antenna rule after $round rounds"
+}
 
 # VIEWS
 set eco_results [file join $results eco]

@@ -60,3 +60,46 @@ xsim:
 	grep -q "^PASS xsim" $(XSIM_DIR)/sim.log || { echo "FAIL xsim: no PASS line"; exit 1; }; \
 	assertions=$$(grep -c "^ERROR: rtl/" $(XSIM_DIR)/sim.log); \
 	test $$assertions -eq 0 || { echo "FAIL xsim: $$assertions RTL assertions failed"; exit 1; }
+
+# SCAN SHIFT
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_DB      ?= build/chain_router/eco/final.odb
+SCAN_REPORTS ?= build/chain_router/reports
+SCAN_BENCH   := tests/scan/scan_shift_tb.sv
+SCAN_MODELS  := $(CHECKS_MODELS) $(XSIM_SRAMS)
+SCAN_SEED    ?= 1
+SCAN_TIMEOUT ?= 600
+SCAN_CHECK   := python3 tests/scan/scan_shift.py --reports $(SCAN_REPORTS) --bench $(SCAN_BENCH) \
+                --models $(SCAN_MODELS) --timeout $(SCAN_TIMEOUT) --seed $(SCAN_SEED)
+
+.PHONY: scan-shift scan-shift-netlist scan-shift-bad
+
+scan-shift-netlist:
+	@mkdir -p $(SCAN_DIR)
+	@test -n "$(XSIM_MACROS)" || { echo "FAIL scan-shift: no macro list in design.json"; exit 1; }
+	@test -f $(SCAN_DB) || { echo "FAIL scan-shift: $(SCAN_DB) is missing"; exit 1; }
+	@echo "write_verilog $(SCAN_DB)"
+	@SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_DIR)/chain_router.v timeout $(CHECKS_TIMEOUT) \
+	  openroad -no_splash -exit -threads 1 tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || \
+	  { cat $(SCAN_DIR)/netlist.log; echo "FAIL scan-shift: no netlist from $(SCAN_DB)"; exit 1; }
+
+scan-shift: scan-shift-netlist
+	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/chain_router.v --out $(SCAN_DIR)/run
+
+# Two broken copies of the netlist must each fail with their own message: two
+# neighbours of chain 2 swapped, which only the trace sees, and scan_in[5] tied
+# low, which the shift sees as well.
+scan-shift-bad: scan-shift-netlist
+	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/swapped.v \
+	  --order $(SCAN_REPORTS)/scan_order.txt --chain 2 --swap 300
+	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/tied.v \
+	  --order $(SCAN_REPORTS)/scan_order.txt --chain 5 --tie
+	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/swapped.v --out $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1 & \
+	$(SCAN_CHECK) --netlist $(SCAN_DIR)/tied.v --out $(SCAN_DIR)/tied > $(SCAN_DIR)/tied.log 2>&1; \
+	tied=$$?; wait $$!; swapped=$$?; \
+	grep "^FAIL" $(SCAN_DIR)/swapped.log $(SCAN_DIR)/tied.log; \
+	test $$swapped -ne 0 && grep -q "^FAIL scan-shift: chain 2: flop 300 is " $(SCAN_DIR)/swapped.log || \
+	  { echo "FAIL scan-shift-bad: the swapped links of chain 2 went unseen"; exit 1; }; \
+	test $$tied -ne 0 && grep -q "^FAIL scan-shift: 1 of 8 chains do not shift" $(SCAN_DIR)/tied.log || \
+	  { echo "FAIL scan-shift-bad: the tied scan_in[5] went unseen"; exit 1; }; \
+	echo "PASS scan-shift-bad: both broken netlists fail"
