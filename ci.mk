@@ -18,9 +18,10 @@ ci-flow: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
 
 # FULL SIGN-OFF
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
