@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before design work, by readers wh
      - A READ dropped for a bad CRC, a full ``cmd_fifo`` or no free slot, or a tag retired unsent, leaves its scheduled slots to the chain end's idle frames, whose good CRCs the host takes as 256 bytes of data.
      - high
      - Chain-end idle frames carry an inverted CRC and are passed through unchanged, so every scheduled slot without data shows a bad CRC.
-     - bench ``test=chain_end``
+     - bench ``test=chain_end`` (101 scheduled frames without data, from a bad CRC, another module's READ, a full ``cmd_fifo``, no free slot, a covered and a retired tag, each checked for a bad CRC)
    * - S2
      - A reset of clk_frm alone clears the write busy map while clk_mem still streams a burst. The host refills the slot, the rest of the old burst carries new data, and the old burst's free report clears the new burst's busy bit.
      - high
      - clk_mem keeps a pending bit per write slot that ``rst_frm_n`` does not clear. After a reset every write slot is busy until clk_mem reports it free, and a streaming slot is reported only when its burst ends.
-     - bench ``test=reset_frm``; ``make model``
+     - bench ``test=reset_frm`` (a burst stopped after 10 of 32 beats across a reset of minimum length, refills dropped, the old data to the old address); ``make model``
    * - S3
      - A reset of clk_mem alone clears the pending bits of forty outstanding reads. Their last beats never come, so their slots never return, and a second such reset leaves too few slots for the host's live reads.
      - high

@@ -218,6 +218,8 @@ The response register is held to the same rules, so that it never leaves in a fr
 
 The host sends no READ or CFG_RD in the 8 south frames after a SYNC that moves the count, a write of ``NORTH_OFFSET`` or a change of the chain-end bit. The north numbering follows such a change at the next north frame start, and that jump retires every entry taken in between.
 
+A change of the chain-end bit moves the source of the north frame starts, from ``nbi_sof`` to ``sbi_sof`` or back. It retires entries only through the relock that it causes when the new starts are out of phase with the old ones. Where they are in phase, or where no north frame had started before, the numbering does not jump, every entry keeps its frame, and a held response is still released in its frame.
+
 The decision takes three cycles, and the read data path eight more. Edges are counted from the edge E0 that starts slot cycle 0 of north frame T - 3. Row r of the release follows 4r edges later.
 
 .. list-table::

@@ -67,7 +67,7 @@ clock_report: $(BUILD)/final.odb
 # The last setup and shift-hold misses are mended on the routed database,
 # timed with sign-off's own extraction of final.odb.
 .PHONY: eco
-eco: $(BUILD)/eco/final.gds
+eco: $(BUILD)/eco/final.gds $(BUILD)/eco/layout.png
 
 $(BUILD)/signoff_spef/slow_1p08V_125C.spef: $(BUILD)/final.gds
 	signoff run signoff/chain_router.toml -D run=$(BUILD) --only parasitics --out $(BUILD)/signoff_pre
@@ -80,6 +80,10 @@ $(STAMPS)/eco: $(BUILD)/signoff_spef/slow_1p08V_125C.spef FORCE
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }
 	@cat $(REPORTS)/eco/before.txt $(REPORTS)/eco/after.txt | grep -A4 "^group"
+
+$(BUILD)/eco/layout.png: $(BUILD)/eco/final.odb
+	klayout -zz -rd def_file=$(BUILD)/eco/final.def -rd png_file=$@ \
+	  -r scripts/layout_image.py > $(LOGS)/11_layout_image.log 2>&1 || { tail -20 $(LOGS)/11_layout_image.log; exit 1; }
 
 $(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
 	cp $(BUILD)/synth.v $(BUILD)/eco/synth.v

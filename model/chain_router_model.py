@@ -245,8 +245,6 @@ class ChainRouterModel:
     # REGISTERS
     def write_register(self, register, value):
         if register == 0x01:
-            if self.chain_end != bool(value & 1):
-                self.retire_all()
             self.chain_end = bool(value & 1)
         elif register == 0x02:
             if self.north_offset != value & 0xFFF:

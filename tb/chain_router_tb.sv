@@ -61,14 +61,16 @@ module chain_router_tb;
   localparam int     HISTORY = 1024;
   localparam longint FAR     = 64'sd1 << 60;
 
-  localparam int OWN_READ = 0;
-  localparam int OWN_RSP  = 1;
-  localparam int OWN_SKIP = 2;
+  localparam int OWN_READ  = 0;
+  localparam int OWN_RSP   = 1;
+  localparam int OWN_SKIP  = 2;
+  localparam int OWN_EMPTY = 3;   // scheduled slot that no data reached
 
   localparam int READY_RANDOM = 0;
   localparam int READY_LOW    = 1;
   localparam int READY_HIGH   = 2;
   localparam int READY_PACED  = 3;
+  localparam int READY_LIMIT  = 4;
 
   // PORTS AND CLOCKS
   logic        clk_frm = 1'b0;
@@ -478,6 +480,15 @@ module chain_router_tb;
   own_t        response_expect;
   real         response_free_from = 0.0;
   real         response_free_to = 0.0;
+  longint      response_decided = -100;   // edge of the last decision that released one
+  int          responses_dropped = 0;
+
+  // The tracker decides nothing while the crossing reset holds it.
+  real         tracker_from = 0.0;
+
+  // A READ or CFG_RD taken from a south frame starting up to this edge breaks the host's
+  // rule after a change of the numbering.
+  longint      quiet_until = -1;
 
   // commands toward clk_mem
   command_t    command_queue[$];
@@ -489,7 +500,9 @@ module chain_router_tb;
   // write bursts in command order
   int          burst_slot[$];
   int          burst_snapshot[$];
+  logic [31:0] burst_address[$];
   int          burst_beat = 0;
+  logic [31:0] done_address = '0;   // address of the last burst to end
   logic [63:0] snapshot_data [64][32];
   int          snapshot_next = 0;
 
@@ -504,6 +517,11 @@ module chain_router_tb;
   longint      skip_from[$];
   longint      skip_to[$];
   int          responses_seen = 0;
+  bit          empty_frame [4096];   // scheduled frames that must carry no own data
+  int          empty_wanted = 0;
+  int          empty_placed = 0;
+  int          empty_checked = 0;
+  int          idle_passed = 0;
   int          own_good_frames = 0;
   longint      own_first_cycle = -1;
   longint      own_last_cycle = -1;
@@ -921,19 +939,38 @@ module chain_router_tb;
     slot_delta[slot] = t_done - t_decide;
   endfunction
 
-  function automatic void retire_every_tag(input real t, input string reason);
+  function automatic void drop_response(input real t, input real t_end);
+    response_valid = 1'b0;
+    response_free_from = t;
+    response_free_to = t_end;
+    responses_dropped++;
+    count(CFG_RSP_DROP, t, t_end);
+  endfunction
+
+  // The span covers the wait for the north frame start that carries the retirement.
+  function automatic void retire_every_tag(input real t, input real span, input string reason);
     bit any;
     any = any_live();
     for (int tag = 0; tag < tag_space; tag++)
       if (tag_live[tag]) begin
         if (tag_maybe[tag])
           fail($sformatf("model: tag %0d of unknown fate retired by %s", tag, reason));
-        retire_tag(tag, t, t + 8.0 * frm_period);
+        retire_tag(tag, t, t + span);
       end
     if (any)
-      count(RETIRE_ALL, t, t + 8.0 * frm_period);
+      count(RETIRE_ALL, t, t + span);
     else
-      count_maybe(RETIRE_ALL, t, t + 8.0 * frm_period);
+      count_maybe(RETIRE_ALL, t, t + span);
+
+    // A held response was numbered in the old count, so it goes as well.
+    if (frm_edge - response_decided <= 3)
+      fail($sformatf("scenario: %s meets the decision of a response", reason));
+    if (response_valid) begin
+      if (north_last_start >= 0 && signed_distance(response_frame, north_last_number) >= 0 &&
+          signed_distance(response_frame, north_last_number) <= 12)
+        fail($sformatf("scenario: %s comes as a held response falls due", reason));
+      drop_response(t, t + span);
+    end
   endfunction
 
   function automatic void push_command(input logic [63:0] data, input bit is_read, input int tag,
@@ -953,16 +990,16 @@ module chain_router_tb;
           skip_from.push_back(edge_number - 8);
           skip_to.push_back(edge_number + 24);
           north_unsure_until = edge_number + 24;
-          if (response_valid)
-            fail("model: chain end changed with a response pending");
-          retire_every_tag(t, "a relock of the north phase");
+          quiet_until = edge_number + 24;
+          retire_every_tag(t, 32.0 * frm_period, "a relock of the north phase");
           count_maybe(RETIRE_ALL, t, t + 32.0 * frm_period);
         end
       REG_NORTH_OFFSET:
         if (int'(value[11:0]) != north_offset) begin
           north_offset = int'(value[11:0]);
           north_unsure_until = edge_number + 8;
-          retire_every_tag(t, "an offset write");
+          quiet_until = edge_number + 24;
+          retire_every_tag(t, 8.0 * frm_period, "an offset write");
         end
       REG_STATUS:
         for (int i = 0; i < counter_count; i++)
@@ -1006,7 +1043,8 @@ module chain_router_tb;
         synced = 1'b1;
         if (item.moved) begin
           north_unsure_until = item.start + 24;
-          retire_every_tag(t, "a SYNC");
+          quiet_until = item.start + 32;
+          retire_every_tag(t, 8.0 * frm_period, "a SYNC");
           count_maybe(RETIRE_ALL, t, t + 24.0 * frm_period);
         end
       end
@@ -1073,6 +1111,10 @@ module chain_router_tb;
     if (item.intent != ANY && item.intent != outcome)
       fail($sformatf("scenario: frame %0d (type %0d) meant to be %s is %s", item.number,
                      item.bits[95:92], counter_name(item.intent), counter_name(outcome)));
+    if (outcome == TAKEN && (item.bits[95:92] == TYPE_READ || item.bits[95:92] == TYPE_CFG_RD) &&
+        item.start <= quiet_until)
+      fail($sformatf("scenario: frame %0d takes a READ or CFG_RD within 8 frames of a numbering change",
+                     item.number));
     apply_command(item, outcome, maybe, t);
   endfunction
 
@@ -1118,8 +1160,10 @@ module chain_router_tb;
         if (tag_live[i] && (tag_frame[i] == ((number + 3) & 12'hFFF) ||
                             tag_frame[i] == ((north_previous + 4) & 12'hFFF)))
           fail($sformatf("model: tag %0d may be due while north numbering settles", i));
-      if (response_valid)
-        fail("model: decision while north numbering settles, with a response pending");
+      if (response_valid && (response_frame == ((number + 3) & 12'hFFF) ||
+                             (signed_distance(response_frame, north_previous + 3) >= 1 &&
+                              signed_distance(response_frame, north_previous + 3) <= 8)))
+        fail("scenario: a held response may fall due while the north numbering settles");
       count_maybe(RETIRE_ALL, t1 - frm_period, t3 + frm_period);
       north_previous_valid = 1'b0;
       return;
@@ -1127,11 +1171,35 @@ module chain_router_tb;
     if (!north_previous_valid)
       count_maybe(RETIRE_ALL, t1 - frm_period, t3 + frm_period);
     else if (number != ((north_previous + 1) & 12'hFFF))
-      retire_every_tag(t1, "a north numbering jump");
+      retire_every_tag(t1, 8.0 * frm_period, "a north numbering jump");
     north_previous = number;
     north_previous_valid = 1'b1;
 
     target = (number + 3) & 12'hFFF;
+
+    // tracker held in reset
+    if (t1 < tracker_from) begin
+      if (response_valid && t1 >= tracker_from - 2.0 * frm_period) begin
+        if (response_frame == target)
+          fail("scenario: a held response falls due as the tracker leaves reset");
+        else if (signed_distance(response_frame, target) < 0)
+          drop_response(t1, t3 + 6.0 * frm_period);
+      end
+      return;
+    end
+
+    // A response whose frame passed while the tracker was in reset goes at the next frame start.
+    if (response_valid && signed_distance(response_frame, target) < 0)
+      drop_response(t1, t3 + 2.0 * frm_period);
+
+    if (empty_frame[target]) begin
+      empty_frame[target] = 1'b0;
+      if (own_expect.exists(c + 12))
+        fail($sformatf("scenario: frame %0d was expected empty but holds a release", target));
+      else
+        own_expect[c + 12] = '{OWN_EMPTY, 0, '0, 8'h0, 32'h0, 32'h0, 1'b0, 0, 0, 1'b0};
+      empty_placed++;
+    end
     for (int i = 0; i < n_tags; i++)
       if (tag_live[i] && tag_frame[i] == target) begin
         if (tag_maybe[i])
@@ -1154,7 +1222,10 @@ module chain_router_tb;
         count(CFG_RSP_DROP, t1, t3 + 2.0 * frm_period);
       end else if (response) begin
         response_expect.kind = OWN_RSP;
+        if (own_expect.exists(c + 12))
+          fail($sformatf("scenario: frame %0d was expected empty but holds a response", target));
         own_expect[c + 12] = response_expect;
+        response_decided = c;
         response_valid = 1'b0;
         response_free_from = t1;
         response_free_to = t1 + 8.0 * frm_period;
@@ -1207,9 +1278,13 @@ module chain_router_tb;
     end
     id = release_polarity.size();
     release_polarity.push_back(polarity);
-    for (int row = 0; row < write_slots; row++)
+    for (int row = 0; row < write_slots; row++) begin
+      if (own_expect.exists(c + 12 + 4 * row) || empty_frame[(target + row) & 12'hFFF])
+        fail($sformatf("scenario: frame %0d was expected empty but holds a release",
+                       (target + row) & 12'hFFF));
       own_expect[c + 12 + 4 * row] = '{OWN_READ, id, read_row(tag_address[winner], row), 8'h0,
                                        32'h0, 32'h0, 1'b0, 0, 0, 1'b0};
+    end
     retire_tag(winner, t1, t3 + frm_period);
     slot_base[slot] = frm_time(c - 1 + 66);
     slot_delta[slot] = 5.0 * frm_period;
@@ -1283,6 +1358,7 @@ module chain_router_tb;
     if (response_valid)
       note("response register cleared by a clk_frm reset");
     response_valid = 1'b0;
+    tracker_from = NEVER;
     response_free_from = 0.0;
     response_free_to = 0.0;
     clear_tracker();
@@ -1313,8 +1389,10 @@ module chain_router_tb;
     crossing_left_reset = FAR;
     crossing_rise_edges = -1;
     release_time = NEVER;
-    if (response_valid && rst_frm_n)
-      fail("model: clk_mem reset with a response pending");
+    // A response decided in the last cycles may still be in the decision pipeline.
+    if (rst_frm_n && frm_edge - response_decided <= 3)
+      fail("scenario: clk_mem reset within the decision of a response");
+    tracker_from = NEVER;
     clear_tracker();
     for (int slot = 0; slot < read_slots; slot++) begin
       mem_pending[slot] = 1'b0;
@@ -1326,6 +1404,7 @@ module chain_router_tb;
     end
     burst_slot.delete();
     burst_snapshot.delete();
+    burst_address.delete();
     burst_beat = 0;
     command_queue.delete();
     cancel_own_frames(cycle, cycle + 12);
@@ -1336,6 +1415,7 @@ module chain_router_tb;
   // both pins high
   function automatic void release_model();
     release_time = $realtime;
+    tracker_from = release_time + 2.0 * frm_period + 1.0;
     read_report_from = release_time + 36.0 * mem_period;
     read_report_to = release_time + WALK_MAX_NS;
     write_report_from = release_time + 17.0 * mem_period;
@@ -1363,6 +1443,7 @@ module chain_router_tb;
   logic [143:0] north_bits = '0;
   bit           downstream_on = 1'b1;
   int           downstream_count = 0;
+  int           downstream_idle = 0;   // percent of frames that a chain end below sends idle
 
   logic [24:0]  south_history [HISTORY];
   logic [36:0]  north_history [HISTORY];
@@ -1451,6 +1532,8 @@ module chain_router_tb;
       if (downstream_on) begin
         data = {8'hD5, 24'(downstream_count), fill_random(), fill_random(), fill_random()};
         north_bits = {data, crc16(data, 128)};
+        if (downstream_idle > 0 && int'(fill_random() % 32'd100) < downstream_idle)
+          north_bits = {128'b0, ~crc16('0, 128)};
         downstream_count++;
         if (!chain_end && rst_frm_n && frm_edge >= frm_left_reset)
           schedule_north_start(frm_edge + 4, 1'b0);
@@ -1531,6 +1614,15 @@ module chain_router_tb;
           fail($sformatf("north frame at cycle %0d: chain-end idle frame expected, got data %h crc %h",
                          north_frame_start, data, crc));
       OWN_SKIP: ;
+      OWN_EMPTY: begin
+        empty_checked++;
+        if (crc == good)
+          fail($sformatf("scheduled frame at cycle %0d, with no data for it, has a good CRC (data %h)",
+                         north_frame_start, data));
+        else if (chain_end && (data != '0 || crc != ~good))
+          fail($sformatf("scheduled frame at cycle %0d: chain-end idle frame expected, got data %h crc %h",
+                         north_frame_start, data, crc));
+      end
       OWN_READ: begin
         polarity = release_polarity[item.release_id];
         if (polarity == 0) begin
@@ -1612,6 +1704,10 @@ module chain_router_tb;
         north_frame_kind = north_start_chain[u & (HISTORY - 1)] ? FRAME_IDLE : FRAME_PASS;
     end
     if (north_frame_active && north_frame_kind != FRAME_PASS) begin
+      if (north_frame_kind == OWN_EMPTY && !chain_end &&
+          nbo_data !== north_history[(u - 4) & (HISTORY - 1)][35:0])
+        fail($sformatf("nbo cycle %0d: %h in a frame with no own data, expected %h from nbi", u,
+                       nbo_data, north_history[(u - 4) & (HISTORY - 1)][35:0]));
       north_frame_bits[143 - 36 * north_words -: 36] = nbo_data;
       north_words++;
       if (north_words == 4) begin
@@ -1622,6 +1718,17 @@ module chain_router_tb;
       if (nbo_data !== north_history[(u - 4) & (HISTORY - 1)][35:0])
         fail($sformatf("nbo cycle %0d: %h, expected %h from nbi 4 cycles before", u, nbo_data,
                        north_history[(u - 4) & (HISTORY - 1)][35:0]));
+
+      // passed frames that came from a chain end
+      if (north_frame_active) begin
+        north_frame_bits[143 - 36 * north_words -: 36] = nbo_data;
+        north_words++;
+        if (north_words == 4) begin
+          if (north_frame_bits[143:16] == '0 && north_frame_bits[15:0] == ~crc16('0, 128))
+            idle_passed++;
+          north_frame_active = 1'b0;
+        end
+      end
       if (north_latency < 0 && start && u - 12 > frm_left_reset)
         for (int d = 0; d <= 12 && north_latency < 0; d++)
           if (north_history[(u - d) & (HISTORY - 1)] == seen)
@@ -1660,6 +1767,7 @@ module chain_router_tb;
   int          cmd_since_accept = 0;
   int          wd_ready_mode = READY_RANDOM;
   int          wd_ready_percent = 80;
+  int          wd_ready_limit = 32;   // beats of the current burst taken in READY_LIMIT
   int          rd_valid_percent = 85;
   int          rd_delay_min = 4;
   int          rd_delay_max = 40;
@@ -1758,6 +1866,7 @@ module chain_router_tb;
     end else begin
       burst_slot.push_back(item.slot);
       burst_snapshot.push_back(item.tag);
+      burst_address.push_back(data[31:0]);
       wslot_presented[item.slot] = 1'b0;
     end
   endfunction
@@ -1789,6 +1898,7 @@ module chain_router_tb;
       burst_beat = 0;
       void'(burst_slot.pop_front());
       void'(burst_snapshot.pop_front());
+      done_address = burst_address.pop_front();
       bursts_done++;
       wslot_owned[slot] = 1'b0;
       wslot_end[slot] = $realtime;
@@ -1906,9 +2016,10 @@ module chain_router_tb;
     cmd_since_accept++;
     mc_cmd_ready = ready;
     case (wd_ready_mode)
-      READY_LOW:  mc_wd_ready = 1'b0;
-      READY_HIGH: mc_wd_ready = 1'b1;
-      default:    mc_wd_ready = mem_chance(wd_ready_percent);
+      READY_LOW:   mc_wd_ready = 1'b0;
+      READY_HIGH:  mc_wd_ready = 1'b1;
+      READY_LIMIT: mc_wd_ready = burst_beat < wd_ready_limit;
+      default:     mc_wd_ready = mem_chance(wd_ready_percent);
     endcase
     if (!rd_presenting)
       present_beat();
@@ -2002,6 +2113,9 @@ module chain_router_tb;
       return 1'b0;
     if (response_valid && overlap(response_frame, 1, frame, length))
       return 1'b0;
+    for (int row = 0; row < length; row++)
+      if (empty_frame[(frame + row) & 12'hFFF])
+        return 1'b0;
     foreach (dispatch_queue[i]) begin
       if (our_frame(dispatch_queue[i].bits, TYPE_READ) &&
           overlap(int'(dispatch_queue[i].bits[81:70]), 16, frame, length))
@@ -2326,8 +2440,9 @@ module chain_router_tb;
   endfunction
 
   function automatic bit settled();
-    return !any_live() && own_expect.size() == 0 && command_queue.size() == 0 &&
-           burst_slot.size() == 0 && !memory_busy() && dispatch_queue.size() <= 2 && !response_valid;
+    return !any_live() && own_expect.size() == 0 && empty_placed == empty_wanted &&
+           command_queue.size() == 0 && burst_slot.size() == 0 && !memory_busy() &&
+           dispatch_queue.size() <= 2 && !response_valid;
   endfunction
 
   task automatic wait_settled(input real limit);
@@ -2429,10 +2544,23 @@ module chain_router_tb;
     bring_up(pick(0, 4095), pick(0, 4095));
   endtask
 
+  // The frames of a read that the module will never send
+  function automatic void expect_empty(input int frame, input int length);
+    for (int row = 0; row < length; row++) begin
+      if (empty_frame[(frame + row) & 12'hFFF])
+        fail($sformatf("scenario: frame %0d is already expected empty", (frame + row) & 12'hFFF));
+      empty_frame[(frame + row) & 12'hFFF] = 1'b1;
+    end
+    empty_wanted += length;
+  endfunction
+
   task automatic finish_run();
     wait_settled(300000.0);
     check_registers();
     wait_settled(20000.0);
+    if (empty_checked != empty_wanted)
+      fail($sformatf("%0d of %0d scheduled frames with no data were checked", empty_checked,
+                     empty_wanted));
     if (test_name == "workload") begin
       if (own_first_cycle >= 0)
         $display("FIGURE read_gbps %0.3f", real'(own_good_frames) * 128.0 /
@@ -2446,6 +2574,8 @@ module chain_router_tb;
     end
     $display("test %s: %0d own frames good, %0d reads and %0d bursts at the controller, %0d responses",
              test_name, own_good_frames, reads_accepted, bursts_done, responses_seen);
+    $display("test %s: %0d empty frames checked, %0d responses dropped, %0d idle frames passed",
+             test_name, empty_checked, responses_dropped, idle_passed);
     if (test_name == "reset_frm")
       reset_bypass();
     if (errors == 0)
@@ -3049,7 +3179,77 @@ module chain_router_tb;
     wait_walk();
     check_counters();
     read_free(9, 60);
+    burst_across_reset(11);
     finish_run();
+  endtask
+
+  // A burst cut by a minimum reset of clk_frm alone after 10 of its 32 beats, with the next
+  // burst queued behind it. The host's refill of the slot is dropped, and the other 22 beats
+  // still carry the old data to the old address.
+  task automatic burst_across_reset(input int slot);
+    logic [31:0] address;
+    int          count;
+    wait_settled(50000.0);
+    fill_wslot(slot, 0, -1);
+    fill_wslot(slot + 1, 0, -1);
+    wd_ready_mode = READY_LOW;
+    write_slot(slot, TAKEN);
+    write_slot(slot + 1, TAKEN);
+    while (burst_slot.size() < 2)
+      wait_frames(1);
+    address = burst_address[0];
+    wd_ready_limit = 10;
+    wd_ready_mode = READY_LIMIT;
+    while (burst_beat < 10)
+      @(posedge clk_mem);
+    repeat (8)
+      @(posedge clk_mem);
+    note($sformatf("write slot %0d stalled after %0d beats", slot, burst_beat));
+    pulse_reset(1'b1, 1'b0, reset_min_ns, 1'b0);
+
+    // refill before the walk, and after it
+    wait_frm_running();
+    send(south_frame(wdata_payload(MOD_ID, slot, 12, {host_random(), host_random()}), 1'b0), NOT_READY);
+    bring_up(pick(0, 4095), pick(0, 4095));
+    for (int beat = 10; beat < 32; beat++)
+      wdata(slot, beat, {host_random(), host_random()}, WSLOT_BUSY);
+    write_slot(slot, WSLOT_BUSY);
+    read_register(REG_WBUSY);
+    drain_responses();
+
+    // The walk skips both pending slots, so its pushes pause with the pointers of the write-free
+    // FIFO near the middle of their range. Further resets repeat that at other clock phases.
+    for (int i = 1; i < 4; i++) begin
+      pulse_reset(1'b1, 1'b0, reset_min_ns + real'(i) * 2.3, 1'b0);
+      bring_up(pick(0, 4095), pick(0, 4095));
+      read_register(REG_FRAME);
+      read_register(REG_WBUSY);
+      drain_responses();
+    end
+    if (burst_beat != 10 || burst_slot.size() != 2)
+      fail($sformatf("write slot %0d: %0d beats taken while mc_wd_ready was low", slot, burst_beat));
+
+    // rest of the old burst
+    count = bursts_done;
+    wd_ready_mode = READY_HIGH;
+    while (bursts_done == count)
+      wait_frames(1);
+    if (done_address != address)
+      fail($sformatf("write slot %0d: burst ended at address %h, expected the old address %h", slot,
+                     done_address, address));
+    while (burst_slot.size() > 0)
+      wait_frames(1);
+    read_register(REG_WBUSY);
+    wait_until(wslot_end[slot + 1] + REPORT_NS + 50.0);
+    read_register(REG_WBUSY);
+
+    // new burst on the slot
+    fill_wslot(slot, 0, -1);
+    write_slot(slot, TAKEN);
+    count = bursts_done;
+    while (bursts_done == count)
+      wait_frames(1);
+    check_counters();
   endtask
 
   // clk_mem reset alone
@@ -3104,7 +3304,107 @@ module chain_router_tb;
     read_free(1, 60);
     read_register(REG_WBUSY);
     check_counters();
+
+    // forty reads outstanding at a clk_mem reset, twice
+    for (int round = 0; round < 2; round++)
+      reads_across_reset(40);
+
+    // whole tag space live
+    whole_tag_space();
+
+    // held response whose frame passes in the reset
+    response_past_reset();
     finish_run();
+  endtask
+
+  // The response falls due while the tracker is held in reset, so it is dropped at the first
+  // north frame start after the reset and counted once.
+  task automatic response_past_reset();
+    int frame;
+    int low;
+    int high;
+    wait_settled(50000.0);
+    cfg_write(REG_COUNTER + 8'(CFG_RSP_DROP), 32'h0);
+    frame = ahead_frame(free_ahead(10, 1));
+    command(south_frame(cfg_rd_payload(MOD_ID, REG_ID, frame), 1'b0), TAKEN);
+    wait_frames(3);
+    if (!response_valid)
+      fail("scenario: the CFG_RD response is not held");
+    pulse_reset(1'b0, 1'b1, 800.0, 1'b0);
+    wait_walk();
+    if (response_valid)
+      fail("model: the response whose frame passed in the reset is still held");
+    counter_range(CFG_RSP_DROP, $realtime, low, high);
+    if (low != 1 || high != 1)
+      fail($sformatf("model: CFG_RSP_DROP expected %0d to %0d times", low, high));
+    read_register(REG_COUNTER + 8'(CFG_RSP_DROP));
+    read_register(REG_ID);
+    drain_responses();
+  endtask
+
+  task automatic reads_across_reset(input int reads);
+    int count;
+    int frame;
+    int waited;
+    int outstanding;
+    wait_settled(50000.0);
+    count = reads_accepted;
+    frame = ahead_frame(free_ahead(1000, 16));
+    for (int tag = 0; tag < reads; tag++) begin
+      logic [31:0] address;
+      address = new_address();
+      hold_beats(address, pick(0, 24));
+      read_at(tag, frame, address, TAKEN);
+    end
+    waited = 0;
+    while (reads_accepted < count + reads && waited < 200) begin
+      wait_frames(1);
+      waited++;
+    end
+    wait_frames(2);
+    outstanding = 0;
+    for (int slot = 0; slot < read_slots; slot++)
+      outstanding += job_active[slot];
+    if (outstanding != reads)
+      fail($sformatf("%0d reads outstanding at the controller, expected %0d", outstanding, reads));
+    pulse_reset(1'b0, 1'b1, reset_min_ns, 1'b0);
+    wait_walk();
+    read_register(REG_FRAME);
+  endtask
+
+  // Every READ of the whole tag space is taken, and every one comes back with good data.
+  task automatic whole_tag_space();
+    int base;
+    int count;
+    int low;
+    int high;
+    int live;
+    wait_settled(50000.0);
+    cfg_write(REG_COUNTER + 8'(NO_SLOT), 32'h0);
+    count = own_good_frames;
+
+    // The controller returns the 1,536 beats interleaved, in about 20 us, so the first release
+    // is set that far out.
+    rd_valid_percent = 100;
+    base = ahead_frame(free_ahead(550, 16 * n_tags));
+    for (int tag = 0; tag < n_tags; tag++)
+      read_at(tag, (base + 16 * tag) & 12'hFFF, new_address(), TAKEN);
+    wait_frames(3);
+    live = 0;
+    for (int tag = 0; tag < tag_space; tag++)
+      live += tag_live[tag];
+    if (live != n_tags)
+      fail($sformatf("scenario: %0d tags live, not %0d", live, n_tags));
+    read_ahead(0, 100, new_address(), TAG_BAD);
+    read_register(REG_COUNTER + 8'(NO_SLOT));
+    wait_settled(100000.0);
+    wait_frames(2);
+    counter_range(NO_SLOT, $realtime, low, high);
+    if (high != 0)
+      fail("model: a READ of the tag space may have found no slot");
+    if (own_good_frames - count != 16 * n_tags)
+      fail($sformatf("%0d good frames from %0d reads, expected %0d", own_good_frames - count, n_tags,
+                     16 * n_tags));
   endtask
 
   task automatic verify_read(input int tag);
@@ -3192,6 +3492,56 @@ module chain_router_tb;
     finish_run();
   endtask
 
+  // A response held across a retirement of every tag never leaves, in the old count or the new
+  // one, and counts once. The frames that the host had given it are watched for a good CRC by
+  // the pass check.
+  task automatic response_across(input int change);
+    int ahead;
+    int frame;
+    int dropped;
+    int low;
+    int high;
+    int wait_count;
+    cfg_write(REG_COUNTER + 8'(CFG_RSP_DROP), 32'h0);
+    ahead = free_ahead(60, 1);
+    frame = ahead_frame(ahead);
+    command(south_frame(cfg_rd_payload(MOD_ID, REG_FRAME, frame), 1'b0), TAKEN);
+    wait_frames(3);
+    if (!response_valid)
+      fail("scenario: the CFG_RD response is not held");
+    dropped = responses_dropped;
+    case (change)
+      0: begin
+        note($sformatf("response for frame %0d held, SYNC moves the count %0d frames on", frame,
+                       ahead + 200));
+        send(south_frame(sync_payload((last_number + 1 + ahead + 200) & 12'hFFF), 1'b0), TAKEN);
+        wait_count = 40;
+      end
+      1: begin
+        note($sformatf("response for frame %0d held, SYNC moves the count 100 frames back", frame));
+        send(south_frame(sync_payload((last_number + 1 - 100) & 12'hFFF), 1'b0), TAKEN);
+        wait_count = ahead + 120;
+      end
+      default: begin
+        note($sformatf("response for frame %0d held, NORTH_OFFSET moves 37 frames back", frame));
+        cfg_write(REG_NORTH_OFFSET, 32'((north_offset - 37) & 12'hFFF));
+        wait_count = ahead + 60;
+      end
+    endcase
+    wait_frames(3);
+    if (response_valid || responses_dropped != dropped + 1)
+      fail("model: the held response was not dropped by the retirement");
+    wait_frames(wait_count);
+
+    // counted once, and the register free again
+    counter_range(CFG_RSP_DROP, $realtime, low, high);
+    if (low != 1 || high != 1)
+      fail($sformatf("model: CFG_RSP_DROP expected %0d to %0d times", low, high));
+    read_register(REG_COUNTER + 8'(CFG_RSP_DROP));
+    read_register(REG_FRAME);
+    drain_responses();
+  endtask
+
   // SYNC and the window
   task automatic test_sync_window();
     rd_valid_percent = 90;
@@ -3233,6 +3583,12 @@ module chain_router_tb;
     read_free(6, 60);
     check_counters();
 
+    // held response, forward SYNC, backward SYNC, offset write
+    wait_settled(50000.0);
+    for (int change = 0; change < 3; change++)
+      response_across(change);
+    check_counters();
+
     // WINDOW saturation
     cfg_write(REG_COUNTER + 8'(WINDOW), 32'h0);
     for (int k = 0; k < 65540; k++)
@@ -3259,6 +3615,10 @@ module chain_router_tb;
   task automatic test_chain_end();
     logic [31:0] address;
     int          frame;
+    int          frame_b;
+    int          offset;
+    int          low;
+    int          high;
     rd_valid_percent = 90;
     rd_delay_max = 30;
     cmd_ready_percent = 90;
@@ -3273,7 +3633,7 @@ module chain_router_tb;
     read_ahead(9, 1000, new_address(), TAKEN);
     wait_frames(6);
     send(south_frame(sync_payload((last_number + 301) & 12'hFFF), 1'b0), TAKEN);
-    wait_frames(6);
+    wait_frames(8);
     read_ahead(9, 1000, new_address(), TAKEN);
     read_ahead(9, 1100, new_address(), TAG_BAD);
     wait_frames(6);
@@ -3293,10 +3653,12 @@ module chain_router_tb;
     read_register(REG_FRAME);
 
     // dropped READs leave idle frames
-    command(south_frame(read_payload(MOD_ID, 3, ahead_frame(free_ahead(60, 16)), new_address()), 1'b1),
-            CRC_ERR);
-    command(south_frame(read_payload(other_id(), 3, ahead_frame(free_ahead(60, 16)), new_address()),
-                        1'b0), IGNORED);
+    frame = ahead_frame(free_ahead(60, 16));
+    command(south_frame(read_payload(MOD_ID, 3, frame, new_address()), 1'b1), CRC_ERR);
+    expect_empty(frame, 16);
+    frame = ahead_frame(free_ahead(60, 16));
+    command(south_frame(read_payload(other_id(), 3, frame, new_address()), 1'b0), IGNORED);
+    expect_empty(frame, 16);
     read_ahead(4, 3, new_address(), WINDOW);
 
     // incomplete and retired reads
@@ -3308,7 +3670,94 @@ module chain_router_tb;
     frame = ahead_frame(free_ahead(80, 24));
     read_at(6, frame, new_address(), TAKEN);
     read_at(7, (frame + 5) & 12'hFFF, new_address(), TAKEN);
+    expect_empty((frame + 16) & 12'hFFF, 5);
     check_counters();
+
+    // full cmd_fifo
+    // The ninth and tenth READ may find room, since mem_port holds a popped command. The
+    // eleventh cannot.
+    wait_settled(50000.0);
+    cmd_ready_mode = READY_LOW;
+    wait_frames(10);
+    allow_maybe = 1'b1;
+    for (int k = 0; k < 8; k++)
+      read_free(20 + k, 250);
+    read_free_as(28, 250, new_address(), ANY);
+    read_free_as(29, 250, new_address(), ANY);
+    frame = ahead_frame(free_ahead(250, 16));
+    read_at(30, frame, new_address(), CMD_FULL);
+    expect_empty(frame, 16);
+    wait_frames(20);
+    cmd_ready_mode = READY_RANDOM;
+    wait_frames(50);
+    settle_unknown_commands();
+    allow_maybe = 1'b0;
+    for (int tag = 28; tag < 30; tag++)
+      if (!tag_live[tag]) begin
+        note($sformatf("READ of tag %0d met a full cmd_fifo", tag));
+        expect_empty(tag_frame[tag], 16);
+      end
+    check_counters();
+
+    // no free read slot
+    // Seventeen slots wait on held beats and 47 tags are live.
+    wait_settled(50000.0);
+    frame = ahead_frame(free_ahead(100, 16));
+    for (int tag = 10; tag < 28; tag++) begin
+      address = new_address();
+      if (tag > 10)
+        hold_beats(address, 4);
+      read_at(tag, frame, address, TAKEN);
+    end
+    wait_tag_decided(10);
+    wait_frames(24);
+    frame_b = ahead_frame(free_ahead(200, 16));
+    for (int tag = 0; tag < 47; tag++)
+      read_at(tag, frame_b, new_address(), TAKEN);
+    frame = ahead_frame(free_ahead(60, 16));
+    read_at(47, frame, new_address(), NO_SLOT);
+    expect_empty(frame, 16);
+    foreach (hold_by_address[held])
+      release_beats(held, $realtime);
+    check_counters();
+
+    // tag retired unsent
+    // Two offset writes retire it and put the numbering back, so its frames come unfilled.
+    wait_settled(50000.0);
+    frame = ahead_frame(free_ahead(120, 16));
+    read_at(31, frame, new_address(), TAKEN);
+    wait_frames(4);
+    offset = north_offset;
+    cfg_write(REG_NORTH_OFFSET, 32'((offset + 50) & 12'hFFF));
+    wait_frames(9);
+    if (tag_live[31])
+      fail("model: tag 31 outlived an offset write");
+    cfg_write(REG_NORTH_OFFSET, 32'(offset));
+    wait_frames(9);
+    expect_empty(frame, 16);
+    wait_settled(50000.0);
+    note($sformatf("%0d scheduled frames with no data checked", empty_checked));
+    if (empty_checked != empty_wanted)
+      fail($sformatf("%0d of %0d scheduled frames with no data were checked", empty_checked,
+                     empty_wanted));
+
+    // idle frames of a chain end below, and a held response across the relock
+    downstream_idle = 50;
+    downstream_on = 1'b1;
+    cfg_write(REG_COUNTER + 8'(CFG_RSP_DROP), 32'h0);
+    frame = ahead_frame(free_ahead(80, 1));
+    command(south_frame(cfg_rd_payload(MOD_ID, REG_CTRL, frame), 1'b0), TAKEN);
+    wait_frames(3);
+    cfg_write(REG_CTRL, 32'h0);
+    wait_frames(100);
+    counter_range(CFG_RSP_DROP, $realtime, low, high);
+    if (low != 1 || high != 1)
+      fail($sformatf("model: CFG_RSP_DROP expected %0d to %0d times", low, high));
+    read_register(REG_COUNTER + 8'(CFG_RSP_DROP));
+    read_free(3, 60);
+    check_counters();
+    if (idle_passed < 10)
+      fail($sformatf("only %0d idle frames of a chain end below passed", idle_passed));
     finish_run();
   endtask
 
@@ -3418,6 +3867,8 @@ module chain_router_tb;
 
   // RUN CONTROL
   function automatic void initialize();
+    foreach (empty_frame[frame])
+      empty_frame[frame] = 1'b0;
     for (int slot = 0; slot < read_slots; slot++) begin
       mem_pending[slot] = 1'b0;
       job_active[slot] = 1'b0;
@@ -3465,10 +3916,11 @@ module chain_router_tb;
       default:                                phase = 2;
     endcase
     case (test_name)
-      "reset_frm", "reset_mem", "ties":         limit_us = 100.0;
+      "reset_frm", "ties":                      limit_us = 100.0;
       "late":                                   limit_us = 300.0;
       "workload", "writes":                     limit_us = 150.0;
-      "mixed", "errors", "pacing":              limit_us = 200.0;
+      "mixed", "errors", "pacing", "chain_end",
+      "reset_mem":                              limit_us = 200.0;
       "sync_window":                            limit_us = 4000.0;
       "resets_min":                             limit_us = 600.0;
       default:                                  limit_us = 60.0;
