@@ -105,3 +105,36 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 router markers after the incremental route
      - 39,843 plus 36 delay cells
      -
+   * - full-r
+     - cfa8f44
+     - 48
+     - clean rebuild with one ``make signoff``; SIGNOFF PASS, every figure equal to runs/signoff.csv
+     - +0.336
+     - 0
+     - +0.041
+     - 0
+     - 0 DRC, LVS clean
+     - 39,879 placed
+     - 57.8% utilization
+   * - full-2
+     - 836d1de
+     - 48
+     - clean build of the response-drop RTL; sign-off failed on two ECO antenna nets and the record
+     - +0.087
+     - 0
+     - +0.032
+     - 0
+     - 0 DRC, LVS clean, 2 antenna nets
+     - 31,303 synthesized, 40,163 placed
+     - 57.9% utilization
+   * - full-3
+     - 68aa1fc
+     - 48
+     - ECO with antenna repair; SIGNOFF PASS, recorded runs/signoff.csv
+     - +0.087
+     - 0
+     - +0.032
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets
+     - 40,165 placed
+     - 57.9% utilization
