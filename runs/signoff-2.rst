@@ -78,3 +78,15 @@ The project's own scripts in the same ``make signoff`` of full-3 all passed: the
    shift    clk_mem    0.456     1.644     2.074     0.248
 
 Not checked here: density (the DRC check says so), the SRAMs' insides (black boxes), and glitch power.
+
+Final run
+---------
+
+Run full-4 was ``make signoff`` at commit 1ae702c, which adds the bench cases of review rows S1 to S4, the renewed runs/signoff.csv and the layout picture rule to full-3's state. No stage of the flow reran. The whole run passed, with 30 of 30 mutants caught (27 by the main bench alone) and every recorded figure repeated:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 435 s
+   PASS  drc          3 of 3 items passed, 3436 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, rebuilt, levels

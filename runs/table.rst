@@ -138,3 +138,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets
      - 40,165 placed
      - 57.9% utilization
+   * - full-4
+     - 1ae702c
+     - 48
+     - bench of S1 to S4 on full-3's database; SIGNOFF PASS with the record
+     - +0.087
+     - 0
+     - +0.032
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets
+     - 40,165 placed
+     - 57.9% utilization

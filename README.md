@@ -6,13 +6,13 @@
 
 The picture is the signed-off ECO database of run full-3: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Status: signed off at commit 68aa1fc.** Run full-3, a `make signoff SIGNOFF_ARGS=--record` on the build of run full-2 (made from an empty build folder), which reran the ECO and every check, ended `SIGNOFF PASS chain_router: 30 passed; not applicable: frozen, rebuilt, levels, record`.
+**Status: signed off at commit 1ae702c.** Run full-4, one `make signoff` at that commit on the build of runs full-2 and full-3, ran the project's own scripts and the whole `signoff` run, which ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, rebuilt, levels`, with every figure within 2% of runs/signoff.csv. The design was built from an empty build folder in run full-2 and its ECO redone in full-3 (`SIGNOFF PASS`, 30 passed, with `--record`). Later commits change only the README and runs/.
 
 **RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. A later RTL change must name in its commit the report, review row or failing test that calls for it.
 
 ## Targets and results
 
-Figures are from run full-3 (commit 68aa1fc) unless the row says otherwise. The records are in `runs/`.
+Figures are from run full-3 (commit 68aa1fc) unless the row says otherwise; run full-4 (commit 1ae702c, same database) repeated every one of them. The records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,13 +31,13 @@ Figures are from run full-3 (commit 68aa1fc) unless the row says otherwise. The 
 | power on the workload | | 51.7 mW (typical corner, 22.7 mW of it clock) | full-3 |
 | DRC, LVS | clean | 0 DRC markers (862 rules), LVS clean | full-3 |
 | router markers, antenna | 0 | 0, 0 | full-3 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 in full-3; 30 of 30 with the bench of 83f7594 | full-3; `signoff --only lock,design,bench,mutants` at 83f7594 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (27 of 30 by the main bench alone); 29 of 30 in full-3 with the earlier bench | full-4 |
 | coverage | 90% lines and branches | 100% of 700 lines, 100% of 269 branches | full-3 |
 | clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-3 |
 | no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-3 |
 | scan shift through every chain | every chain, exact length | 8 chains, 5,715 flops, 1,720 shifts; both broken netlists fail | `make -f tests/tests.mk scan-shift scan-shift-bad` in full-3 |
 | hand-off views | per corner | LEF 2328 x 1561.14 um with 364 pins; Liberty at slow, typical and fast, each written alone | `make views` in full-3 |
-| protocol models | no error | pass, about 2.1 M and 1.6 M states | `make -f model/murphi/model.mk model`, not rerun since cfa8f44 |
+| protocol models | no error | pass, 2,093,132 and 1,559,968 states in 39 and 41 s; they leave out configuration reads, so the held-response rule is shown by the bench only | `make -f model/murphi/model.mk model` at e847cd4 |
 
 ## Using it
 
@@ -67,7 +67,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - RTL of every unit at full size. N_TAGS is 48, set from the first synthesis (34,810 cells at 64 tags). RTL freeze at 836d1de.
 - Case S4 of the second review: a held configuration response is dropped at every retirement of all tags, counted in `CFG_RSP_DROP`. Cases S1 to S3 needed no design change; the bench now shows each of them.
 - All twelve bench runs and the test-mode bench pass in `signoff`, and meet the three locked goals. Coverage 100%, no surviving mutant with the bench of 83f7594.
-- A routed, streamed design that passes the whole `signoff` run in every mode and corner (full-3), rebuilt from an empty build folder by one `make signoff`.
+- A routed, streamed design that passes the whole `signoff` run in every mode and corner (full-3 and full-4), built from an empty build folder by `make signoff`.
 - The project's own checks run in `make signoff`, and each is seen to fail on a bad input through `signoff`'s faults check (clock controller bench, four-state check, floorplan check, clock report) or its own negative target (scan shift, views check).
 - Hand-off views: LEF abstract, Liberty per corner, SPEF per corner, netlist and GDS (`make views`).
 
@@ -79,7 +79,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The tree stage repairs shift-mode hold in a session that still holds func mode's constraints, so that repair is ineffective and the stage's "after repair" report mixes both modes (its -1.54 ns on the asynchronous group in full-3 is not a real path). The ECO mends shift hold with 36 delay cells.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The bench does not change the chain-end bit while a response or tag is held without a relock. The specification settles that case (entries keep their frames), but no test shows it.
-- Bench runs at clk_mem periods that the sign-off draw does not use fail: `reset_frm` at 7, 8 and 16 ns, and `late` at 14 ns. Whether the bench's expectations or the design are at fault there has not been found.
+- Bench runs at clk_mem periods that the sign-off draw does not use fail: `reset_frm` at 6 to 8 ns and at 15 ns and slower, and `late` with `+seed=2` at 13 and 14 ns. In each case the design was traced doing what the specification says, and the bench is at fault: its earliest write-walk report leaves out the crossing synchronizers (fast clk_mem), its walk limit is a fixed 1 us where 65 cycles at 16 ns take 1.04 us, and in `late` it waits on a time worked out before a beat had arrived, after sending 42 READs in consecutive frames against the host's pacing rule. The bench is not yet mended, and the specification gives clk_mem only at 11.111 ns without a supported range, although several of its derived times hold only there.
 - Three mutants (in the clock controllers and the test-mode reset bypass) are caught only by the test-mode bench, so the main bench alone catches 27 of 30.
 - The Liberty views carry neither the block's derates nor its uncertainty, and model the resets', `mod_id`'s and `scan_in`'s maximum-delay bounds as plain setup arcs. The views are not committed, so `rebuilt` has nothing to compare.
 - The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture is simulated only at RTL, by the test-mode bench.
