@@ -79,7 +79,7 @@ Clocks
 Resets and test
 ---------------
 
-- ``rst_frm_n`` and ``rst_mem_n`` are asynchronous and active low, each at least 16 clk_mem cycles long. The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes when it is asserted.
+- ``rst_frm_n`` and ``rst_mem_n`` are asynchronous and active low, each at least 16 cycles of the slower clock long (178 ns at the nominal periods). The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes when it is asserted.
 - After either reset the host waits 1 us before it sends commands that need the buffer slots.
 - Test protocol: ``test_mode`` changes only while the functional clocks are low; clk_scan is low while ``scan_en`` changes and stays low from the fall of ``scan_en`` until the next shift; the capture enables are set before ``scan_en`` falls. The controllers then give exactly two functional-period pulses per capture.
 - There are 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 in clk_frm and 6 and 7 in clk_mem. Their flop order is written by the scan stage into ``build/chain_router/reports/scan_order.txt``.

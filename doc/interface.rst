@@ -33,7 +33,7 @@ Ports
      - in
      - asynchronous
      -
-     - resets of each domain, active low, at least 16 clk_mem cycles
+     - resets of each domain, active low, at least 16 cycles of the slower clock
    * - ``test_mode``, ``test_cap_frm``, ``test_cap_mem``
      - in
      - static per mode

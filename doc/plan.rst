@@ -320,6 +320,8 @@ Clocks, resets and modes
 
 clk_frm and clk_mem are asynchronous. The only paths between them are the synchronizers of the Gray pointers and resets, and the FIFO words that those qualify (``cmd_fifo``, the completion FIFO and the write-free FIFO). The SRAMs carry data between the domains, and each read is qualified by a synchronized completion.
 
+The block is timed with clk_mem at 11.111 ns. The logic makes no assumption on the ratio of the two clocks, and we run the testbench with clk_mem from 7 ns to 13 ns. The slow end is set by the host's 1 us wait after a reset, which must cover the slot walk (see Resets). A faster clk_mem needs the block timed again.
+
 Clock controllers
 ~~~~~~~~~~~~~~~~~
 
@@ -372,11 +374,11 @@ A third and fourth ``reset_sync`` in each domain take the AND of both pins and r
      - all clk_mem state, the crossing FIFOs, the tracker, the busy map and masks, a release in progress
      - the frame counter, synced bit, registers, counters, repeater and north pass
 
-After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. After a reset of clk_mem alone the pending bits are clear, so the walk returns every read slot, however many reads were outstanding. This rests on the controller's rule that it drops its outstanding reads while ``rst_mem_n`` is asserted, so that no old beat arrives for a slot after the walk. A walk takes 65 clk_mem cycles, and the host waits 1 us after a reset before it sends a command.
+After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. After a reset of clk_mem alone the pending bits are clear, so the walk returns every read slot, however many reads were outstanding. This rests on the controller's rule that it drops its outstanding reads while ``rst_mem_n`` is asserted, so that no old beat arrives for a slot after the walk. The walk makes 65 reports, at most one a cycle of the slower clock, because the completion FIFO drains in clk_frm. With the synchronizers, the walk end reaches the tracker within 75 cycles of the slower clock after the later pin rises (833 ns at the nominal periods, 975 ns with clk_mem at 13 ns). The host waits 1 us after a reset before it sends a command.
 
 While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
 
-The minimum reset length is 16 clk_mem cycles (178 ns), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain, a slowest clock of 11.1 ns and a margin of eight for filtering at the pad, 16 clk_mem cycles cover both domains.
+The minimum reset length is 16 cycles of the slower clock (178 ns at the nominal periods), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
 
 Scan
 ----
