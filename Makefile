@@ -21,7 +21,7 @@ export RTL_FILES
 YOSYS := env TMPDIR=/tmp yosys
 OPENROAD := openroad -no_splash -exit -threads $(NUM_THREADS)
 
-FLOW_COMMON := flow/config.tcl flow/open.tcl
+FLOW_COMMON := flow/config.tcl flow/open.tcl flow/rc.tcl
 SDC_FILES := $(wildcard flow/sdc/*)
 
 .DELETE_ON_ERROR:

@@ -12,6 +12,9 @@ gds: $(BUILD)/final.gds
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	$(call fingerprint,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
 
+$(STAMPS)/shift_hold: $(BUILD)/4_1_cts.odb FORCE
+	$(call fingerprint,flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	$(call fingerprint,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
 
@@ -21,9 +24,13 @@ $(STAMPS)/finish: $(BUILD)/5_route.odb FORCE
 # STAGES
 # The clock report after the tree is printed but does not stop the flow. The
 # final database is held to the limits by the clock_report target.
-$(BUILD)/4_cts.odb: $(STAMPS)/cts
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || { tail -20 $(LOGS)/7_cts.log; exit 1; }
 	@cat $(REPORTS)/cts_timing.txt
+
+$(BUILD)/4_cts.odb: $(STAMPS)/shift_hold
+	$(OPENROAD) flow/shift_hold.tcl > $(LOGS)/7_shift_hold.log 2>&1 || { tail -20 $(LOGS)/7_shift_hold.log; exit 1; }
+	@cat $(REPORTS)/shift_hold_timing.txt
 	-CLOCK_REPORT_DB=$@ CLOCK_REPORT_DIR=$(REPORTS)/cts $(OPENROAD) scripts/clock_report.tcl
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
@@ -74,8 +81,15 @@ $(BUILD)/signoff_spef/slow_1p08V_125C.spef: $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/signoff_spef
 	cp $(BUILD)/signoff_pre/parasitics/*.spef $(BUILD)/signoff_spef/
 
-$(STAMPS)/eco: $(BUILD)/signoff_spef/slow_1p08V_125C.spef FORCE
-	$(call fingerprint,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $<)
+$(STAMPS)/eco_shift: $(BUILD)/signoff_spef/slow_1p08V_125C.spef FORCE
+	$(call fingerprint,flow/eco_shift.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef)
+
+$(REPORTS)/eco/shift_hold_pins.txt: $(STAMPS)/eco_shift
+	$(OPENROAD) flow/eco_shift.tcl > $(LOGS)/11_eco_shift.log 2>&1 || { tail -20 $(LOGS)/11_eco_shift.log; exit 1; }
+	@tail -1 $(LOGS)/11_eco_shift.log
+
+$(STAMPS)/eco: $(REPORTS)/eco/shift_hold_pins.txt FORCE
+	$(call fingerprint,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<)
 
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }

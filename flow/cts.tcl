@@ -18,7 +18,7 @@ foreach corner {slow fast} {
   }
 }
 read_constraints flow/sdc/func.sdc
-source [file join $platform_dir setRC.tcl]
+set_corner_rc {slow fast}
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -98,44 +98,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Worst and total slack of each path group, at each corner, for setup and hold.
-proc report_slack {title file} {
-  set channel [open $file a]
-  puts $channel "$title\n"
-  puts $channel [format "%-6s %-6s %-14s %9s %11s %8s" corner check group wns_ns tns_ns failing]
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      sta::redirect_string_begin
-      report_checks -path_delay $delay -scenes $corner -format end -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint
-      set text [sta::redirect_string_end]
-      set groups {}
-      foreach line [split $text \n] {
-        if {[regexp {group (\S+)\s*$} $line -> group]} {
-          lappend groups $group
-          set worst($group) ""
-          set total($group) 0.0
-          set failing($group) 0
-        } elseif {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-          if {$worst($group) eq "" || $slack < $worst($group)} {
-            set worst($group) $slack
-          }
-          if {$slack < 0} {
-            set total($group) [expr {$total($group) + $slack}]
-            incr failing($group)
-          }
-        }
-      }
-      foreach group $groups {
-        puts $channel [format "%-6s %-6s %-14s %9.3f %11.3f %8d" $corner $check $group $worst($group) \
-          $total($group) $failing($group)]
-      }
-    }
-  }
-  puts $channel ""
-  close $channel
-}
-
 set timing_file [file join $reports cts_timing.txt]
 file delete $timing_file
 report_slack "After the tree, before repair" $timing_file
@@ -145,14 +107,6 @@ report_slack "After the tree, before repair" $timing_file
 # placement estimates to extracted parasitics.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-
-# Shift paths run from flop to flop along the chains with little logic, so
-# hold is repaired in shift mode too, then the functional constraints return.
-read_constraints flow/sdc/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05
-read_constraints flow/sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 detailed_placement
 optimize_mirroring
@@ -167,4 +121,4 @@ puts $channel "instances [llength [$block getInsts]]"
 close $channel
 report_design_area >> $timing_file
 
-write_db [file join $results 4_cts.odb]
+write_db [file join $results 4_1_cts.odb]

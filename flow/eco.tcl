@@ -13,7 +13,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
+set_corner_rc {slow fast}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # The parasitics are sign-off's own extraction of final.odb, with maximum RC at
@@ -35,46 +35,24 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # SHIFT HOLD
-# In shift mode both sides of each Gray pointer crossing run on clk_scan, and
-# the pointer flop sits beside its synchronizer, so the first stages missed hold
-# by up to 26 ps at the fast corner. A delay cell goes in front of each one.
+# The shift-mode session before this one lists the hold endpoints within its
+# margin, and each gets a delay cell in front of it.
+set pin_file [file join $eco_reports shift_hold_pins.txt]
+set channel [open $pin_file]
+set shift_pins [split [string trim [read $channel]] \n]
+close $channel
 set delayed 0
-foreach inst [$block getInsts] {
-  if {![regexp {_gray_sync\\?\[[0-9]+\\?\]\.u_sync\.stage1} [$inst getName]]} {
-    continue
+foreach name $shift_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "$pin_file names $name, which is not in the design"
   }
   # Plain names: an escaped bracket in a new net name breaks the SPEF reader.
-  set base [string map {\\ "" . _ [ _ ] _ $ _} [$inst getName]]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [sta::find_pin "[$inst getName]/D"] \
-    -buffer_name ${base}_hold -net_name ${base}_hold_net
+  set base [string map {\\ "" . _ [ _ ] _ $ _ / _} $name]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name ${base}_hold -net_name ${base}_hold_net
   incr delayed
 }
-puts "synchronizer first stages delayed: $delayed"
-
-# The tester launches scan_in at the clk_scan edge, and the first flop of a
-# chain can sit beside its pin, so each chain head gets a delay cell too.
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set heads {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    set driver [$iterm getInst]
-    foreach out [$driver getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        foreach load [[$out getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend heads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-          }
-        }
-      }
-    }
-  }
-  set base [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $heads -buffer_name ${base}_hold -net_name ${base}_hold_net
-  incr delayed
-}
-puts "delay cells placed: $delayed"
+puts "shift hold delay cells: $delayed"
 
 # Locking the routed cells left no legal site for the delay cells beside the
 # synchronizers (DPL-0036), so neighbours may move a little.
@@ -112,7 +90,7 @@ set eco_results [file join $results eco]
 file mkdir $eco_results
 write_db [file join $eco_results final.odb]
 write_def [file join $eco_results final.def]
-write_verilog [file join $eco_results final.v]
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [file join $eco_results final.v]
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_corners {slow fast} [file join $eco_results eco]
 report_clock_slack [file join $eco_reports after.txt]

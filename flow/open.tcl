@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/rc.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -50,7 +51,7 @@ proc open_checkpoint {name} {
   read_db [file join $results $name]
   read_slow_libraries
   read_constraints flow/sdc/func.sdc
-  source [file join $platform_dir setRC.tcl]
+  set_corner_rc slow
   set_dont_use $dont_use_cells
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }
@@ -88,5 +89,43 @@ proc report_clock_slack {file} {
   report_checks -path_delay max -group_path_count 3 -format short
   report_checks -path_delay max -group_path_count 1
   puts $channel [sta::redirect_string_end]
+  close $channel
+}
+
+# Worst and total slack of each path group, at each corner, for setup and hold.
+proc report_slack {title file} {
+  set channel [open $file a]
+  puts $channel "$title\n"
+  puts $channel [format "%-6s %-6s %-14s %9s %11s %8s" corner check group wns_ns tns_ns failing]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      sta::redirect_string_begin
+      report_checks -path_delay $delay -scenes $corner -format end -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint
+      set text [sta::redirect_string_end]
+      set groups {}
+      foreach line [split $text \n] {
+        if {[regexp {group (\S+)\s*$} $line -> group]} {
+          lappend groups $group
+          set worst($group) ""
+          set total($group) 0.0
+          set failing($group) 0
+        } elseif {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+          if {$worst($group) eq "" || $slack < $worst($group)} {
+            set worst($group) $slack
+          }
+          if {$slack < 0} {
+            set total($group) [expr {$total($group) + $slack}]
+            incr failing($group)
+          }
+        }
+      }
+      foreach group $groups {
+        puts $channel [format "%-6s %-6s %-14s %9.3f %11.3f %8d" $corner $check $group $worst($group) \
+          $total($group) $failing($group)]
+      }
+    }
+  }
+  puts $channel ""
   close $channel
 }

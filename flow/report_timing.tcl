@@ -6,7 +6,7 @@ set mode $::env(MODE)
 read_db [file join $results $::env(CHECKPOINT)]
 read_slow_libraries
 read_constraints flow/sdc/$mode.sdc
-source [file join $platform_dir setRC.tcl]
+set_corner_rc slow
 estimate_parasitics -placement
 
 report_clock_slack [file join $reports ${stage}_timing_$mode.txt]

@@ -17,49 +17,11 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
+set_corner_rc {slow fast}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]
-
-# Worst and total slack of each path group, at each corner, for setup and hold.
-proc report_slack {title file} {
-  set channel [open $file a]
-  puts $channel "$title\n"
-  puts $channel [format "%-6s %-6s %-14s %9s %11s %8s" corner check group wns_ns tns_ns failing]
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      sta::redirect_string_begin
-      report_checks -path_delay $delay -scenes $corner -format end -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint
-      set text [sta::redirect_string_end]
-      set groups {}
-      foreach line [split $text \n] {
-        if {[regexp {group (\S+)\s*$} $line -> group]} {
-          lappend groups $group
-          set worst($group) ""
-          set total($group) 0.0
-          set failing($group) 0
-        } elseif {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-          if {$worst($group) eq "" || $slack < $worst($group)} {
-            set worst($group) $slack
-          }
-          if {$slack < 0} {
-            set total($group) [expr {$total($group) + $slack}]
-            incr failing($group)
-          }
-        }
-      }
-      foreach group $groups {
-        puts $channel [format "%-6s %-6s %-14s %9.3f %11.3f %8d" $corner $check $group $worst($group) \
-          $total($group) $failing($group)]
-      }
-    }
-  }
-  puts $channel ""
-  close $channel
-}
 
 set timing_file [file join $reports route_timing.txt]
 file delete $timing_file
@@ -146,13 +108,7 @@ while {[check_antennas -report_file [file join $reports route_antenna.txt]] > 0 
 write_db [file join $results 5_route.odb]
 
 # REPORTS
-# One extraction serves both corners, so the fast corner's hold is judged
-# with nominal rather than minimum RC here.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $results 5_route.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $results 5_route.spef]
-}
+extract_corners {slow fast} [file join $results 5_route]
 report_slack "After detailed route (extracted parasitics)" $timing_file
 set channel [open $timing_file a]
 puts $channel "instances [llength [$block getInsts]], SRAM antenna diodes $diode_count"

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/rc.tcl
 
 set modes {func shift capture}
 set domains {frm mem}
@@ -41,7 +42,7 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
   foreach master $macro_masters {
     read_liberty $macro_lib(slow,$master)
   }
-  source [file join $platform_dir setRC.tcl]
+  set_corner_rc slow
   set block [ord::get_db_block]
 
   # Parasitics: extracted where the database is routed, estimated from placement otherwise.
@@ -54,10 +55,7 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
   }
   if {$routed} {
     # The timer sees the extracted parasitics only once they are read back from SPEF.
-    set spef [file join $output_dir clock_report_$mode.spef]
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    write_spef $spef
-    read_spef $spef
+    extract_corners slow [file join $output_dir clock_report_$mode]
     set parasitics extracted
   } else {
     estimate_parasitics -placement

@@ -1,0 +1,83 @@
+# PARASITICS BY CORNER
+# The platform's RC values are nominal and give every via 2 ohms, while
+# sign-off extracts with the technology LEF's via resistance (20 ohms on Via1
+# to Via4) and with capacitance 12% above nominal at the slow corner and 12%
+# below at the fast one. With nominal values the routed design read 0.72 ns
+# better than sign-off on the tracker's slot table, so every stage estimates
+# and extracts at the corners' own values.
+set rc_capacitance_factor(slow) 1.12
+set rc_capacitance_factor(fast) 0.88
+
+# Per micron, in kohm and pF: the platform's correlated values.
+set rc_layers {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set rc_signal {2.07259E-03 1.73072E-04}
+set rc_clock {2.48603E-03 1.44812E-04}
+
+# Cut resistance as the technology LEF gives it, in ohms.
+proc lef_cut_resistance {lef} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set cuts {}
+  foreach {- name body} [regexp -all -inline {LAYER\s+(\S+)\s*\n(.*?)END\s+\1} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+      dict set cuts $name $ohms
+    }
+  }
+  if {![dict exists $cuts Via1]} {
+    error "no cut resistance found in $lef"
+  }
+  return $cuts
+}
+
+# Sets the estimates of each listed corner, or of the only one when the
+# session defines none.
+proc set_corner_rc {corners} {
+  global rc_capacitance_factor rc_layers rc_signal rc_clock tech_lef
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set factor $rc_capacitance_factor($corner)
+    foreach {layer resistance capacitance} $rc_layers {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}] {*}$option
+    }
+    set_wire_rc -signal -resistance [lindex $rc_signal 0] -capacitance [expr {[lindex $rc_signal 1] * $factor}] {*}$option
+    set_wire_rc -clock -resistance [lindex $rc_clock 0] -capacitance [expr {[lindex $rc_clock 1] * $factor}] {*}$option
+    dict for {cut ohms} [lef_cut_resistance $tech_lef] {
+      if {$cut ne "Cont"} {
+        set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}] {*}$option
+      }
+    }
+  }
+}
+
+# Extracts once at nominal capacitance and writes one SPEF a corner, scaled as
+# sign-off scales them, then reads each back for its corner. The database's
+# cut resistance is set to the LEF's first.
+proc extract_corners {corners spef_prefix} {
+  global platform_dir rc_capacitance_factor tech_lef
+  set tech [ord::get_db_tech]
+  dict for {cut ohms} [lef_cut_resistance $tech_lef] {
+    [$tech findLayer $cut] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  set applied 1.0
+  foreach corner $corners {
+    set factor [expr {$rc_capacitance_factor($corner) / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied $rc_capacitance_factor($corner)
+    write_spef ${spef_prefix}_$corner.spef
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${spef_prefix}_$corner.spef
+    } else {
+      read_spef ${spef_prefix}_$corner.spef
+    }
+  }
+}
