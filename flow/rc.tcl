@@ -22,14 +22,21 @@ set rc_clock {2.48603E-03 1.44812E-04}
 # Cut resistance as the technology LEF gives it, in ohms.
 proc lef_cut_resistance {lef} {
   set channel [open $lef]
-  set text [read $channel]
-  close $channel
   set cuts {}
-  foreach {- name body} [regexp -all -inline {LAYER\s+(\S+)\s*\n(.*?)END\s+\1} $text] {
-    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-      dict set cuts $name $ohms
+  set layer ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
     }
   }
+  close $channel
   if {![dict exists $cuts Via1]} {
     error "no cut resistance found in $lef"
   }
