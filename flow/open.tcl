@@ -105,7 +105,7 @@ proc report_slack {title file} {
       set text [sta::redirect_string_end]
       set groups {}
       foreach line [split $text \n] {
-        if {[regexp {group (\S+)\s*$} $line -> group]} {
+        if {[regexp {^\S+ group (.+?)\s*$} $line -> group]} {
           lappend groups $group
           set worst($group) ""
           set total($group) 0.0
