@@ -73,11 +73,10 @@ proc extract_corners {corners spef_prefix} {
     [$tech findLayer $cut] setResistance $ohms
   }
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  set applied 1.0
+  # adjust_rc scales the extracted values, not the last adjusted ones.
   foreach corner $corners {
-    set factor [expr {$rc_capacitance_factor($corner) / $applied}]
+    set factor $rc_capacitance_factor($corner)
     adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied $rc_capacitance_factor($corner)
     write_spef ${spef_prefix}_$corner.spef
   }
   foreach corner $corners {
