@@ -48,10 +48,14 @@ module chain_router_tb;
   // and the tests keep their decisions out of it.
   localparam real REPORT_NS = 640.0;
 
-  // Once both resets are high, the read-slot walk has not reported within 36 clk_mem cycles and
-  // has reported after 1 us, the host's wait. The write-slot walk covers 16 slots and a walk
-  // end, so it may report after 17 cycles.
-  localparam real WALK_MAX_NS = 1000.0;
+  // Slot walks after a reset, counted from the later pin rise in cycles of the slower clock. A
+  // walk end reaches the tracker within 75 cycles, and its reports arrive at most one a cycle,
+  // the first behind the crossing reset synchronizer in clk_mem and a pointer synchronizer in
+  // clk_frm. The host's wait must cover both walks.
+  localparam int  WALK_CYCLES   = 75;
+  localparam int  READ_REPORTS  = 65;
+  localparam int  WRITE_REPORTS = 17;
+  localparam real HOST_WAIT_NS  = 1000.0;
 
   // cmd_fifo room is certain when the words pushed, less the commands taken 150 ns earlier,
   // leave a free word. Beyond that, mem_port may hold up to two popped commands.
@@ -110,7 +114,11 @@ module chain_router_tb;
 
   // A run may set a faster clk_mem, so that the completion FIFO fills and mc_rd_ready must hold off.
   real mem_period = 11.111;
+
+  // bounds in cycles of the slower clock
+  real slow_period = 11.111;
   real reset_min_ns = 16.0 * 11.111 + 0.3;
+  real walk_limit_ns = HOST_WAIT_NS;
 
   initial begin
     void'($value$plusargs("period_ns=%f", frm_period));
@@ -120,7 +128,6 @@ module chain_router_tb;
   // clk_mem starts 3.7 ns late, and the two periods then drift through every phase.
   initial begin
     void'($value$plusargs("mem_period_ns=%f", mem_period));
-    reset_min_ns = 16.0 * mem_period + 0.3;
     #3.7;
     forever #(mem_period / 2.0) clk_mem = ~clk_mem;
   end
@@ -983,16 +990,24 @@ module chain_router_tb;
 
   function automatic void write_register(input logic [7:0] address, input logic [31:0] value,
                                          input real t, input longint edge_number);
+    bit running;
     case (address)
+      // A chain-end change relocks the north phase only when both sources of frame starts run
+      // and are out of phase. In phase, every entry keeps its frame.
       REG_CTRL:
         if (value[0] != chain_end) begin
+          running = north_source_running(chain_end) && north_source_running(value[0]);
           chain_end = value[0];
           skip_from.push_back(edge_number - 8);
           skip_to.push_back(edge_number + 24);
-          north_unsure_until = edge_number + 24;
           quiet_until = edge_number + 24;
-          retire_every_tag(t, 32.0 * frm_period, "a relock of the north phase");
-          count_maybe(RETIRE_ALL, t, t + 32.0 * frm_period);
+          if (!running)
+            north_unsure_until = edge_number + 24;
+          else if (!north_sources_in_phase()) begin
+            north_unsure_until = edge_number + 24;
+            retire_every_tag(t, 32.0 * frm_period, "a relock of the north phase");
+            count_maybe(RETIRE_ALL, t, t + 32.0 * frm_period);
+          end
         end
       REG_NORTH_OFFSET:
         if (int'(value[11:0]) != north_offset) begin
@@ -1325,7 +1340,7 @@ module chain_router_tb;
     for (int slot = 0; slot < write_slots; slot++) begin
       wslot_owned[slot] = 1'b0;
       wslot_base[slot] = NEVER;
-      wslot_delta[slot] = WALK_MAX_NS;
+      wslot_delta[slot] = walk_limit_ns;
       wslot_reset_wait[slot] = 1'b1;
       wslot_mask[slot] = 32'h0;
       wslot_mask_stale[slot] = 1'b0;
@@ -1333,7 +1348,7 @@ module chain_router_tb;
     for (int slot = 0; slot < read_slots; slot++) begin
       slot_owned[slot] = 1'b0;
       slot_base[slot] = NEVER;
-      slot_delta[slot] = WALK_MAX_NS;
+      slot_delta[slot] = walk_limit_ns;
       slot_reset_wait[slot] = 1'b1;
     end
   endfunction
@@ -1412,14 +1427,47 @@ module chain_router_tb;
     skip_to.push_back(cycle + 12);
   endfunction
 
+  // A walk reports every slot that is not pending. Slots with a command that clk_mem may have
+  // popped count as pending, so that the earliest walk end is never set too late.
+  function automatic real earliest_walk_end(input int reports);
+    return mem_period + frm_period + real'(reports - 1) * slow_period;
+  endfunction
+
+  function automatic int read_walk_reports();
+    int reports;
+    reports = READ_REPORTS;
+    for (int slot = 0; slot < read_slots; slot++)
+      if (mem_pending[slot])
+        reports--;
+    foreach (command_queue[i])
+      if (command_queue[i].is_read && !mem_pending[command_queue[i].slot])
+        reports--;
+    return reports;
+  endfunction
+
+  function automatic int write_walk_reports();
+    bit pending [16];
+    int reports;
+    for (int slot = 0; slot < write_slots; slot++)
+      pending[slot] = wslot_end[slot] >= NEVER;
+    foreach (command_queue[i])
+      if (!command_queue[i].is_read)
+        pending[command_queue[i].slot] = 1'b1;
+    reports = WRITE_REPORTS;
+    for (int slot = 0; slot < write_slots; slot++)
+      if (pending[slot])
+        reports--;
+    return reports;
+  endfunction
+
   // both pins high
   function automatic void release_model();
     release_time = $realtime;
     tracker_from = release_time + 2.0 * frm_period + 1.0;
-    read_report_from = release_time + 36.0 * mem_period;
-    read_report_to = release_time + WALK_MAX_NS;
-    write_report_from = release_time + 17.0 * mem_period;
-    write_report_to = release_time + WALK_MAX_NS;
+    read_report_from = release_time + earliest_walk_end(read_walk_reports());
+    read_report_to = release_time + walk_limit_ns;
+    write_report_from = release_time + earliest_walk_end(write_walk_reports());
+    write_report_to = release_time + walk_limit_ns;
     for (int slot = 0; slot < read_slots; slot++)
       if (slot_reset_wait[slot])
         slot_base[slot] = release_time;
@@ -1453,6 +1501,15 @@ module chain_router_tb;
   function automatic void schedule_north_start(input longint c, input bit from_south);
     north_start_at[c & (HISTORY - 1)] = c;
     north_start_chain[c & (HISTORY - 1)] = from_south;
+  endfunction
+
+  // Frame starts come from sbi at a chain end, else from nbi when the module below sends frames.
+  function automatic bit north_source_running(input bit end_bit);
+    return end_bit || downstream_on;
+  endfunction
+
+  function automatic bit north_sources_in_phase();
+    return north_word == south_word;
   endfunction
 
   // filler traffic
@@ -1959,9 +2016,10 @@ module chain_router_tb;
     low = !rst_frm_n || !rst_mem_n || u <= crossing_left_reset + 60;
     if (low && mc_rd_ready)
       fail("mc_rd_ready high while a domain is in reset or the slot walk runs");
-    if (!low && mem_edge_time >= release_time + WALK_MAX_NS && mem_edge - last_read_accept > 16 &&
+    if (!low && mem_edge_time >= release_time + HOST_WAIT_NS && mem_edge - last_read_accept > 16 &&
         !mc_rd_ready)
-      fail("mc_rd_ready low with no beat taken for 16 cycles");
+      fail($sformatf("mc_rd_ready low %0.1f ns after a reset with no beat taken for 16 cycles, %s",
+                     mem_edge_time - release_time, "so the read-slot walk outlasts the host's 1 us wait"));
     if (mc_rd_valid && mc_rd_ready)
       accept_read_beat();
   endfunction
@@ -2236,7 +2294,24 @@ module chain_router_tb;
   // host wait after a reset
   task automatic wait_walk();
     wait (release_time < NEVER);
-    wait_until(release_time + WALK_MAX_NS + 10.0);
+    wait_until(release_time + HOST_WAIT_NS + 10.0);
+  endtask
+
+  // Host pacing: one READ or WRITE in 9 south frames on average, in bursts of up to 8.
+  real    pace_level = 0.0;
+  longint pace_edge = 0;
+
+  task automatic pace();
+    forever begin
+      pace_level = pace_level - real'(frm_edge - pace_edge) / 36.0;
+      if (pace_level < 0.0)
+        pace_level = 0.0;
+      pace_edge = frm_edge;
+      if (pace_level <= 7.0)
+        break;
+      wait_frames(1);
+    end
+    pace_level = pace_level + 1.0;
   endtask
 
   task automatic wait_edge(input longint edge_number);
@@ -2539,7 +2614,7 @@ module chain_router_tb;
   endtask
 
   task automatic start_run(input real reset_length);
-    #(reset_length);
+    #(latest(reset_length, reset_min_ns));
     release_aligned(1'b1);
     bring_up(pick(0, 4095), pick(0, 4095));
   endtask
@@ -2757,7 +2832,7 @@ module chain_router_tb;
     wd_ready_mode = READY_HIGH;
     rd_valid_percent = 100;
     rd_delay_max = 30;
-    #200.0;
+    #(latest(200.0, reset_min_ns));
     release_aligned(1'b1);
 
     // before SYNC and the walk
@@ -2976,8 +3051,10 @@ module chain_router_tb;
     logic [31:0] address;
     int          tag;
     wait_settled(100000.0);
-    for (tag = 0; tag < 42; tag++)
+    for (tag = 0; tag < 42; tag++) begin
+      pace();
       read_free(tag, 1200 + 16 * tag);
+    end
     wait_frames(3);
     for (tag = 0; tag < 42; tag++)
       if (tag_slot[tag] != tag)
@@ -3011,6 +3088,8 @@ module chain_router_tb;
     if (tag_slot[44] != 44)
       fail($sformatf("scenario: tag 44 holds slot %0d", tag_slot[44]));
     wait_tag_decided(44);
+    while (slot_last_beat[44] >= NEVER)
+      wait_frames(1);
     wait_until(latest(slot_base[44] + slot_delta[44], slot_last_beat[44] + REPORT_NS) + 50.0);
     read_free(45, 500);
     wait_frames(3);
@@ -3147,6 +3226,10 @@ module chain_router_tb;
     send(south_frame(read_payload(MOD_ID, 5, ahead_frame(60), new_address()), 1'b0), NOT_READY);
     send(south_frame(cfg_wr_payload(MOD_ID, REG_NORTH_OFFSET, 32'(pick(0, 4095))), 1'b0), TAKEN);
     wait_walk();
+
+    // The burst is held from here until the refill below has been refused, since at 3% a fast
+    // clk_mem could end it first.
+    wd_ready_mode = READY_LOW;
     read_register(REG_FRAME);
     read_register(REG_WBUSY);
     check_counters();
@@ -3547,7 +3630,7 @@ module chain_router_tb;
     rd_valid_percent = 90;
     rd_delay_max = 30;
     cmd_ready_percent = 90;
-    #200.0;
+    #(latest(200.0, reset_min_ns));
     release_aligned(1'b1);
     bring_up(4085, 37);
 
@@ -3623,7 +3706,7 @@ module chain_router_tb;
     rd_delay_max = 30;
     cmd_ready_percent = 90;
     // With no downstream module there are no north frames until CTRL makes this the chain end.
-    #200.0;
+    #(latest(200.0, reset_min_ns));
     release_aligned(1'b1);
     send(south_frame(sync_payload(pick(0, 4095)), 1'b0), TAKEN);
     cfg_write(REG_NORTH_OFFSET, 32'(pick(0, 4095)));
@@ -3741,6 +3824,9 @@ module chain_router_tb;
       fail($sformatf("%0d of %0d scheduled frames with no data were checked", empty_checked,
                      empty_wanted));
 
+    // chain-end changes in phase
+    chain_end_in_phase();
+
     // idle frames of a chain end below, and a held response across the relock
     downstream_idle = 50;
     downstream_on = 1'b1;
@@ -3759,6 +3845,59 @@ module chain_router_tb;
     if (idle_passed < 10)
       fail($sformatf("only %0d idle frames of a chain end below passed", idle_passed));
     finish_run();
+  endtask
+
+  // The module below sends its frames in the cycles of the south frames, so a change of the
+  // chain-end bit keeps the phase. A tag and a response are held across the change, away from
+  // frames in the switch, and must leave in their own frames with nothing retired or dropped.
+  task automatic chain_end_in_phase();
+    int frame;
+    int frames_before;
+    int responses_before;
+    wait_settled(50000.0);
+    downstream_on = 1'b0;
+    wait_frames(2);
+    north_word = south_word;
+    downstream_idle = 50;
+    downstream_on = 1'b1;
+    wait_frames(4);
+    for (int change = 0; change < 2; change++) begin
+      cfg_write(REG_COUNTER + 8'(RETIRE_ALL), 32'h0);
+      cfg_write(REG_COUNTER + 8'(LATE), 32'h0);
+      cfg_write(REG_COUNTER + 8'(CFG_RSP_DROP), 32'h0);
+      frames_before = own_good_frames;
+      responses_before = responses_seen;
+      read_free(12, 70);
+      frame = ahead_frame(free_ahead(40, 1));
+      command(south_frame(cfg_rd_payload(MOD_ID, REG_CTRL, frame), 1'b0), TAKEN);
+      wait_frames(3);
+      note($sformatf("tag 12 for frame %0d and a response for frame %0d held, chain end set to %0d",
+                     tag_frame[12], frame, change));
+      cfg_write(REG_CTRL, 32'(change));
+      wait_frames(3);
+      if (!tag_live[12] || !response_valid)
+        fail("model: the tag or the response did not outlive a chain-end change in phase");
+      wait_settled(20000.0);
+      if (own_good_frames - frames_before != 16 || responses_seen - responses_before != 1)
+        fail($sformatf("%0d good frames and %0d responses after a chain-end change in phase, %s",
+                       own_good_frames - frames_before, responses_seen - responses_before,
+                       "expected 16 and 1"));
+      foreach (counter_events[i])
+        if (counter_events[i].index == RETIRE_ALL || counter_events[i].index == LATE ||
+            counter_events[i].index == CFG_RSP_DROP)
+          fail($sformatf("model: %s counted across a chain-end change in phase",
+                         counter_name(counter_events[i].index)));
+      read_register(REG_COUNTER + 8'(RETIRE_ALL));
+      read_register(REG_COUNTER + 8'(LATE));
+      read_register(REG_COUNTER + 8'(CFG_RSP_DROP));
+      read_register(REG_CTRL);
+      drain_responses();
+    end
+
+    // back out of phase for the relock below
+    downstream_on = 1'b0;
+    wait_frames(2);
+    north_word = (south_word + 2) % 4;
   endtask
 
   // ties and overlaps
@@ -3866,6 +4005,17 @@ module chain_router_tb;
   endtask
 
   // RUN CONTROL
+  // The periods are read here as well, since the clock processes may start after this one.
+  function automatic void derive_bounds();
+    void'($value$plusargs("period_ns=%f", frm_period));
+    void'($value$plusargs("mem_period_ns=%f", mem_period));
+    slow_period = latest(frm_period, mem_period);
+    reset_min_ns = 16.0 * slow_period + 0.3;
+    walk_limit_ns = real'(WALK_CYCLES) * slow_period;
+    if (walk_limit_ns > HOST_WAIT_NS)
+      walk_limit_ns = HOST_WAIT_NS;
+  endfunction
+
   function automatic void initialize();
     foreach (empty_frame[frame])
       empty_frame[frame] = 1'b0;
@@ -3903,6 +4053,7 @@ module chain_router_tb;
     seed = 1;
     phase = 2;
     limit_us = 400.0;
+    derive_bounds();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     host_seed = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B1);

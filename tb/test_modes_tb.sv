@@ -149,6 +149,11 @@ module chain_router_test_modes_tb;
   bit  frm_hold = 1'b0;            // clk_frm pin stopped low
   int  hold_after = -1;            // domain edge after which the pin stops
 
+  // minimum reset length, 16 cycles of the slower clock
+  function automatic real reset_min_ns();
+    return 16.0 * (frm_period > mem_period ? frm_period : mem_period);
+  endfunction
+
   function automatic bit edge_reaches(input bit capture_enable, input int since_fall);
     if (!test_mode)
       return 1'b1;
@@ -258,6 +263,7 @@ module chain_router_test_modes_tb;
   end
 
   initial begin
+    void'($value$plusargs("mem_period_ns=%f", mem_period));
     #3.7;
     forever begin
       #(mem_period / 2.0);
@@ -472,7 +478,7 @@ module chain_router_test_modes_tb;
       fail("links not cleared at once by rst_frm_n in test mode");
     if (mc_rd_ready !== 1'b0)
       fail("mc_rd_ready high while clk_frm is in reset");
-    #200.0;
+    #(reset_min_ns());
     wait_clocks_low();
     rst_frm_n = 1'b1;
     reset_time = $realtime;
@@ -526,8 +532,8 @@ module chain_router_test_modes_tb;
     frm_edges_since_release = 0;
     mc_cmd_ready = 1'b1;
 
-    // Write slots are reported within 1 us of the release.
-    #1500.0;
+    // The host waits 1 us after a reset, and the slot walks must have ended by then.
+    #1000.0;
     for (int beat = 0; beat < 32; beat++)
       south_queue.push_back(south_frame({TYPE_WDATA, MOD_ID, 4'(WRITE_SLOT), 5'(beat),
                                          beat_data(beat)}));
@@ -631,7 +637,7 @@ module chain_router_test_modes_tb;
     #1.0;
     if (mc_cmd_valid !== 1'b0 || mc_wd_valid !== 1'b0 || mc_rd_ready !== 1'b0)
       fail("controller outputs not cleared at once by rst_mem_n in test mode");
-    #200.0;
+    #(reset_min_ns());
     wait_clocks_low();
     rst_mem_n = 1'b1;
     reset_time = $realtime;
