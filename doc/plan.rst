@@ -293,7 +293,7 @@ Pacing
 
 The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles). The host therefore sends at most one READ or WRITE in 9 south frames (36 cycles) on average, and the 8 words absorb bursts of up to 8 commands. A full-rate read stream needs one READ in 16 frames, well within this. A command that meets a full FIFO is dropped and counted before it takes a tag, slot or busy bit.
 
-The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 2 us after its command (180 clk_mem cycles), plus 64 cycles for the completion to reach the tracker.
+The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 180 clk_mem cycles after its command (2 us at 90 MHz), plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker.
 
 Clocks, resets and modes
 ------------------------
