@@ -19,9 +19,15 @@ ci-flow: $(BUILD)/3_place.odb
 
 # FULL SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: eco
+# signoff-checks runs the project's own checks on the ECO database, and
+# signoff adds the whole sign-off run.
+.PHONY: signoff-checks
+signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
+	$(MAKE) antenna-strict
 	$(MAKE) views
+
+signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

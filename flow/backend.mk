@@ -148,3 +148,41 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views
 	    $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	  grep -q 'comment : "Generated' $(VIEWS)/$(DESIGN)_$$corner.lib || { echo "no comment line in $$corner Liberty"; exit 1; }; \
 	done
+
+# STRICT ANTENNA CHECK
+# The SRAM abstracts carry no antenna values, so check_antennas passes nets
+# into and out of them, and the kit's deck lets any diode protect a gate, even
+# one that only a higher metal joins. A copy of the kit's antenna deck is made
+# at run time in which only a diode over 0.16 um2 protects a gate, and it is
+# run on the GDS. antenna-strict-bad runs it on the same GDS without the SRAM
+# diodes, which must fail.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := $(abspath $(BUILD))/antenna_strict
+ANTENNA_GDS ?= $(BUILD)/eco/final.gds
+
+.PHONY: antenna-strict antenna-strict-bad
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@for pattern in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area' "script_dir = '"; do \
+	  grep -qF "$$pattern" $@ || { echo "FAIL antenna-strict: the deck no longer takes the edit '$$pattern'"; rm -f $@; exit 1; }; \
+	done
+
+$(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_DIR)/strict.drc $(ANTENNA_GDS)
+	rm -f $@
+	klayout -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN) \
+	  -rd report=$@ > $(ANTENNA_DIR)/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/strict.log; exit 1; }
+
+antenna-strict: $(ANTENNA_DIR)/strict.lyrdb
+	python3 scripts/antenna_markers.py $< antenna-strict
+
+antenna-strict-bad: $(ANTENNA_DIR)/strict.drc $(BUILD)/eco/final.odb
+	@mkdir -p $(ANTENNA_DIR)/bad
+	rm -f $(ANTENNA_DIR)/bad/strict.lyrdb
+	ANTENNA_BAD_DEF=$(ANTENNA_DIR)/bad/final.def $(OPENROAD) tests/faults/sram_diodes_removed.tcl > $(ANTENNA_DIR)/bad/remove.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/bad/remove.log; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(DESIGN) $(ANTENNA_DIR)/bad/final.def $(ANTENNA_DIR)/bad/final.gds
+	klayout -b -r $< -rd input=$(ANTENNA_DIR)/bad/final.gds -rd topcell=$(DESIGN) \
+	  -rd report=$(ANTENNA_DIR)/bad/strict.lyrdb > $(ANTENNA_DIR)/bad/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/bad/strict.log; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/bad/strict.lyrdb antenna-strict-bad --expect-markers
