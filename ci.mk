@@ -9,9 +9,11 @@ ci: ci-function ci-checks ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 
+# The sweep builds the bench with assertions on, which the sign-off bench
+# leaves off.
 ci-checks:
 	python3 model/chain_router_model.py
-	$(MAKE) -f tests/tests.mk ctl-sim xsim
+	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
