@@ -13,6 +13,8 @@ Hand-off views
 
 ``make views`` writes the views that the chip top reads into ``build/chain_router/views/``. They describe the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
+The LEF and the three Liberty models of the signed-off database are committed in ``views/``, and the sign-off run fails unless a rebuild writes the same LEF and Liberty figures within 1%. After a change to the layout, the new views are copied there and committed with the run's record.
+
 .. list-table::
    :header-rows: 1
 

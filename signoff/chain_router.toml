@@ -104,3 +104,11 @@ build = "openroad -no_splash -exit tests/faults/clock_skew.tcl"
 needs = ["build/chain_router/eco/final.odb"]
 command = "CLOCK_REPORT_DB=build/chain_router/eco/final.odb openroad -no_splash -exit -threads 8 scripts/clock_report.tcl"
 says = "FAIL shift clk_frm: skew"
+
+[[rebuilt]]
+committed = "views/chain_router.lef"
+built = "build/chain_router/views/chain_router.lef"
+
+[[rebuilt]]
+committed = "views/chain_router_*.lib"
+built = "build/chain_router/views/chain_router_*.lib"
