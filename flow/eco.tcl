@@ -30,8 +30,6 @@ remove_fillers
 global_route -start_incremental
 
 # SETUP
-# The tracker's slot table missed by up to 0.22 ns at the slow corner after
-# extraction, on the fan-out from the free list to the 48 entries.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # SHIFT HOLD

@@ -149,3 +149,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets
      - 40,165 placed
      - 57.9% utilization
+   * - full-5
+     - a3b286a
+     - 48
+     - clean build with the flow timing at sign-off's corner parasitics, shift hold repaired after the tree; SIGNOFF PASS with ``--record``
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization
