@@ -45,7 +45,7 @@ Figures are from run full-5 (commit a3b286a). The records are in `runs/`, this r
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database, then `make signoff-checks` (the clock controller and four-state simulations, the clock report, the scan shift simulation with its two broken netlists, the strict antenna check and the hand-off views), and then the whole `signoff` run. It takes about two and a half hours on 8 threads and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database, then `make signoff-checks` (the clock controller and four-state simulations, the clock report, the scan shift simulation with its two broken netlists, the strict antenna check and the hand-off views), and then the whole `signoff` run. It took under three hours on 8 threads in run full-5 and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
 - `make ci` is the test command: the bench and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 14 minutes on 4 threads at ea4a88f.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
