@@ -122,3 +122,15 @@ Sign-off
    * - ECO cells
      - setup repair from -0.97 ns, 36 delay cells
      - 1 delay cell
+
+Repeat
+------
+
+Run full-6 was ``make signoff`` at commit 935aace on the build of full-5. Only the ECO's setup comment had changed, so the ECO, the GDS, the project's checks and the views were made again. The rebuilt views equalled the committed ones, and every figure repeated:
+
+::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 3443 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels

@@ -160,3 +160,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
      - 31,303 synthesized, 40,240 placed
      - 57.9% utilization
+   * - full-6
+     - 935aace
+     - 48
+     - ECO and views made again on full-5's build; SIGNOFF PASS with the record and the rebuilt views
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization

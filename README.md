@@ -6,7 +6,7 @@
 
 The picture is the signed-off ECO database of run full-5: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Status: signed off at commit a3b286a.** Run full-5 built the design from an empty build folder with one `make signoff SIGNOFF_ARGS=--record`: the flow to GDS, the ECO, the project's own checks and the whole `signoff` run, which ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and wrote runs/signoff.csv. Since full-5 the flow times with sign-off's parasitics, and its own extraction of the routed design read the same slack as sign-off's (+0.68 ns), so the ECO repaired no setup path. Later commits change only the README and runs/.
+**Status: signed off at commits a3b286a and 935aace.** Run full-5 built the design from an empty build folder with one `make signoff SIGNOFF_ARGS=--record`: the flow to GDS, the ECO, the project's own checks and the whole `signoff` run, which ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and wrote runs/signoff.csv. Run full-6 (commit 935aace) made the ECO and the views again on that build and passed all 32 checks, the record and the rebuilt views included, with every figure repeated. Since full-5 the flow times with sign-off's parasitics, and its own extraction of the routed design read the same slack as sign-off's (+0.68 ns), so the ECO repaired no setup path. Later commits change only the README and runs/.
 
 **RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. A later RTL change must name in its commit the report, review row or failing test that calls for it.
 
