@@ -27,9 +27,31 @@ ci-flow: $(BUILD)/3_place.odb
 signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
+	$(MAKE) scan-en-window scan-en-window-bad
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) antenna-strict
 	$(MAKE) views
+
+# SCAN_EN SETTLING
+# Capture and func mode hold scan_en by case analysis, so its tree is timed
+# here, on sign-off's slow extraction of the ECO database. The bad target
+# narrows the fall window to one clk_frm cycle, which must fail.
+SCAN_EN_SPEF := $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
+SCAN_EN_RUN := SCAN_EN_DB=$(BUILD)/eco/final.odb SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(OPENROAD) scripts/scan_en_window.tcl
+
+.PHONY: scan-en-window scan-en-window-bad
+scan-en-window: $(SCAN_EN_SPEF)
+	SCAN_EN_REPORT=$(REPORTS)/scan_en_window.txt $(SCAN_EN_RUN) > $(LOGS)/13_scan_en_window.log 2>&1 \
+	  || { tail -40 $(LOGS)/13_scan_en_window.log; exit 1; }
+	@cat $(REPORTS)/scan_en_window.txt
+
+scan-en-window-bad: $(SCAN_EN_SPEF)
+	SCAN_EN_FALL_WINDOW_NS=10 SCAN_EN_REPORT=$(REPORTS)/scan_en_window_bad.txt $(SCAN_EN_RUN) \
+	  > $(LOGS)/13_scan_en_window_bad.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "^FAIL .*SCE: slack -" $(REPORTS)/scan_en_window_bad.txt || \
+	  { tail -20 $(LOGS)/13_scan_en_window_bad.log; echo "FAIL scan-en-window-bad: a fall window of one cycle went unseen"; exit 1; }
+	@grep -c "^FAIL" $(REPORTS)/scan_en_window_bad.txt | xargs echo "PASS scan-en-window-bad: failure lines:"
 
 signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

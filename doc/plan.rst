@@ -352,7 +352,16 @@ Each fast domain has a clock controller (``u_ctl_frm``, ``u_ctl_mem``) whose out
      - 0
      - two pulses of clk_frm, clk_mem or both
 
-Test protocol: clk_scan is low while ``scan_en`` changes, stays low from the fall of ``scan_en`` until the next rise, and capture enables are set before ``scan_en`` falls.
+Test protocol: clk_scan is low while ``scan_en`` changes, stays low from the fall of ``scan_en`` until the next rise, and capture enables are set before ``scan_en`` falls. The tester drives ``scan_en`` as it drives ``scan_in``: from an edge of its own scan clock, within the scan port budget of 16 ns, and the next rising edge of clk_scan comes one clk_scan period (40 ns) after that edge at the earliest. ``scan_en`` rises again no sooner than 12 cycles of the slower functional clock after its fall (133 ns at the nominal periods), when both capture pulses have ended.
+
+Settling of scan_en
+~~~~~~~~~~~~~~~~~~~
+
+Func and capture mode hold ``scan_en`` at 0 by case analysis and shift mode holds it at 1, so its buffer tree to the scan flops' enables and to the controllers is timed in no mode. Both of its edges are bounded instead by ``make scan-en-window``, on sign-off's slow extraction of the routed design.
+
+- Fall. The controller takes the fall through its two-flop synchronizer, counts four cycles and opens the gate, so the first capture edge leaves the controller at the seventh clock edge after the fall reaches it. In the synchronizer's best case the fall reaches the first stage just ahead of an edge, which leaves six functional cycles, 60 ns at clk_frm, the faster clock. The tester's fall may reach the port up to 16 ns after its own reference edge, and we count that budget against the window as for any timed input, with the controllers taken to see the fall at the reference edge itself. Every scan enable and every controller input must therefore settle 60 − 16 − 0.3 = 43.7 ns after the fall at the port, setup or recovery included, with the 3% setup uncertainty of clk_frm.
+- Rise. After the capture the enables must settle before the first shift edge, one clk_scan period after the tester's reference edge. With the same port budget and the 3% uncertainty of clk_scan this leaves 40 − 16 − 1.2 = 22.8 ns from the port. The rise cannot race the capture itself, because the protocol raises ``scan_en`` only after both pulses have ended: the second pulse leaves the controller at most eight cycles after the fall, and the tree adds under 2.7 ns.
+- Clock latency is left out on both sides, since the port budgets count from the mean clock arrival. The mux output NAND is reached by the clocks as well, so it is judged by the gate-level controller simulation rather than here.
 
 Resets
 ~~~~~~
