@@ -399,6 +399,41 @@ Size
 
 N_TAGS is a parameter of ``chain_router``, accepted from 48 to 96, and set to 48 in this build. The first synthesis of the whole design, with 64 tags, gave 34,810 mapped cells (6,162 flops) in the flow's delay-driven mapping, and a quick area-driven mapping gave 24,732, 27,658 and 34,018 cells at 48, 64 and 96 tags, about 195 cells a tag. Placement and repair add buffers to that, so 64 tags would land near 37,000 placed cells. 48 tags come nearest the planned 31,000.
 
+The requirements give every cell count as an estimate, and N_TAGS stands at its lowest accepted value, so the planned size is corrected to the measured one. At 48 tags synthesis gives 31,303 cells and the routed block holds 40,240 placed standard cells and the six SRAMs (ECO database of run full-6, filler left out). The difference comes from the kit and the flow, not from the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - source
+   * - synthesized logic and flops
+     - 31,302
+     - cells that keep their synthesized names, ties left out
+   * - buffers from placement repair
+     - 5,823
+     - the Liberty fanout limit of 8, slew and capacitance (``place*``, ``fanout*``, ``wire*``, ``load_slew*``)
+   * - tie cells
+     - 1,021
+     - 3,804 reset pins of flops without reset and 1,544 SRAM test and spare pins
+   * - clock tree buffers
+     - 1,007
+     - both trees, roots and port buffers included
+   * - antenna diodes
+     - 595
+     - 524 beside the SRAM pins, 71 from antenna repair
+   * - port buffers
+     - 305
+     - every signal port, ``scan_en`` and ``test_mode`` included
+   * - hold delay cells
+     - 187
+     - hold repair (``hold*``)
+   * - total
+     - 40,240
+     -
+
+The locked ``cells`` limit of 62,000 bounds synthesis against a runaway count. It is twice the estimate because synthesis settings alone move the count by about half, and it does not restate the size.
+
 With 48 tags the host keeps at most 48 reads live. The 64 read slots stay, so a slot held by a late read's leftover beats never blocks a new READ while tags are free. Tags 48 to 127 are dropped (``TAG_BAD``).
 
 Floorplan
