@@ -53,5 +53,16 @@ scan-en-window-bad: $(SCAN_EN_SPEF)
 	  { tail -20 $(LOGS)/13_scan_en_window_bad.log; echo "FAIL scan-en-window-bad: a fall window of one cycle went unseen"; exit 1; }
 	@grep -c "^FAIL" $(REPORTS)/scan_en_window_bad.txt | xargs echo "PASS scan-en-window-bad: failure lines:"
 
-signoff: signoff-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+# The sign-off run starts once the views that it compares are built, and the
+# project's own checks run beside it. Its output goes to a log, whose verdict
+# is printed at the end.
+.PHONY: signoff-run
+signoff: views
+	$(MAKE) -j2 signoff-run signoff-checks
+
+signoff-run:
+	@mkdir -p $(LOGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(LOGS)/14_signoff.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" $(LOGS)/14_signoff.log; \
+	exit $$status
