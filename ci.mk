@@ -29,7 +29,7 @@ signoff-checks: eco
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) antenna-strict
-	$(MAKE) views
+	$(MAKE) views views-bad
 
 signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

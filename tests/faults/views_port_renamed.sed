@@ -1,0 +1,1 @@
+s/get_ports {sbi_sof}/get_ports {sbi_start}/
