@@ -112,3 +112,11 @@ built = "build/chain_router/views/chain_router.lef"
 [[rebuilt]]
 committed = "views/chain_router_*.lib"
 built = "build/chain_router/views/chain_router_*.lib"
+
+[[rebuilt]]
+committed = "views/chain_router_*.sdc"
+built = "build/chain_router/views/chain_router_*.sdc"
+
+[[rebuilt]]
+committed = "views/chain_router_pins.csv"
+built = "build/chain_router/views/chain_router_pins.csv"
