@@ -1,92 +1,283 @@
 Integration notes
 =================
 
-These notes are for the chip top that instantiates ``chain_router``. Behaviour at the ports is in :doc:`interface`, and the frames, pipelines and resets in :doc:`plan`.
-
-Views
------
-
-``make finish`` writes the routed database under ``build/chain_router/`` as ``final.gds``, ``final.def``, ``final.odb`` and the netlist ``final.v``, and ``make eco`` writes the signed-off database in the same form under ``build/chain_router/eco/``. The constraints of each mode are in ``flow/sdc/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``), built from parts by clock and interface, and source the mean-arrival helper of the installed sign-off command.
+``chain_router`` is a hard block of 2,328 by 1,561.14 um for the chip top. It has 362 signal pins on its four edges and its supply on TopMetal2 straps. Behaviour at the ports is in :doc:`interface`, and the frames, pipelines and resets in :doc:`plan`.
 
 Hand-off views
-~~~~~~~~~~~~~~
+--------------
 
-``make views`` writes the views that the chip top reads into ``build/chain_router/views/``. They describe the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
-
-The LEF and the three Liberty models of the signed-off database are committed in ``views/``, and the sign-off run fails unless a rebuild writes the same LEF and Liberty figures within 1%. After a change to the layout, the new views are copied there and committed with the run's record.
+Every view describes the signed-off ECO database. The design was signed off by run full-5 at commit a3b286a, built from an empty build folder, and run full-6 at commit 935aace made the ECO and the views again with the same figures. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``chain_router.lef``
-     - abstract with the die outline, every signal and supply pin, and an obstruction over the whole die on Metal1 to TopMetal2
-   * - ``chain_router_<corner>.lib``
-     - timing model in func mode: setup and hold at the inputs, clock-to-output, and the clock insertion of clk_frm and clk_mem
-   * - ``chain_router_<corner>.spef``
-     - sign-off's extraction of the same database
-   * - ``chain_router.v``
-     - netlist without fill cells
-   * - ``chain_router.gds``
-     - copy of the layout
+   * - view
+     - file
+     - made by
+     - corner
+   * - layout
+     - ``chain_router.gds``
+     - copy of the ECO run's GDS
+     -
+   * - netlist
+     - ``chain_router.v``
+     - ``write_verilog`` of the ECO database, fill cells left out
+     -
+   * - abstract
+     - ``views/chain_router.lef``
+     - ``write_abstract_lef``, die outline, pins and an obstruction over the whole die on Metal1 to TopMetal2
+     -
+   * - timing models
+     - ``views/chain_router_<corner>.lib``
+     - ``write_timing_model`` in func mode, one corner in each session
+     - slow, typical, fast
+   * - parasitics
+     - ``chain_router_<corner>.spef``
+     - sign-off's extraction of the ECO database
+     - slow, typical, fast
+   * - constraints
+     - ``views/chain_router_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the mode's own SDC as the timer holds it, with every value resolved
+     - slow
+   * - pin order
+     - ``views/chain_router_pins.csv``
+     - the ECO database's signal pins by edge
+     -
+
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of full-6 and are byte-identical to the LEF and Liberty of full-5, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). A rebuild from an empty build folder, sign-off's extraction included, wrote all eight files again byte for byte. After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 
-- Each timing model is written in an OpenROAD session that has only its own corner loaded. With the slow and fast corners loaded together, the fast model took the slow corner's clock-to-output (2.71 to 3.91 ns instead of 1.17 to 1.61 ns), which would hide hold misses at the top.
-- The models are written from a copy of ``func.sdc`` without ``set_driving_cell``, because the top times the block's ports with its own drivers. The arcs carry neither the block's clock uncertainty nor its derates, so the top applies its own.
-- The SPEF is extracted again from the database that the views describe. The copy in ``build/chain_router/signoff_spef/`` is of the database before the ECO, and 108 loaded drivers of the ECO database are missing from it.
-- Only func mode is modelled, so ``clk_scan`` is a pin without arcs. Shift and capture are timed by the block's own sign-off.
+Constraints
+~~~~~~~~~~~
 
-The target ends with ``scripts/check_views.tcl``, which fails it unless:
+The flow's constraints in ``flow/sdc/`` count the port budgets from the mean clock arrival at the registers, through a helper of the installed sign-off command that the chip top does not have. ``make views`` therefore reads each mode's SDC on the ECO database as sign-off reads it at the slow corner (sign-off's extraction, the tree built, every clock propagated) and writes what the timer then holds with ``write_sdc``. The written files source nothing and set no variable. Each opens with a line that names its generator and source, followed by ``set_units -time ns -capacitance pF``.
+
+- Port delays keep the budgets of the specification, counted from a ``-reference_pin``, which is the clock pin of the register nearest the mean arrival at the slow corner. For clk_frm in func mode that is ``u_north.capture[127]$_DFF_P_/CLK``, and for clk_mem ``u_cmd_fifo.u_fifo.g_wr_gray_sync[2].u_sync.stage2$_DFF_PN0_/CLK``.
+- Every clock is propagated. The uncertainty, the 5% derates, the mode's case analysis and every exception with its bound are written out, as are the block's own port environment (``sg13g2_buf_4`` drivers and 20 fF loads).
+- Sign-off picks the reference register again at each corner. At the fast corner it takes another register, so the written files read hold at the fast corner up to 4.3 ps off sign-off's figure (shift, clk_scan, 0.0153 against 0.0196 ns) and setup up to 5 ps off. These fast-corner figures come from one session pair run outside the check, which times the slow corner only.
+
+The views check reads each written SDC in an OpenROAD session of its own with the netlist and the slow SPEF, and the mode's own SDC the normal way in another. The worst slack of every path group agrees to the femtosecond in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - group
+     - setup, own SDC (ns)
+     - setup, view (ns)
+     - hold, own SDC (ns)
+     - hold, view (ns)
+   * - func
+     - clk_frm
+     - 0.682793
+     - 0.682793
+     - 0.229168
+     - 0.229168
+   * - func
+     - clk_mem
+     - 1.047919
+     - 1.047919
+     - 0.163205
+     - 0.163205
+   * - func
+     - path delay
+     - 2.398049
+     - 2.398049
+     -
+     -
+   * - func
+     - asynchronous
+     - 4.788786
+     - 4.788786
+     - 1.267573
+     - 1.267573
+   * - shift
+     - clk_scan
+     - 21.199339
+     - 21.199339
+     - 0.163171
+     - 0.163171
+   * - shift
+     - clk_frm
+     - 7.120583
+     - 7.120583
+     - 0.254999
+     - 0.254999
+   * - shift
+     - clk_mem
+     - 7.978250
+     - 7.978250
+     - 0.258746
+     - 0.258746
+   * - shift
+     - path delay
+     - 4.962946
+     - 4.962946
+     -
+     -
+   * - capture
+     - clk_frm
+     - 0.682793
+     - 0.682793
+     - 0.241263
+     - 0.241263
+   * - capture
+     - clk_mem
+     - 2.745688
+     - 2.745688
+     - 0.163205
+     - 0.163205
+   * - capture
+     - path delay
+     - 2.398049
+     - 2.398049
+     -
+     -
+
+The figures are from ``make views`` on the ECO database of full-6, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal sign-off's slow-corner figures of full-5.
+
+Timing models
+~~~~~~~~~~~~~
+
+- Each model is written in an OpenROAD session that has only its own corner loaded. With the slow and fast corners loaded together, the fast model took the slow corner's clock-to-output (2.71 to 3.91 ns instead of 1.17 to 1.61 ns), which would hide hold misses at the top.
+- Only func mode is modelled. ``clk_scan``, ``scan_en`` and ``test_mode`` are pins without arcs, so shift and capture at the top's boundary rest on the written SDC of those modes and the block's own sign-off.
+- The arcs carry neither the block's clock uncertainty nor its derates, and the top must apply its own.
+- The models are written from a copy of ``func.sdc`` without ``set_driving_cell``, because the top times the block's ports with its own drivers.
+- The maximum-delay bounds of ``rst_frm_n``, ``rst_mem_n``, ``mod_id``, ``test_cap_frm``, ``test_cap_mem`` and ``scan_in`` (10 ns, clock latency ignored) come out as plain setup arcs to clk_frm or clk_mem. Their meaning as a bound on an asynchronous or static input is lost, and the top must constrain those inputs as the written SDC does.
+- ``max_clock_tree_path`` is the latest register of the tree (2.24 ns rise at the slow corner, without derate). ``min_clock_tree_path`` is the nearest sink, a cell of the clock controller (0.12 ns), and not the earliest register. The insertion to balance against is given under Clocks below.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with two checks. ``scripts/check_views.tcl`` fails unless:
 
 - the LEF's size equals the die, and every port is a pin of the LEF and of each model
+- the pin order lists every signal pin of the LEF once, on its layer, at the centre of its shape, on the edge that the shape touches and in order along that edge
 - the netlist declares every signal port
 - each SPEF is of ``chain_router`` and each model is characterized at its corner's voltage and temperature
 - every delay arc of a model is shorter than the same arc at the next slower corner
 
-Placement and pins
-------------------
+``scripts/check_views_sdc.tcl`` fails unless each written SDC opens with its generator line, sources and sets nothing, reads without a single warning (an unmatched port, pin, cell or clock is one), gives the worst setup and hold slack of every path group exactly as the mode's own SDC does, and leaves the timer holding the same constraint lines.
 
-The block is 2,328 by 1,561.14 um (the LEF's size) with a core of about 2,302 by 1,535 um. Pins sit on the edges that face their neighbours:
+``make views-bad`` plants three faults from ``tests/faults/`` in copies of the views and passes only if each fails its check with its own message: ``sbi_sof`` renamed in the func SDC (three unmatched ports), the maximum input delay of ``sbi_data[7]`` raised from 4.5 to 9.5 ns (clk_frm setup -1.221 ns against +0.683 ns), and ``clk_frm`` put on Metal2 in the pin order. ``make signoff-checks`` runs both targets.
+
+Pins and layers
+---------------
+
+Pins sit on the edges that face their neighbours, and ``views/chain_router_pins.csv`` gives each signal pin's edge, its number along that edge (from the west end of the north and south edges, from the south end of the east and west edges), its layer and the centre of its shape in um.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - pins and layers
      - neighbour
    * - west
      - ``sbi_*``, ``nbo_*``
+     - 62 on Metal3
      - upstream link I/O
    * - east
      - ``sbo_*``, ``nbi_*``
+     - 62 on Metal3
      - downstream link I/O
    * - south
      - ``mc_*``
+     - 210 on Metal2 and Metal4
      - SDRAM controller
    * - north
      - ``clk_*``, ``rst_*``, ``scan_*``, ``test_*``, ``mod_id``
+     - 28 on Metal2 and Metal4
      - clock, reset and test distribution
 
-The order of the pins along each edge is written by the floorplan stage into ``build/chain_router/reports/floorplan.txt``, and the DEF holds their exact places. Signals use Metal1 to Metal5. The block's supply pins are TopMetal2 straps, and TopMetal1, TopMetal2 and Metal5 over the SRAMs carry the grid, so the chip top must not route signals over the block on those layers.
+The block routes signals on Metal1 to Metal5, and its grid uses Metal5 over the SRAMs and TopMetal1 and TopMetal2 straps over the whole core. The LEF therefore obstructs every layer from Metal1 to TopMetal2 over the whole die. The chip top must route no signal across the block, on any layer, and joins the block's supply only at its TopMetal2 pins ``VDD`` and ``VSS``.
 
 Clocks
 ------
 
-- ``clk_frm`` (100 MHz) and ``clk_mem`` (90 MHz) are asynchronous to each other. Each enters a clock controller near the middle of the north edge, and the block's trees are rooted at the controllers' outputs.
-- The insertion limit from the block's clock port is 2.7 ns at the slow corner, so the chip top can balance the block against its neighbours. The measured insertion is in the runs table; the first clock tree (run route-1) exceeds this limit.
-- ``clk_scan`` (25 MHz) reaches both trees in shift mode only.
+``clk_frm`` (100 MHz) and ``clk_mem`` (90 MHz) are asynchronous to each other. Each enters a clock controller in the north pin gap, and the block's trees are rooted at the controllers' outputs. ``clk_scan`` (25 MHz) reaches both trees in shift mode only.
 
-Resets and test
----------------
+The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database in runs full-5 and full-6, which read the same values. In shift mode the insertion is counted from ``clk_scan``.
 
-- ``rst_frm_n`` and ``rst_mem_n`` are asynchronous and active low, each at least 16 cycles of the slower clock long (178 ns at the nominal periods). The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes when it is asserted.
-- After either reset the host waits 1 us before it sends commands that need the buffer slots.
-- Test protocol: ``test_mode`` changes only while the functional clocks are low; clk_scan is low while ``scan_en`` changes and stays low from the fall of ``scan_en`` until the next shift; the capture enables are set before ``scan_en`` falls. The controllers then give exactly two functional-period pulses per capture.
-- There are 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 in clk_frm and 6 and 7 in clk_mem. Their flop order is written by the scan stage into ``build/chain_router/reports/scan_order.txt``.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - tree
+     - registers
+     - earliest register (ns)
+     - latest register (ns)
+     - skew (ns)
+     - SRAM clock pins (ns)
+   * - func, capture
+     - clk_frm
+     - 4,392
+     - 1.968
+     - 2.389
+     - 0.210
+     - 1.155 to 1.350
+   * - func, capture
+     - clk_mem
+     - 1,323
+     - 1.785
+     - 2.203
+     - 0.224
+     - 1.210 to 1.380
+   * - shift
+     - clk_frm
+     - 4,392
+     - 1.892
+     - 2.310
+     - 0.210
+     - 1.079 to 1.271
+   * - shift
+     - clk_mem
+     - 1,323
+     - 1.691
+     - 2.101
+     - 0.224
+     - 1.117 to 1.278
+
+At the typical and fast corners the latest register, without derate, is given by the timing models' ``max_clock_tree_path``: 1.45 and 1.00 ns for clk_frm, 1.34 and 0.93 ns for clk_mem (rise).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - active
+     - assertion
+     - release
+     - minimum length
+   * - ``rst_frm_n``
+     - low
+     - asynchronous
+     - on the second rising edge of clk_frm after the pin rises
+     - 16 cycles of the slower clock (178 ns at the nominal periods)
+   * - ``rst_mem_n``
+     - low
+     - asynchronous
+     - on the second rising edge of clk_mem after the pin rises
+     - 16 cycles of the slower clock (178 ns at the nominal periods)
+
+- Either reset may be asserted alone at any time. Each is also synchronized into the other domain, so the crossing structures stay in reset while either pin is low.
+- While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low.
+- The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes while it is asserted.
+- After either reset the host waits 1 us before it sends a command, which covers the read-slot walk (at most 975 ns with clk_mem at 13 ns).
+- In test mode the reset synchronizers are bypassed, and the tester drives both reset trees directly and releases them long before it clocks.
+
+Scan
+----
+
+There are 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 in clk_frm and 6 and 7 in clk_mem. Their flop order is written by the scan stage into ``build/chain_router/reports/scan_order.txt``.
 
 Power
 -----
 
-The static drop limit of 3% per rail is shared with the chip top, since the drops add. The block takes 1.5% of 1.2 V (18 mV), measured from its TopMetal2 pins, and the chip top must hold its own grid and bumps to the other 1.5% at those pins.
+The static drop limit of 3% per rail is shared between the block and the chip top, since their drops add (design review, row R8 in :doc:`design_review`). The block takes 1.5% of 1.2 V (18 mV) per rail, measured from its TopMetal2 pins, and read 0.112% (1.34 mV) in run full-5 with the grid fed over those pins. The chip top must hold its own grid and bumps to the other 1.5% (18 mV) per rail at the block's TopMetal2 pins.
+
+Controller simulation
+---------------------
