@@ -104,9 +104,10 @@ $(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
 	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(DESIGN) $(BUILD)/eco/final.def $@
 
 # VIEWS
-# Abstract, timing models, parasitics, netlist and GDS of the block for the
-# chip top. They are taken from the ECO run unless VIEWS_RUN names another
-# folder that holds final.odb, final.gds and synth.v, as sign-off reads them.
+# Abstract, timing models, constraints of each mode, pin order, parasitics,
+# netlist and GDS of the block for the chip top. They are taken from the ECO
+# run unless VIEWS_RUN names another folder that holds final.odb, final.gds
+# and synth.v, as sign-off reads them.
 VIEWS_RUN ?= $(BUILD)/eco
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
