@@ -30,7 +30,7 @@ signoff-checks: eco
 	$(MAKE) scan-en-window scan-en-window-bad
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) antenna-strict
-	$(MAKE) views
+	$(MAKE) views views-bad
 
 # SCAN_EN SETTLING
 # Capture and func mode hold scan_en by case analysis, so its tree is timed
