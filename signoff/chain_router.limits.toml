@@ -108,3 +108,7 @@ max = 3
 [[goal]]
 figure = "bench_north_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 3640000
