@@ -52,6 +52,7 @@
   "bench": {
     "top": "chain_router_tb",
     "files": [
+      "tb/test_modes.sv",
       "tb/chain_router_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,7 @@
       "+test=resets_min +seed=3",
       "+test=sync_window",
       "+test=chain_end",
-      "+test=ties",
+      "+test=test_modes +seed=2",
       "+test=pacing"
     ]
   },

@@ -39,11 +39,6 @@ what = "constant_output"
 names = ["mc_cmd_data[32]", "mc_cmd_data[33]", "mc_cmd_data[34]", "mc_cmd_data[35]", "mc_cmd_data[36]", "mc_cmd_data[37]", "mc_cmd_data[38]", "mc_cmd_data[39]", "mc_cmd_data[40]", "mc_cmd_data[41]", "mc_cmd_data[42]", "mc_cmd_data[43]", "mc_cmd_data[44]", "mc_cmd_data[45]", "mc_cmd_data[46]", "mc_cmd_data[47]", "mc_cmd_data[48]", "mc_cmd_data[49]", "mc_cmd_data[50]", "mc_cmd_data[51]", "mc_cmd_data[52]", "mc_cmd_data[53]", "mc_cmd_data[54]", "mc_cmd_data[55]"]
 reason = "bits 55:32 of the controller command are reserved and always zero in the command format"
 
-[[extra_bench]]
-top = "chain_router_test_modes_tb"
-files = ["tb/test_modes_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 [[crossing]]
 scheme = "other"
 from = ["rst_frm_n", "rst_mem_n"]

@@ -133,38 +133,97 @@ module chain_router_tb;
   end
 
   // DEVICE UNDER TEST
+  // The test_modes run hands every input pin to the test-mode host, which runs its own clocks.
+  bit modes_on = 1'b0;
+
+  logic        modes_clk_frm;
+  logic        modes_clk_mem;
+  logic        modes_clk_scan;
+  logic        modes_rst_frm_n;
+  logic        modes_rst_mem_n;
+  logic        modes_test_mode;
+  logic        modes_test_cap_frm;
+  logic        modes_test_cap_mem;
+  logic        modes_scan_en;
+  logic [7:0]  modes_scan_in;
+  logic [23:0] modes_sbi_data;
+  logic        modes_sbi_sof;
+  logic [35:0] modes_nbi_data;
+  logic        modes_nbi_sof;
+  logic        modes_mc_cmd_ready;
+  logic        modes_mc_wd_ready;
+  logic        modes_mc_rd_valid;
+  logic [5:0]  modes_mc_rd_id;
+  logic [4:0]  modes_mc_rd_beat;
+  logic [63:0] modes_mc_rd_data;
+
   chain_router dut (
-    .clk_frm      (clk_frm),
-    .clk_mem      (clk_mem),
-    .clk_scan     (clk_scan),
-    .rst_frm_n    (rst_frm_n),
-    .rst_mem_n    (rst_mem_n),
-    .test_mode    (test_mode),
-    .test_cap_frm (test_cap_frm),
-    .test_cap_mem (test_cap_mem),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
+    .clk_frm      (modes_on ? modes_clk_frm : clk_frm),
+    .clk_mem      (modes_on ? modes_clk_mem : clk_mem),
+    .clk_scan     (modes_on ? modes_clk_scan : clk_scan),
+    .rst_frm_n    (modes_on ? modes_rst_frm_n : rst_frm_n),
+    .rst_mem_n    (modes_on ? modes_rst_mem_n : rst_mem_n),
+    .test_mode    (modes_on ? modes_test_mode : test_mode),
+    .test_cap_frm (modes_on ? modes_test_cap_frm : test_cap_frm),
+    .test_cap_mem (modes_on ? modes_test_cap_mem : test_cap_mem),
+    .scan_en      (modes_on ? modes_scan_en : scan_en),
+    .scan_in      (modes_on ? modes_scan_in : scan_in),
     .scan_out     (scan_out),
     .mod_id       (mod_id),
-    .sbi_data     (sbi_data),
-    .sbi_sof      (sbi_sof),
+    .sbi_data     (modes_on ? modes_sbi_data : sbi_data),
+    .sbi_sof      (modes_on ? modes_sbi_sof : sbi_sof),
     .sbo_data     (sbo_data),
     .sbo_sof      (sbo_sof),
-    .nbi_data     (nbi_data),
-    .nbi_sof      (nbi_sof),
+    .nbi_data     (modes_on ? modes_nbi_data : nbi_data),
+    .nbi_sof      (modes_on ? modes_nbi_sof : nbi_sof),
     .nbo_data     (nbo_data),
     .nbo_sof      (nbo_sof),
     .mc_cmd_valid (mc_cmd_valid),
     .mc_cmd_data  (mc_cmd_data),
-    .mc_cmd_ready (mc_cmd_ready),
+    .mc_cmd_ready (modes_on ? modes_mc_cmd_ready : mc_cmd_ready),
     .mc_wd_valid  (mc_wd_valid),
     .mc_wd_data   (mc_wd_data),
     .mc_wd_last   (mc_wd_last),
-    .mc_wd_ready  (mc_wd_ready),
-    .mc_rd_valid  (mc_rd_valid),
-    .mc_rd_id     (mc_rd_id),
-    .mc_rd_beat   (mc_rd_beat),
-    .mc_rd_data   (mc_rd_data),
+    .mc_wd_ready  (modes_on ? modes_mc_wd_ready : mc_wd_ready),
+    .mc_rd_valid  (modes_on ? modes_mc_rd_valid : mc_rd_valid),
+    .mc_rd_id     (modes_on ? modes_mc_rd_id : mc_rd_id),
+    .mc_rd_beat   (modes_on ? modes_mc_rd_beat : mc_rd_beat),
+    .mc_rd_data   (modes_on ? modes_mc_rd_data : mc_rd_data),
+    .mc_rd_ready  (mc_rd_ready)
+  );
+
+  chain_router_test_modes modes (
+    .enable       (modes_on),
+    .clk_frm      (modes_clk_frm),
+    .clk_mem      (modes_clk_mem),
+    .clk_scan     (modes_clk_scan),
+    .rst_frm_n    (modes_rst_frm_n),
+    .rst_mem_n    (modes_rst_mem_n),
+    .test_mode    (modes_test_mode),
+    .test_cap_frm (modes_test_cap_frm),
+    .test_cap_mem (modes_test_cap_mem),
+    .scan_en      (modes_scan_en),
+    .scan_in      (modes_scan_in),
+    .scan_out     (scan_out),
+    .sbi_data     (modes_sbi_data),
+    .sbi_sof      (modes_sbi_sof),
+    .sbo_data     (sbo_data),
+    .sbo_sof      (sbo_sof),
+    .nbi_data     (modes_nbi_data),
+    .nbi_sof      (modes_nbi_sof),
+    .nbo_data     (nbo_data),
+    .nbo_sof      (nbo_sof),
+    .mc_cmd_valid (mc_cmd_valid),
+    .mc_cmd_data  (mc_cmd_data),
+    .mc_cmd_ready (modes_mc_cmd_ready),
+    .mc_wd_valid  (mc_wd_valid),
+    .mc_wd_data   (mc_wd_data),
+    .mc_wd_last   (mc_wd_last),
+    .mc_wd_ready  (modes_mc_wd_ready),
+    .mc_rd_valid  (modes_mc_rd_valid),
+    .mc_rd_id     (modes_mc_rd_id),
+    .mc_rd_beat   (modes_mc_rd_beat),
+    .mc_rd_data   (modes_mc_rd_data),
     .mc_rd_ready  (mc_rd_ready)
   );
 
@@ -3039,6 +3098,7 @@ module chain_router_tb;
 
     deep_slots();
     check_counters();
+    ties();
     finish_run();
   endtask
 
@@ -3901,12 +3961,9 @@ module chain_router_tb;
   endtask
 
   // ties and overlaps
-  task automatic test_ties();
+  task automatic ties();
     int base;
-    rd_valid_percent = 90;
-    rd_delay_max = 30;
-    cmd_ready_percent = 90;
-    start_run(200.0);
+    wait_settled(100000.0);
     read_free(9, 40);
     wait_tag_decided(9);
     wait_frames(4);
@@ -3936,7 +3993,6 @@ module chain_router_tb;
     wait_frames(30);
     read_register(REG_ID);
     check_counters();
-    finish_run();
   endtask
 
   // command pacing
@@ -4063,11 +4119,11 @@ module chain_router_tb;
     case (test_name)
       "mixed", "reset_frm":                   phase = 0;
       "errors", "reset_mem", "pacing":        phase = 1;
-      "late", "sync_window", "ties":          phase = 3;
+      "late", "sync_window":                  phase = 3;
       default:                                phase = 2;
     endcase
     case (test_name)
-      "reset_frm", "ties":                      limit_us = 100.0;
+      "reset_frm", "test_modes":                limit_us = 120.0;
       "late":                                   limit_us = 300.0;
       "workload", "writes":                     limit_us = 150.0;
       "mixed", "errors", "pacing", "chain_end",
@@ -4077,6 +4133,8 @@ module chain_router_tb;
       default:                                  limit_us = 60.0;
     endcase
     downstream_on = test_name != "chain_end";
+    modes_on = test_name == "test_modes";
+    pins_only = modes_on;
     north_word = (4 - phase) % 4;
     $display("test %s, seed %0d, downstream frames %0d cycles after south frames", test_name, seed, phase);
 
@@ -4100,7 +4158,7 @@ module chain_router_tb;
       "resets_min":  test_resets_min();
       "sync_window": test_sync_window();
       "chain_end":   test_chain_end();
-      "ties":        test_ties();
+      "test_modes":  ;
       "pacing":      test_pacing();
       default: begin
         fail($sformatf("unknown test %s", test_name));

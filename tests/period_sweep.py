@@ -5,7 +5,6 @@ import re
 import subprocess
 import sys
 import time
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 PERIODS = ["7", "8", "9", "10", "11.111", "12", "13"]
@@ -15,8 +14,8 @@ FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed")
 
 
 # RUNS
-# Every run of either bench reads +seed, so each plusarg set is taken once with its seed and
-# clk_mem period removed, and then given each seed and period of the sweep.
+# Every run reads +seed, so each plusarg set is taken once with its seed and clk_mem period
+# removed, and then given each seed and period of the sweep.
 def plain(plusargs):
     return " ".join(arg for arg in plusargs.split() if not SWEPT.match(arg))
 
@@ -29,17 +28,11 @@ def unique(sets):
     return seen
 
 
-def read_runs(design, config, modes_top):
+def read_runs(design):
     with open(design) as handle:
         setup = json.load(handle)
     clk_frm = setup["clocks"][0]["period_ns"]
-    main = unique(plain(item) for item in setup["bench"]["plusargs"])
-    modes = [""]
-    with open(config, "rb") as handle:
-        for extra in tomllib.load(handle).get("extra_bench", []):
-            if extra["top"] == modes_top:
-                modes = unique(plain(item) for item in extra["plusargs"])
-    return clk_frm, main, modes
+    return clk_frm, unique(plain(item) for item in setup["bench"]["plusargs"])
 
 
 def name_of(plusargs):
@@ -86,10 +79,7 @@ def run(binary, plusargs, log, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, help="binary of the top-level bench")
-    parser.add_argument("--test-modes", help="binary of the test-mode bench")
-    parser.add_argument("--modes-top", default="chain_router_test_modes_tb")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--config", default="signoff/chain_router.toml")
     parser.add_argument("--out", required=True)
     parser.add_argument("--periods", nargs="+", default=PERIODS)
     parser.add_argument("--seeds", nargs="+", default=SEEDS)
@@ -98,12 +88,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
 
-    binaries = [args.bench] + ([args.test_modes] if args.test_modes else [])
-    for binary in binaries:
-        if not os.access(binary, os.X_OK):
-            print(f"FAIL period-sweep: {binary} is missing")
-            return 1
-    clk_frm, main_sets, mode_sets = read_runs(args.design, args.config, args.modes_top)
+    if not os.access(args.bench, os.X_OK):
+        print(f"FAIL period-sweep: {args.bench} is missing")
+        return 1
+    clk_frm, main_sets = read_runs(args.design)
     if args.tests:
         main_sets = [item for item in main_sets
                      if any(f"+test={test}" in item.split() for test in args.tests)]
@@ -116,19 +104,15 @@ def main():
         for seed in args.seeds:
             swept = f"+seed={seed} +mem_period_ns={period} +period_ns={clk_frm:g}"
             for item in main_sets:
-                jobs.append((args.bench, "bench", f"{item} {swept}".strip()))
-            if args.test_modes:
-                for item in mode_sets:
-                    jobs.append((args.test_modes, "test_modes", f"{item} {swept}".strip()))
+                jobs.append(f"{item} {swept}".strip())
 
     os.makedirs(args.out, exist_ok=True)
 
-    def one(job):
-        binary, bench, plusargs = job
-        name = f"{bench}.{name_of(plusargs)}"
-        reason, seconds = run(binary, plusargs, os.path.join(args.out, f"{name}.log"), args.timeout)
+    def one(plusargs):
+        name = f"bench.{name_of(plusargs)}"
+        reason, seconds = run(args.bench, plusargs, os.path.join(args.out, f"{name}.log"), args.timeout)
         verdict = "FAIL" if reason else "PASS"
-        line = f"{verdict} {bench} {plusargs} ({seconds:.1f} s)"
+        line = f"{verdict} bench {plusargs} ({seconds:.1f} s)"
         print(line + (f": {reason}" if reason else ""), flush=True)
         return name, reason
 

@@ -105,12 +105,10 @@ scan-shift-bad: scan-shift-netlist
 	echo "PASS scan-shift-bad: both broken netlists fail"
 
 # CLOCK PERIOD SWEEP
-# Every run of both benches at each clk_mem period of the testbench range, outside CI. The
-# benches are built once with Verilator, as sign-off builds them, with the kit's cell and SRAM
-# models and assertions on.
+# Every run of the bench at each clk_mem period of the testbench range. The bench is built once
+# with Verilator, as sign-off builds it, with the kit's cell and SRAM models and assertions on.
 SWEEP_DIR       := $(CHECKS_DIR)/sweep
-SWEEP_BENCH     := tb/chain_router_tb.sv
-SWEEP_MODES     := tb/test_modes_tb.sv
+SWEEP_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 SWEEP_MODELS    := $(XSIM_SRAMS) $(CHECKS_MODELS)
 SWEEP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --assert -DFUNCTIONAL \
                    -Wno-fatal -Wno-lint -Wno-style -j 4 --output-groups 4 \
@@ -122,6 +120,7 @@ SWEEP_RUN       := python3 tests/period_sweep.py --bench $(SWEEP_DIR)/bench/benc
 
 $(SWEEP_DIR)/bench/bench: $(SWEEP_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL period-sweep: no file list in design.json"; exit 1; }
+	@test -n "$(SWEEP_BENCH)" || { echo "FAIL period-sweep: no bench files in design.json"; exit 1; }
 	@for file in $(SWEEP_MODELS); do \
 	  test -f $$file || { echo "FAIL period-sweep: $$file is missing"; exit 1; }; \
 	done
@@ -131,16 +130,8 @@ $(SWEEP_DIR)/bench/bench: $(SWEEP_BENCH) $(XSIM_RTL) design.json
 	  $(SWEEP_MODELS) $(XSIM_RTL) $(SWEEP_BENCH) > $(@D)/build.log 2>&1 || \
 	  { tail -20 $(@D)/build.log; echo "FAIL period-sweep: $(SWEEP_BENCH) does not build"; exit 1; }
 
-# Built after the top-level bench, so that the two builds never share the four cores.
-$(SWEEP_DIR)/modes/bench: $(SWEEP_MODES) $(XSIM_RTL) design.json | $(SWEEP_DIR)/bench/bench
-	@mkdir -p $(@D)
-	@echo "verilator $(SWEEP_MODES)"
-	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_test_modes_tb -o bench \
-	  $(SWEEP_MODELS) $(XSIM_RTL) $(SWEEP_MODES) > $(@D)/build.log 2>&1 || \
-	  { tail -20 $(@D)/build.log; echo "FAIL period-sweep: $(SWEEP_MODES) does not build"; exit 1; }
-
-period-sweep: $(SWEEP_DIR)/bench/bench $(SWEEP_DIR)/modes/bench
-	@$(SWEEP_RUN) --test-modes $(SWEEP_DIR)/modes/bench --out $(SWEEP_DIR)/runs
+period-sweep: $(SWEEP_DIR)/bench/bench
+	@$(SWEEP_RUN) --out $(SWEEP_DIR)/runs
 
 # At clk_mem 16 ns the read-slot walk outlasts the host's 1 us wait after a reset, and the
 # bench must say so.

@@ -1,5 +1,38 @@
-// Testbench of the chain router in its functional, shift and capture modes.
-module chain_router_test_modes_tb;
+// Test-mode host of the chain router bench, which drives every pin in the test_modes run.
+module chain_router_test_modes (
+  input  logic        enable,
+  output logic        clk_frm = 1'b0,
+  output logic        clk_mem = 1'b0,
+  output logic        clk_scan = 1'b0,
+  output logic        rst_frm_n = 1'b1,
+  output logic        rst_mem_n = 1'b1,
+  output logic        test_mode = 1'b0,
+  output logic        test_cap_frm = 1'b0,
+  output logic        test_cap_mem = 1'b0,
+  output logic        scan_en = 1'b0,
+  output logic [7:0]  scan_in = 8'h00,
+  input  logic [7:0]  scan_out,
+  output logic [23:0] sbi_data = '0,
+  output logic        sbi_sof = 1'b0,
+  input  logic [23:0] sbo_data,
+  input  logic        sbo_sof,
+  output logic [35:0] nbi_data = '0,
+  output logic        nbi_sof = 1'b0,
+  input  logic [35:0] nbo_data,
+  input  logic        nbo_sof,
+  input  logic        mc_cmd_valid,
+  input  logic [63:0] mc_cmd_data,
+  output logic        mc_cmd_ready = 1'b0,
+  input  logic        mc_wd_valid,
+  input  logic [63:0] mc_wd_data,
+  input  logic        mc_wd_last,
+  output logic        mc_wd_ready = 1'b0,
+  output logic        mc_rd_valid = 1'b0,
+  output logic [5:0]  mc_rd_id = '0,
+  output logic [4:0]  mc_rd_beat = '0,
+  output logic [63:0] mc_rd_data = '0,
+  input  logic        mc_rd_ready
+);
 
   // CONSTANTS
   localparam logic [2:0]  MOD_ID           = 3'd5;
@@ -17,76 +50,6 @@ module chain_router_test_modes_tb;
   // falls, which is two synchronizer edges and four cycles of delay.
   localparam int FIRST_PULSE = 7;
   localparam int LAST_PULSE  = 8;
-
-  // PORTS
-  logic        clk_frm = 1'b0;
-  logic        clk_mem = 1'b0;
-  logic        clk_scan = 1'b0;
-  logic        rst_frm_n = 1'b1;
-  logic        rst_mem_n = 1'b1;
-  logic        test_mode = 1'b0;
-  logic        test_cap_frm = 1'b0;
-  logic        test_cap_mem = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [7:0]  scan_in = 8'h00;
-  logic [7:0]  scan_out;
-  logic [2:0]  mod_id = MOD_ID;
-  logic [23:0] sbi_data = '0;
-  logic        sbi_sof = 1'b0;
-  logic [23:0] sbo_data;
-  logic        sbo_sof;
-  logic [35:0] nbi_data = '0;
-  logic        nbi_sof = 1'b0;
-  logic [35:0] nbo_data;
-  logic        nbo_sof;
-  logic        mc_cmd_valid;
-  logic [63:0] mc_cmd_data;
-  logic        mc_cmd_ready = 1'b0;
-  logic        mc_wd_valid;
-  logic [63:0] mc_wd_data;
-  logic        mc_wd_last;
-  logic        mc_wd_ready = 1'b0;
-  logic        mc_rd_valid = 1'b0;
-  logic [5:0]  mc_rd_id = '0;
-  logic [4:0]  mc_rd_beat = '0;
-  logic [63:0] mc_rd_data = '0;
-  logic        mc_rd_ready;
-
-  // DEVICE UNDER TEST
-  chain_router dut (
-    .clk_frm      (clk_frm),
-    .clk_mem      (clk_mem),
-    .clk_scan     (clk_scan),
-    .rst_frm_n    (rst_frm_n),
-    .rst_mem_n    (rst_mem_n),
-    .test_mode    (test_mode),
-    .test_cap_frm (test_cap_frm),
-    .test_cap_mem (test_cap_mem),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .mod_id       (mod_id),
-    .sbi_data     (sbi_data),
-    .sbi_sof      (sbi_sof),
-    .sbo_data     (sbo_data),
-    .sbo_sof      (sbo_sof),
-    .nbi_data     (nbi_data),
-    .nbi_sof      (nbi_sof),
-    .nbo_data     (nbo_data),
-    .nbo_sof      (nbo_sof),
-    .mc_cmd_valid (mc_cmd_valid),
-    .mc_cmd_data  (mc_cmd_data),
-    .mc_cmd_ready (mc_cmd_ready),
-    .mc_wd_valid  (mc_wd_valid),
-    .mc_wd_data   (mc_wd_data),
-    .mc_wd_last   (mc_wd_last),
-    .mc_wd_ready  (mc_wd_ready),
-    .mc_rd_valid  (mc_rd_valid),
-    .mc_rd_id     (mc_rd_id),
-    .mc_rd_beat   (mc_rd_beat),
-    .mc_rd_data   (mc_rd_data),
-    .mc_rd_ready  (mc_rd_ready)
-  );
 
   // REPORTING
   int errors = 0;
@@ -238,6 +201,7 @@ module chain_router_test_modes_tb;
 
   // CLOCKS
   initial begin
+    wait (enable);
     void'($value$plusargs("period_ns=%f", frm_period));
     forever begin
       #(frm_period / 2.0);
@@ -263,6 +227,7 @@ module chain_router_test_modes_tb;
   end
 
   initial begin
+    wait (enable);
     void'($value$plusargs("mem_period_ns=%f", mem_period));
     #3.7;
     forever begin
@@ -282,6 +247,7 @@ module chain_router_test_modes_tb;
 
   // clk_scan rises only while scan_running is set, and always completes its high phase.
   initial begin
+    wait (enable);
     #1.3;
     forever begin
       if (scan_running) begin
@@ -487,6 +453,7 @@ module chain_router_test_modes_tb;
 
   // SEQUENCE
   initial begin
+    wait (enable);
     #100_000.0;
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
@@ -508,6 +475,7 @@ module chain_router_test_modes_tb;
     int  target;
     int  first_edge;
     real give_up;
+    wait (enable);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B1);
