@@ -7,7 +7,7 @@ CI_OUT := build/ci
 ci: ci-function ci-checks ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 # The sweep builds the bench with assertions on, which the sign-off bench
 # leaves off.
