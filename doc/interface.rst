@@ -126,7 +126,7 @@ Each of ``mc_cmd``, ``mc_wd`` and ``mc_rd`` transfers at a rising edge of clk_me
 
 - A read returns 32 beats on ``mc_rd`` with ``mc_rd_id`` equal to the read slot and ``mc_rd_beat`` 0 to 31, each beat exactly once, in any order and interleaved with other reads, any time after its command was taken.
 - A write takes 32 beats on ``mc_wd`` in beat order, ``mc_wd_last`` on beat 31. The beats of a write follow the acceptance of its command, and writes stream in command order. Commands are issued in the order they were taken from the south link.
-- The controller accepts at least one command in 32 clk_mem cycles and returns a read's last beat within 180 clk_mem cycles of taking its command.
+- The controller accepts at least one command in 32 clk_mem cycles and returns a read's last beat within 180 clk_mem cycles of taking its command. Neither count includes cycles in which ``mc_rd_ready`` is low, since the block then holds the beats back. That happens in a reset, in the slot walk after it, and when clk_mem runs faster than clk_frm.
 - The controller shares ``rst_mem_n``, and drops its outstanding reads and writes when it is asserted.
 
 Registers

@@ -288,6 +288,8 @@ Command FIFO
 
 ``cmd_fifo`` carries terminated 64-bit commands from clk_frm to clk_mem in a flop FIFO of 8 words with Gray pointers. The word is the ``mc_cmd_data`` format of :doc:`interface`.
 
+The room check at dispatch reads a room flag that clk_frm registers from the read pointer after its two-flop synchronizer. A word that ``mem_port`` pops at a clk_mem edge reaches the first stage on the first clk_frm edge after the pop, or on the second if the first goes metastable. The second stage and the room flag take one edge each, and the push at e7 acts on the flag registered at e6. Every dispatch whose e7 comes five clk_frm cycles (50 ns) or more after the pop therefore sees the word gone, whatever the clk_mem period. ``mem_port`` pops a word only into an empty ``mc_cmd`` register, so at most one popped command waits for the controller, and each pop shows at the pins as a rise of ``mc_cmd_valid``.
+
 Pacing
 ~~~~~~
 

@@ -57,10 +57,24 @@ module chain_router_tb;
   localparam int  WRITE_REPORTS = 17;
   localparam real HOST_WAIT_NS  = 1000.0;
 
-  // cmd_fifo room is certain when the words pushed, less the commands taken 150 ns earlier,
-  // leave a free word. Beyond that, mem_port may hold up to two popped commands.
-  localparam real ROOM_LAG_NS = 150.0;
-  localparam int  HELD_MAX    = 2;
+  // cmd_fifo room is certain at a dispatch when the words pushed, less those popped five clk_frm
+  // cycles earlier, leave a free word. A pop is seen as the rise of mc_cmd_valid, and mem_port
+  // holds at most one popped command, in the mc_cmd register.
+  localparam int ROOM_LAG_CYCLES = 5;
+  localparam int HELD_MAX        = 1;
+
+  // Host pacing: one READ or WRITE in 9 south frames on average, in bursts of up to 8.
+  localparam real PACE_CYCLES = 36.0;
+  localparam real PACE_BURST  = 8.0;
+
+  // The controller takes a command in 32 clk_mem cycles and returns a read's last beat within
+  // 180 cycles of taking its command. Cycles with mc_rd_ready low count for neither, since the
+  // block then holds the beats back.
+  localparam int READ_BOUND  = 180;
+  localparam int READ_MARGIN = 24;
+
+  // After the host's wait, a command or write burst that idles the controller side this long fails.
+  localparam int IDLE_CYCLES = 16;
 
   localparam int     HISTORY = 1024;
   localparam longint FAR     = 64'sd1 << 60;
@@ -480,6 +494,7 @@ module chain_router_tb;
     bit          maybe_full;
     bit          maybe_lost;
     int          event_id;
+    real         pushed;
   } command_t;
 
   // south frames and their numbers
@@ -560,7 +575,10 @@ module chain_router_tb;
   command_t    command_queue[$];
   int          fifo_pushes = 0;
   int          fifo_accepts = 0;
-  real         accept_times[$];
+  real         accept_times[$];   // pop times of the commands taken
+  int          room_extra = 0;    // commands on their way to dispatch
+  bit          cmd_presented = 1'b0;
+  real         cmd_popped_at = 0.0;
   bit          allow_maybe = 1'b0;
 
   // write bursts in command order
@@ -603,6 +621,8 @@ module chain_router_tb;
   real         job_start [64];
   int          job_early [64];
   real         job_hold [64];
+  bit          job_bound [64];    // kept to the 180-cycle bound, unless the case holds its beats
+  int          job_budget [64];
   bit          beat_taken [64][32];
   int          beats_taken [64];
   real         hold_by_address [logic [31:0]];
@@ -800,10 +820,23 @@ module chain_router_tb;
   endfunction
 
   // 1 room, 0 full, 2 either
+  // Commands still on their way to dispatch, and those of unknown fate, count as pushed for room
+  // but not for a full FIFO, since they may have been dropped themselves.
   function automatic int room_state(input real t);
-    if (fifo_pushes - accepts_before(t - ROOM_LAG_NS) <= 7)
+    real seen;
+    int  popped;
+    int  unknown;
+    unknown = 0;
+    foreach (command_queue[i])
+      unknown += command_queue[i].maybe_full;
+    seen = t - real'(ROOM_LAG_CYCLES) * frm_period;
+    popped = accepts_before(seen);
+    if (cmd_presented && cmd_popped_at < seen && command_queue.size() > 0 &&
+        !command_queue[0].maybe_lost && command_queue[0].data == mc_cmd_data)
+      popped++;
+    if (fifo_pushes - popped <= 7)
       return 1;
-    if (fifo_pushes - fifo_accepts - HELD_MAX >= 8)
+    if (fifo_pushes - room_extra - unknown - fifo_accepts - HELD_MAX - pops_before(seen) >= 8)
       return 0;
     return 2;
   endfunction
@@ -1042,7 +1075,7 @@ module chain_router_tb;
   function automatic void push_command(input logic [63:0] data, input bit is_read, input int tag,
                                        input int slot, input bit maybe, input int event_id);
     command_t item;
-    item = '{data, is_read, tag, slot, maybe, 1'b0, event_id};
+    item = '{data, is_read, tag, slot, maybe, 1'b0, event_id, $realtime};
     command_queue.push_back(item);
     fifo_pushes++;
   endfunction
@@ -1893,6 +1926,8 @@ module chain_router_tb;
   bit          wd_stalled = 1'b0;
   logic [64:0] wd_stalled_word = '0;
   longint      last_read_accept = -1000;
+  int          cmd_idle = 0;
+  int          wd_idle = 0;
   int          commands_accepted = 0;
   int          reads_accepted = 0;
   int          bursts_done = 0;
@@ -1919,10 +1954,43 @@ module chain_router_tb;
     job_start[slot] = $realtime + real'(mem_pick(rd_delay_min, rd_delay_max)) * mem_period;
     job_early[slot] = 32;
     job_hold[slot] = 0.0;
+    job_bound[slot] = !hold_by_address.exists(address);
+    job_budget[slot] = READ_BOUND;
     if (hold_by_address.exists(address)) begin
       job_early[slot] = early_by_address[address];
       job_hold[slot] = hold_by_address[address];
     end
+  endfunction
+
+  // beats still owed by reads under the bound
+  function automatic int read_work();
+    int work;
+    work = 0;
+    for (int slot = 0; slot < read_slots; slot++)
+      if (job_active[slot] && job_bound[slot])
+        work += burst_beats - job_next[slot];
+    return work;
+  endfunction
+
+  // Pops that accepts still to come could make before time t. A pop follows its accept by a
+  // cycle, and the controller model's mode bounds how often it accepts.
+  function automatic int pops_before(input real t);
+    real first;
+    real gap;
+    first = $realtime;
+    gap = 2.0 * mem_period;
+    case (cmd_ready_mode)
+      READY_LOW:
+        return 0;
+      READY_PACED: begin
+        first = latest(first, mem_edge_time + real'(31 - cmd_since_accept) * mem_period);
+        gap = 32.0 * mem_period;
+      end
+      default: ;
+    endcase
+    if (t - mem_period < first)
+      return 0;
+    return 1 + int'($floor((t - mem_period - first) / gap));
   endfunction
 
   // undo a dropped command
@@ -1967,7 +2035,7 @@ module chain_router_tb;
     end
     if (!item.maybe_lost) begin
       fifo_accepts++;
-      accept_times.push_back(t);
+      accept_times.push_back(cmd_popped_at);
       if (accept_times.size() > 16)
         void'(accept_times.pop_front());
     end
@@ -2035,6 +2103,9 @@ module chain_router_tb;
       beat_taken[slot][beat] = 1'b1;
       beats_taken[slot]++;
       if (beats_taken[slot] == 32) begin
+        if (job_bound[slot] && job_budget[slot] < 0)
+          fail($sformatf("controller model: read slot %0d took its last beat %0d cycles after %s",
+                         slot, READ_BOUND - job_budget[slot], "its command, beyond the 180-cycle bound"));
         mem_pending[slot] = 1'b0;
         job_active[slot] = 1'b0;
         slot_last_beat[slot] = t;
@@ -2052,6 +2123,7 @@ module chain_router_tb;
         fail($sformatf("mc_cmd_valid %b mc_wd_valid %b while clk_mem is in reset", mc_cmd_valid,
                        mc_wd_valid));
       cmd_stalled = 1'b0;
+      cmd_presented = 1'b0;
       wd_stalled = 1'b0;
     end else begin
       if (cmd_stalled && (!mc_cmd_valid || mc_cmd_data !== cmd_stalled_data))
@@ -2059,8 +2131,14 @@ module chain_router_tb;
                        mc_cmd_valid, mc_cmd_data));
       if (mc_cmd_valid && mc_cmd_data[63:62] == 2'b10)
         wslot_presented[mc_cmd_data[59:56]] = 1'b1;
+      if (mc_cmd_valid && !cmd_presented) begin
+        cmd_presented = 1'b1;
+        cmd_popped_at = mem_edge_time;
+      end
       if (mc_cmd_valid && mc_cmd_ready)
         accept_command(mc_cmd_data);
+      if (!mc_cmd_valid || mc_cmd_ready)
+        cmd_presented = 1'b0;
       cmd_stalled = mc_cmd_valid && !mc_cmd_ready;
       cmd_stalled_data = mc_cmd_data;
       if (wd_stalled && (!mc_wd_valid || {mc_wd_last, mc_wd_data} !== wd_stalled_word))
@@ -2072,6 +2150,10 @@ module chain_router_tb;
     end
 
     // mc_rd_ready
+    if (mc_rd_ready)
+      for (int slot = 0; slot < read_slots; slot++)
+        if (job_active[slot] && job_bound[slot])
+          job_budget[slot]--;
     low = !rst_frm_n || !rst_mem_n || u <= crossing_left_reset + 60;
     if (low && mc_rd_ready)
       fail("mc_rd_ready high while a domain is in reset or the slot walk runs");
@@ -2081,12 +2163,31 @@ module chain_router_tb;
                      mem_edge_time - release_time, "so the read-slot walk outlasts the host's 1 us wait"));
     if (mc_rd_valid && mc_rd_ready)
       accept_read_beat();
+
+    // command and write paths after the host's wait
+    // A WRITE may wait in cmd_fifo while an earlier burst is still to end.
+    if (!low && mem_edge_time >= release_time + HOST_WAIT_NS) begin
+      cmd_idle = !mc_cmd_valid && command_queue.size() > 0 && !command_queue[0].maybe_full &&
+                 !command_queue[0].maybe_lost &&
+                 (command_queue[0].is_read || burst_slot.size() == 0) ? cmd_idle + 1 : 0;
+      if (cmd_idle == IDLE_CYCLES + 1)
+        fail($sformatf("mc_cmd_valid low for %0d cycles with mc_cmd_data %h in cmd_fifo since %0.1f ns",
+                       cmd_idle, command_queue[0].data, command_queue[0].pushed));
+      wd_idle = burst_slot.size() > 0 && !mc_wd_valid ? wd_idle + 1 : 0;
+      if (wd_idle == IDLE_CYCLES + 1)
+        fail($sformatf("mc_wd_valid low for %0d cycles in the burst of write slot %0d", wd_idle,
+                       burst_slot[0]));
+    end else begin
+      cmd_idle = 0;
+      wd_idle = 0;
+    end
   endfunction
 
   function automatic void present_beat();
     int found;
     int seen;
     int slot;
+    int urgent;
     mc_rd_valid = 1'b0;
     if (inject_slot.size() > 0 && mem_chance(50)) begin
       mc_rd_valid = 1'b1;
@@ -2096,6 +2197,24 @@ module chain_router_tb;
       rd_presenting = 1'b1;
       return;
     end
+
+    // The read nearest its bound goes first, whatever its start delay and the valid rate, once
+    // the beats owed come near the time left.
+    urgent = -1;
+    for (slot = 0; slot < read_slots; slot++)
+      if (job_active[slot] && job_bound[slot] && job_next[slot] < 32 &&
+          (urgent < 0 || job_budget[slot] < job_budget[urgent]))
+        urgent = slot;
+    if (urgent >= 0 && read_work() + READ_MARGIN >= job_budget[urgent]) begin
+      mc_rd_valid = 1'b1;
+      mc_rd_id = 6'(urgent);
+      mc_rd_beat = 5'(job_order[urgent][job_next[urgent]]);
+      mc_rd_data = memory_data(job_address[urgent], job_order[urgent][job_next[urgent]]);
+      job_next[urgent]++;
+      rd_presenting = 1'b1;
+      return;
+    end
+
     if (!mem_chance(rd_valid_percent))
       return;
     found = -1;
@@ -2118,19 +2237,31 @@ module chain_router_tb;
   endfunction
 
   // Commands held on mc_cmd across a clk_frm reset are taken at once. One taken after the slot
-  // walk would leave its read slot reported free while its beats are still to come.
+  // walk would leave its read slot reported free while its beats are still to come. Otherwise a
+  // READ is taken only while the reads already taken can still meet their bound, and every mode
+  // but READY_LOW takes a command in 32 cycles with mc_rd_ready high.
   function automatic void drive_memory();
     bit ready;
     case (cmd_ready_mode)
       READY_LOW:   ready = 1'b0;
       READY_HIGH:  ready = 1'b1;
       READY_PACED: ready = cmd_since_accept >= 31;
-      default:     ready = mem_chance(cmd_ready_percent) || cmd_since_high >= 31;
+      default:     ready = mem_chance(cmd_ready_percent);
     endcase
+    if (mc_cmd_valid && mc_cmd_data[63:62] == 2'b01 &&
+        read_work() + burst_beats + READ_MARGIN > READ_BOUND)
+      ready = 1'b0;
+    if (cmd_ready_mode != READY_LOW &&
+        (cmd_ready_mode == READY_PACED ? cmd_since_accept >= 31 : cmd_since_high >= 31))
+      ready = 1'b1;
     if (!rst_frm_n)
       ready = 1'b1;
-    cmd_since_high = ready ? 0 : cmd_since_high + 1;
-    cmd_since_accept++;
+    if (ready)
+      cmd_since_high = 0;
+    else if (mc_rd_ready)
+      cmd_since_high++;
+    if (mc_rd_ready)
+      cmd_since_accept++;
     mc_cmd_ready = ready;
     case (wd_ready_mode)
       READY_LOW:   mc_wd_ready = 1'b0;
@@ -2195,7 +2326,6 @@ module chain_router_tb;
 
   // HOST
   logic [31:0] next_address = 32'h0004_0000;
-  int          room_extra = 0;
 
   function automatic logic [31:0] new_address();
     next_address = next_address + 32'(pick(1, 4000));
@@ -2328,6 +2458,7 @@ module chain_router_tb;
     outcome = judge(bits, t, (last_number + 1) & 12'hFFF, unsure, maybe);
     void'(judge(bits, t + 8.0 * frm_period, (last_number + 1) & 12'hFFF, lower, maybe));
     fifo_pushes -= room_extra;
+    room_extra = 0;
     if (unsure || lower)
       return 1'b1;
     if (bits[95:92] == TYPE_READ && bits[91:89] == MOD_ID) begin
@@ -2356,22 +2487,23 @@ module chain_router_tb;
     wait_until(release_time + HOST_WAIT_NS + 10.0);
   endtask
 
-  // Host pacing: one READ or WRITE in 9 south frames on average, in bursts of up to 8.
+  // Every READ and WRITE of this module that goes through the command process keeps the pacing
+  // rule, unless a case breaks it on purpose.
+  bit     host_paced = 1'b1;
   real    pace_level = 0.0;
   longint pace_edge = 0;
 
-  task automatic pace();
-    forever begin
-      pace_level = pace_level - real'(frm_edge - pace_edge) / 36.0;
-      if (pace_level < 0.0)
-        pace_level = 0.0;
-      pace_edge = frm_edge;
-      if (pace_level <= 7.0)
-        break;
-      wait_frames(1);
-    end
-    pace_level = pace_level + 1.0;
-  endtask
+  function automatic bit paced_command(input logic [95:0] bits);
+    return host_paced && (our_frame(bits, TYPE_READ) || our_frame(bits, TYPE_WRITE));
+  endfunction
+
+  function automatic bit pace_allows();
+    pace_level = pace_level - real'(frm_edge - pace_edge) / PACE_CYCLES;
+    if (pace_level < 0.0)
+      pace_level = 0.0;
+    pace_edge = frm_edge;
+    return pace_level <= PACE_BURST - 1.0;
+  endfunction
 
   task automatic wait_edge(input longint edge_number);
     while (frm_edge < edge_number)
@@ -2445,6 +2577,8 @@ module chain_router_tb;
         default:
           bits = ask_bits;
       endcase
+      if (paced_command(bits) && !pace_allows())
+        ready = 1'b0;
       if (ready && !unsure_now(bits))
         break;
       wait_frames(1);
@@ -2454,6 +2588,8 @@ module chain_router_tb;
         break;
       end
     end
+    if (paced_command(bits))
+      pace_level = pace_level + 1.0;
     send(bits, ask_kind == ASK_REGISTER ? TAKEN : ask_intent);
   endtask
 
@@ -2996,7 +3132,7 @@ module chain_router_tb;
     // Seventeen slots wait on held beats and 47 tags are live, which leaves a free tag for any
     // N_TAGS from 48 up.
     wait_tag_decided(9);
-    frame_a = ahead_frame(free_ahead(120, 16));
+    frame_a = ahead_frame(free_ahead(300, 16));
     for (int tag = 10; tag < 28; tag++) begin
       address = new_address();
       if (tag > 10)
@@ -3111,10 +3247,8 @@ module chain_router_tb;
     logic [31:0] address;
     int          tag;
     wait_settled(100000.0);
-    for (tag = 0; tag < 42; tag++) begin
-      pace();
+    for (tag = 0; tag < 42; tag++)
       read_free(tag, 1200 + 16 * tag);
-    end
     wait_frames(3);
     for (tag = 0; tag < 42; tag++)
       if (tag_slot[tag] != tag)
@@ -3526,10 +3660,12 @@ module chain_router_tb;
     cfg_write(REG_COUNTER + 8'(NO_SLOT), 32'h0);
     count = own_good_frames;
 
-    // The controller returns the 1,536 beats interleaved, in about 20 us, so the first release
-    // is set that far out.
+    // Paced at one in 9 frames, the READs take up to 432 frames, and all must be live at once,
+    // so the first release is 500 frames out. Each read returns within 180 clk_mem cycles
+    // (2.34 us at 13 ns), and the releases follow 16 frames apart, so every read is back
+    // several microseconds before its release.
     rd_valid_percent = 100;
-    base = ahead_frame(free_ahead(550, 16 * n_tags));
+    base = ahead_frame(free_ahead(500, 16 * n_tags));
     for (int tag = 0; tag < n_tags; tag++)
       read_at(tag, (base + 16 * tag) & 12'hFFF, new_address(), TAKEN);
     wait_frames(3);
@@ -3816,9 +3952,8 @@ module chain_router_tb;
     expect_empty((frame + 16) & 12'hFFF, 5);
     check_counters();
 
-    // full cmd_fifo
-    // The ninth and tenth READ may find room, since mem_port holds a popped command. The
-    // eleventh cannot.
+    // full cmd_fifo, with the controller stalled
+    // The ninth READ may find room, since mem_port holds a popped command. The tenth cannot.
     wait_settled(50000.0);
     cmd_ready_mode = READY_LOW;
     wait_frames(10);
@@ -3826,26 +3961,24 @@ module chain_router_tb;
     for (int k = 0; k < 8; k++)
       read_free(20 + k, 250);
     read_free_as(28, 250, new_address(), ANY);
-    read_free_as(29, 250, new_address(), ANY);
     frame = ahead_frame(free_ahead(250, 16));
-    read_at(30, frame, new_address(), CMD_FULL);
+    read_at(29, frame, new_address(), CMD_FULL);
     expect_empty(frame, 16);
     wait_frames(20);
     cmd_ready_mode = READY_RANDOM;
     wait_frames(50);
     settle_unknown_commands();
     allow_maybe = 1'b0;
-    for (int tag = 28; tag < 30; tag++)
-      if (!tag_live[tag]) begin
-        note($sformatf("READ of tag %0d met a full cmd_fifo", tag));
-        expect_empty(tag_frame[tag], 16);
-      end
+    if (!tag_live[28]) begin
+      note("READ of tag 28 met a full cmd_fifo");
+      expect_empty(tag_frame[28], 16);
+    end
     check_counters();
 
     // no free read slot
     // Seventeen slots wait on held beats and 47 tags are live.
     wait_settled(50000.0);
-    frame = ahead_frame(free_ahead(100, 16));
+    frame = ahead_frame(free_ahead(300, 16));
     for (int tag = 10; tag < 28; tag++) begin
       address = new_address();
       if (tag > 10)
@@ -3854,7 +3987,7 @@ module chain_router_tb;
     end
     wait_tag_decided(10);
     wait_frames(24);
-    frame_b = ahead_frame(free_ahead(200, 16));
+    frame_b = ahead_frame(free_ahead(700, 16));
     for (int tag = 0; tag < 47; tag++)
       read_at(tag, frame_b, new_address(), TAKEN);
     frame = ahead_frame(free_ahead(60, 16));
@@ -3883,6 +4016,21 @@ module chain_router_tb;
     if (empty_checked != empty_wanted)
       fail($sformatf("%0d of %0d scheduled frames with no data were checked", empty_checked,
                      empty_wanted));
+
+    // Chain end cleared with no frames from below. No north frame may start, and the write
+    // path goes on. Nothing is live or held, since no decision is made in the gap.
+    cfg_write(REG_CTRL, 32'h0);
+    wait_frames(40);
+    fill_wslot(6, 0, -1);
+    write_slot(6, TAKEN);
+    wait_frames(40);
+    cfg_write(REG_CTRL, 32'h1);
+    wait_frames(12);
+    read_register(REG_CTRL);
+    read_register(REG_WBUSY);
+    read_free(4, 60);
+    check_counters();
+    wait_settled(50000.0);
 
     // chain-end changes in phase
     chain_end_in_phase();
@@ -4017,7 +4165,8 @@ module chain_router_tb;
     while (command_queue.size() > 0)
       wait_frames(1);
 
-    // burst of eight
+    // burst of eight, after the host has been quiet for 8 x 9 frames
+    wait_frames(72);
     for (int k = 0; k < 8; k++)
       read_free(20 + k, 150);
     while (command_queue.size() > 0)
@@ -4057,7 +4206,36 @@ module chain_router_tb;
       write_slot(12, TAKEN);
     if (wslot_state(13, $realtime) == 0)
       write_slot(13, TAKEN);
+    host_beyond_pacing();
     finish_run();
+  endtask
+
+  // Fourteen WRITEs in a row against a controller at its slowest rate. The host breaks its pacing
+  // rule, and the WRITEs that meet a full cmd_fifo are dropped and counted. WRITEs are used, not
+  // READs, since a READ of unknown fate would leave the slot of the next one in doubt.
+  task automatic host_beyond_pacing();
+    int full_before;
+    int full_after;
+    int high;
+    wait_settled(50000.0);
+    for (int slot = 0; slot < 14; slot++)
+      fill_wslot(slot, 0, -1);
+    counter_range(CMD_FULL, $realtime, full_before, high);
+    cmd_ready_mode = READY_PACED;
+    host_paced = 1'b0;
+    allow_maybe = 1'b1;
+    for (int slot = 0; slot < 14; slot++)
+      write_slot(slot, ANY);
+    host_paced = 1'b1;
+    wait_frames(200);
+    settle_unknown_commands();
+    allow_maybe = 1'b0;
+    counter_range(CMD_FULL, $realtime, full_after, high);
+    note($sformatf("%0d of 14 WRITEs beyond the pacing rule met a full cmd_fifo",
+                   full_after - full_before));
+    if (full_after == full_before)
+      fail("scenario: fourteen WRITEs beyond the pacing rule all found room");
+    check_counters();
   endtask
 
   // RUN CONTROL
