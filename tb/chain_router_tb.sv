@@ -3262,6 +3262,9 @@ module chain_router_tb;
     if (tag_slot[42] != 42)
       fail($sformatf("scenario: tag 42 holds slot %0d", tag_slot[42]));
     wait_tag_decided(42);
+
+    // The release of tag 42 ends first, so that the further beats reach a waiting slot.
+    wait_frames(24);
     release_some_beats(address, 31);
     while (beats_taken[42] < 31)
       wait_frames(1);
