@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, by readers wh
      - Row 0 of a release reaches a single staging register after its slot has started, and each later row overwrites the frame being sent, so back-to-back reads miss 3.2 Gb/s and fail their CRC.
      - high
      - The tracker decides three frames ahead. A 144-bit hold register feeds an output shift register loaded in the slot's first cycle. The specification gives the edge table.
-     - bench ``test=workload`` (``FIGURE read_gbps``), ``test=ties``
+     - bench ``test=workload`` (``FIGURE read_gbps``), ``test=late`` (its tie cases)
    * - R7
      - The controller's cells take 0.46 to 0.70 ns at the slow corner, so 0.2 + 0.7 + 2.0 ns of insertion misses 2.7 ns, and the controllers sat 2.1 mm from the west-end registers.
      - medium
