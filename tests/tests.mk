@@ -12,7 +12,7 @@ CHECKS_KIT_NOTE := sorry: ifnone with an edge-sensitive path is not supported
 
 # CLOCK CONTROLLER BENCH
 CTL_DIR   := $(CHECKS_DIR)/ctl
-CTL_BENCH := tests/ctl/clock_controller_tb.sv
+CTL_BENCH := tests/ctl/clock_monitor.sv tests/ctl/clock_controller_tb.sv
 CTL_RTL   ?= rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_controller.sv
 
 ctl-sim:
