@@ -32,6 +32,45 @@ ctl-sim:
 	test $$status -eq 0 || { echo "FAIL ctl-sim: vvp ended with status $$status"; exit 1; }; \
 	grep -q "^PASS ctl-sim" $(CTL_DIR)/sim.log || { echo "FAIL ctl-sim: no PASS line"; exit 1; }
 
+# CLOCK CONTROLLERS WITH DELAYS
+# The controller bench on the routed netlist of the ECO database, with the
+# delays of sign-off's parasitics at the slow and the fast corner. Icarus reads
+# a copy of the kit's cell models in which every module path is a plain one,
+# because it drops the ifnone edge paths of the originals.
+GLS_DIR         := $(CHECKS_DIR)/ctl_gls
+GLS_DB          ?= build/chain_router/eco/final.odb
+GLS_PARASITICS  ?= build/chain_router/signoff_views/parasitics
+GLS_CORNERS     := slow_1p08V_125C fast_1p32V_m40C
+GLS_OFFSETS     ?= $(shell seq 0 0.75 10.5)        # ns added to every scan_en fall
+GLS_BENCH       := tests/ctl/clock_monitor.sv tests/gls/ctl_gls_tb.sv
+GLS_MODELS       = $(GLS_DIR)/sg13g2_stdcell.v $(CHECKS_CELLS)/sg13g2_udp.v $(XSIM_SRAMS)
+GLS_RUN          = python3 tests/gls/ctl_gls.py --db $(GLS_DB) --bench $(GLS_BENCH) \
+                   --models $(GLS_MODELS) --timeout $(CHECKS_TIMEOUT)
+
+.PHONY: ctl-gls ctl-gls-bad
+
+$(GLS_DIR)/sg13g2_stdcell.v: $(CHECKS_CELLS)/sg13g2_stdcell.v tests/gls/kit_paths.py
+	@mkdir -p $(@D)
+	@python3 tests/gls/kit_paths.py $< $@
+
+ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
+	@for corner in $(GLS_CORNERS); do \
+	  $(GLS_RUN) --corner $$corner --spef $(GLS_PARASITICS)/$$corner.spef --out $(GLS_DIR)/$$corner \
+	    --offsets $(GLS_OFFSETS) || exit 1; \
+	done
+
+# The rise delay of the clk_frm controller's output gate is stretched by 2.5 ns
+# at the slow corner, which must show as a short high phase at root and leaf.
+ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
+	@$(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef \
+	  --out $(GLS_DIR)/bad --fault tests/faults/ctl_gls_late_rise.py > $(GLS_DIR)/bad.log 2>&1; \
+	status=$$?; \
+	grep "^FAIL\|high phase" $(GLS_DIR)/bad.log | head -8; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/bad.log \
+	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/bad.log || \
+	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }; \
+	echo "PASS ctl-gls-bad: the late rise at the clk_frm controller output shows as short high phases"
+
 # FOUR-STATE CHECK
 XSIM_DIR    := $(CHECKS_DIR)/xsim
 XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv

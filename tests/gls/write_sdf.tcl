@@ -1,0 +1,169 @@
+source flow/config.tcl
+
+# DATABASE AND CORNER
+read_db $::env(GLS_DB)
+set corner $::env(GLS_CORNER)
+set role [lindex [split $corner _] 0]
+read_liberty $cell_lib($role)
+foreach master $macro_masters {
+  read_liberty $macro_lib($role,$master)
+}
+
+# PARASITICS
+# The unused read ports of the SRAMs drive nets without loads, which the
+# extraction leaves out, so only drivers with a load must be annotated.
+read_spef $::env(GLS_SPEF)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [sta::find_pin $name]]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "$corner parasitics miss [llength $unannotated] loaded drivers: [lrange $unannotated 0 9]"
+}
+
+# INSTANCE NAMES
+# Icarus splits an SDF instance path at every dot, escaped or not, so every
+# instance name is reduced to letters, digits and underscores before the
+# netlist and the SDF are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {[^A-Za-z0-9_]} $name]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} $name _ plain
+  if {[$block findInst $plain] ne "NULL"} {
+    error "renaming $name would clash with $plain"
+  }
+  $inst rename $plain
+  incr renamed
+}
+puts "renamed $renamed instances"
+
+# NETLIST
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $::env(GLS_NETLIST)
+
+# DELAYS
+# No clock is defined, so every slew in the trees is propagated from the port
+# drivers and no arc is cut by a case constant.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+write_sdf -no_timestamp -no_version -digits 4 $::env(GLS_SDF)
+
+# CLOCK CONE
+# Icarus finds each SDF instance by a linear search of the top scope, which
+# takes about 8 ms a lookup in this netlist, so the simulation annotates only
+# the cells that can shape a pulse: the fan-in of both controller outputs back
+# to the ports, and the repeaters of both trees.
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+set cone {}
+set pending {}
+foreach domain {frm mem} {
+  set root($domain) [$block findInst u_ctl_${domain}_u_mux_u_nand_out]
+  if {$root($domain) eq "NULL"} {
+    error "no controller output u_ctl_${domain}_u_mux_u_nand_out"
+  }
+  lappend pending $root($domain)
+}
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $cone [$inst getName]]} {
+    continue
+  }
+  dict set cone [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+        lappend pending [$driver getInst]
+      }
+    }
+  }
+}
+
+# Trees forward from each root, through repeaters to the register clock pins.
+foreach domain {frm mem} {
+  set sinks($domain) {}
+  set nets [list [[$root($domain) findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        dict set cone [$inst getName] 1
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks($domain) [$inst getName]
+      }
+    }
+  }
+}
+
+# LEAF REGISTERS
+# The probed register of each tree is the one that its clock reaches last in
+# func mode. Icarus takes the SDF's max values at the slow corner and its min
+# values at the fast one, and the timer's arrivals at the probes are given to
+# the testbench to compare with.
+set selection [expr {$role eq "fast" ? "min" : "max"}]
+create_clock -name clk_frm -period 10.000 [get_ports clk_frm]
+create_clock -name clk_mem -period 11.111 [get_ports clk_mem]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+sta::find_timing 1
+set probes [open $::env(GLS_PROBES) w]
+foreach domain {frm mem} {
+  set latest ""
+  foreach name $sinks($domain) {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+      set leaf($domain) $name
+    }
+  }
+  if {$latest eq ""} {
+    error "no register clock pin found on the clk_$domain tree"
+  }
+  dict set cone $leaf($domain) 1
+  set upper [string toupper $domain]
+  set root_arrival [get_property [get_pins [$root($domain) getName]/Y] arrival_${selection}_rise]
+  set leaf_arrival [get_property [get_pins $leaf($domain)/CLK] arrival_${selection}_rise]
+  puts $probes "`define LEAF_$upper dut.$leaf($domain).CLK"
+  puts $probes [format "`define STA_ROOT_%s %.4f" $upper $root_arrival]
+  puts $probes [format "`define STA_LEAF_%s %.4f" $upper $leaf_arrival]
+  puts [format "clk_%s tree: %d register clock pins, latest %s, %s rise arrival %.3f ns at the root, %.3f ns at the leaf" \
+    $domain [llength $sinks($domain)] $leaf($domain) $selection $root_arrival $leaf_arrival]
+}
+close $probes
+
+set channel [open $::env(GLS_CONE) w]
+puts $channel [join [dict keys $cone] \n]
+close $channel
+puts "clock cone: [dict size $cone] instances"
