@@ -26,6 +26,8 @@ ci-flow: $(BUILD)/3_place.odb
 .PHONY: signoff-checks
 signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
+	$(MAKE) $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
+	$(MAKE) -f tests/tests.mk ctl-gls ctl-gls-bad GLS_DB=$(BUILD)/eco/final.odb GLS_PARASITICS=$(BUILD)/signoff_views/parasitics
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) antenna-strict
