@@ -59,17 +59,26 @@ ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
 	    --offsets $(GLS_OFFSETS) || exit 1; \
 	done
 
-# The rise delay of the clk_frm controller's output gate is stretched by 2.5 ns
-# at the slow corner, which must show as a short high phase at root and leaf.
+# Two planted faults at the slow corner must each fail with their own message:
+# the rise of the clk_frm controller's output gate 2.5 ns late, which shortens
+# every high phase, and the rise of its mux select 37 ns late, which reaches
+# the mux while clk_scan is high and cuts the first shift pulse to 0.5 ns.
+GLS_BAD = $(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
+
 ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
-	@$(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef \
-	  --out $(GLS_DIR)/bad --fault tests/faults/ctl_gls_late_rise.py > $(GLS_DIR)/bad.log 2>&1; \
+	@$(GLS_BAD) --out $(GLS_DIR)/late_rise --fault tests/faults/ctl_gls_late_rise.py > $(GLS_DIR)/late_rise.log 2>&1; \
 	status=$$?; \
-	grep "^FAIL\|high phase" $(GLS_DIR)/bad.log | head -8; \
-	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/bad.log \
-	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/bad.log || \
-	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }; \
-	echo "PASS ctl-gls-bad: the late rise at the clk_frm controller output shows as short high phases"
+	grep "high phase" $(GLS_DIR)/late_rise.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log \
+	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log || \
+	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }
+	@$(GLS_BAD) --out $(GLS_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_DIR)/late_select.log 2>&1; \
+	status=$$?; \
+	grep "high phase" $(GLS_DIR)/late_select.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log \
+	  && grep -q "clk_frm leaf: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log || \
+	  { echo "FAIL ctl-gls-bad: the late mux select of the clk_frm controller went unseen"; exit 1; }
+	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both show as short high phases"
 
 # FOUR-STATE CHECK
 XSIM_DIR    := $(CHECKS_DIR)/xsim
