@@ -12,7 +12,7 @@ CHECKS_KIT_NOTE := sorry: ifnone with an edge-sensitive path is not supported
 
 # CLOCK CONTROLLER BENCH
 CTL_DIR   := $(CHECKS_DIR)/ctl
-CTL_BENCH := tests/ctl/clock_controller_tb.sv
+CTL_BENCH := tests/ctl/clock_monitor.sv tests/ctl/clock_controller_tb.sv
 CTL_RTL   ?= rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_controller.sv
 
 ctl-sim:
@@ -31,6 +31,54 @@ ctl-sim:
 	cat $(CTL_DIR)/sim.log; \
 	test $$status -eq 0 || { echo "FAIL ctl-sim: vvp ended with status $$status"; exit 1; }; \
 	grep -q "^PASS ctl-sim" $(CTL_DIR)/sim.log || { echo "FAIL ctl-sim: no PASS line"; exit 1; }
+
+# CLOCK CONTROLLERS WITH DELAYS
+# The controller bench on the routed netlist of the ECO database, with the
+# delays of sign-off's parasitics at the slow and the fast corner. Icarus reads
+# a copy of the kit's cell models in which every module path is a plain one,
+# because it drops the ifnone edge paths of the originals.
+GLS_DIR         := $(CHECKS_DIR)/ctl_gls
+GLS_DB          ?= build/chain_router/eco/final.odb
+GLS_PARASITICS  ?= build/chain_router/signoff_views/parasitics
+GLS_CORNERS     := slow_1p08V_125C fast_1p32V_m40C
+GLS_OFFSETS     ?= $(shell seq 0 0.75 10.5)        # ns added to every scan_en fall
+GLS_BENCH       := tests/ctl/clock_monitor.sv tests/gls/ctl_gls_tb.sv
+GLS_MODELS       = $(GLS_DIR)/sg13g2_stdcell.v $(CHECKS_CELLS)/sg13g2_udp.v $(XSIM_SRAMS)
+GLS_RUN          = python3 tests/gls/ctl_gls.py --db $(GLS_DB) --bench $(GLS_BENCH) \
+                   --models $(GLS_MODELS) --timeout $(CHECKS_TIMEOUT)
+
+.PHONY: ctl-gls ctl-gls-bad
+
+$(GLS_DIR)/sg13g2_stdcell.v: $(CHECKS_CELLS)/sg13g2_stdcell.v tests/gls/kit_paths.py
+	@mkdir -p $(@D)
+	@python3 tests/gls/kit_paths.py $< $@
+
+ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
+	@for corner in $(GLS_CORNERS); do \
+	  $(GLS_RUN) --corner $$corner --spef $(GLS_PARASITICS)/$$corner.spef --out $(GLS_DIR)/$$corner \
+	    --offsets $(GLS_OFFSETS) || exit 1; \
+	done
+
+# Two planted faults at the slow corner must each fail with their own message:
+# the rise of the clk_frm controller's output gate 2.5 ns late, which shortens
+# every high phase, and the rise of its mux select 37 ns late, which reaches
+# the mux while clk_scan is high and cuts the first shift pulse to 0.5 ns.
+GLS_BAD = $(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
+
+ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
+	@$(GLS_BAD) --out $(GLS_DIR)/late_rise --fault tests/faults/ctl_gls_late_rise.py > $(GLS_DIR)/late_rise.log 2>&1; \
+	status=$$?; \
+	grep "high phase" $(GLS_DIR)/late_rise.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log \
+	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log || \
+	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }
+	@$(GLS_BAD) --out $(GLS_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_DIR)/late_select.log 2>&1; \
+	status=$$?; \
+	grep "high phase" $(GLS_DIR)/late_select.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log \
+	  && grep -q "clk_frm leaf: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log || \
+	  { echo "FAIL ctl-gls-bad: the late mux select of the clk_frm controller went unseen"; exit 1; }
+	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both show as short high phases"
 
 # FOUR-STATE CHECK
 XSIM_DIR    := $(CHECKS_DIR)/xsim
