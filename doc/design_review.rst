@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work, by readers wh
      - With clk_scan held low after shift, a mux selected on clk_scan edges never switches, so no capture pulse comes. A running clk_scan makes the switch outlast the two-cycle window. The controller's own flops would shift chain data.
      - high
      - The mux is selected by ``scan_en`` and ``test_mode`` directly. The gate opens a fixed number of cycles after the synchronized fall of ``scan_en``. The controller's flops are out of scan and held clear while ``scan_en`` is high.
-     - clock controller simulation (``make -f tests/tests.mk ctl-sim``, in CI), and ``signoff`` in capture and shift mode
+     - clock controller simulation at RTL (``make -f tests/tests.mk ctl-sim``, in CI) and on the routed netlist with SDF delays at the slow and fast corners (``make -f tests/tests.mk ctl-gls``, in ``make signoff``), the settling of ``scan_en`` (``make scan-en-window``), and ``signoff`` in capture and shift mode
    * - R5
      - After a reset of clk_frm alone the frame counter is unsynchronized, so a READ matches in frames that belong to other modules. A READ scheduled too close never matches and is sent 4,096 frames later.
      - high
