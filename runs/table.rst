@@ -171,3 +171,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
      - 31,303 synthesized, 40,240 placed
      - 57.9% utilization
+   * - full-7
+     - b61f705
+     - 48
+     - clean build with the outline goal, nothing pending and the ``scan_en`` settling check; SIGNOFF PASS
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization
+   * - full-8
+     - db3c7d2
+     - 48
+     - clean clone at the intended release commit, with ``--release``, the gate-level controller bench and the written constraints; SIGNOFF FAIL on one gatesim item (``test_modes`` on the final netlist)
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization

@@ -4,41 +4,47 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the signed-off ECO database of run full-5: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-5, which full-7 and full-8 repeat: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Status: signed off at commits a3b286a and 935aace.** Run full-5 built the design from an empty build folder with one `make signoff SIGNOFF_ARGS=--record`: the flow to GDS, the ECO, the project's own checks and the whole `signoff` run, which ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and wrote runs/signoff.csv. Run full-6 (commit 935aace) made the ECO and the views again on that build and passed all 32 checks, the record and the rebuilt views included, with every figure repeated. Since full-5 the flow times with sign-off's parasitics, and its own extraction of the routed design read the same slack as sign-off's (+0.68 ns), so the ECO repaired no setup path. Later commits change the README and runs/, and add to `make views` the resolved constraints of each mode and the pin order, made from the same ECO database, which leave the layout unchanged.
+**Status: not signed off at the release commit; release 1.0 is not cut.** Run full-7 (commit b61f705) built the design from an empty build folder with one `make signoff`, with the outline goal in the locked limits, nothing pending and the `scan_en` settling check, and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`. Run full-8 cloned commit db3c7d2 into a clean checkout and ran `make signoff SIGNOFF_ARGS=--release` from an empty build folder. Every project check passed, among them the gate-level controller bench and the views check, and the rebuilt views equal the committed ones byte for byte, but `signoff` ended `SIGNOFF FAIL chain_router: 31 passed; failed: gatesim`. The one failing item is the new bench run `test_modes` on the final netlist (see Open); it stands in signoff/pending. The layout of both runs is that of full-5, with every figure repeated.
 
-**RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. A later RTL change must name in its commit the report, review row or failing test that calls for it.
+**RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. No RTL change was made after it.
 
 ## Targets and results
 
-Figures are from run full-5 (commit a3b286a). The records are in `runs/`, this run's in runs/signoff-3.rst.
+Figures are from run full-8 (commit db3c7d2) unless the last column says otherwise; full-7 gave the same. The records are in `runs/`, these runs' in runs/signoff-4.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in full-5 |
+| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in full-8 |
 | south pass-through latency | <= 3 cycles | 3 | same |
 | north pass-through latency | <= 4 cycles | 4 | same |
-| placed cells | about 31,000 | 31,303 synthesized (31,105 logic cells), 40,240 placed | full-5 |
-| utilization | 56% at floorplan | 56.5% at placement, 57.9% after routing | full-5 |
-| aspect ratio | 1.5:1 | 2307.8 x 1538.5 um core (1.50), die 2328 x 1561.1 um | full-5 |
-| setup, every mode and corner | >= 0 | +0.683 ns (func and capture, slow corner, tracker tag table); clk_mem +1.048 ns | full-5 |
-| setup, typical and fast corners | >= 0 | +2.72 / +3.69 ns (func) | full-5 |
-| hold, every mode and corner | >= 0 | +0.020 ns (shift, fast corner); func +0.037 ns | full-5 |
-| skew per domain, every mode | <= 0.6 ns | 0.210 ns clk_frm, 0.224 ns clk_mem | `scripts/clock_report.tcl` in full-5 |
-| insertion from the port | <= 2.7 ns | 2.389 ns clk_frm, 2.203 ns clk_mem (func; shift 2.310 / 2.101) | same |
-| static IR drop per rail | <= 1.5% (block share of 3%) | 0.112% (1.34 mV), fed over the block's TopMetal2 pins | full-5 |
-| power on the workload | | 51.7 mW (typical corner, 22.6 mW of it clock) | full-5 |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | full-5 |
-| router markers, antenna | 0 | 0, 0; strict antenna deck on the GDS: 0 markers (212 with the SRAM diodes removed) | full-5 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | full-5 |
-| coverage | 90% lines and branches | 100% of lines, 100% of branches | full-5 |
-| clk_mem range of the testbench | 7 to 13 ns | 273 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` at 8626a11 |
-| clock controller: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-5 |
-| no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-5 |
-| scan shift through every chain | every chain, exact length | 8 chains, 5,715 flops, 1,720 shifts; both broken netlists fail | `make -f tests/tests.mk scan-shift scan-shift-bad` in full-5 |
-| hand-off views | per corner, equal to the rebuild | LEF 2328 x 1561.14 um with 364 pins; Liberty at slow, typical and fast, each written alone; `rebuilt` 4 of 4 | `make views` in full-5 |
-| hand-off constraints and pin order | same slack as the flow's SDC, equal to the rebuild | func, shift and capture SDC with every value resolved, read back without a warning and with every path group's worst setup and hold slack equal at the slow corner; 362 pins held to the LEF; `signoff --only rebuilt` 8 of 8; all three planted faults seen (`make views-bad`) | `make views views-bad` on the ECO database of full-6 |
+| placed cells | about 31,000 (an estimate) | 31,303 synthesized, 40,240 placed; the plan now gives the placed size at 48 tags and its sources (Size) | full-8 |
+| synthesized cells | at most 1.5 x 62,000 (a ceiling) | 31,303 | full-8 |
+| die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um) | full-8 |
+| utilization | 56% at floorplan | 56.5% at placement, 57.9% after routing | full-8 |
+| aspect ratio | 1.5:1 | 2307.8 x 1538.5 um core (1.50) | full-8 |
+| setup, every mode and corner | >= 0 | +0.683 ns (func and capture, slow corner, tracker tag table); clk_mem +1.048 ns | full-8 |
+| setup, typical and fast corners | >= 0 | +2.72 / +3.69 ns (func) | full-8 |
+| hold, every mode and corner | >= 0 | +0.020 ns (shift, fast corner); func +0.037 ns, capture +0.077 ns | full-8 |
+| skew per domain, every mode | <= 0.6 ns | 0.210 ns clk_frm, 0.224 ns clk_mem in func, shift and capture | `scripts/clock_report.tcl` in full-8 |
+| insertion from the port | <= 2.7 ns | 2.389 ns clk_frm, 2.203 ns clk_mem (func and capture; shift 2.310 / 2.101) | same |
+| `scan_en` settling after its fall | <= 43.7 ns from the port | 4.97 ns worst arrival at a scan enable, 4.23 ns at a controller input; a fall window of one cycle fails | `make scan-en-window scan-en-window-bad` in full-8 |
+| `scan_en` settling after its rise | <= 22.8 ns from the port | same figures | same |
+| static IR drop per rail | <= 1.5% (block share of 3%) | 0.112% (1.34 mV), fed over the block's TopMetal2 pins | full-8 |
+| power on the workload | | 51.7 mW (typical corner, 22.6 mW of it clock) | full-8 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | full-8 |
+| router markers, antenna | 0 | 0, 0; strict antenna deck on the GDS: 0 markers | full-8 |
+| mutants, main bench only | 85% of 30, 70% of 20, main bench only | 30 of 30, 20 of 20 | full-8 |
+| coverage, main bench only | 90% lines and branches, main bench only | 100% of lines (700), 100% of branches (269) | full-8 |
+| clk_mem range of the testbench | 7 to 13 ns | 252 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` in CI at 5a8fd44 |
+| gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 23 of 24 items; `test_modes` fails on the final netlist | full-8 |
+| clock controllers at RTL: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-8 |
+| clock controllers on the routed netlist with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.899 ns (clk_frm leaf, slow); both planted faults fail | `make -f tests/tests.mk ctl-gls ctl-gls-bad` in full-8 |
+| no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-8 |
+| scan shift through every chain | every chain, exact length | 8 chains, 5,715 flops, 1,720 shifts; both broken netlists fail | `make -f tests/tests.mk scan-shift scan-shift-bad` in full-8 |
+| hand-off views | per corner, equal to the rebuild | LEF 2328 x 1561.14 um with 364 pins; Liberty at slow, typical and fast, each written alone; func, shift and capture SDC with every value resolved and the same worst slack per path group as the flow's SDC at the slow corner; pin order held to the LEF; `rebuilt` 8 of 8; three planted faults fail | `make views views-bad` in full-8 |
+| CI | near 20 minutes | pass in 16 minutes on 8 threads | `.ci/run` at 5a8fd44 |
 | protocol models | no error | pass, 2,093,132 and 1,559,968 states in 39 and 41 s; they leave out configuration reads, so the held-response rule is shown by the bench only | `make -f model/murphi/model.mk model` at e847cd4 |
 
 ## Using it
@@ -46,21 +52,23 @@ Figures are from run full-5 (commit a3b286a). The records are in `runs/`, this r
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database, then `make signoff-checks` (the clock controller and four-state simulations, the clock report, the scan shift simulation with its two broken netlists, the strict antenna check, the hand-off views and their planted faults), and then the whole `signoff` run. It took under three hours on 8 threads in run full-5 and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the scan shift simulation, the strict antenna check and the views check, each with its planted faults). `SIGNOFF_ARGS=--release` applies the release bars. It took 96 minutes on 8 threads in run full-7 and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. From an empty build folder it took 5 minutes on 4 threads, sign-off's extraction included. `make views-bad` runs the views checks on three planted faults and passes only if each is reported (1.2 minutes).
+- `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners (about 6 minutes), and `ctl-gls-bad` on two planted faults. The integration notes say how the chip top runs it.
+- `make scan-en-window` times the `scan_en` tree against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail (3 minutes each).
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the bench and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 14 minutes on 4 threads at ea4a88f.
+- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 16 minutes on 8 threads at 5a8fd44.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
 
 ## Layout of the repository
 
 - `rtl/`: one module per file. `chain_router.sv` is the top; kit cells and macros sit behind the wrappers `ram_2p_1024x32`, `ram_2p_512x32`, `clock_gate`, `clock_mux`, `sync_2ff` and `reset_sync`.
-- `tb/`: the top-level testbench, written from the specification.
-- `tests/`: the clock controller bench, the four-state check, the scan shift simulation, the clk_mem period sweep, and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
+- `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`.
+- `tests/`: the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check, the scan shift simulation, the clk_mem period sweep, and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
 - `flow/`: Yosys and OpenROAD stage scripts, `flow/rc.tcl` with the parasitics of each corner, and `flow/sdc/` with the constraints of each mode by clock and interface.
-- `scripts/`: the floorplan check, the clock report, the check of the hand-off views, the marker count of the strict antenna check and the layout picture.
+- `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the checks of the hand-off views, the marker count of the strict antenna check and the layout picture.
 - `signoff/`: the sign-off configuration and the locked limits.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table (`design_review.rst`).
 - `views/`: the hand-off LEF, Liberty models, constraints of each mode and pin order of the signed-off database, generated by `make views`.
@@ -70,24 +78,30 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 - Specification, interface, integration notes and the review table, with both review rounds entered (R1 to R8, S1 to S4) and the test or run of each.
 - RTL of every unit at full size. N_TAGS is 48, set from the first synthesis (34,810 cells at 64 tags). RTL freeze at 836d1de.
-- Case S4 of the second review: a held configuration response is dropped at every retirement of all tags, counted in `CFG_RSP_DROP`. Cases S1 to S3 needed no design change; the bench shows each of them.
-- All twelve bench runs and the test-mode bench pass in `signoff`, and meet the three locked goals. Coverage 100%, no surviving mutant.
-- The testbench holds over the clk_mem range that the specification now states (7 to 13 ns), with the walk and reset bounds in cycles of the slower clock, and a sweep of every run across that range is in CI. The bench changes the chain-end bit with a tag live and a response held, without a relock, and checks that both keep their frames.
-- A routed, streamed design that passes the whole `signoff` run in every mode and corner (full-5), built from an empty build folder by `make signoff`.
-- The flow times every stage with sign-off's corner parasitics (the technology LEF's via resistance, capacitance at 1.12 and 0.88 of nominal), so that its routed slack equals sign-off's. Shift-mode hold is repaired after the tree in a session of its own, and the ECO's shift-hold cells go only where sign-off's extraction shows less than 30 ps.
-- The project's own checks run in `make signoff` or in CI, and each is seen to fail on a bad input through `signoff`'s faults check (clock controller bench, four-state check, floorplan check, clock report) or its own negative target (scan shift, views check, period sweep, strict antenna check).
-- Hand-off views: LEF abstract, Liberty per corner, constraints of func, shift and capture with every value resolved, and the pin order (committed in `views/` and held to the rebuild), SPEF per corner, netlist without fill and GDS (`make views`). `make views-bad` plants a renamed port, a raised input delay and a pin on another layer, and each fails the views checks with its own message.
+- The whole `signoff` run passes in every mode and corner with the outline goal of the locked limits and nothing pending (full-7, b61f705).
+- The planned size is corrected to the measured one. The plan (Size) gives the 40,240 placed cells at 48 tags and where they differ from the 31,303 synthesized cells: 5,823 buffers from placement repair for the kit's fanout limit of 8, slew and capacitance, 1,021 ties, 1,007 clock buffers, 595 antenna diodes, 305 port buffers and 187 hold cells. The locked `cells = 62000` is a ceiling against runaway synthesis, set at twice the estimate, and not a restatement of the size.
+- All twelve bench runs pass on the RTL in `signoff`, among them `test_modes`, which drives the test-mode cases from the main bench, so the coverage and mutant bars hold without another bench (full-8). Coverage 100%, no surviving mutant, and coverage runs in CI.
+- The bench keeps the host's pacing rule in every run, and breaking it is a case of its own (`pacing`). The controller model asserts its 32-cycle and 180-cycle bounds, the host-wait check covers `mc_cmd_valid` and `mc_wd_valid` as well as `mc_rd_ready`, the chain-end bit is cleared with no frames from below, and the 48-read case of `reset_mem` has margin at clk_mem 13 ns. The `cmd_fifo` room lag is derived in the plan (Command FIFO).
+- The testbench holds over the clk_mem range that the specification states (7 to 13 ns), and a sweep of every run across that range is in CI.
+- `scan_en`, which every mode holds by case analysis, is timed on sign-off's slow extraction against windows derived in the plan (Settling of scan_en): 43.7 ns after its fall and 22.8 ns after its rise, from the port.
+- The clock controllers are simulated on the routed netlist with SDF delays at the slow and fast corners through every mode change of the test protocol, per domain and both at once, with clk_scan stopped after shift (review row R4).
+- The clock report gives skew and insertion in func, shift and capture, capture with both controllers in their pulse state.
+- The flow times every stage with sign-off's corner parasitics, so that its routed slack equals sign-off's. Shift-mode hold is repaired after the tree in a session of its own, and the ECO's shift-hold cells go only where sign-off's extraction shows less than 30 ps.
+- The project's own checks run in `make signoff` or in CI, and each is seen to fail on a bad input through `signoff`'s faults check (clock controller bench, four-state check, floorplan check, clock report) or its own negative target (gate-level controller bench, `scan_en` settling, scan shift, views check, period sweep, strict antenna check).
+- Hand-off views: LEF abstract, Liberty per corner, constraints of func, shift and capture with every value resolved, and the pin order (committed in `views/` and held to the rebuild), SPEF per corner, netlist without fill and GDS (`make views`). The integration notes give each view with its run, corner and database, the limits of the timing models, the insertion to balance against, the layers to keep off, the reset and test protocols and the IR share.
 
 ## Open
 
-- Placed cells are 40,240 against about 31,000, at the lowest accepted N_TAGS. Synthesis is at 31,303. The excess is buffers for the kit's fanout limit of 8 (5,138 on 1,284 nets in the first pass of timing-driven placement, and the scan enable, reset and clock trees), 824 tie cells, hold buffers and 524 SRAM antenna diodes. It stands as the project's own pending row `placed_cells`.
-- The locked setting `cells = 62000` is twice the size in the requirements, so the size check bounds synthesis at 93,000 cells where 46,500 would follow from the requirements. The design meets either. It stands as the pending row `limit_cells`.
-- Insertion after the tree, on placement estimates at the corner's parasitics, reads 2.724 and 2.704 ns, over the 2.7 ns limit; the routed database reads 2.389 and 2.203 ns. The tree stage's clock report is therefore advisory, and the limit is held on the ECO database. Run full-3's insertion, 2.413 ns in its record, reads 2.479 ns with the present extraction.
-- The global-route estimate of full-5 read -0.18 ns on clk_frm where extraction read +0.68 ns, so the flow does not repair at global route; a design that misses there would be found only after detailed routing.
+- Release 1.0 is not cut. In full-8 `signoff --release` failed one gate-level item, `final/test=test_modes,seed=2`: the run shifts with `scan_en` high and then expects the state of the RTL, which has no chains, but on the scan-stitched final netlist the shift moves that state through the chains, so `mc_cmd_data` and the write beats differ after the capture. The bench run must reset or reload the state after each shift; then `make signoff SIGNOFF_ARGS=--release` is to be run again from a clean checkout. It stands in signoff/pending.
+- Insertion after the tree, on placement estimates at the corner's parasitics, reads 2.724 and 2.704 ns, over the 2.7 ns limit; the routed database reads 2.389 and 2.203 ns. The tree stage's clock report is therefore advisory, and the limit is held on the ECO database.
+- The global-route estimate read -0.18 ns on clk_frm where extraction read +0.68 ns, so the flow does not repair at global route; a design that misses there would be found only after detailed routing.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
-- Bench weaknesses found while mending it: the `cmd_fifo` room lag of 150 ns is a bench figure, not a specified one; several runs (`errors`, `chain_end`, `reset_mem`, `ties`) send READs faster than the host's pacing rule and hold each until `cmd_fifo` room is certain; the bench's controller does not enforce the 180-cycle last-beat bound; the host-wait check looks at `mc_rd_ready` only; the 48-read case of `reset_mem` has little margin at 13 ns; and clearing the chain-end bit with no frames from below is not run.
-- Three mutants (in the clock controllers and the test-mode reset bypass) are caught only by the test-mode bench, so the main bench alone catches 27 of 30.
+- The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
+- The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
+- In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
+- The interface now leaves cycles with `mc_rd_ready` low out of the controller's 32-cycle and 180-cycle bounds, since the block then holds beats back. With clk_mem faster than clk_frm the drain time that the host allows for a late read therefore grows by those cycles, and the specification does not bound them.
+- The bench's new bound assertions and idle checks have no planted fault of their own; only the mutants exercise them. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
-- The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only.
-- The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture is simulated only at RTL, by the test-mode bench.
+- The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
+- The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture of the logic is timed by `signoff` and simulated at RTL by the bench run `test_modes`.
