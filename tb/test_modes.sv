@@ -181,10 +181,16 @@ module chain_router_test_modes (
   endfunction
 
   // WRITE BURST MODEL
+  // After a shift with clk_scan edges the state of the chip is unknown to the bench: on a
+  // scan-stitched netlist each such edge moves every chained flop and may write the SRAMs. The
+  // model then ignores the controller side until both resets have cleared the chip.
   int next_beat = 0;
   int commands_taken = 0;
+  bit state_unknown = 1'b0;
 
   function automatic void memory_edge();
+    if (state_unknown)
+      return;
     if (mc_cmd_valid && mc_cmd_ready) begin
       commands_taken++;
       if (mc_cmd_data !== {2'b10, 2'b00, 4'(WRITE_SLOT), 24'b0, WRITE_ADDRESS})
@@ -419,7 +425,8 @@ module chain_router_test_modes (
       #(scan_period);
   endtask
 
-  // One capture, entered from shift. The capture enables are set before scan_en falls.
+  // One capture, entered from shift. The capture enables are set before scan_en falls. From an
+  // unknown state only the timing of the outputs is judged.
   task automatic capture(input bit frm, input bit mem);
     int beat_before;
     test_cap_frm = frm;
@@ -428,6 +435,8 @@ module chain_router_test_modes (
     set_scan_en(1'b0);
     while (frm_since_fall < LAST_PULSE + 4 || mem_since_fall < LAST_PULSE + 4)
       @(negedge clk_frm);
+    if (state_unknown)
+      return;
     if (next_beat - beat_before != (mem && mc_wd_ready ? 2 : 0))
       fail($sformatf("capture moved the burst by %0d beats", next_beat - beat_before));
     if (next_beat < 32 && (mc_wd_valid !== 1'b1 || mc_wd_data !== beat_data(next_beat)))
@@ -522,25 +531,24 @@ module chain_router_test_modes (
     #100.0;
 
     // SHIFT
+    // From here on scan_en stays high for one clk_scan period with clk_scan stopped, which
+    // clears the controllers and leaves the chained flops as they are.
     random_words = 1'b1;
     stop_scan();
     set_test_mode(1'b1);
     set_scan_en(1'b1);
-    run_scan(16);
 
     // CAPTURE OF CLK_MEM ALONE
     mc_wd_ready = 1'b1;
     capture(1'b0, 1'b1);
     mc_wd_ready = 1'b0;
     set_scan_en(1'b1);
-    run_scan(8);
 
     // CAPTURE OF BOTH CLOCKS
     mc_wd_ready = 1'b1;
     capture(1'b1, 1'b1);
     mc_wd_ready = 1'b0;
     set_scan_en(1'b1);
-    run_scan(8);
 
     // CAPTURE OF CLK_FRM ALONE
     // The repeater takes exactly the two words on sbi at the pulses, which reach sbo on the
@@ -622,6 +630,46 @@ module chain_router_test_modes (
       fail($sformatf("response on domain edge %0d, expected %0d", response_edge,
                      first_edge + 4 * 40));
     repeat (8) @(negedge clk_frm);
+
+    // SHIFT AND CAPTURE FROM AN UNKNOWN STATE
+    // The only shift with clk_scan cycles, and the last: on a scan-stitched netlist each of its
+    // edges moves every chained flop and may write the SRAMs, so the state is unknown after it.
+    // Outputs may move on scan edges and capture pulses alone. Both resets then fall in test
+    // mode, where the bypass must clear the outputs at once, and rise in functional mode. The
+    // repeater must then pass the link words again, and the controller side must stay idle.
+    random_words = 1'b1;
+    state_unknown = 1'b1;
+    mc_wd_ready = 1'b1;
+    set_test_mode(1'b1);
+    set_scan_en(1'b1);
+    run_scan(16);
+    capture(1'b1, 1'b1);
+    wait_clocks_low();
+    rst_frm_n = 1'b0;
+    rst_mem_n = 1'b0;
+    reset_time = $realtime;
+    repeater_reset();
+    #1.0;
+    if (sbo_data !== '0 || sbo_sof !== 1'b0 || nbo_data !== '0 || nbo_sof !== 1'b0)
+      fail("links not cleared at once by rst_frm_n in test mode after a shift");
+    if (mc_cmd_valid !== 1'b0 || mc_wd_valid !== 1'b0 || mc_rd_ready !== 1'b0)
+      fail("controller outputs not cleared at once by rst_mem_n in test mode after a shift");
+    set_test_mode(1'b0);
+    random_words = 1'b0;
+    state_unknown = 1'b0;
+    #(reset_min_ns());
+    wait_clocks_low();
+    rst_frm_n = 1'b1;
+    rst_mem_n = 1'b1;
+    reset_time = $realtime;
+    frm_edges_since_release = 0;
+    repeat (40) begin
+      @(negedge clk_mem);
+      if (mc_cmd_valid !== 1'b0 || mc_wd_valid !== 1'b0)
+        fail("controller request after the reset that followed a shift");
+    end
+    if (sof_known[2] !== 1'b1 || data_known[2] !== 1'b1)
+      fail("repeater model not back on known words after the reset");
 
     if (frm_domain_edges < 200 || mem_domain_edges < 200)
       fail("too few functional edges");

@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-5, which full-7 and full-8 repeat: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Status: not signed off at the release commit; release 1.0 is not cut.** Run full-7 (commit b61f705) built the design from an empty build folder with one `make signoff`, with the outline goal in the locked limits, nothing pending and the `scan_en` settling check, and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`. Run full-8 cloned commit db3c7d2 into a clean checkout and ran `make signoff SIGNOFF_ARGS=--release` from an empty build folder. Every project check passed, among them the gate-level controller bench and the views check, and the rebuilt views equal the committed ones byte for byte, but `signoff` ended `SIGNOFF FAIL chain_router: 31 passed; failed: gatesim`. The one failing item is the new bench run `test_modes` on the final netlist (see Open); it stands in signoff/pending. The layout of both runs is that of full-5, with every figure repeated.
+**Status: release candidate; the release run of this commit is run full-9.** Run full-7 (commit b61f705) built the design from an empty build folder with one `make signoff` and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`. Run full-8 (commit db3c7d2, clean checkout, `SIGNOFF_ARGS=--release`) passed every project check but failed one gate-level item, the bench run `test_modes` on the final netlist (see Open). That run now shifts with clk_scan cycles only once, at its end, from a state that the bench treats as unknown, and clears the chip with both resets after it; before each checked capture `scan_en` is high with clk_scan stopped. On the full-8 build, `signoff --only gatesim` then passed 24 of 24 items, and `--only bench,coverage,mutants` passed with 30 of 30 and 20 of 20 mutants and 100% coverage. The layout of full-7 and full-8 is that of full-5, with every figure repeated.
 
 **RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. No RTL change was made after it.
 
@@ -38,7 +38,7 @@ Figures are from run full-8 (commit db3c7d2) unless the last column says otherwi
 | mutants, main bench only | 85% of 30, 70% of 20, main bench only | 30 of 30, 20 of 20 | full-8 |
 | coverage, main bench only | 90% lines and branches, main bench only | 100% of lines (700), 100% of branches (269) | full-8 |
 | clk_mem range of the testbench | 7 to 13 ns | 252 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` in CI at 5a8fd44 |
-| gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 23 of 24 items; `test_modes` fails on the final netlist | full-8 |
+| gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 23 of 24 items in full-8, where `test_modes` failed on the final netlist; 24 of 24 with the changed `test_modes` run on the full-8 build | full-8; `signoff --only gatesim` on its build |
 | clock controllers at RTL: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-8 |
 | clock controllers on the routed netlist with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.899 ns (clk_frm leaf, slow); both planted faults fail | `make -f tests/tests.mk ctl-gls ctl-gls-bad` in full-8 |
 | no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-8 |
@@ -92,7 +92,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- Release 1.0 is not cut. In full-8 `signoff --release` failed one gate-level item, `final/test=test_modes,seed=2`: the run shifts with `scan_en` high and then expects the state of the RTL, which has no chains, but on the scan-stitched final netlist the shift moves that state through the chains, so `mc_cmd_data` and the write beats differ after the capture. The bench run must reset or reload the state after each shift; then `make signoff SIGNOFF_ARGS=--release` is to be run again from a clean checkout. It stands in signoff/pending.
+- Release 1.0 is not cut until the release run of this commit (full-9: clean checkout, empty build folder, `make signoff SIGNOFF_ARGS=--release`) has passed. In full-8 the bench run `test_modes` failed on the final netlist: it shifted with clk_scan cycles and then expected the state of the RTL, which has no chains, while on the scan-stitched netlist the shift moves every chained flop and may write the SRAMs. The run was changed as the status says; signoff/pending is empty.
 - Insertion after the tree, on placement estimates at the corner's parasitics, reads 2.724 and 2.704 ns, over the 2.7 ns limit; the routed database reads 2.389 and 2.203 ns. The tree stage's clock report is therefore advisory, and the limit is held on the ECO database.
 - The global-route estimate read -0.18 ns on clk_frm where extraction read +0.68 ns, so the flow does not repair at global route; a design that misses there would be found only after detailed routing.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
