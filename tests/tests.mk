@@ -190,3 +190,18 @@ period-sweep-bad: $(SWEEP_DIR)/bench/bench
 	test $$status -ne 0 && grep -q "outlasts the host's 1 us wait" $(SWEEP_DIR)/bad/*.log || \
 	  { echo "FAIL period-sweep-bad: the walk beyond the host's wait at clk_mem 16 ns went unseen"; exit 1; }; \
 	echo "PASS period-sweep-bad: reset_frm fails at clk_mem 16 ns, the walk outlasts the host's wait"
+
+# ONE BENCH RUN
+# A single run of the sweep's bench, as the planted faults of the bench's own checks need it.
+# On a failure every failure line of the log is printed, not only the first.
+TEST   ?=
+PERIOD ?= 11.111
+SEED   ?= 1
+
+.PHONY: bench-one
+
+bench-one: $(SWEEP_DIR)/bench/bench
+	@test -n "$(TEST)" || { echo "FAIL bench-one: no TEST given"; exit 1; }
+	@rm -rf $(SWEEP_DIR)/one
+	@$(SWEEP_RUN) --tests $(TEST) --periods $(PERIOD) --seeds $(SEED) --jobs 1 --out $(SWEEP_DIR)/one || \
+	  { grep -hsE "BENCH FAIL|%Error|Assertion failed" $(SWEEP_DIR)/one/*.log; exit 1; }
