@@ -87,6 +87,21 @@ command = "make -f tests/tests.mk xsim"
 says = "FAIL xsim"
 
 [[fault]]
+patch = "tests/faults/late_read.patch"
+command = "make -f tests/tests.mk bench-one TEST=workload"
+says = "cycles after its command, beyond the 180-cycle bound"
+
+[[fault]]
+patch = "tests/faults/command_held.patch"
+command = "make -f tests/tests.mk bench-one TEST=mixed"
+says = "mc_cmd_valid low for 17 cycles with mc_cmd_data"
+
+[[fault]]
+patch = "tests/faults/write_pause.patch"
+command = "make -f tests/tests.mk bench-one TEST=writes"
+says = "mc_wd_valid low for 17 cycles in the burst of write slot"
+
+[[fault]]
 name = "macro_turned"
 build = "openroad -no_splash -exit tests/faults/macro_flip.tcl"
 needs = ["build/chain_router/3_place.odb"]
