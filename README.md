@@ -58,6 +58,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make scan-en-window` times the `scan_en` tree against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail (3 minutes each).
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
 - `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 16 minutes on 8 threads at 5a8fd44.
+- `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
 
@@ -81,13 +82,13 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The whole `signoff` run passes in every mode and corner with the outline goal of the locked limits and nothing pending (full-7, b61f705).
 - The planned size is corrected to the measured one. The plan (Size) gives the 40,240 placed cells at 48 tags and where they differ from the 31,303 synthesized cells: 5,823 buffers from placement repair for the kit's fanout limit of 8, slew and capacitance, 1,021 ties, 1,007 clock buffers, 595 antenna diodes, 305 port buffers and 187 hold cells. The locked `cells = 62000` is a ceiling against runaway synthesis, set at twice the estimate, and not a restatement of the size.
 - All twelve bench runs pass on the RTL in `signoff`, among them `test_modes`, which drives the test-mode cases from the main bench, so the coverage and mutant bars hold without another bench (full-8). Coverage 100%, no surviving mutant, and coverage runs in CI.
-- The bench keeps the host's pacing rule in every run, and breaking it is a case of its own (`pacing`). The controller model asserts its 32-cycle and 180-cycle bounds, the host-wait check covers `mc_cmd_valid` and `mc_wd_valid` as well as `mc_rd_ready`, the chain-end bit is cleared with no frames from below, and the 48-read case of `reset_mem` has margin at clk_mem 13 ns. The `cmd_fifo` room lag is derived in the plan (Command FIFO).
+- The bench keeps the host's pacing rule in every run, and breaking it is a case of its own (`pacing`). The controller model keeps its 32-cycle command bound and checks its 180-cycle bound, the host-wait check covers `mc_cmd_valid` and `mc_wd_valid` as well as `mc_rd_ready`, the chain-end bit is cleared with no frames from below, and the 48-read case of `reset_mem` has margin at clk_mem 13 ns. The `cmd_fifo` room lag is derived in the plan (Command FIFO).
 - The testbench holds over the clk_mem range that the specification states (7 to 13 ns), and a sweep of every run across that range is in CI.
 - `scan_en`, which every mode holds by case analysis, is timed on sign-off's slow extraction against windows derived in the plan (Settling of scan_en): 43.7 ns after its fall and 22.8 ns after its rise, from the port.
 - The clock controllers are simulated on the routed netlist with SDF delays at the slow and fast corners through every mode change of the test protocol, per domain and both at once, with clk_scan stopped after shift (review row R4).
 - The clock report gives skew and insertion in func, shift and capture, capture with both controllers in their pulse state.
 - The flow times every stage with sign-off's corner parasitics, so that its routed slack equals sign-off's. Shift-mode hold is repaired after the tree in a session of its own, and the ECO's shift-hold cells go only where sign-off's extraction shows less than 30 ps.
-- The project's own checks run in `make signoff` or in CI, and each is seen to fail on a bad input through `signoff`'s faults check (clock controller bench, four-state check, floorplan check, clock report) or its own negative target (gate-level controller bench, `scan_en` settling, scan shift, views check, period sweep, strict antenna check).
+- The project's own checks run in `make signoff` or in CI, and each is seen to fail on a bad input through `signoff`'s faults check (clock controller bench, four-state check, floorplan check, clock report, and the bench's 180-cycle bound and its command and write-data idle checks, each on one bench run) or its own negative target (gate-level controller bench, `scan_en` settling, scan shift, views check, period sweep with the host-wait check on `mc_rd_ready`, strict antenna check).
 - Hand-off views: LEF abstract, Liberty per corner, constraints of func, shift and capture with every value resolved, and the pin order (committed in `views/` and held to the rebuild), SPEF per corner, netlist without fill and GDS (`make views`). The integration notes give each view with its run, corner and database, the limits of the timing models, the insertion to balance against, the layers to keep off, the reset and test protocols and the IR share.
 
 ## Open
@@ -101,7 +102,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
 - The interface now leaves cycles with `mc_rd_ready` low out of the controller's 32-cycle and 180-cycle bounds, since the block then holds beats back. With clk_mem faster than clk_frm the drain time that the host allows for a late read therefore grows by those cycles, and the specification does not bound them.
-- The bench's new bound assertions and idle checks have no planted fault of their own; only the mutants exercise them. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
+- The faults check has not yet run the three planted faults of the bench's own checks (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles). Each was run alone at b1a43ef, as its fault entry gives it, on a clean and a patched copy of the sources. A command with the bench to build took 4.1 to 4.7 minutes on 4 threads, and the run itself under a second. The command idle check lets a WRITE wait at the head of `cmd_fifo` through any write burst, although `mem_port` holds a WRITE back only while an accepted WRITE still waits to start its burst. A WRITE held back while one burst runs is therefore not seen, and neither is any command behind it (with `command_held`, the writes run fails only its own case of a READ during a stalled burst). The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
 - The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture of the logic is timed by `signoff` and simulated at RTL by the bench run `test_modes`.
