@@ -73,6 +73,11 @@ module chain_router_tb;
   localparam int READ_BOUND  = 180;
   localparam int READ_MARGIN = 24;
 
+  // The completion FIFO drains one word a clk_frm cycle. With clk_mem the faster clock, a read's
+  // 180 cycles with mc_rd_ready high and a backlog of 12 words take at most 192 clk_frm cycles,
+  // which bounds its low cycles. With clk_mem no faster, mc_rd_ready stays high after the walk.
+  localparam int DRAIN_CYCLES = 192;
+
   // After the host's wait, a command or write burst that idles the controller side this long fails.
   localparam int IDLE_CYCLES = 16;
 
@@ -623,6 +628,7 @@ module chain_router_tb;
   real         job_hold [64];
   bit          job_bound [64];    // kept to the 180-cycle bound, unless the case holds its beats
   int          job_budget [64];
+  int          job_low [64];      // mc_rd_ready low since the command or the last walk end
   bit          beat_taken [64][32];
   int          beats_taken [64];
   real         hold_by_address [logic [31:0]];
@@ -1926,6 +1932,9 @@ module chain_router_tb;
   bit          wd_stalled = 1'b0;
   logic [64:0] wd_stalled_word = '0;
   longint      last_read_accept = -1000;
+  bit          walk_over = 1'b0;   // mc_rd_ready has risen since the last reset
+  int          ready_low_bound = 0;
+  int          ready_low_max = 0;
   int          cmd_idle = 0;
   int          wd_idle = 0;
   int          commands_accepted = 0;
@@ -1956,6 +1965,7 @@ module chain_router_tb;
     job_hold[slot] = 0.0;
     job_bound[slot] = !hold_by_address.exists(address);
     job_budget[slot] = READ_BOUND;
+    job_low[slot] = 0;
     if (hold_by_address.exists(address)) begin
       job_early[slot] = early_by_address[address];
       job_hold[slot] = hold_by_address[address];
@@ -2155,6 +2165,26 @@ module chain_router_tb;
         if (job_active[slot] && job_bound[slot])
           job_budget[slot]--;
     low = !rst_frm_n || !rst_mem_n || u <= crossing_left_reset + 60;
+
+    // low cycles of each read outside a reset and the walk
+    if (!rst_frm_n || !rst_mem_n)
+      walk_over = 1'b0;
+    else if (mc_rd_ready && !walk_over) begin
+      walk_over = 1'b1;
+      for (int slot = 0; slot < read_slots; slot++)
+        job_low[slot] = 0;
+    end
+    if (walk_over && !mc_rd_ready)
+      for (int slot = 0; slot < read_slots; slot++)
+        if (job_active[slot] && job_bound[slot]) begin
+          job_low[slot]++;
+          if (job_low[slot] > ready_low_max)
+            ready_low_max = job_low[slot];
+          if (job_low[slot] == ready_low_bound + 1)
+            fail($sformatf("controller model: read slot %0d saw mc_rd_ready low for %0d cycles, %s %0d",
+                           slot, job_low[slot], "beyond the drain bound of", ready_low_bound));
+        end
+
     if (low && mc_rd_ready)
       fail("mc_rd_ready high while a domain is in reset or the slot walk runs");
     if (!low && mem_edge_time >= release_time + HOST_WAIT_NS && mem_edge - last_read_accept > 16 &&
@@ -2846,6 +2876,8 @@ module chain_router_tb;
              test_name, own_good_frames, reads_accepted, bursts_done, responses_seen);
     $display("test %s: %0d empty frames checked, %0d responses dropped, %0d idle frames passed",
              test_name, empty_checked, responses_dropped, idle_passed);
+    $display("test %s: mc_rd_ready low for at most %0d cycles in a read, bound %0d at clk_mem %0.3f ns",
+             test_name, ready_low_max, ready_low_bound, mem_period);
     if (test_name == "reset_frm")
       reset_bypass();
     if (errors == 0)
@@ -4251,6 +4283,9 @@ module chain_router_tb;
     walk_limit_ns = real'(WALK_CYCLES) * slow_period;
     if (walk_limit_ns > HOST_WAIT_NS)
       walk_limit_ns = HOST_WAIT_NS;
+    ready_low_bound = 0;
+    if (mem_period < frm_period)
+      ready_low_bound = int'($floor(real'(DRAIN_CYCLES) * frm_period / mem_period)) - READ_BOUND;
   endfunction
 
   function automatic void initialize();
