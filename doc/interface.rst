@@ -129,6 +129,27 @@ Each of ``mc_cmd``, ``mc_wd`` and ``mc_rd`` transfers at a rising edge of clk_me
 - The controller accepts at least one command in 32 clk_mem cycles and returns a read's last beat within 180 clk_mem cycles of taking its command. Neither count includes cycles in which ``mc_rd_ready`` is low, since the block then holds the beats back. That happens in a reset, in the slot walk after it, and when clk_mem runs faster than clk_frm.
 - The controller shares ``rst_mem_n``, and drops its outstanding reads and writes when it is asserted.
 
+The block bounds those cycles. After a reset, ``mc_rd_ready`` first rises when the slot walk has ended. From then on it is low in at most N clk_mem cycles between a read's command (or that first rise, if later) and its last beat. With Tf and Tm the clk_frm and clk_mem periods, N = floor(192 Tf / Tm) - 180 when clk_mem is faster than clk_frm, and N = 0 when it is not (Tm up to 13 ns). The last beat is therefore taken within 180 + N clk_mem cycles of the command, which is at most 192 Tf when clk_mem is faster and 180 Tm when it is not. The host's drain time for a late read rests on this bound. The plan derives N (Read buffer, Completion FIFO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_mem period
+     - N
+     - last beat within
+   * - 7 ns
+     - 94
+     - 274 cycles (1,918 ns)
+   * - 8 ns
+     - 60
+     - 240 cycles (1,920 ns)
+   * - 9 ns
+     - 33
+     - 213 cycles (1,917 ns)
+   * - 10 to 13 ns, 11.111 ns nominal
+     - 0
+     - 180 cycles (1,800 to 2,340 ns, 2,000 ns nominal)
+
 Registers
 ---------
 

@@ -272,6 +272,51 @@ The read-return buffer is four 1024x32 macros organized as two 64-bit banks: eve
 - A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
 - ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries.
 
+Completion FIFO
+~~~~~~~~~~~~~~~
+
+The completion FIFO holds 16 words with Gray pointers. Every beat taken pushes one word, a dropped beat included, and so does every walk report. The clk_frm side pops a word at every edge at which it sees one and is never held back, so it drains at most one word per clk_frm cycle. The clk_mem side counts the words against a read pointer that reaches it through a two-flop synchronizer, and ``mc_rd_ready`` falls at the second edge after that count reaches 13, through a registered room flag. The four free entries take the words that are past the count when it is last below 13: the one in the input register and up to three beats taken while the full count passes through the room flag and the ready register.
+
+Outside a reset and the walk, ``mc_rd_ready`` is low only while the FIFO is that full. With clk_mem faster than clk_frm this lengthens a read, and we bound the low cycles in its window, from the edge at which the controller takes the command (or the first rise of ``mc_rd_ready`` after a reset, if later) to the edge at which it takes the 32nd beat. Tf and Tm are the clk_frm and clk_mem periods, and r = Tf / Tm. The derivation takes a metastable first stage to settle within one cycle and counts one extra edge for it.
+
+- A low cycle at edge t means 13 words were counted against a read pointer sampled at edge t - 3. At most floor(3 Tm / Tf) + 2 words have been popped since that sample, which is no more than 5 for Tm up to Tf, so at least 8 words are unread at t.
+- At a clk_frm edge where the clk_frm side finds no word, every unread word was pushed after its write-pointer sample two edges earlier. That is at most floor(2 Tf / Tm) + 2 words, which is 4 for Tm above 2 Tf / 3 (6.67 ns).
+- The words pushed in an interval come from beats taken in it, each in a cycle with ``mc_rd_ready`` high, and from at most 3 beats taken just before it and still on their way through the input and completion registers.
+
+Let t be the last low cycle of the window and s the last clk_frm edge before t at which the clk_frm side found no word. The clk_frm side pops at every edge from s to t, so (t - s) / Tf - 1 is at most the words unread at s, plus the words pushed, less the 8 still unread at t. With H high cycles between s and t this gives t - s <= (H + 4 + 3 - 8 + 1) Tf = H Tf, so that stretch has at most H (r - 1) low cycles. If the clk_frm side found a word at every edge since the window opened, s is the window's start instead, up to 16 words are unread there, and the stretch has at most H (r - 1) + 12 r low cycles. Only the stretch that contains the window's start can carry the 12 r. Summed over the window, the low cycles number at most
+
+  H (r - 1) + 12 r <= 180 (r - 1) + 12 r = 192 r - 180,
+
+with H the window's high cycles, which the controller keeps within 180. A read therefore sees at most N = floor(192 Tf / Tm) - 180 low cycles, and its last beat comes within 180 + N cycles of its command, or 192 Tf in time. In other words, once the clk_frm side sets the pace, 180 beats and a backlog of 12 words take at most 192 clk_frm cycles.
+
+With clk_mem no faster than clk_frm, at most one word is pushed per clk_frm cycle and each is popped within five clk_frm cycles of its push, so at most 6 words are unread at any time. With at most 5 pops not yet seen (Tm up to 13 ns), the clk_mem side counts at most 11 words, and ``mc_rd_ready`` stays high after the walk (N = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_mem period
+     - N
+     - last beat within
+     - largest count seen
+   * - 7 ns
+     - 94
+     - 274 cycles, 1,918 ns
+     - 70
+   * - 8 ns
+     - 60
+     - 240 cycles, 1,920 ns
+     - 40
+   * - 9 ns
+     - 33
+     - 213 cycles, 1,917 ns
+     - 20
+   * - 10 to 13 ns
+     - 0
+     - 180 cycles, 1,800 to 2,340 ns
+     - 0
+
+The last column is the largest number of low cycles that one read saw in the period sweep of the testbench (252 runs, three seeds of every run at each clk_mem period of 7, 8, 9, 10, 11.111, 12 and 13 ns) at 7af1ade. The controller model fails a read whose count passes N.
+
 Write buffer and memory port
 ----------------------------
 
@@ -295,7 +340,7 @@ Pacing
 
 The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles). The host therefore sends at most one READ or WRITE in 9 south frames (36 cycles) on average, and the 8 words absorb bursts of up to 8 commands. A full-rate read stream needs one READ in 16 frames, well within this. A command that meets a full FIFO is dropped and counted before it takes a tag, slot or busy bit.
 
-The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, which the controller bounds at 180 clk_mem cycles after its command (2 us at 90 MHz), plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker.
+The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker. The beats return within 180 clk_mem cycles of the command when clk_mem is no faster than clk_frm (2 us at 90 MHz, 2.34 us at 13 ns), and within 192 clk_frm cycles (1.92 us) when it is faster, because the clk_frm side then sets the pace (see Completion FIFO).
 
 Clocks, resets and modes
 ------------------------
