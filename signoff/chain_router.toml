@@ -87,6 +87,11 @@ command = "make -f tests/tests.mk xsim"
 says = "FAIL xsim"
 
 [[fault]]
+patch = "tests/faults/drain_ready_gap.patch"
+command = "make -f tests/tests.mk build/checks/sweep/bench/bench && python3 tests/period_sweep.py --bench build/checks/sweep/bench/bench --tests mixed --periods 7 --seeds 2 --out build/checks/sweep/drain"
+says = "beyond the drain bound of 94"
+
+[[fault]]
 name = "macro_turned"
 build = "openroad -no_splash -exit tests/faults/macro_flip.tcl"
 needs = ["build/chain_router/3_place.odb"]
