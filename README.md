@@ -37,6 +37,7 @@ Figures are from run full-8 (commit db3c7d2) unless the last column says otherwi
 | router markers, antenna | 0 | 0, 0; strict antenna deck on the GDS: 0 markers | full-8 |
 | mutants, main bench only | 85% of 30, 70% of 20, main bench only | 30 of 30, 20 of 20 | full-8 |
 | coverage, main bench only | 90% lines and branches, main bench only | 100% of lines (700), 100% of branches (269) | full-8 |
+| `mc_rd_ready` low in one read, clk_mem 7 / 8 / 9 / 10 to 13 ns | at most 94 / 60 / 33 / 0 cycles (derived) | 70 / 40 / 20 / 0 | `make -f tests/tests.mk period-sweep` at 7af1ade |
 | clk_mem range of the testbench | 7 to 13 ns | 252 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` in CI at 5a8fd44 |
 | gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 23 of 24 items in full-8, where `test_modes` failed on the final netlist; 24 of 24 with the changed `test_modes` run on the full-8 build | full-8; `signoff --only gatesim` on its build |
 | clock controllers at RTL: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-8 |
@@ -83,6 +84,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - All twelve bench runs pass on the RTL in `signoff`, among them `test_modes`, which drives the test-mode cases from the main bench, so the coverage and mutant bars hold without another bench (full-8). Coverage 100%, no surviving mutant, and coverage runs in CI.
 - The bench keeps the host's pacing rule in every run, and breaking it is a case of its own (`pacing`). The controller model asserts its 32-cycle and 180-cycle bounds, the host-wait check covers `mc_cmd_valid` and `mc_wd_valid` as well as `mc_rd_ready`, the chain-end bit is cleared with no frames from below, and the 48-read case of `reset_mem` has margin at clk_mem 13 ns. The `cmd_fifo` room lag is derived in the plan (Command FIFO).
 - The testbench holds over the clk_mem range that the specification states (7 to 13 ns), and a sweep of every run across that range is in CI.
+- The drain time of a late read is bounded. Outside a reset and the walk, the plan (Completion FIFO) derives that a read sees `mc_rd_ready` low for at most N = floor(192 Tf / Tm) - 180 clk_mem cycles when clk_mem is faster than clk_frm (94 at 7 ns), and never when it is not, so its last beat comes within 1.92 us, or within 180 clk_mem cycles at a slower clk_mem. The interface states the bound, and the controller model fails a read beyond N. A planted fault that holds `mc_rd_ready` low for eight cycles after every beat fails it (`tests/faults/drain_ready_gap.patch`, an entry of `signoff`'s faults check). That was seen on a patched copy with the fault's own command, and the faults check has not yet run with the entry.
 - `scan_en`, which every mode holds by case analysis, is timed on sign-off's slow extraction against windows derived in the plan (Settling of scan_en): 43.7 ns after its fall and 22.8 ns after its rise, from the port.
 - The clock controllers are simulated on the routed netlist with SDF delays at the slow and fast corners through every mode change of the test protocol, per domain and both at once, with clk_scan stopped after shift (review row R4).
 - The clock report gives skew and insertion in func, shift and capture, capture with both controllers in their pulse state.
@@ -100,8 +102,8 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
-- The interface now leaves cycles with `mc_rd_ready` low out of the controller's 32-cycle and 180-cycle bounds, since the block then holds beats back. With clk_mem faster than clk_frm the drain time that the host allows for a late read therefore grows by those cycles, and the specification does not bound them.
-- The bench's new bound assertions and idle checks have no planted fault of their own; only the mutants exercise them. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
+- The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. The sweep keeps clk_frm at 10 ns, and the bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns. Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
+- The bench's 32-cycle and 180-cycle bound assertions and its idle checks have no planted fault of their own; only the mutants exercise them. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
 - The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture of the logic is timed by `signoff` and simulated at RTL by the bench run `test_modes`.
