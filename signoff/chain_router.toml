@@ -102,6 +102,11 @@ command = "make -f tests/tests.mk bench-one TEST=writes"
 says = "mc_wd_valid low for 17 cycles in the burst of write slot"
 
 [[fault]]
+patch = "tests/faults/drain_ready_gap.patch"
+command = "make -f tests/tests.mk bench-one TEST=mixed PERIOD=7 SEED=2"
+says = "beyond the drain bound of 94"
+
+[[fault]]
 name = "macro_turned"
 build = "openroad -no_splash -exit tests/faults/macro_flip.tcl"
 needs = ["build/chain_router/3_place.odb"]
