@@ -2127,6 +2127,7 @@ module chain_router_tb;
   function automatic void monitor_memory();
     longint u;
     bit     low;
+    bit     write_waits;
     u = mem_edge - 1;
     if (!rst_mem_n || u <= mem_left_reset) begin
       if (mc_cmd_valid || mc_wd_valid)
@@ -2195,11 +2196,13 @@ module chain_router_tb;
       accept_read_beat();
 
     // command and write paths after the host's wait
-    // A WRITE may wait in cmd_fifo while an earlier burst is still to end.
+    // A WRITE may wait in cmd_fifo only while an accepted WRITE has not yet started its burst,
+    // which the model sees as a second burst queued or a first one with no beat taken.
     if (!low && mem_edge_time >= release_time + HOST_WAIT_NS) begin
+      write_waits = burst_slot.size() > 1 || (burst_slot.size() == 1 && burst_beat == 0);
       cmd_idle = !mc_cmd_valid && command_queue.size() > 0 && !command_queue[0].maybe_full &&
                  !command_queue[0].maybe_lost &&
-                 (command_queue[0].is_read || burst_slot.size() == 0) ? cmd_idle + 1 : 0;
+                 (command_queue[0].is_read || !write_waits) ? cmd_idle + 1 : 0;
       if (cmd_idle == IDLE_CYCLES + 1)
         fail($sformatf("mc_cmd_valid low for %0d cycles with mc_cmd_data %h in cmd_fifo since %0.1f ns",
                        cmd_idle, command_queue[0].data, command_queue[0].pushed));

@@ -104,7 +104,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
 - The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. The sweep keeps clk_frm at 10 ns, and the bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns. Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
-- The faults check has not yet run the three planted faults of the bench's own checks (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles). Each was run alone at b1a43ef, as its fault entry gives it, on a clean and a patched copy of the sources. A command with the bench to build took 4.1 to 4.7 minutes on 4 threads, and the run itself under a second. The command idle check lets a WRITE wait at the head of `cmd_fifo` through any write burst, although `mem_port` holds a WRITE back only while an accepted WRITE still waits to start its burst. A WRITE held back while one burst runs is therefore not seen, and neither is any command behind it (with `command_held`, the writes run fails only its own case of a READ during a stalled burst). The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
+- The faults check has not yet run the three planted faults of the bench's own checks (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles). Each was run alone at b1a43ef, as its fault entry gives it, on a clean and a patched copy of the sources. A command with the bench to build took 4.1 to 4.7 minutes on 4 threads, and the run itself under a second. The command idle check now lets a WRITE wait at the head of `cmd_fifo` only while an accepted WRITE has not started its burst, as `mem_port` holds it; before that change it excused a WRITE through any burst, so that `command_held` went unseen on the `writes` run, which now fails it as well. The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
 - The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture of the logic is timed by `signoff` and simulated at RTL by the bench run `test_modes`.
