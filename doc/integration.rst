@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the signed-off ECO database. The design was signed off by run full-5 at commit a3b286a, built from an empty build folder, and run full-6 at commit 935aace made the ECO and the views again with the same figures. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the signed-off ECO database of release 1.0, commit 13711ee, which run full-9 built from an empty build folder in a clean checkout and signed off with the release bars. The layout is the one first signed off by run full-5 at commit a3b286a, and runs full-6 to full-9 repeated its figures. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Every view describes the signed-off ECO database. The design was signed off by r
      - the ECO database's signal pins by edge
      -
 
-The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of full-6 and are byte-identical to the LEF and Liberty of full-5, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). A rebuild from an empty build folder, sign-off's extraction included, wrote all eight files again byte for byte. After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of full-6 and are byte-identical to the LEF and Liberty of full-5, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). The release run full-9, from an empty build folder and sign-off's extraction included, wrote all eight files again byte for byte. After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 

@@ -193,3 +193,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
      - 31,303 synthesized, 40,240 placed
      - 57.9% utilization
+   * - full-9
+     - 13711ee
+     - 48
+     - release 1.0: clean clone, empty build, ``--release`` with nothing pending; SIGNOFF PASS, views rebuilt byte for byte
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization

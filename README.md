@@ -4,48 +4,50 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run full-5, which full-7 and full-8 repeat: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-5, which full-7, full-8 and the release run full-9 repeat: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Status: release candidate; the release run of this commit is run full-9.** Run full-7 (commit b61f705) built the design from an empty build folder with one `make signoff` and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`. Run full-8 (commit db3c7d2, clean checkout, `SIGNOFF_ARGS=--release`) passed every project check but failed one gate-level item, the bench run `test_modes` on the final netlist (see Open). That run now shifts with clk_scan cycles only once, at its end, from a state that the bench treats as unknown, and clears the chip with both resets after it; before each checked capture `scan_en` is high with clk_scan stopped. On the full-8 build, `signoff --only gatesim` then passed 24 of 24 items, and `--only bench,coverage,mutants` passed with 30 of 30 and 20 of 20 mutants and 100% coverage. The layout of full-7 and full-8 is that of full-5, with every figure repeated.
+**Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9.** A clean checkout of that commit ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from an empty build folder in 105 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. The record is runs/signoff-5.rst. What stays open is listed under Open.
+
+Since the release, main has changed the testbench, its planted faults and the documents, and nothing that the flow reads. The controller model asserts a derived bound on the cycles with `mc_rd_ready` low in a read, the command idle check follows `mem_port`'s rule for holding a WRITE back, and four planted faults trip the bench's own bound and idle checks. On the full-9 build at 824ef3a, `signoff --only bench,coverage,mutants` passed (17 of 17, 100%, 30 of 30 and 20 of 20), `--only gatesim,faults` passed (24 of 24, 8 of 8), and the period sweep passed 252 of 252 runs.
 
 **RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. No RTL change was made after it.
 
 ## Targets and results
 
-Figures are from run full-8 (commit db3c7d2) unless the last column says otherwise; full-7 gave the same. The records are in `runs/`, these runs' in runs/signoff-4.rst.
+Figures are from the release run full-9 (commit 13711ee) unless the last column says otherwise; full-7 and full-8 gave the same. The records are in `runs/`, the release run's in runs/signoff-5.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in full-8 |
+| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | bench `test=workload` in full-9 |
 | south pass-through latency | <= 3 cycles | 3 | same |
 | north pass-through latency | <= 4 cycles | 4 | same |
-| placed cells | about 31,000 (an estimate) | 31,303 synthesized, 40,240 placed; the plan now gives the placed size at 48 tags and its sources (Size) | full-8 |
-| synthesized cells | at most 1.5 x 62,000 (a ceiling) | 31,303 | full-8 |
-| die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um) | full-8 |
-| utilization | 56% at floorplan | 56.5% at placement, 57.9% after routing | full-8 |
-| aspect ratio | 1.5:1 | 2307.8 x 1538.5 um core (1.50) | full-8 |
-| setup, every mode and corner | >= 0 | +0.683 ns (func and capture, slow corner, tracker tag table); clk_mem +1.048 ns | full-8 |
-| setup, typical and fast corners | >= 0 | +2.72 / +3.69 ns (func) | full-8 |
-| hold, every mode and corner | >= 0 | +0.020 ns (shift, fast corner); func +0.037 ns, capture +0.077 ns | full-8 |
-| skew per domain, every mode | <= 0.6 ns | 0.210 ns clk_frm, 0.224 ns clk_mem in func, shift and capture | `scripts/clock_report.tcl` in full-8 |
+| placed cells | about 31,000 (an estimate) | 31,303 synthesized, 40,240 placed; the plan now gives the placed size at 48 tags and its sources (Size) | full-9 |
+| synthesized cells | at most 1.5 x 62,000 (a ceiling) | 31,303 | full-9 |
+| die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um) | full-9 |
+| utilization | 56% at floorplan | 56.5% at placement, 57.9% after routing | full-9 |
+| aspect ratio | 1.5:1 | 2307.8 x 1538.5 um core (1.50) | full-9 |
+| setup, every mode and corner | >= 0 | +0.683 ns (func and capture, slow corner, tracker tag table); clk_mem +1.048 ns | full-9 |
+| setup, typical and fast corners | >= 0 | +2.72 / +3.69 ns (func) | full-9 |
+| hold, every mode and corner | >= 0 | +0.020 ns (shift, fast corner); func +0.037 ns, capture +0.077 ns | full-9 |
+| skew per domain, every mode | <= 0.6 ns | 0.210 ns clk_frm, 0.224 ns clk_mem in func, shift and capture | `scripts/clock_report.tcl` in full-9 |
 | insertion from the port | <= 2.7 ns | 2.389 ns clk_frm, 2.203 ns clk_mem (func and capture; shift 2.310 / 2.101) | same |
-| `scan_en` settling after its fall | <= 43.7 ns from the port | 4.97 ns worst arrival at a scan enable, 4.23 ns at a controller input; a fall window of one cycle fails | `make scan-en-window scan-en-window-bad` in full-8 |
+| `scan_en` settling after its fall | <= 43.7 ns from the port | 4.97 ns worst arrival at a scan enable, 4.23 ns at a controller input; a fall window of one cycle fails | `make scan-en-window scan-en-window-bad` in full-9 |
 | `scan_en` settling after its rise | <= 22.8 ns from the port | same figures | same |
-| static IR drop per rail | <= 1.5% (block share of 3%) | 0.112% (1.34 mV), fed over the block's TopMetal2 pins | full-8 |
-| power on the workload | | 51.7 mW (typical corner, 22.6 mW of it clock) | full-8 |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | full-8 |
-| router markers, antenna | 0 | 0, 0; strict antenna deck on the GDS: 0 markers | full-8 |
-| mutants, main bench only | 85% of 30, 70% of 20, main bench only | 30 of 30, 20 of 20 | full-8 |
-| coverage, main bench only | 90% lines and branches, main bench only | 100% of lines (700), 100% of branches (269) | full-8 |
+| static IR drop per rail | <= 1.5% (block share of 3%) | 0.112% (1.34 mV), fed over the block's TopMetal2 pins | full-9 |
+| power on the workload | | 51.7 mW (typical corner, 22.6 mW of it clock) | full-9 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | full-9 |
+| router markers, antenna | 0 | 0, 0; strict antenna deck on the GDS: 0 markers | full-9 |
+| mutants, main bench only | 85% of 30, 70% of 20, main bench only | 30 of 30, 20 of 20 | full-9 |
+| coverage, main bench only | 90% lines and branches, main bench only | 100% of lines (700), 100% of branches (269) | full-9 |
 | `mc_rd_ready` low in one read, clk_mem 7 / 8 / 9 / 10 to 13 ns | at most 94 / 60 / 33 / 0 cycles (derived) | 70 / 40 / 20 / 0 | `make -f tests/tests.mk period-sweep` at 7af1ade |
-| clk_mem range of the testbench | 7 to 13 ns | 252 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` in CI at 5a8fd44 |
-| gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 23 of 24 items in full-8, where `test_modes` failed on the final netlist; 24 of 24 with the changed `test_modes` run on the full-8 build | full-8; `signoff --only gatesim` on its build |
-| clock controllers at RTL: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-8 |
-| clock controllers on the routed netlist with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.899 ns (clk_frm leaf, slow); both planted faults fail | `make -f tests/tests.mk ctl-gls ctl-gls-bad` in full-8 |
-| no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-8 |
-| scan shift through every chain | every chain, exact length | 8 chains, 5,715 flops, 1,720 shifts; both broken netlists fail | `make -f tests/tests.mk scan-shift scan-shift-bad` in full-8 |
-| hand-off views | per corner, equal to the rebuild | LEF 2328 x 1561.14 um with 364 pins; Liberty at slow, typical and fast, each written alone; func, shift and capture SDC with every value resolved and the same worst slack per path group as the flow's SDC at the slow corner; pin order held to the LEF; `rebuilt` 8 of 8; three planted faults fail | `make views views-bad` in full-8 |
-| CI | near 20 minutes | pass in 16 minutes on 8 threads | `.ci/run` at 5a8fd44 |
+| clk_mem range of the testbench | 7 to 13 ns | 252 runs pass, and `reset_frm` fails at 16 ns as it must | `make -f tests/tests.mk period-sweep period-sweep-bad` in CI at 13711ee |
+| gate-level bench (`signoff` gatesim) | every run on the synthesized and final netlists | 24 of 24 items | full-9 |
+| clock controllers at RTL: two pulses per capture, no short phase | exact | pass (13 mode changes) | `make -f tests/tests.mk ctl-sim` in full-9 |
+| clock controllers on the routed netlist with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.899 ns (clk_frm leaf, slow); both planted faults fail | `make -f tests/tests.mk ctl-gls ctl-gls-bad` in full-9 |
+| no unknown control output after reset | none | pass | `make -f tests/tests.mk xsim` in full-9 |
+| scan shift through every chain | every chain, exact length | 8 chains, 5,715 flops, 1,720 shifts; both broken netlists fail | `make -f tests/tests.mk scan-shift scan-shift-bad` in full-9 |
+| hand-off views | per corner, equal to the rebuild | LEF 2328 x 1561.14 um with 364 pins; Liberty at slow, typical and fast, each written alone; func, shift and capture SDC with every value resolved and the same worst slack per path group as the flow's SDC at the slow corner; pin order held to the LEF; `rebuilt` 8 of 8; three planted faults fail | `make views views-bad` in full-9 |
+| CI | near 20 minutes | pass in 17 minutes on 6 threads, beside the release run | `.ci/run` at 13711ee |
 | protocol models | no error | pass, 2,093,132 and 1,559,968 states in 39 and 41 s; they leave out configuration reads, so the held-response rule is shown by the bench only | `make -f model/murphi/model.mk model` at e847cd4 |
 
 ## Using it
@@ -53,12 +55,12 @@ Figures are from run full-8 (commit db3c7d2) unless the last column says otherwi
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the scan shift simulation, the strict antenna check and the views check, each with its planted faults). `SIGNOFF_ARGS=--release` applies the release bars. It took 96 minutes on 8 threads in run full-7 and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the scan shift simulation, the strict antenna check and the views check, each with its planted faults). `SIGNOFF_ARGS=--release` applies the release bars. It took 96 minutes on 8 threads in run full-7 and 105 minutes in the release run full-9, and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed.
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. From an empty build folder it took 5 minutes on 4 threads, sign-off's extraction included. `make views-bad` runs the views checks on three planted faults and passes only if each is reported (1.2 minutes).
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners (about 6 minutes), and `ctl-gls-bad` on two planted faults. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail (3 minutes each).
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 16 minutes on 8 threads at 5a8fd44.
+- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 17 minutes on 6 threads at 13711ee.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
@@ -80,12 +82,12 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 - Specification, interface, integration notes and the review table, with both review rounds entered (R1 to R8, S1 to S4) and the test or run of each.
 - RTL of every unit at full size. N_TAGS is 48, set from the first synthesis (34,810 cells at 64 tags). RTL freeze at 836d1de.
-- The whole `signoff` run passes in every mode and corner with the outline goal of the locked limits and nothing pending (full-7, b61f705).
+- Release 1.0: the whole `signoff` run passes with the release bars in every mode and corner, with the outline goal of the locked limits and nothing pending, from a clean checkout and an empty build folder (full-9, 13711ee). The bench run `test_modes` holds on the scan-stitched netlist: its checked captures follow a shift with clk_scan stopped, and its one shift with clk_scan edges comes last, from a state the bench treats as unknown, followed by both resets.
 - The planned size is corrected to the measured one. The plan (Size) gives the 40,240 placed cells at 48 tags and where they differ from the 31,303 synthesized cells: 5,823 buffers from placement repair for the kit's fanout limit of 8, slew and capacitance, 1,021 ties, 1,007 clock buffers, 595 antenna diodes, 305 port buffers and 187 hold cells. The locked `cells = 62000` is a ceiling against runaway synthesis, set at twice the estimate, and not a restatement of the size.
-- All twelve bench runs pass on the RTL in `signoff`, among them `test_modes`, which drives the test-mode cases from the main bench, so the coverage and mutant bars hold without another bench (full-8). Coverage 100%, no surviving mutant, and coverage runs in CI.
+- All twelve bench runs pass on the RTL in `signoff`, among them `test_modes`, which drives the test-mode cases from the main bench, so the coverage and mutant bars hold without another bench (full-9). Coverage 100%, no surviving mutant, and coverage runs in CI.
 - The bench keeps the host's pacing rule in every run, and breaking it is a case of its own (`pacing`). The controller model keeps its 32-cycle command bound and checks its 180-cycle bound, the host-wait check covers `mc_cmd_valid` and `mc_wd_valid` as well as `mc_rd_ready`, the chain-end bit is cleared with no frames from below, and the 48-read case of `reset_mem` has margin at clk_mem 13 ns. The `cmd_fifo` room lag is derived in the plan (Command FIFO).
 - The testbench holds over the clk_mem range that the specification states (7 to 13 ns), and a sweep of every run across that range is in CI.
-- The drain time of a late read is bounded. Outside a reset and the walk, the plan (Completion FIFO) derives that a read sees `mc_rd_ready` low for at most N = floor(192 Tf / Tm) - 180 clk_mem cycles when clk_mem is faster than clk_frm (94 at 7 ns), and never when it is not, so its last beat comes within 1.92 us, or within 180 clk_mem cycles at a slower clk_mem. The interface states the bound, and the controller model fails a read beyond N. A planted fault that holds `mc_rd_ready` low for eight cycles after every beat fails it (`tests/faults/drain_ready_gap.patch`, an entry of `signoff`'s faults check). That was seen on a patched copy with the fault's own command, and the faults check has not yet run with the entry.
+- The drain time of a late read is bounded. Outside a reset and the walk, the plan (Completion FIFO) derives that a read sees `mc_rd_ready` low for at most N = floor(192 Tf / Tm) - 180 clk_mem cycles when clk_mem is faster than clk_frm (94 at 7 ns), and never when it is not, so its last beat comes within 1.92 us, or within 180 clk_mem cycles at a slower clk_mem. The interface states the bound, and the controller model fails a read beyond N. A planted fault that holds `mc_rd_ready` low for eight cycles after every beat fails it (`tests/faults/drain_ready_gap.patch`, an entry of `signoff`'s faults check). The faults check passed with the entry at 824ef3a on the full-9 build.
 - `scan_en`, which every mode holds by case analysis, is timed on sign-off's slow extraction against windows derived in the plan (Settling of scan_en): 43.7 ns after its fall and 22.8 ns after its rise, from the port.
 - The clock controllers are simulated on the routed netlist with SDF delays at the slow and fast corners through every mode change of the test protocol, per domain and both at once, with clk_scan stopped after shift (review row R4).
 - The clock report gives skew and insertion in func, shift and capture, capture with both controllers in their pulse state.
@@ -95,7 +97,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- Release 1.0 is not cut until the release run of this commit (full-9: clean checkout, empty build folder, `make signoff SIGNOFF_ARGS=--release`) has passed. In full-8 the bench run `test_modes` failed on the final netlist: it shifted with clk_scan cycles and then expected the state of the RTL, which has no chains, while on the scan-stitched netlist the shift moves every chained flop and may write the SRAMs. The run was changed as the status says; signoff/pending is empty.
 - Insertion after the tree, on placement estimates at the corner's parasitics, reads 2.724 and 2.704 ns, over the 2.7 ns limit; the routed database reads 2.389 and 2.203 ns. The tree stage's clock report is therefore advisory, and the limit is held on the ECO database.
 - The global-route estimate read -0.18 ns on clk_frm where extraction read +0.68 ns, so the flow does not repair at global route; a design that misses there would be found only after detailed routing.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
@@ -104,7 +105,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
 - The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. The sweep keeps clk_frm at 10 ns, and the bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns. Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
-- The faults check has not yet run the three planted faults of the bench's own checks (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles). Each was run alone at b1a43ef, as its fault entry gives it, on a clean and a patched copy of the sources. A command with the bench to build took 4.1 to 4.7 minutes on 4 threads, and the run itself under a second. The command idle check now lets a WRITE wait at the head of `cmd_fifo` only while an accepted WRITE has not started its burst, as `mem_port` holds it; before that change it excused a WRITE through any burst, so that `command_held` went unseen on the `writes` run, which now fails it as well. The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
+- The bench's own checks have planted faults of their own since the release (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles, `mc_rd_ready` held low after every beat), and `signoff`'s faults check passed all eight entries at 824ef3a on the full-9 build. Each of these commands rebuilds the bench, which took about 4 to 5 minutes, so they add about 10 minutes to the faults check. The command idle check now lets a WRITE wait at the head of `cmd_fifo` only while an accepted WRITE has not started its burst, as `mem_port` holds it; before that change it excused a WRITE through any burst, so that `command_held` went unseen on the `writes` run, which now fails it as well. The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
 - The scan shift simulation runs without delays, so it says nothing of shift timing, which rests on `signoff`'s shift mode. Capture of the logic is timed by `signoff` and simulated at RTL by the bench run `test_modes`.
