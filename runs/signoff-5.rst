@@ -71,3 +71,16 @@ Failed and not checked
 
 - Nothing failed in full-9. The open items that the README lists stand as before.
 - The run judges the chains only through the separate scan shift simulation. The main bench's test-mode run no longer carries checked state across a shift with clk_scan edges, since the contents of the chains are not known to it.
+
+After the release
+-----------------
+
+Main then changed the testbench, its planted faults and the documents: a derived bound on the cycles with ``mc_rd_ready`` low in a read, a command idle check that follows ``mem_port``'s rule for holding a WRITE back, and four planted faults for the bench's own checks. Run full-10 built commit c615334 the same way as the release, in 102 minutes::
+
+   PASS  faults       8 of 8 items passed, 578 s
+   PASS  gatesim      24 of 24 items passed, 349 s
+   SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels      (--release, nothing pending)
+   PASS antenna-strict: no marker
+
+Every figure equals full-9's, and the eight views were rebuilt byte for byte.
+

@@ -204,3 +204,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
      - 31,303 synthesized, 40,240 placed
      - 57.9% utilization
+   * - full-10
+     - c615334
+     - 48
+     - main after the release (bench, planted faults, documents): clean clone, empty build, ``--release``; SIGNOFF PASS, faults 8 of 8, views rebuilt byte for byte
+     - +0.683 / +1.048
+     - 0
+     - +0.020 (shift, fast corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
+     - 31,303 synthesized, 40,240 placed
+     - 57.9% utilization

@@ -4,11 +4,11 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run full-5, which full-7, full-8 and the release run full-9 repeat: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-5, which full-7 to full-10 repeat (full-9 drew it again byte for byte): read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
 **Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9.** A clean checkout of that commit ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from an empty build folder in 105 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. The record is runs/signoff-5.rst. What stays open is listed under Open.
 
-Since the release, main has changed the testbench, its planted faults and the documents, and nothing that the flow reads. The controller model asserts a derived bound on the cycles with `mc_rd_ready` low in a read, the command idle check follows `mem_port`'s rule for holding a WRITE back, and four planted faults trip the bench's own bound and idle checks. On the full-9 build at 824ef3a, `signoff --only bench,coverage,mutants` passed (17 of 17, 100%, 30 of 30 and 20 of 20), `--only gatesim,faults` passed (24 of 24, 8 of 8), and the period sweep passed 252 of 252 runs.
+Since the release, main has changed the testbench, its planted faults and the documents, and nothing that the flow reads. The controller model asserts a derived bound on the cycles with `mc_rd_ready` low in a read, the command idle check follows `mem_port`'s rule for holding a WRITE back, and four planted faults trip the bench's own bound and idle checks. On the full-9 build at 824ef3a, `signoff --only bench,coverage,mutants` passed (17 of 17, 100%, 30 of 30 and 20 of 20), `--only gatesim,faults` passed (24 of 24, 8 of 8), and the period sweep passed 252 of 252 runs. Run full-10 then built main at c615334 the same way as the release, from a clean checkout and an empty build folder with `--release`, in 102 minutes, and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with the faults check at 8 of 8, every project check passing, the same figures and the views rebuilt byte for byte. CI passed at c615334 in 16 minutes on 6 threads.
 
 **RTL freeze** is declared at commit 836d1de, the last change to `rtl/`. No RTL change was made after it.
 
