@@ -135,3 +135,11 @@ built = "build/chain_router/views/chain_router_*.sdc"
 [[rebuilt]]
 committed = "views/chain_router_pins.csv"
 built = "build/chain_router/views/chain_router_pins.csv"
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 699526
