@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS BY DOMAIN
-# A flop's domain is the clock controller that drives its clock net.
+# A flop's domain is the clock controller that drives its clock net, directly
+# or through a functional clock gate.
 set twins {}
 foreach plain [array names scan_twin] {
   lappend twins $scan_twin($plain)
@@ -19,10 +20,21 @@ foreach inst [$block getInsts] {
   }
   set clock_net [[$inst findITerm CLK] getNet]
   set source ""
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [[$iterm getInst] getName]
+  while {$clock_net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getName]
+    if {[[$driver getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_ctl_* $source]} {
+      break
+    }
+    set clock_net [[$driver findITerm CLK] getNet]
   }
   switch -glob $source {
     u_ctl_frm.* { lappend flops(frm) $inst }

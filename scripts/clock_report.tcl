@@ -32,6 +32,11 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# The controllers' own gates start the trees; every other gate is a functional one.
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![regexp {^u_ctl_(frm|mem)\.} [$inst getName]]}]
+}
+
 # ONE MODE
 # Each mode is timed in an openroad session of its own, as sign-off does, and
 # prints one CLOCK line per domain for the session that started it.
@@ -114,18 +119,21 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     }
   }
 
-  # Sinks, found forwards from each root through the repeaters.
+  # Sinks, found forwards from each root through the repeaters and the
+  # functional clock gates. Registers behind a gate are counted apart.
   foreach domain $domains {
     if {![info exists root($domain)]} {
       puts "no register is clocked from u_ctl_$domain"
       continue
     }
-    set registers {}
+    set ungated {}
+    set gated {}
+    set gates {}
     set macros {}
     set others {}
-    set pending [list $root($domain)]
+    set pending [list [list $root($domain) 0]]
     while {[llength $pending] > 0} {
-      set net [lindex $pending 0]
+      lassign [lindex $pending 0] net behind_gate
       set pending [lrange $pending 1 end]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -136,21 +144,29 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
           continue
         }
-        if {[is_repeater $inst]} {
+        if {[is_repeater $inst] || [is_clock_gate $inst]} {
+          if {[is_clock_gate $inst]} {
+            lappend gates $pin
+          }
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
+              lappend pending [list [$output getNet] [expr {$behind_gate || [is_clock_gate $inst]}]]
             }
           }
         } elseif {[[$inst getMaster] isBlock]} {
           lappend macros $pin
         } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend registers $pin
+          if {$behind_gate} {
+            lappend gated $pin
+          } else {
+            lappend ungated $pin
+          }
         } else {
           lappend others $pin
         }
       }
     }
+    set registers [concat $ungated $gated]
     foreach pin $others {
       puts "clk_$domain reaches $pin, which is no register clock pin"
     }
@@ -158,7 +174,7 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     # Arrivals at the slow corner with the late and early derates.
     set root_arrival [get_property [get_pins $root_pin($domain)] arrival_max_rise]
     set unclocked 0
-    foreach group {registers macros} {
+    foreach group {registers ungated gated gates macros} {
       set late {}
       set early {}
       foreach pin [set $group] {
@@ -183,6 +199,10 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
       $count(registers) $count(macros) $unclocked [llength $others] $root_arrival \
       $first(registers) $last(registers) $spread(registers) $first(macros) $last(macros) \
       [expr {$count(registers) ? $last(registers) - $root_arrival : "none"}]]
+    foreach group {ungated gated gates} {
+      puts [format "GROUP %s clk_%s %s %d %s %s %s" $mode $domain $group $count($group) \
+        $first($group) $last($group) $spread($group)]
+    }
   }
   exit 0
 }
@@ -209,6 +229,8 @@ foreach mode $modes {
   foreach line [split [read $channel] \n] {
     if {[string match "CLOCK *" $line]} {
       lappend rows [lrange $line 1 end]
+    } elseif {[string match "GROUP *" $line]} {
+      lappend group_rows [lrange $line 1 end]
     } elseif {[string match "*no register is clocked*" $line] || [string match "*no register clock pin*" $line]} {
       lappend failures "$mode: $line"
     }
@@ -258,6 +280,18 @@ foreach mode $modes {
       }
     }
     lappend tree_rows [format "%-8s %-8s %9.3f" $mode clk_$domain $tree]
+  }
+}
+if {[info exists group_rows]} {
+  puts $report "\nArrivals by group: registers behind no functional gate, registers behind one, and the gates' clock pins."
+  puts $report [format "%-8s %-8s %-8s %6s %9s %9s %9s" mode domain group pins min max spread]
+  foreach row $group_rows {
+    lassign $row mode domain group pins min max spread
+    if {$pins == 0} {
+      puts $report [format "%-8s %-8s %-8s %6d %9s %9s %9s" $mode $domain $group 0 - - -]
+      continue
+    }
+    puts $report [format "%-8s %-8s %-8s %6d %9.3f %9.3f %9.3f" $mode $domain $group $pins $min $max $spread]
   }
 }
 if {[info exists tree_rows]} {
