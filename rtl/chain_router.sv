@@ -363,13 +363,15 @@ module chain_router #(
     .wr_clk   (clk_frm_g),
     .wr_rst_n (xfrm_rst_n),
     .wr_push  (cmd_push),
+    .wr_wake  (dsp_read | dsp_write),
     .wr_data  (cmd_push_data),
     .wr_room  (cmd_room),
     .rd_clk   (clk_mem_g),
     .rd_rst_n (xmem_rst_n),
     .rd_valid (cmd_valid),
     .rd_data  (cmd_data),
-    .rd_pop   (cmd_pop)
+    .rd_pop   (cmd_pop),
+    .scan_en  (scan_en)
   );
 
   // WRITE BUFFER

@@ -2,18 +2,21 @@
 module gray_fifo #(
   parameter int WIDTH      = 64,
   parameter int DEPTH_LOG2 = 3,
-  parameter int ROOM       = 1                                  // free entries that raise wr_room
+  parameter int ROOM       = 1,                                 // free entries that raise wr_room
+  parameter bit GATE_WORDS = 1'b0                               // one clock gate per word
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_push,
+  input  logic             wr_wake  = 1'b1,                     // high in every cycle that can push
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_room,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_pop
+  input  logic             rd_pop,
+  input  logic             scan_en  = 1'b0
 );
 
   localparam int DEPTH    = 1 << DEPTH_LOG2;
@@ -34,9 +37,35 @@ module gray_fifo #(
   logic [PTR_BITS-1:0] wr_gray_rsync;
 
   // WRITE SIDE
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  if (GATE_WORDS) begin : g_gated
+    // The word under the write pointer is clocked in every cycle of wr_wake with room, pushed or
+    // not, which keeps the push logic out of the enables. With room that word holds no entry.
+    // Words clocked apart are no longer one memory for synthesis, so each is its own register.
+    for (genvar w = 0; w < DEPTH; w++) begin : g_word
+      logic             word_en;
+      logic             word_clk;
+      logic [WIDTH-1:0] word;
+
+      assign word_en = wr_wake && wr_room && wr_bin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(w);
+
+      clock_gate u_cg_word (
+        .clk     (wr_clk),
+        .en      (word_en),
+        .test_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= wr_data;
+      end
+
+      assign storage[w] = word;
+    end
+  end else begin : g_plain
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) begin
+        storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+      end
     end
   end
 
@@ -109,6 +138,9 @@ module gray_fifo #(
   always @(posedge wr_clk) begin
     if (wr_rst_n) begin
       assert (!(wr_push && wr_full));
+      if (GATE_WORDS) begin
+        assert (!(wr_push && !(wr_wake && wr_room)));
+      end
     end
   end
 
