@@ -404,7 +404,8 @@ module chain_router #(
     .ws_issue         (ws_issue),
     .ws_issue_slot    (ws_issue_slot),
     .ws_done          (ws_done),
-    .ws_done_slot     (ws_done_slot)
+    .ws_done_slot     (ws_done_slot),
+    .scan_en          (scan_en)
   );
 
   // MEMORY PORT

@@ -41,7 +41,9 @@ module write_buffer (
   input  logic        ws_issue,
   input  logic [3:0]  ws_issue_slot,
   input  logic        ws_done,
-  input  logic [3:0]  ws_done_slot
+  input  logic [3:0]  ws_done_slot,
+
+  input  logic        scan_en
 );
 
   localparam logic KIND_FREE     = 1'b0;
@@ -50,6 +52,7 @@ module write_buffer (
   // FRAME CLOCK STATE
   logic [15:0]       busy;
   logic [511:0]      fill_mask;   // bit {slot, beat}
+  logic              write_clk;
 
   // WRITE-FREE FIFO
   logic       free_push;
@@ -62,6 +65,8 @@ module write_buffer (
 
   // MEMORY CLOCK STATE
   logic [15:0] pending;
+  logic        pending_en;
+  logic        pending_clk;
   logic        walk_busy;
   logic [4:0]  walk_step;   // 0 to 15 are slots, 16 is the walk end
   logic        walk_move;
@@ -96,7 +101,15 @@ module write_buffer (
     end
   end
 
-  always_ff @(posedge clk_frm) begin
+  // The macro takes a write only in the cycle after a WDATA dispatch, so address and data load then alone
+  clock_gate u_cg_write (
+    .clk     (clk_frm),
+    .en      (dsp_wdata),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wb_wr_addr <= {dsp_wslot, dsp_beat};
     wb_wr_data <= dsp_wdata_bits;
   end
@@ -116,25 +129,49 @@ module write_buffer (
   // BUSY MAP AND FILL MASKS
   // The mask bit is set by the registered write port, with the macro write one edge after dispatch.
   // The next dispatch comes a frame later, so a WRITE always sees its last beat.
+  // Each slot has its own gate. Its enable takes any WRITE naming the slot and any free report
+  // rather than wr_cmd_push and the decoded report, which keeps the fill-mask AND and the FIFO
+  // read mux out of the enable. The clock is then idle in every read-only cycle.
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic slot_en;
+    logic slot_clk;
+
+    assign slot_en = (dsp_write && dsp_wslot == 4'(s))
+                  || (wb_wr_en && wb_wr_addr[8:5] == 4'(s))
+                  || free_valid;
+
+    clock_gate u_cg_slot (
+      .clk     (clk_frm),
+      .en      (slot_en),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge xfrm_rst_n) begin
+      if (!xfrm_rst_n) begin
+        busy[s]               <= 1'b1;
+        fill_mask[s*32 +: 32] <= '0;
+      end else begin
+        if (wr_cmd_push && dsp_wslot == 4'(s)) begin
+          busy[s] <= 1'b1;
+        end
+
+        if (wb_wr_en && wb_wr_addr[8:5] == 4'(s)) begin
+          fill_mask[s*32 +: 32] <= fill_mask[s*32 +: 32] | (32'd1 << wb_wr_addr[4:0]);
+        end
+
+        if (free_valid && free_kind == KIND_FREE && free_slot == 4'(s)) begin
+          busy[s]               <= 1'b0;
+          fill_mask[s*32 +: 32] <= '0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_frm or negedge xfrm_rst_n) begin
     if (!xfrm_rst_n) begin
-      busy           <= '1;
-      fill_mask      <= '0;
       wr_slots_ready <= 1'b0;
     end else begin
-      if (wr_cmd_push) begin
-        busy[dsp_wslot] <= 1'b1;
-      end
-
-      if (wb_wr_en) begin
-        fill_mask[wb_wr_addr] <= 1'b1;
-      end
-
-      if (free_valid && free_kind == KIND_FREE) begin
-        busy[free_slot]               <= 1'b0;
-        fill_mask[free_slot*32 +: 32] <= '0;
-      end
-
       if (free_valid && free_kind == KIND_WALK_END) begin
         wr_slots_ready <= 1'b1;
       end
@@ -147,7 +184,16 @@ module write_buffer (
   end
 
   // PENDING BITS
-  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+  assign pending_en = ws_issue | ws_done;
+
+  clock_gate u_cg_pending (
+    .clk     (clk_mem),
+    .en      (pending_en),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       pending <= '0;
     end else begin
