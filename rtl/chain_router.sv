@@ -430,7 +430,8 @@ module chain_router #(
     .ws_done_slot  (ws_done_slot),
     .wb_rd_en      (wb_rd_en),
     .wb_rd_addr    (wb_rd_addr),
-    .wb_rd_data    (wb_rd_data)
+    .wb_rd_data    (wb_rd_data),
+    .scan_en       (scan_en)
   );
 
   // READ BUFFER

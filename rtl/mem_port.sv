@@ -28,7 +28,9 @@ module mem_port (
   // MACRO READ PORT
   output logic        wb_rd_en,
   output logic [8:0]  wb_rd_addr,
-  input  logic [63:0] wb_rd_data
+  input  logic [63:0] wb_rd_data,
+
+  input  logic        scan_en
 );
 
   // Beats issued and not yet taken by the controller. Five cover the four-edge loop from
@@ -75,6 +77,12 @@ module mem_port (
   logic wd_accept;
   logic out_free;
   logic out_next_valid;
+  logic out_load;
+
+  // GATED CLOCKS
+  logic cmd_clk;
+  logic cap_clk;
+  logic out_clk;
 
   // COMMAND POP
   // A command is popped only into an empty register, which keeps mc_cmd_ready away from the FIFO
@@ -91,12 +99,25 @@ module mem_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mc_cmd_valid <= 1'b0;
-      mc_cmd_data  <= '0;
     end else if (cmd_pop) begin
       mc_cmd_valid <= 1'b1;
-      mc_cmd_data  <= cmd_data;
     end else if (mc_cmd_ready) begin
       mc_cmd_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg_cmd (
+    .clk     (clk),
+    .en      (cmd_pop),
+    .test_en (scan_en),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mc_cmd_data <= '0;
+    end else begin
+      mc_cmd_data <= cmd_data;
     end
   end
 
@@ -211,8 +232,16 @@ module mem_port (
     end
   end
 
-  // Capture the macro output with no logic in front, because it settles 6.62 ns after the sampling edge
-  always_ff @(posedge clk) begin
+  // Capture the macro output with no logic in front, because it settles 6.62 ns after the sampling edge.
+  // The gate opens one edge after each macro read, the only edges whose word is used.
+  clock_gate u_cg_capture (
+    .clk     (clk),
+    .en      (mem_valid),
+    .test_en (scan_en),
+    .gclk    (cap_clk)
+  );
+
+  always_ff @(posedge cap_clk) begin
     cap_data <= wb_rd_data;
   end
 
@@ -249,27 +278,51 @@ module mem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_tail] <= cap_data;
-      skid_last[skid_tail] <= cap_last;
+  for (genvar i = 0; i < 4; i++) begin : g_skid
+    logic entry_en;
+    logic entry_clk;
+
+    assign entry_en = skid_push && skid_tail == 2'(i);
+
+    clock_gate u_cg_skid (
+      .clk     (clk),
+      .en      (entry_en),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[i] <= cap_data;
+      skid_last[i] <= cap_last;
     end
   end
 
   // WRITE DATA OUTPUT
   assign out_next_valid = ~skid_empty | cap_valid;
+  assign out_load       = out_free & out_next_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mc_wd_valid <= 1'b0;
-      mc_wd_data  <= '0;
-      mc_wd_last  <= 1'b0;
     end else if (out_free) begin
       mc_wd_valid <= out_next_valid;
-      if (out_next_valid) begin
-        mc_wd_data <= skid_empty ? cap_data : skid_data[skid_head];
-        mc_wd_last <= skid_empty ? cap_last : skid_last[skid_head];
-      end
+    end
+  end
+
+  clock_gate u_cg_out (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mc_wd_data <= '0;
+      mc_wd_last <= 1'b0;
+    end else begin
+      mc_wd_data <= skid_empty ? cap_data : skid_data[skid_head];
+      mc_wd_last <= skid_empty ? cap_last : skid_last[skid_head];
     end
   end
 
