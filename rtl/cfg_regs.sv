@@ -7,6 +7,8 @@ module cfg_regs #(
   input  logic [2:0]   mod_id,
 
   // DISPATCH
+  input  logic         dsp_write,
+  input  logic         dsp_wdata,
   input  logic         dsp_cfg_wr,
   input  logic         dsp_cfg_rd,
   input  logic [7:0]   dsp_reg,
@@ -51,7 +53,9 @@ module cfg_regs #(
   input  logic         ev_wnotfull,
   input  logic [3:0]   ev_wnotfull_slot,
   input  logic         ev_wr_full,
-  input  logic         ev_wr_notready
+  input  logic         ev_wr_notready,
+
+  input  logic         scan_en
 );
 
   localparam int COUNTERS = 14;
@@ -82,6 +86,15 @@ module cfg_regs #(
   logic                      rsp_busy_drop;
   logic [COUNTERS-1:0][1:0]  increment;  // events per counter in this cycle
   logic [COUNTERS-1:0]       counts;
+  logic [COUNTERS-1:0]       wake;       // counts or may count in this cycle
+
+  // GATED CLOCKS
+  logic                      status_en;
+  logic                      status_clk;
+  logic                      offset_en;
+  logic                      offset_clk;
+  logic                      rsp_load;
+  logic                      rsp_clk;
 
   // READ
   logic [31:0]               read_value;
@@ -119,17 +132,38 @@ module cfg_regs #(
     end
   end
 
+  // Write drops are decided from the write buffer's slot lookups, too deep for a gate enable.
+  // Their counters and STATUS wake on any WRITE or WDATA dispatch instead and count as before.
+  always_comb begin
+    wake    = counts;
+    wake[6] = ev_rd_full || dsp_write;
+    wake[8] = dsp_write || dsp_wdata;
+    wake[9] = dsp_write;
+  end
+
   // COUNTERS
   // A write clears the counter even when it counts in the same cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [16:0] counter_sum;
+    logic        clear;
+    logic        count_en;
+    logic        count_clk;
 
     assign counter_sum = {1'b0, counter[i]} + {15'd0, increment[i]};
+    assign clear       = write_counter && dsp_reg[3:0] == 4'(i);
+    assign count_en    = wake[i] || clear;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_cg_counter (
+      .clk     (clk),
+      .en      (count_en),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= '0;
-      end else if (write_counter && dsp_reg[3:0] == 4'(i)) begin
+      end else if (clear) begin
         counter[i] <= '0;
       end else if (counter_sum[16]) begin
         counter[i] <= 16'hFFFF;
@@ -139,13 +173,49 @@ module cfg_regs #(
     end
   end
 
-  // STATUS AND CONTROL
+  // STATUS
   // A STATUS bit that sets in the cycle it is cleared stays set.
+  assign status_en = (|wake) || write_status;
+
+  clock_gate u_cg_status (
+    .clk     (clk),
+    .en      (status_en),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (write_status) begin
+      status <= (status & ~dsp_reg_data[COUNTERS-1:0]) | counts;
+    end else begin
+      status <= status | counts;
+    end
+  end
+
+  // NORTH OFFSET
+  assign offset_en = dsp_cfg_wr && dsp_reg == ADDR_NORTH_OFFSET;
+
+  clock_gate u_cg_offset (
+    .clk     (clk),
+    .en      (offset_en),
+    .test_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_offset <= '0;
+    end else begin
+      north_offset <= dsp_reg_data[11:0];
+    end
+  end
+
+  // CONTROL AND WRITE DROP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status       <= '0;
       chain_end    <= 1'b0;
-      north_offset <= '0;
       wdrop_valid  <= 1'b0;
       wdrop_slot   <= '0;
     end else begin
@@ -153,18 +223,8 @@ module cfg_regs #(
       assert (!(ev_rd_full && ev_wr_full));
       assert (!(ev_rd_notready && ev_wr_notready));
 
-      if (write_status) begin
-        status <= (status & ~dsp_reg_data[COUNTERS-1:0]) | counts;
-      end else begin
-        status <= status | counts;
-      end
-
       if (dsp_cfg_wr && dsp_reg == ADDR_CTRL) begin
         chain_end <= dsp_reg_data[0];
-      end
-
-      if (dsp_cfg_wr && dsp_reg == ADDR_NORTH_OFFSET) begin
-        north_offset <= dsp_reg_data[11:0];
       end
 
       if (write_wdrop) begin
@@ -205,7 +265,7 @@ module cfg_regs #(
     end else begin
       assert (!((rsp_taken || rsp_late) && !rsp_valid));
 
-      if (dsp_cfg_rd && !rsp_valid) begin
+      if (rsp_load) begin
         rsp_valid <= 1'b1;
       end else if (rsp_taken || rsp_late) begin
         rsp_valid <= 1'b0;
@@ -213,12 +273,19 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dsp_cfg_rd && !rsp_valid) begin
-      rsp_frame <= dsp_sched;
-      rsp_reg   <= dsp_reg;
-      rsp_value <= read_value;
-    end
+  assign rsp_load = dsp_cfg_rd && !rsp_valid;
+
+  clock_gate u_cg_response (
+    .clk     (clk),
+    .en      (rsp_load),
+    .test_en (scan_en),
+    .gclk    (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_frame <= dsp_sched;
+    rsp_reg   <= dsp_reg;
+    rsp_value <= read_value;
   end
 
   assign rsp_data = {rsp_reg, 88'd0, rsp_value};

@@ -251,6 +251,8 @@ module chain_router #(
     .clk              (clk_frm_g),
     .rst_n            (frm_rst_n),
     .mod_id           (mod_id),
+    .dsp_write        (dsp_write),
+    .dsp_wdata        (dsp_wdata),
     .dsp_cfg_wr       (dsp_cfg_wr),
     .dsp_cfg_rd       (dsp_cfg_rd),
     .dsp_reg          (dsp_reg),
@@ -284,7 +286,8 @@ module chain_router #(
     .ev_wnotfull      (ev_wnotfull),
     .ev_wnotfull_slot (ev_wnotfull_slot),
     .ev_wr_full       (ev_wr_full),
-    .ev_wr_notready   (ev_wr_notready)
+    .ev_wr_notready   (ev_wr_notready),
+    .scan_en          (scan_en)
   );
 
   // REORDER TRACKER
