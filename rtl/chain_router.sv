@@ -241,7 +241,8 @@ module chain_router #(
     .ev_crc         (ev_crc),
     .ev_unknown     (ev_unknown),
     .ev_unsynced    (ev_unsynced),
-    .ev_window      (ev_window)
+    .ev_window      (ev_window),
+    .scan_en        (scan_en)
   );
 
   // CONFIGURATION REGISTERS

@@ -35,7 +35,9 @@ module south_unit (
   output logic        ev_crc,
   output logic        ev_unknown,
   output logic        ev_unsynced,
-  output logic        ev_window
+  output logic        ev_window,
+
+  input  logic        scan_en
 );
 
   localparam logic [3:0]  TYPE_IDLE   = 4'd0;
@@ -71,6 +73,7 @@ module south_unit (
   logic        decode_id_match;
   logic [3:0]  decode_type;
   logic [75:0] payload;         // P[75:0], held from e5 until the next frame decodes
+  logic        decode_clk;
 
   // CHECKS
   logic        frame_good;
@@ -80,6 +83,10 @@ module south_unit (
   logic [11:0] frames_ahead;
   logic        window_ok;
   logic        sync_load;
+
+  // FRAME NUMBERING
+  logic        count_en;
+  logic        count_clk;
 
   function automatic logic [15:0] crc_bit(input logic [15:0] value, input logic data_bit);
     return {value[14:0], 1'b0} ^ ((value[15] ^ data_bit) ? CRC_POLY : 16'h0000);
@@ -157,13 +164,18 @@ module south_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_done) begin
-      decode_crc_good <= crc == frame_bits[15:0];
-      decode_id_match <= frame_bits[91:89] == mod_id;
-      decode_type     <= frame_bits[95:92];
-      payload         <= frame_bits[91:16];
-    end
+  clock_gate u_cg_decode (
+    .clk     (clk),
+    .en      (frame_done),
+    .test_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decode_crc_good <= crc == frame_bits[15:0];
+    decode_id_match <= frame_bits[91:89] == mod_id;
+    decode_type     <= frame_bits[95:92];
+    payload         <= frame_bits[91:16];
   end
 
   // FIELDS
@@ -219,15 +231,28 @@ module south_unit (
   // FRAME COUNTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      synced <= 1'b0;
+    end else if (sync_load) begin
+      synced <= 1'b1;
+    end
+  end
+
+  assign count_en = sync_load | input_sof;
+
+  clock_gate u_cg_count (
+    .clk     (clk),
+    .en      (count_en),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_count <= '0;
-      synced      <= 1'b0;
+    end else if (sync_load) begin
+      frame_count <= sync_next + {11'd0, input_sof};
     end else begin
-      if (sync_load) begin
-        frame_count <= sync_next + {11'd0, input_sof};
-        synced      <= 1'b1;
-      end else if (input_sof) begin
-        frame_count <= frame_count + 12'd1;
-      end
+      frame_count <= frame_count + 12'd1;
     end
   end
 
