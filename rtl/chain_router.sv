@@ -241,7 +241,8 @@ module chain_router #(
     .ev_crc         (ev_crc),
     .ev_unknown     (ev_unknown),
     .ev_unsynced    (ev_unsynced),
-    .ev_window      (ev_window)
+    .ev_window      (ev_window),
+    .scan_en        (scan_en)
   );
 
   // CONFIGURATION REGISTERS
@@ -251,6 +252,8 @@ module chain_router #(
     .clk              (clk_frm_g),
     .rst_n            (frm_rst_n),
     .mod_id           (mod_id),
+    .dsp_write        (dsp_write),
+    .dsp_wdata        (dsp_wdata),
     .dsp_cfg_wr       (dsp_cfg_wr),
     .dsp_cfg_rd       (dsp_cfg_rd),
     .dsp_reg          (dsp_reg),
@@ -284,7 +287,8 @@ module chain_router #(
     .ev_wnotfull      (ev_wnotfull),
     .ev_wnotfull_slot (ev_wnotfull_slot),
     .ev_wr_full       (ev_wr_full),
-    .ev_wr_notready   (ev_wr_notready)
+    .ev_wr_notready   (ev_wr_notready),
+    .scan_en          (scan_en)
   );
 
   // REORDER TRACKER
@@ -363,13 +367,15 @@ module chain_router #(
     .wr_clk   (clk_frm_g),
     .wr_rst_n (xfrm_rst_n),
     .wr_push  (cmd_push),
+    .wr_wake  (dsp_read | dsp_write),
     .wr_data  (cmd_push_data),
     .wr_room  (cmd_room),
     .rd_clk   (clk_mem_g),
     .rd_rst_n (xmem_rst_n),
     .rd_valid (cmd_valid),
     .rd_data  (cmd_data),
-    .rd_pop   (cmd_pop)
+    .rd_pop   (cmd_pop),
+    .scan_en  (scan_en)
   );
 
   // WRITE BUFFER
@@ -402,7 +408,8 @@ module chain_router #(
     .ws_issue         (ws_issue),
     .ws_issue_slot    (ws_issue_slot),
     .ws_done          (ws_done),
-    .ws_done_slot     (ws_done_slot)
+    .ws_done_slot     (ws_done_slot),
+    .scan_en          (scan_en)
   );
 
   // MEMORY PORT
@@ -427,7 +434,8 @@ module chain_router #(
     .ws_done_slot  (ws_done_slot),
     .wb_rd_en      (wb_rd_en),
     .wb_rd_addr    (wb_rd_addr),
-    .wb_rd_data    (wb_rd_data)
+    .wb_rd_data    (wb_rd_data),
+    .scan_en       (scan_en)
   );
 
   // READ BUFFER
