@@ -324,7 +324,8 @@ module chain_router #(
     .ev_rd_notready (ev_rd_notready),
     .ev_late        (ev_late),
     .ev_retire_all  (ev_retire_all),
-    .ev_beat_drop   (ev_beat_drop)
+    .ev_beat_drop   (ev_beat_drop),
+    .scan_en        (scan_en)
   );
 
   // NORTH UNIT
@@ -351,7 +352,8 @@ module chain_router #(
     .rsp_data     (rsp_data),
     .rb_rd_en     (rb_rd_en),
     .rb_rd_addr   (rb_rd_addr),
-    .rb_rd_data   (rb_rd_data)
+    .rb_rd_data   (rb_rd_data),
+    .scan_en      (scan_en)
   );
 
   // COMMAND FIFO
@@ -450,7 +452,8 @@ module chain_router #(
     .rb_wr_data    (rb_wr_data),
     .cpl_valid     (cpl_valid),
     .cpl_kind      (cpl_kind),
-    .cpl_slot      (cpl_slot)
+    .cpl_slot      (cpl_slot),
+    .scan_en       (scan_en)
   );
 
   // READ-RETURN MACROS

@@ -33,7 +33,10 @@ module north_unit (
   // READ-RETURN MACROS
   output logic         rb_rd_en,
   output logic [9:0]   rb_rd_addr,
-  input  logic [127:0] rb_rd_data
+  input  logic [127:0] rb_rd_data,
+
+  // SCAN
+  input  logic         scan_en
 );
 
   localparam logic [15:0] CRC_POLY = 16'h1021;
@@ -161,10 +164,17 @@ module north_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_last) begin
-      nf_target <= target_next;
-    end
+  logic target_clk;
+
+  clock_gate u_cg_target (
+    .clk     (clk),
+    .en      (slot_last),
+    .test_en (scan_en),
+    .gclk    (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    nf_target <= target_next;
   end
 
   // ROW READS
@@ -174,6 +184,7 @@ module north_unit (
   logic [1:0] row_cycle;
   logic       row_issue;
   logic       release_bad;
+  logic       release_clk;
 
   assign tag_start = rel_valid && !rel_cfg;
   assign rsp_start = rel_valid && rel_cfg;
@@ -200,14 +211,29 @@ module north_unit (
     end
   end
 
+  // The slot half of the row address loads only at a release, on its own gate, and the
+  // row half steps on the ungated clock, so Verilator sees two clocks on rb_rd_addr.
+  clock_gate u_cg_release (
+    .clk     (clk),
+    .en      (tag_start),
+    .test_en (scan_en),
+    .gclk    (release_clk)
+  );
+
+  /* verilator lint_off MULTIDRIVEN */
+  always_ff @(posedge release_clk) begin
+    rb_rd_addr[9:4] <= rel_slot;
+    release_bad     <= rel_bad;
+  end
+
   always_ff @(posedge clk) begin
     if (tag_start) begin
-      rb_rd_addr  <= {rel_slot, 4'd0};
-      release_bad <= rel_bad;
+      rb_rd_addr[3:0] <= 4'd0;
     end else if (row_issue) begin
       rb_rd_addr[3:0] <= rb_rd_addr[3:0] + 4'd1;
     end
   end
+  /* verilator lint_on MULTIDRIVEN */
 
   // FRAME BUILD
   logic [127:0] capture;
@@ -243,36 +269,89 @@ module north_unit (
     end
   end
 
-  // The macro output is taken every cycle with no logic in front, because DOUT
-  // arrives late in the cycle.
-  always_ff @(posedge clk) begin
+  // BUILD GATES
+  logic capture_clk;
+  logic response_clk;
+  logic transfer_clk;
+  logic crc_high_clk;
+  logic crc_full_clk;
+  logic hold_clk;
+
+  clock_gate u_cg_capture (
+    .clk     (clk),
+    .en      (row_pipe[0]),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  clock_gate u_cg_response (
+    .clk     (clk),
+    .en      (rsp_start),
+    .test_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  clock_gate u_cg_transfer (
+    .clk     (clk),
+    .en      (row_pipe[1] || rsp_pipe[2]),
+    .test_en (scan_en),
+    .gclk    (transfer_clk)
+  );
+
+  clock_gate u_cg_crc_high (
+    .clk     (clk),
+    .en      (build_pipe[0]),
+    .test_en (scan_en),
+    .gclk    (crc_high_clk)
+  );
+
+  clock_gate u_cg_crc_full (
+    .clk     (clk),
+    .en      (build_pipe[1]),
+    .test_en (scan_en),
+    .gclk    (crc_full_clk)
+  );
+
+  clock_gate u_cg_hold (
+    .clk     (clk),
+    .en      (build_pipe[2]),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  // The macro output goes straight into the capture register, because DOUT arrives late
+  // in the cycle. Its gate opens only in the cycle of a row read.
+  always_ff @(posedge capture_clk) begin
     capture <= rb_rd_data;
   end
 
-  always_ff @(posedge clk) begin
-    // Response capture
-    if (rsp_start) begin
-      rsp_register <= rsp_data[127:120];
-      rsp_value    <= rsp_data[31:0];
-    end
+  always_ff @(posedge response_clk) begin
+    rsp_register <= rsp_data[127:120];
+    rsp_value    <= rsp_data[31:0];
+  end
 
-    // Transfer register
+  // Transfer register
+  always_ff @(posedge transfer_clk) begin
     if (row_pipe[1]) begin
       transfer     <= capture;
       transfer_bad <= release_bad;
-    end else if (rsp_pipe[2]) begin
+    end else begin
       transfer     <= {rsp_register, 88'd0, rsp_value};
       transfer_bad <= 1'b0;
     end
+  end
 
-    // The CRC stages run every cycle because the transfer register holds a row for four cycles.
+  // CRC stages and hold register
+  always_ff @(posedge crc_high_clk) begin
     crc_high <= crc_update(CRC_SEED, transfer[127:64]);
-    crc_full <= crc_update(crc_high, transfer[63:0]);
+  end
 
-    // Hold register
-    if (build_pipe[2]) begin
-      hold <= {transfer, crc_full ^ {16{transfer_bad}}};
-    end
+  always_ff @(posedge crc_full_clk) begin
+    crc_full <= crc_update(crc_high, transfer[63:0]);
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold <= {transfer, crc_full ^ {16{transfer_bad}}};
   end
 
   // OUTPUT SHIFT

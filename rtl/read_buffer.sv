@@ -26,7 +26,10 @@ module read_buffer (
   // COMPLETIONS
   output logic        cpl_valid,
   output logic [2:0]  cpl_kind,
-  output logic [5:0]  cpl_slot
+  output logic [5:0]  cpl_slot,
+
+  // SCAN
+  input  logic        scan_en
 );
 
   localparam int SLOTS = 64;
@@ -59,7 +62,10 @@ module read_buffer (
 
   // SLOT STATE
   logic [SLOTS-1:0] pending;
-  logic [4:0]       beat_count [SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [4:0]       beat_count [SLOTS];                          // one gated process per slot
+  /* verilator lint_on MULTIDRIVEN */
+  logic [SLOTS-1:0] slot_hit;
   logic             hit;
   logic [4:0]       hit_count;
   logic             last_beat;
@@ -68,25 +74,47 @@ module read_buffer (
   assign hit_count = beat_count[in_slot];
   assign last_beat = hit_count == 5'd31;
 
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_hit[slot] = in_valid && pending[slot] && in_slot == 6'(slot);
+    end
+  end
+
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       pending <= '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        beat_count[slot] <= '0;
-      end
     end else begin
       assert (!(rd_issue && pending[rd_issue_slot]));
       assert (!(rd_issue && beat_count[rd_issue_slot] != 5'd0));
 
-      // A new READ leaves the counter alone. It is already zero, since the 32nd
-      // beat wraps it and mem_rst_n clears it.
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (rd_issue && rd_issue_slot == 6'(slot)) begin
           pending[slot] <= 1'b1;
-        end else if (hit && in_slot == 6'(slot)) begin
-          pending[slot]    <= !last_beat;
-          beat_count[slot] <= hit_count + 5'd1;
+        end else if (slot_hit[slot]) begin
+          pending[slot] <= !last_beat;
         end
+      end
+    end
+  end
+
+  // Beat counters
+  // A new READ leaves its counter alone. It is already zero, since the 32nd
+  // beat wraps it and mem_rst_n clears it.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic count_clk;
+
+    clock_gate u_cg_count (
+      .clk     (clk_mem),
+      .en      (slot_hit[slot]),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge mem_rst_n) begin
+      if (!mem_rst_n) begin
+        beat_count[slot] <= '0;
+      end else begin
+        beat_count[slot] <= hit_count + 5'd1;
       end
     end
   end
@@ -119,11 +147,20 @@ module read_buffer (
   assign walk_step   = !walk_done && cpl_room;
   assign walk_report = walk_end || !pending[walk_count[5:0]];
 
-  always_ff @(posedge clk_mem or negedge xmem_rst_n) begin
+  logic walk_clk;
+
+  clock_gate u_cg_walk (
+    .clk     (clk_mem),
+    .en      (walk_step),
+    .test_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge xmem_rst_n) begin
     if (!xmem_rst_n) begin
       walk_count <= '0;
       walk_done  <= 1'b0;
-    end else if (walk_step) begin
+    end else begin
       walk_count <= walk_count + 7'd1;
       walk_done  <= walk_end;
     end

@@ -49,7 +49,10 @@ module reorder_tracker #(
   output logic                ev_rd_notready,
   output logic                ev_late,
   output logic                ev_retire_all,
-  output logic                ev_beat_drop
+  output logic                ev_beat_drop,
+
+  // SCAN
+  input  logic                scan_en
 );
 
   localparam int SLOTS      = 64;
@@ -86,6 +89,9 @@ module reorder_tracker #(
   endfunction
 
   // TAG ENTRIES
+  // The gated fields are written by one process per entry, which Verilator sees as several
+  // clocks driving one variable.
+  /* verilator lint_off MULTIDRIVEN */
   logic [N_TAGS-1:0]                tag_live;
   logic [N_TAGS-1:0]                tag_due;     // sampled at E1
   logic [N_TAGS-1:0][11:0]          tag_frame;
@@ -100,6 +106,7 @@ module reorder_tracker #(
   logic [SLOTS-1:0]                 slot_sending;
   logic [SLOTS-1:0]                 slot_done;   // last beat written
   logic [SLOTS-1:0][INDEX_BITS-1:0] slot_tag;
+  /* verilator lint_on MULTIDRIVEN */
 
   // RETIRE ALL
   logic retire_all;
@@ -402,15 +409,47 @@ module reorder_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entry gates
+  // An entry that is not live loads its frame, slot and a zero count on every READ that
+  // names it, taken or not. A dropped READ leaves the entry not live, where these fields
+  // are never read, and the enables stay clear of the live-bit lookup and the free-slot search.
+  logic [N_TAGS-1:0] tag_accept;
+  logic [N_TAGS-1:0] tag_beat;
+  logic [N_TAGS-1:0] tag_count;
+
+  always_comb begin
     for (int i = 0; i < N_TAGS; i++) begin
-      if (tag_take[i]) begin
-        tag_frame[i] <= dsp_sched;
-        tag_slot[i]  <= slot_first_free;
-        tag_beats[i] <= '0;
-      end else if (beat_valid && beat_tag == INDEX_BITS'(i)) begin
-        tag_beats[i] <= beat_count_next;
-      end
+      tag_accept[i] = dsp_read && dsp_tag == TAG_BITS'(i) && !tag_live[i];
+      tag_beat[i]   = beat_valid && beat_tag == INDEX_BITS'(i);
+      tag_count[i]  = tag_accept[i] || tag_beat[i];
+    end
+  end
+
+  for (genvar i = 0; i < N_TAGS; i++) begin : g_entry
+    logic accept_clk;
+    logic count_clk;
+
+    clock_gate u_cg_accept (
+      .clk     (clk),
+      .en      (tag_accept[i]),
+      .test_en (scan_en),
+      .gclk    (accept_clk)
+    );
+
+    clock_gate u_cg_count (
+      .clk     (clk),
+      .en      (tag_count[i]),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge accept_clk) begin
+      tag_frame[i] <= dsp_sched;
+      tag_slot[i]  <= slot_first_free;
+    end
+
+    always_ff @(posedge count_clk) begin
+      tag_beats[i] <= tag_accept[i] ? 6'd0 : beat_count_next;
     end
   end
 
@@ -462,11 +501,26 @@ module reorder_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_take[s]) begin
-        slot_tag[s] <= tag_index;
-      end
+  // Slot-to-tag gates
+  // Every free slot loads the tag of each READ, so that the enable needs no free-slot
+  // search. Only the slot that is taken becomes owned, and the entry of a slot that is
+  // not owned is never read.
+  logic [SLOTS-1:0] slot_load;
+
+  assign slot_load = {SLOTS{dsp_read}} & slot_free;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic tag_clk;
+
+    clock_gate u_cg_tag (
+      .clk     (clk),
+      .en      (slot_load[s]),
+      .test_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      slot_tag[s] <= tag_index;
     end
   end
 
