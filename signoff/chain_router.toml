@@ -87,6 +87,11 @@ command = "make -f tests/tests.mk xsim"
 says = "FAIL xsim"
 
 [[fault]]
+patch = "tests/faults/xsim_gate_unknown.patch"
+command = "make -f tests/tests.mk xsim"
+says = "FAIL xsim gates:"
+
+[[fault]]
 patch = "tests/faults/late_read.patch"
 command = "make -f tests/tests.mk bench-one TEST=workload"
 says = "cycles after its command, beyond the 180-cycle bound"

@@ -82,7 +82,7 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 
 # FOUR-STATE CHECK
 XSIM_DIR    := $(CHECKS_DIR)/xsim
-XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv
+XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv tests/xsim/gate_dump.sv
 XSIM_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 XSIM_MACROS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 XSIM_SRAMS  := $(foreach macro,$(XSIM_MACROS),$(CHECKS_SRAMS)/$(macro).v) \
@@ -96,18 +96,19 @@ xsim:
 	  test -f $$file || { echo "FAIL xsim: $$file is missing"; exit 1; }; \
 	done
 	@echo "iverilog $(XSIM_RTL)"
-	@iverilog -g2012 -DFUNCTIONAL -s chain_router_xsim_tb -o $(XSIM_DIR)/xsim.vvp \
+	@iverilog -g2012 -DFUNCTIONAL -s chain_router_xsim_tb -s chain_router_xsim_dump -o $(XSIM_DIR)/xsim.vvp \
 	  $(XSIM_BENCH) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/compile.log 2>&1; \
 	status=$$?; \
 	grep -vF "$(CHECKS_KIT_NOTE)" $(XSIM_DIR)/compile.log; \
 	test $$status -eq 0 || { echo "FAIL xsim: compile error"; exit 1; }
-	@timeout $(CHECKS_TIMEOUT) vvp -n $(XSIM_DIR)/xsim.vvp > $(XSIM_DIR)/sim.log 2>&1; \
+	@timeout $(CHECKS_TIMEOUT) vvp -n $(XSIM_DIR)/xsim.vvp +vcd=$(XSIM_DIR)/xsim.vcd > $(XSIM_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	cat $(XSIM_DIR)/sim.log; \
 	test $$status -eq 0 || { echo "FAIL xsim: vvp ended with status $$status"; exit 1; }; \
 	grep -q "^PASS xsim" $(XSIM_DIR)/sim.log || { echo "FAIL xsim: no PASS line"; exit 1; }; \
 	assertions=$$(grep -c "^ERROR: rtl/" $(XSIM_DIR)/sim.log); \
 	test $$assertions -eq 0 || { echo "FAIL xsim: $$assertions RTL assertions failed"; exit 1; }
+	@python3 tests/xsim/gate_enables.py $(XSIM_DIR)/xsim.vcd || { echo "FAIL xsim: a clock gate is unknown after reset"; exit 1; }
 
 # SCAN SHIFT
 SCAN_DIR     := $(CHECKS_DIR)/scan
