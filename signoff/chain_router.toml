@@ -87,6 +87,11 @@ command = "make -f tests/tests.mk xsim"
 says = "FAIL xsim"
 
 [[fault]]
+patch = "tests/faults/xsim_gate_enable_unknown.patch"
+command = "make -f tests/tests.mk xsim"
+says = "clock gate u_ctl_mem.u_gate: en = x"
+
+[[fault]]
 patch = "tests/faults/late_read.patch"
 command = "make -f tests/tests.mk bench-one TEST=workload"
 says = "cycles after its command, beyond the 180-cycle bound"

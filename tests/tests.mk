@@ -81,8 +81,12 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both show as short high phases"
 
 # FOUR-STATE CHECK
+# The design is elaborated alone first, so that every clock gate cell in it
+# can be probed from the testbench by its hierarchical name.
 XSIM_DIR    := $(CHECKS_DIR)/xsim
 XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv
+XSIM_GATES  := tests/xsim/clock_gate_monitor.sv
+XSIM_TOP    ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 XSIM_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 XSIM_MACROS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 XSIM_SRAMS  := $(foreach macro,$(XSIM_MACROS),$(CHECKS_SRAMS)/$(macro).v) \
@@ -92,12 +96,18 @@ xsim:
 	@mkdir -p $(XSIM_DIR)
 	@test -n "$(XSIM_RTL)" || { echo "FAIL xsim: no file list in design.json"; exit 1; }
 	@test -n "$(XSIM_MACROS)" || { echo "FAIL xsim: no macro list in design.json"; exit 1; }
-	@for file in $(XSIM_BENCH) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS); do \
+	@for file in $(XSIM_BENCH) $(XSIM_GATES) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS); do \
 	  test -f $$file || { echo "FAIL xsim: $$file is missing"; exit 1; }; \
 	done
+	@iverilog -g2012 -DFUNCTIONAL -s $(XSIM_TOP) -o $(XSIM_DIR)/design.vvp \
+	  $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/design.log 2>&1 || \
+	  { grep -vF "$(CHECKS_KIT_NOTE)" $(XSIM_DIR)/design.log; echo "FAIL xsim: the design does not elaborate"; exit 1; }
+	@python3 tests/xsim/gate_probes.py $(XSIM_DIR)/design.vvp $(XSIM_DIR)/gate_probes.sv \
+	  --root chain_router_xsim_tb.dut
 	@echo "iverilog $(XSIM_RTL)"
 	@iverilog -g2012 -DFUNCTIONAL -s chain_router_xsim_tb -o $(XSIM_DIR)/xsim.vvp \
-	  $(XSIM_BENCH) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/compile.log 2>&1; \
+	  $(XSIM_BENCH) $(XSIM_GATES) $(XSIM_DIR)/gate_probes.sv \
+	  $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/compile.log 2>&1; \
 	status=$$?; \
 	grep -vF "$(CHECKS_KIT_NOTE)" $(XSIM_DIR)/compile.log; \
 	test $$status -eq 0 || { echo "FAIL xsim: compile error"; exit 1; }

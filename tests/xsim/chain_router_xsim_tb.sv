@@ -1,4 +1,4 @@
-// Four-state check of the chain_router control outputs after reset in functional mode.
+// Four-state check of the chain_router control outputs and clock gates after reset in functional mode.
 `timescale 1ns/1ps
 
 module chain_router_xsim_tb;
@@ -9,6 +9,7 @@ module chain_router_xsim_tb;
   localparam int      RESET_CYCLES = 16;                  // clk_mem cycles, the specified minimum
   localparam int      RUN_CYCLES   = 300;                 // clk_frm cycles after release
   localparam int      ERROR_PRINTS = 20;
+  localparam int      GATE_SETTLE  = 4;                   // edges of each clock after release
   localparam logic [2:0] MODULE_ID = 3'd5;
 
   localparam logic [3:0] TYPE_IDLE   = 4'd0;
@@ -186,6 +187,29 @@ module chain_router_xsim_tb;
     end
   end
 
+  // CLOCK GATES
+  // The probes are generated from the elaborated design, one for every clock
+  // gate cell, and judge its pins from a few edges of each clock after release.
+  logic gates_armed = 1'b0;
+  int   gates;
+  int   functional_gates;
+  int   gate_errors;
+  int   gates_idle;
+
+  clock_gate_probes u_gate_probes (
+    .armed      (gates_armed),
+    .gates      (gates),
+    .functional (functional_gates),
+    .errors     (gate_errors),
+    .idle       (gates_idle)
+  );
+
+  task automatic arm_gate_check;
+    repeat (GATE_SETTLE) @(posedge clk_frm);
+    repeat (GATE_SETTLE) @(posedge clk_mem);
+    gates_armed = 1'b1;
+  endtask
+
   // SEQUENCE
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -201,6 +225,9 @@ module chain_router_xsim_tb;
     rst_frm_n = 1'b1;
     rst_mem_n = 1'b1;
     $display("%t  resets released after %0d clk_mem cycles", $realtime, RESET_CYCLES);
+    fork
+      arm_gate_check();
+    join_none
 
     // south traffic
     repeat (16) @(posedge clk_frm);
@@ -217,6 +244,7 @@ module chain_router_xsim_tb;
   task automatic finish_run;
     $display("clk_frm: %0d cycles checked, %0d sbo_sof and %0d nbo_sof starts", frm_cycles, sbo_starts, nbo_starts);
     $display("clk_mem: %0d cycles checked, mc_rd_ready high in %0d", mem_cycles, rd_ready_cycles);
+    $display("clock gates: %0d probed, %0d functional, %0d unknown samples", gates, functional_gates, gate_errors);
 
     // Frames must have passed both links, or the outputs were never exercised.
     if (sbo_starts < 50 || nbo_starts < 50) begin
@@ -227,9 +255,18 @@ module chain_router_xsim_tb;
       $display("ERROR: too few cycles checked");
       errors++;
     end
+    if (gates == 0 || gates_idle > 0) begin
+      $display("ERROR: %0d clock gates probed, %0d of them saw no clock edge", gates, gates_idle);
+      errors++;
+    end
+    if (gate_errors > 0) begin
+      $display("ERROR: %0d unknown clock gate samples after both resets", gate_errors);
+      errors += gate_errors;
+    end
 
     if (errors == 0) begin
-      $display("PASS xsim: no control output X or Z in %0d clk_frm and %0d clk_mem cycles", frm_cycles, mem_cycles);
+      $display("PASS xsim: no control output X or Z in %0d clk_frm and %0d clk_mem cycles, no gate pin X or Z at %0d gates",
+               frm_cycles, mem_cycles, gates);
       $finish;
     end else begin
       $display("FAIL xsim: %0d unknown samples or errors", errors);
