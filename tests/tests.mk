@@ -201,6 +201,32 @@ period-sweep-bad: $(SWEEP_DIR)/bench/bench
 	  { echo "FAIL period-sweep-bad: the walk beyond the host's wait at clk_mem 16 ns went unseen"; exit 1; }; \
 	echo "PASS period-sweep-bad: reset_frm fails at clk_mem 16 ns, the walk outlasts the host's wait"
 
+# CLOCK GATE ACTIVITY
+# The workload run of the bench, built as the period sweep builds it, with a
+# counter bound into every clock_gate. SYNTH names a netlist in which the
+# flops behind each gate are counted.
+GATING_DIR  := $(CHECKS_DIR)/gating
+GATING_BIND := tests/gating/gate_activity.sv
+SYNTH       ?=
+
+.PHONY: gate-activity
+
+$(GATING_DIR)/bench/bench: $(GATING_BIND) $(SWEEP_BENCH) $(XSIM_RTL) design.json
+	@test -n "$(XSIM_RTL)" || { echo "FAIL gate-activity: no file list in design.json"; exit 1; }
+	@test -n "$(SWEEP_BENCH)" || { echo "FAIL gate-activity: no bench files in design.json"; exit 1; }
+	@for file in $(SWEEP_MODELS); do \
+	  test -f $$file || { echo "FAIL gate-activity: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@echo "verilator $(SWEEP_BENCH) $(GATING_BIND)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_tb -o bench \
+	  $(SWEEP_MODELS) $(XSIM_RTL) $(SWEEP_BENCH) $(GATING_BIND) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL gate-activity: the bench does not build with $(GATING_BIND)"; exit 1; }
+
+gate-activity: $(GATING_DIR)/bench/bench
+	@python3 tests/gating/gate_activity.py --bench $< --out $(GATING_DIR) \
+	  --timeout $(CHECKS_TIMEOUT) $(if $(SYNTH),--netlist $(SYNTH))
+
 # ONE BENCH RUN
 # A single run of the sweep's bench, as the planted faults of the bench's own checks need it.
 # On a failure every failure line of the log is printed, not only the first.
