@@ -144,23 +144,32 @@ scan-shift-netlist:
 scan-shift: scan-shift-netlist
 	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/chain_router.v --out $(SCAN_DIR)/run
 
-# Two broken copies of the netlist must each fail with their own message: two
-# neighbours of chain 2 swapped, which only the trace sees, and scan_in[5] tied
-# low, which the shift sees as well.
+# Three broken copies of the netlist must each fail with their own message:
+# two neighbours of chain 2 swapped, which only the trace sees, scan_in[5]
+# tied low, which the shift sees as well, and the first functional clock gate
+# with SCE tied low, so that its flops hold in shift.
 scan-shift-bad: scan-shift-netlist
 	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/swapped.v \
 	  --order $(SCAN_REPORTS)/scan_order.txt --chain 2 --swap 300
 	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/tied.v \
 	  --order $(SCAN_REPORTS)/scan_order.txt --chain 5 --tie
+	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/closed.v --close-gate || \
+	  { echo "FAIL scan-shift-bad: no functional clock gate to close"; exit 1; }
 	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/swapped.v --out $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1 & \
+	swapped_job=$$!; \
+	$(SCAN_CHECK) --netlist $(SCAN_DIR)/closed.v --out $(SCAN_DIR)/closed > $(SCAN_DIR)/closed.log 2>&1 & \
+	closed_job=$$!; \
 	$(SCAN_CHECK) --netlist $(SCAN_DIR)/tied.v --out $(SCAN_DIR)/tied > $(SCAN_DIR)/tied.log 2>&1; \
-	tied=$$?; wait $$!; swapped=$$?; \
-	grep "^FAIL" $(SCAN_DIR)/swapped.log $(SCAN_DIR)/tied.log; \
+	tied=$$?; wait $$swapped_job; swapped=$$?; wait $$closed_job; closed=$$?; \
+	grep "^FAIL" $(SCAN_DIR)/swapped.log $(SCAN_DIR)/tied.log $(SCAN_DIR)/closed.log; \
 	test $$swapped -ne 0 && grep -q "^FAIL scan-shift: chain 2: flop 300 is " $(SCAN_DIR)/swapped.log || \
 	  { echo "FAIL scan-shift-bad: the swapped links of chain 2 went unseen"; exit 1; }; \
 	test $$tied -ne 0 && grep -q "^FAIL scan-shift: 1 of 8 chains do not shift" $(SCAN_DIR)/tied.log || \
 	  { echo "FAIL scan-shift-bad: the tied scan_in[5] went unseen"; exit 1; }; \
-	echo "PASS scan-shift-bad: both broken netlists fail"
+	test $$closed -ne 0 && grep -q "^FAIL scan-shift: clock gate .*: SCE comes from closed_gate_sce_tie, not from scan_en" $(SCAN_DIR)/closed.log \
+	  && grep -q "^FAIL scan-shift: [1-8] of 8 chains do not shift" $(SCAN_DIR)/closed.log || \
+	  { echo "FAIL scan-shift-bad: the clock gate with SCE tied low went unseen"; exit 1; }; \
+	echo "PASS scan-shift-bad: all three broken netlists fail"
 
 # CLOCK PERIOD SWEEP
 # Every run of the bench at each clk_mem period of the testbench range. The bench is built once

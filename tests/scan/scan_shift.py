@@ -9,7 +9,9 @@ CHAINS = 8
 FLOP_CELL = re.compile(r"sg13g2_s?dfrbpq?_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
-OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
+GATE_CELL = re.compile(r"sg13g2_slgcp_\d+$")
+CONTROLLER = "u_ctl_"
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI")
 KIT_NOTES = (
     "sorry: ifnone with an edge-sensitive path is not supported",
     "warning: Timing checks are not supported",
@@ -149,15 +151,50 @@ def trace_chain(chain, cells, loads):
 
 
 # A chain must stay on one clock tree, rooted in its own domain's controller,
-# or it would need a lockup latch.
+# or it would need a lockup latch. A functional clock gate is open in shift,
+# because scan_en drives its SCE (checked below), so the trace passes through
+# it to the tree above.
 def clock_root(net, cells, drivers):
     while net in drivers:
         name = drivers[net]
         cell, pins = cells[name]
+        if GATE_CELL.match(cell) and not name.startswith(CONTROLLER) and "CLK" in pins:
+            net = pins["CLK"]
+            continue
         if not (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) or "A" not in pins:
             return name
         net = pins["A"]
     return net
+
+
+# CLOCK GATES
+# SCE of every functional clock gate must follow scan_en through buffers and an
+# even number of inverters, or the flops behind the gate hold during shift.
+def enable_source(net, cells, drivers):
+    inverted = False
+    while net in drivers:
+        name = drivers[net]
+        cell, pins = cells[name]
+        if "A" in pins and BUFFER_CELL.match(cell):
+            net = pins["A"]
+        elif "A" in pins and INVERTER_CELL.match(cell):
+            net = pins["A"]
+            inverted = not inverted
+        else:
+            return name, inverted
+    return net, inverted
+
+
+def check_gates(cells, drivers):
+    gates = sorted(name for name, (cell, pins) in cells.items()
+                   if GATE_CELL.match(cell) and not name.startswith(CONTROLLER))
+    for gate in gates:
+        net = cells[gate][1].get("SCE")
+        source, inverted = enable_source(net, cells, drivers) if net else ("nothing", False)
+        if source != "scan_en" or inverted:
+            fail(f"clock gate {gate}: SCE comes from {'inverted ' if inverted else ''}{source}, not from scan_en, "
+                 f"so its flops hold in shift")
+    return gates
 
 
 def compare_chain(chain, traced, listed):
@@ -289,6 +326,8 @@ def main():
             fail(f"chain {chain}: clock tree rooted at {roots[0]}, not in {controller[:-1]}")
         print(f"chain {chain}: {len(traced)} flops traced from scan_in[{chain}] to scan_out[{chain}], "
               f"clocked from {', '.join(roots[:2]) or 'nothing'}")
+    gates = check_gates(cells, drivers)
+    print(f"{len(gates)} functional clock gates checked for scan_en on SCE")
     stitched = {name for name, (cell, pins) in cells.items() if FLOP_CELL.match(cell) and "SCD" in pins}
     loose = sorted(stitched - chained)
     if loose:
