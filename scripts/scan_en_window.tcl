@@ -54,9 +54,12 @@ set_max_delay $fall_bound -ignore_clock_latency -fall_from [get_ports scan_en]
 set_max_delay $rise_bound -ignore_clock_latency -rise_from [get_ports scan_en]
 
 # TARGETS
-# Every scan flop's enable, and every controller pin that the port reaches.
+# Every scan flop's enable, the SCE pin of every functional clock gate, and
+# every controller pin that the port reaches. The controllers' own gates have
+# SCE tied low and fall under the controllers.
 set block [ord::get_db_block]
 set enables {}
+set gate_enables {}
 set controller_ends {}
 set controller_pins {}
 foreach inst [$block getInsts] {
@@ -70,6 +73,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^sg13g2_sdf} $master]} {
     lappend enables "$name/SCE"
+  } elseif {[regexp {^sg13g2_slgcp} $master]} {
+    lappend gate_enables "$name/SCE"
   }
 }
 if {[llength $enables] == 0} {
@@ -89,13 +94,16 @@ proc worst {pin property} {
 set failures {}
 set rows {}
 
-# SCAN FLOP ENABLES
-foreach domain {frm mem} {
+# SCAN ENABLES
+# Scan flops and functional clock gates take their domain from the clocks at
+# their CLK pin.
+proc judge_enables {pins domain kind} {
+  global failures rows
   set worst_fall none
   set worst_rise none
   set count 0
   set unreached 0
-  foreach pin $enables {
+  foreach pin $pins {
     set clocks [get_property [get_pins [file dirname $pin]/CLK] clocks]
     if {[lsearch -exact [get_property $clocks full_name] clk_$domain] < 0} {
       continue
@@ -118,13 +126,28 @@ foreach domain {frm mem} {
       lappend failures [format "%s: slack %.3f ns" $pin $slack]
     }
   }
-  if {$count == 0} {
+  if {$unreached > 0} {
+    lappend failures "$unreached SCE pins of clk_$domain $kind are not timed from scan_en"
+  }
+  lappend rows [list "SCE of clk_$domain $kind" $count $worst_fall $worst_rise]
+  return $count
+}
+
+foreach domain {frm mem} {
+  if {[judge_enables $enables $domain flops] == 0} {
     lappend failures "no scan flop enable is clocked by clk_$domain"
   }
-  if {$unreached > 0} {
-    lappend failures "$unreached scan flop enables of clk_$domain are not timed from scan_en"
-  }
-  lappend rows [list "SCE of clk_$domain flops" $count $worst_fall $worst_rise]
+}
+
+# A domain may have no gate, but a design with none has lost its gating.
+set gates_judged 0
+foreach domain {frm mem} {
+  incr gates_judged [judge_enables $gate_enables $domain "clock gates"]
+}
+if {[llength $gate_enables] == 0} {
+  lappend failures "no functional clock gate (sg13g2_slgcp outside u_ctl_frm and u_ctl_mem) in $::env(SCAN_EN_DB)"
+} elseif {$gates_judged != [llength $gate_enables]} {
+  lappend failures "[expr {[llength $gate_enables] - $gates_judged}] functional clock gates are clocked by neither clk_frm nor clk_mem"
 }
 
 # CONTROLLER INPUTS
@@ -193,7 +216,7 @@ puts $report [format "Fall: window %.1f ns - port budget %.1f ns - uncertainty %
   $fall_window $port_budget $fall_uncertainty $fall_bound]
 puts $report [format "Rise: window %.1f ns - port budget %.1f ns - uncertainty %.1f ns = %.1f ns from the port.\n" \
   $rise_window $port_budget $rise_uncertainty $rise_bound]
-puts $report [format "%-24s %6s %12s %12s" pins count pin_fall_ns pin_rise_ns]
+puts $report [format "%-28s %6s %12s %12s" pins count pin_fall_ns pin_rise_ns]
 foreach row $rows {
   lassign $row label count fall rise
   foreach name {fall rise} {
@@ -201,7 +224,7 @@ foreach row $rows {
       set $name [format %.3f [set $name]]
     }
   }
-  puts $report [format "%-24s %6d %12s %12s" $label $count $fall $rise]
+  puts $report [format "%-28s %6d %12s %12s" $label $count $fall $rise]
 }
 puts $report [format "\n%-46s %12s %12s %9s" "controller pin" pin_fall_ns pin_rise_ns slack_ns]
 foreach row $pin_rows {
