@@ -62,6 +62,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
 - `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check and `signoff --early` on the placed database. `.ci/run` calls it; it passed in 17 minutes on 6 threads at 13711ee.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
+- `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` (or a final netlist) the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
 
