@@ -2,22 +2,22 @@ import argparse
 import re
 import sys
 
-SCOPE = re.compile(r'^(S_\w+) \.scope module, "([^"]+)" "([^"]+)"[^;]*?(?:, (S_\w+))?;$')
+SCOPE = re.compile(r'^(S_\w+) \.scope (module|generate), "([^"]+)" "([^"]+)"[^;]*?(?:, (S_\w+))?;$')
 GATE_CELL = re.compile(r"sg13g2_slgcp_\d+$")
 CONTROLLER = re.compile(r"^u_ctl_\w+\.")
 
 
 # SCOPES
-# Icarus writes every module instance of the elaborated design as a scope line
-# with its instance name, its module and its parent scope.
+# Icarus writes every module instance and generate block of the elaborated
+# design as a scope line with its name, its module and its parent scope.
 def read_scopes(path):
     scopes = {}
     with open(path) as handle:
         for line in handle:
             match = SCOPE.match(line.strip())
             if match:
-                label, instance, module, parent = match.groups()
-                scopes[label] = (instance, module, parent)
+                label, kind, instance, module, parent = match.groups()
+                scopes[label] = (instance, module if kind == "module" else "", parent)
     return scopes
 
 
