@@ -15,6 +15,7 @@ GATE_CELL = re.compile(r"sg13g2_slgcp_\d+$")
 FLOP_CELL = re.compile(r"sg13g2_s?df\w*_\d+$")
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 TREE_OUTPUTS = ("X", "Y")
+DRIVER_PINS = ("X", "Y", "GCLK", "Q", "Q_N")
 INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -86,6 +87,10 @@ def gate_path(path):
     return ".".join(parts[2:-1])
 
 
+def natural(path):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", path)]
+
+
 def domain_of(period, periods):
     for clock, nominal in periods.items():
         if period > 0 and abs(period - nominal) <= PERIOD_TOLERANCE * nominal:
@@ -125,6 +130,8 @@ def behind_gate(net, cells, loads):
         seen.add(current)
         for name, pin in loads.get(current, []):
             cell, pins = cells[name]
+            if pin in DRIVER_PINS:
+                continue
             if FLOP_CELL.match(cell) and pin == "CLK":
                 flops += 1
             elif TREE_CELL.match(cell) and pin == "A":
@@ -166,7 +173,7 @@ def main():
         if match:
             path, period, edges, enabled, test = match.groups()
             gates.append((gate_path(path), float(period), int(edges), int(enabled), int(test)))
-    gates.sort()
+    gates.sort(key=lambda gate: natural(gate[0]))
     if not gates:
         fail("no clock_gate instance reported its activity")
         return verdict("")
