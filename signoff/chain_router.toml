@@ -63,7 +63,7 @@ reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_fifo.u_fifo.storage", "u_read_buffer.u_cpl_fifo.storage", "u_write_buffer.u_free_fifo.storage"]
+from = ["u_cmd_fifo.u_fifo.g_gated.g_word*.word*", "u_read_buffer.u_cpl_fifo.storage", "u_write_buffer.u_free_fifo.storage"]
 reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
@@ -89,7 +89,12 @@ says = "FAIL xsim"
 [[fault]]
 patch = "tests/faults/xsim_gate_unknown.patch"
 command = "make -f tests/tests.mk xsim"
-says = "FAIL xsim gates:"
+says = "u_cg_count: en = x"
+
+[[fault]]
+patch = "tests/faults/xsim_gate_enable_unknown.patch"
+command = "make -f tests/tests.mk xsim"
+says = "clock gate u_ctl_mem.u_gate: en = x"
 
 [[fault]]
 patch = "tests/faults/late_read.patch"

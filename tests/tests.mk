@@ -81,8 +81,12 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both show as short high phases"
 
 # FOUR-STATE CHECK
+# The design is elaborated alone first, so that every clock gate cell in it
+# can be probed from the testbench by its hierarchical name.
 XSIM_DIR    := $(CHECKS_DIR)/xsim
-XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv tests/xsim/gate_dump.sv
+XSIM_BENCH  := tests/xsim/chain_router_xsim_tb.sv
+XSIM_GATES  := tests/xsim/clock_gate_monitor.sv
+XSIM_TOP    ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 XSIM_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 XSIM_MACROS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 XSIM_SRAMS  := $(foreach macro,$(XSIM_MACROS),$(CHECKS_SRAMS)/$(macro).v) \
@@ -92,23 +96,28 @@ xsim:
 	@mkdir -p $(XSIM_DIR)
 	@test -n "$(XSIM_RTL)" || { echo "FAIL xsim: no file list in design.json"; exit 1; }
 	@test -n "$(XSIM_MACROS)" || { echo "FAIL xsim: no macro list in design.json"; exit 1; }
-	@for file in $(XSIM_BENCH) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS); do \
+	@for file in $(XSIM_BENCH) $(XSIM_GATES) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS); do \
 	  test -f $$file || { echo "FAIL xsim: $$file is missing"; exit 1; }; \
 	done
+	@iverilog -g2012 -DFUNCTIONAL -s $(XSIM_TOP) -o $(XSIM_DIR)/design.vvp \
+	  $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/design.log 2>&1 || \
+	  { grep -vF "$(CHECKS_KIT_NOTE)" $(XSIM_DIR)/design.log; echo "FAIL xsim: the design does not elaborate"; exit 1; }
+	@python3 tests/xsim/gate_probes.py $(XSIM_DIR)/design.vvp $(XSIM_DIR)/gate_probes.sv \
+	  --root chain_router_xsim_tb.dut
 	@echo "iverilog $(XSIM_RTL)"
-	@iverilog -g2012 -DFUNCTIONAL -s chain_router_xsim_tb -s chain_router_xsim_dump -o $(XSIM_DIR)/xsim.vvp \
-	  $(XSIM_BENCH) $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/compile.log 2>&1; \
+	@iverilog -g2012 -DFUNCTIONAL -s chain_router_xsim_tb -o $(XSIM_DIR)/xsim.vvp \
+	  $(XSIM_BENCH) $(XSIM_GATES) $(XSIM_DIR)/gate_probes.sv \
+	  $(XSIM_RTL) $(XSIM_SRAMS) $(CHECKS_MODELS) > $(XSIM_DIR)/compile.log 2>&1; \
 	status=$$?; \
 	grep -vF "$(CHECKS_KIT_NOTE)" $(XSIM_DIR)/compile.log; \
 	test $$status -eq 0 || { echo "FAIL xsim: compile error"; exit 1; }
-	@timeout $(CHECKS_TIMEOUT) vvp -n $(XSIM_DIR)/xsim.vvp +vcd=$(XSIM_DIR)/xsim.vcd > $(XSIM_DIR)/sim.log 2>&1; \
+	@timeout $(CHECKS_TIMEOUT) vvp -n $(XSIM_DIR)/xsim.vvp > $(XSIM_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	cat $(XSIM_DIR)/sim.log; \
 	test $$status -eq 0 || { echo "FAIL xsim: vvp ended with status $$status"; exit 1; }; \
 	grep -q "^PASS xsim" $(XSIM_DIR)/sim.log || { echo "FAIL xsim: no PASS line"; exit 1; }; \
 	assertions=$$(grep -c "^ERROR: rtl/" $(XSIM_DIR)/sim.log); \
 	test $$assertions -eq 0 || { echo "FAIL xsim: $$assertions RTL assertions failed"; exit 1; }
-	@python3 tests/xsim/gate_enables.py $(XSIM_DIR)/xsim.vcd || { echo "FAIL xsim: a clock gate is unknown after reset"; exit 1; }
 
 # SCAN SHIFT
 SCAN_DIR     := $(CHECKS_DIR)/scan
@@ -135,23 +144,32 @@ scan-shift-netlist:
 scan-shift: scan-shift-netlist
 	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/chain_router.v --out $(SCAN_DIR)/run
 
-# Two broken copies of the netlist must each fail with their own message: two
-# neighbours of chain 2 swapped, which only the trace sees, and scan_in[5] tied
-# low, which the shift sees as well.
+# Three broken copies of the netlist must each fail with their own message:
+# two neighbours of chain 2 swapped, which only the trace sees, scan_in[5]
+# tied low, which the shift sees as well, and the first functional clock gate
+# with SCE tied low, so that its flops hold in shift.
 scan-shift-bad: scan-shift-netlist
 	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/swapped.v \
 	  --order $(SCAN_REPORTS)/scan_order.txt --chain 2 --swap 300
 	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/tied.v \
 	  --order $(SCAN_REPORTS)/scan_order.txt --chain 5 --tie
+	@python3 tests/scan/break_chain.py $(SCAN_DIR)/chain_router.v $(SCAN_DIR)/closed.v --close-gate || \
+	  { echo "FAIL scan-shift-bad: no functional clock gate to close"; exit 1; }
 	@$(SCAN_CHECK) --netlist $(SCAN_DIR)/swapped.v --out $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1 & \
+	swapped_job=$$!; \
+	$(SCAN_CHECK) --netlist $(SCAN_DIR)/closed.v --out $(SCAN_DIR)/closed > $(SCAN_DIR)/closed.log 2>&1 & \
+	closed_job=$$!; \
 	$(SCAN_CHECK) --netlist $(SCAN_DIR)/tied.v --out $(SCAN_DIR)/tied > $(SCAN_DIR)/tied.log 2>&1; \
-	tied=$$?; wait $$!; swapped=$$?; \
-	grep "^FAIL" $(SCAN_DIR)/swapped.log $(SCAN_DIR)/tied.log; \
+	tied=$$?; wait $$swapped_job; swapped=$$?; wait $$closed_job; closed=$$?; \
+	grep "^FAIL" $(SCAN_DIR)/swapped.log $(SCAN_DIR)/tied.log $(SCAN_DIR)/closed.log; \
 	test $$swapped -ne 0 && grep -q "^FAIL scan-shift: chain 2: flop 300 is " $(SCAN_DIR)/swapped.log || \
 	  { echo "FAIL scan-shift-bad: the swapped links of chain 2 went unseen"; exit 1; }; \
 	test $$tied -ne 0 && grep -q "^FAIL scan-shift: 1 of 8 chains do not shift" $(SCAN_DIR)/tied.log || \
 	  { echo "FAIL scan-shift-bad: the tied scan_in[5] went unseen"; exit 1; }; \
-	echo "PASS scan-shift-bad: both broken netlists fail"
+	test $$closed -ne 0 && grep -q "^FAIL scan-shift: clock gate .*: SCE comes from closed_gate_sce_tie, not from scan_en" $(SCAN_DIR)/closed.log \
+	  && grep -q "^FAIL scan-shift: [1-8] of 8 chains do not shift" $(SCAN_DIR)/closed.log || \
+	  { echo "FAIL scan-shift-bad: the clock gate with SCE tied low went unseen"; exit 1; }; \
+	echo "PASS scan-shift-bad: all three broken netlists fail"
 
 # CLOCK PERIOD SWEEP
 # Every run of the bench at each clk_mem period of the testbench range. The bench is built once
@@ -191,6 +209,32 @@ period-sweep-bad: $(SWEEP_DIR)/bench/bench
 	test $$status -ne 0 && grep -q "outlasts the host's 1 us wait" $(SWEEP_DIR)/bad/*.log || \
 	  { echo "FAIL period-sweep-bad: the walk beyond the host's wait at clk_mem 16 ns went unseen"; exit 1; }; \
 	echo "PASS period-sweep-bad: reset_frm fails at clk_mem 16 ns, the walk outlasts the host's wait"
+
+# CLOCK GATE ACTIVITY
+# The workload run of the bench, built as the period sweep builds it, with a
+# counter bound into every clock_gate. SYNTH names a netlist in which the
+# flops behind each gate are counted.
+GATING_DIR  := $(CHECKS_DIR)/gating
+GATING_BIND := tests/gating/gate_activity.sv
+SYNTH       ?=
+
+.PHONY: gate-activity
+
+$(GATING_DIR)/bench/bench: $(GATING_BIND) $(SWEEP_BENCH) $(XSIM_RTL) design.json
+	@test -n "$(XSIM_RTL)" || { echo "FAIL gate-activity: no file list in design.json"; exit 1; }
+	@test -n "$(SWEEP_BENCH)" || { echo "FAIL gate-activity: no bench files in design.json"; exit 1; }
+	@for file in $(SWEEP_MODELS); do \
+	  test -f $$file || { echo "FAIL gate-activity: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@echo "verilator $(SWEEP_BENCH) $(GATING_BIND)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_tb -o bench \
+	  $(SWEEP_MODELS) $(XSIM_RTL) $(SWEEP_BENCH) $(GATING_BIND) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL gate-activity: the bench does not build with $(GATING_BIND)"; exit 1; }
+
+gate-activity: $(GATING_DIR)/bench/bench
+	@python3 tests/gating/gate_activity.py --bench $< --out $(GATING_DIR) \
+	  --timeout $(CHECKS_TIMEOUT) $(if $(SYNTH),--netlist $(SYNTH))
 
 # ONE BENCH RUN
 # A single run of the sweep's bench, as the planted faults of the bench's own checks need it.
