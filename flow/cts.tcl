@@ -59,19 +59,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# GATED SUBTREES
-# Each functional clock gate sits at the centre of its flops and drives them
-# through its own leaf buffers, built here before the trees above them.
+# GATED GROUPS
+# Each functional clock gate sits at the centre of its flops.
 source flow/gated_tree.tcl
 puts "functional clock gates centred: [center_gates $block]"
-puts "gated subtree buffers: [build_gated_subtrees $block sg13g2_buf_4 sg13g2_buf_8]"
+puts "copies of gates with more than eight flops or a wide span: [clone_gates $block 80]"
 detailed_placement
-set gates [gate_domains $block [array get root]]
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
-# most 8 sinks and the trunk is buffered every 200 um. The gates and SRAMs get
-# a tree of their own, clustered as tightly as the registers.
+# most 8 sinks and the trunk is buffered every 200 um. The tree builder puts
+# the gates and SRAMs on a tree of their own, balanced against the registers'
+# tree at its root, and clusters them as it clusters the registers.
 clock_tree_synthesis -clk_nets [list [$root(frm) getName] [$root(mem) getName]] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
@@ -79,7 +78,7 @@ clock_tree_synthesis -clk_nets [list [$root(frm) getName] [$root(mem) getName]] 
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
   -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 150 \
+  -macro_clustering_max_diameter 300 \
   -distance_between_buffers 200 \
   -repair_clock_nets \
   -apply_ndr none \
@@ -107,26 +106,6 @@ set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
 
-detailed_placement
-estimate_parasitics -placement
-
-# GATES ON THE TREE
-foreach round {1 2} {
-  set targets {}
-  foreach domain {frm mem} {
-    set arrivals [lmap flop [sinks_behind $root($domain)] {pin_arrival $flop}]
-    dict set targets $domain [mean $arrivals]
-    puts [format "round %d clk_%s: mean ungated arrival %.3f ns over %d flops" $round $domain \
-      [dict get $targets $domain] [llength $arrivals]]
-  }
-  set latencies [gate_latencies $block $gates 0.8]
-  set placed [attach_gates $block $gates [array get root] $targets $latencies 300]
-  set channel [open [file join $reports cts_gates_$round.txt] w]
-  puts $channel "gate net wanted_ns error_ns"
-  puts $channel [join $placed \n]
-  close $channel
-  estimate_parasitics -placement
-}
 detailed_placement
 estimate_parasitics -placement
 
