@@ -519,6 +519,155 @@ The static drop limit of 3% per rail is shared with the chip top, since the drop
 
 Each tree is rooted at its controller's output. The budget from the port is 2.7 ns of insertion at the slow corner with derates: 0.2 ns to the controller, 0.5 ns through it and 1.9 ns in the tree. Skew stays within 0.6 ns in each domain in all three modes. The SRAM clock pins are sinks of their domain's tree.
 
+Clock gating
+------------
+
+Release 1.0 clocked every flop on every edge, and its workload power of 51.7 mW at the typical corner went mostly to the flops' clock pins (24.7 mW) and the clock buffers (22.6 mW). From release 1.1 every register group that loads on one rare event has its own clock gate, a ``clock_gate`` on the kit's ``sg13g2_slgcp_1``, in place of its enable mux.
+
+- A group is the set of flops that load on one event. It is gated when the event is absent in most workload cycles. Fields of one tracker entry that load on different events have different gates.
+- The enable comes from a register or a shallow decode of registered state, and a synchronous clear is part of it. It is known from the end of reset, since an unknown enable gives an unknown clock.
+- Each functional gate takes ``scan_en`` on its test enable (SCE), so in shift mode every gate is open and the chains are as in 1.0. In capture mode each gate follows its functional enable, and the two capture pulses also test the enable logic.
+- The controllers' own gates keep SCE tied low (see Clock controllers). No gate clocks a synchronizer, a reset synchronizer, a Gray pointer or a controller flop, and the tracker's tag-table compare ends at no gate.
+
+Gated groups
+~~~~~~~~~~~~
+
+The table lists the groups of the synthesized 1.1 netlist, whose flops are those of 1.0 under the same names except the ``cmd_fifo`` words (``g_gated.g_word[w].word``). The share is that of workload cycles in which the enable is high, counted by ``make -f tests/tests.mk gate-activity`` on the testbench's workload run. The workload is a stream of back-to-back reads, so the write side shows no activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - flops each
+     - registers
+     - enable (event)
+     - share
+   * - ``u_tracker.g_entry[i].u_cg_accept`` (48)
+     - 18
+     - ``tag_frame``, ``tag_slot`` of entry i
+     - READ names entry i while it is not live
+     - 0.02%
+   * - ``u_tracker.g_entry[i].u_cg_count`` (48)
+     - 6
+     - ``tag_beats`` of entry i
+     - accept, or a beat for entry i
+     - 0.79%
+   * - ``u_tracker.g_slot[s].u_cg_tag`` (64)
+     - 6
+     - ``slot_tag`` of read slot s
+     - READ while slot s is free
+     - 1.0 to 1.2%
+   * - ``u_north.u_cg_capture``, ``u_cg_transfer``, ``u_cg_hold``
+     - 128, 129, 144
+     - row capture, transfer and hold registers
+     - row read, row or response into transfer, hold load
+     - 18 to 19%
+   * - ``u_north.u_cg_crc_high``, ``u_cg_crc_full``
+     - 16 each
+     - the two CRC halves
+     - first and second CRC step of a frame
+     - 19%
+   * - ``u_north.u_cg_target``, ``u_cg_release``, ``u_cg_response``
+     - 12, 7, 40
+     - north frame target, release address, response fields
+     - last cycle of a north slot, tag release, response release
+     - 25%, 1.2%, 0.6%
+   * - ``u_read_buffer.g_slot[s].u_cg_count`` (64)
+     - 5
+     - ``beat_count`` of slot s
+     - beat for pending slot s
+     - 0.6% (5.1% at most)
+   * - ``u_read_buffer.u_cg_walk``
+     - 8
+     - slot walk counter and done bit
+     - walk step after reset
+     - 1.7%
+   * - ``u_cmd_fifo.u_fifo.g_gated.g_word[w].u_cg_word`` (8)
+     - 40
+     - FIFO word w (24 bits of the format are constant)
+     - READ or WRITE dispatch with room, write pointer at w
+     - 0.14%
+   * - ``u_write_buffer.g_slot[s].u_cg_slot`` (16)
+     - 33
+     - busy bit and fill mask of write slot s
+     - WRITE, macro write or free report for slot s
+     - 0.41%
+   * - ``u_write_buffer.u_cg_write``, ``u_cg_pending``
+     - 73, 16
+     - macro write address and data, pending bits (clk_mem)
+     - WDATA dispatch, write burst issued or finished
+     - 0%
+   * - ``u_mem_port.u_cg_cmd``, ``u_cg_capture``, ``u_cg_out``
+     - 40, 64, 65
+     - command register, read capture, write-data output
+     - command pop, macro read, output load
+     - 1.3%, 0%, 0%
+   * - ``u_mem_port.g_skid[i].u_cg_skid`` (4)
+     - 65
+     - skid entry i
+     - push into entry i
+     - 0%
+   * - ``u_cfg.g_counter[i].u_cg_counter`` (14)
+     - 16
+     - event counter i
+     - its event, or a clear
+     - 0.1% at most
+   * - ``u_cfg.u_cg_status``, ``u_cg_offset``, ``u_cg_response``
+     - 14, 12, 52
+     - STATUS, NORTH_OFFSET, configuration response
+     - any event or STATUS write, write to NORTH_OFFSET, configuration read taken
+     - 0.07%, 0.02%, 0.62%
+   * - ``u_south.u_cg_decode``, ``u_cg_count``
+     - 82, 12
+     - frame decode register, frame counter
+     - end of a southbound frame, frame start or SYNC
+     - 25%
+
+In all, 285 gates clock 4,118 of the 5,727 flops. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
+
+Some enables are wider than the exact event, so that they stay shallow: a tracker entry loads on any READ that names it while it is not live, a read slot's tag loads on every READ while the slot is free, a ``cmd_fifo`` word loads on every dispatch with room, and the write slots open on any free report. Each of these registers is read only while its entry is live, its slot owned or its word below the write pointer, so an extra load changes no output. ``wb_wr_addr``, ``wb_wr_data``, ``cap_data``, the north capture and both CRC halves had no enable in 1.0 and load only on their event now, for the same reason.
+
+Left ungated:
+
+- the pipelines that move a word every cycle: south input and repeater, north merge and output shift register, read buffer input and ``rb_wr_*``, the completion word;
+- the tracker's due bits, head and release pipeline, which the every-cycle compare loads, and its live, free, owned, sending and done bits (one flop each);
+- registers under five flops (``walk_busy``, ``queue_*``, ``burst_*``, the skid pointers, ``rb_rd_addr[3:0]`` and the like);
+- the synchronizers, reset synchronizers, Gray pointers and the two clock controllers;
+- the completion FIFO (16 words of 9 bits) and the write-free FIFO (10 words of 5 bits), whose words stay plain so that the qualified crossings keep the scheme of 1.0.
+
+Enable budget
+~~~~~~~~~~~~~
+
+The gate's latch closes at the rising edge of its CLK pin, which leads the gate's flops by the gate's own delay, since every gate drives its flops directly. At the slow corner that delay is 0.2 to 0.45 ns with eight flops within 80 um, and GATE needs 0.1 to 0.3 ns of setup against 0.43 ns at a scan flop's D. With the 3% uncertainty an enable of clk_frm has 10 - 0.30 - 0.45 - 0.30 = 8.95 ns from its launching edge, against 9.27 ns for a D input, and one of clk_mem 11.111 - 0.334 - 0.45 - 0.30 = 10.03 ns. Both lose 5% of data and clock delay to the sign-off derates as any path does. No enable takes in the tag-table compare, and the deepest ones are the ``cmd_fifo`` pop and the pending bits (clk_mem, about six levels) and the mem_port entries, which take ``mc_wd_ready`` from its port with the 5.5 ns input budget, leaving 11.111 - 5.5 - 0.334 - 0.45 - 0.30 = 4.53 ns.
+
+Clock trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate has drive strength 1 and the kit limits fanout to 8. A gate and a leaf buffer behind it would make two stages where an ungated flop has one, and gated flops would land about one stage (0.3 to 0.5 ns) later than ungated ones, over 2.7 ns of insertion. We therefore give each gate at most eight flops within 80 um of wire span, and a larger or wider group gets a copy of its gate, on the same enable and test enable, at the centre of each cluster. The 285 gates become 1,326 gate cells. Each gate then stands where a leaf buffer stands for ungated flops, one stage above its flops.
+
+The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and the ungated flops on another, and balances the two at the root. Insertion from the port at the slow corner then adds up as follows, in the same way in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ungated flop
+     - gated flop
+   * - port buffer and controller (func and capture; shift takes clk_scan through the same mux, about 0.07 ns less)
+     - 0.7 ns
+     - 0.7 ns
+   * - root buffer and tree levels down to the last stage
+     - 1.3 to 1.5 ns
+     - 1.3 to 1.5 ns
+   * - last stage: leaf buffer with up to 8 flops, or gate with up to 8 flops within 80 um
+     - 0.25 to 0.35 ns
+     - 0.2 to 0.45 ns
+   * - insertion
+     - 2.25 to 2.55 ns
+     - 2.2 to 2.65 ns
+
+Both stay inside 2.7 ns. Skew is the spread of the latest arrivals over all flops of a domain. The two trees meet at their roots within about 0.1 ns, the last levels spread by about 0.3 ns in each tree, and the last stage differs by up to 0.2 ns, which gives at most 0.6 ns. The SRAM clock pins sit on the gates' tree, one stage above the flops, and arrive 0.2 to 0.3 ns before them, as in 1.0. The clock report (``scripts/clock_report.tcl``) gives insertion and skew at gated and ungated flops, at the gate pins and at the SRAM clock pins, per domain and mode, after the tree and on the routed database, and the run records hold its figures.
+
 Timing budgets at the slow corner
 ---------------------------------
 
