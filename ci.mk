@@ -18,6 +18,7 @@ ci-checks:
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+	$(MAKE) gate-cones gate-cones-bad
 
 # FULL SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -30,9 +31,30 @@ signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-gls ctl-gls-bad GLS_DB=$(BUILD)/eco/final.odb GLS_PARASITICS=$(BUILD)/signoff_views/parasitics
 	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(MAKE) scan-en-window scan-en-window-bad
+	$(MAKE) gate-cones gate-cones-bad
+	$(MAKE) -f tests/tests.mk gate-activity SYNTH=$(BUILD)/synth.v
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
 	$(MAKE) antenna-strict
 	$(MAKE) views views-bad
+
+# GATE ENABLE CONES
+# No functional clock gate's enable may start at the tracker's tag-table
+# compare, checked on the placed and on the ECO database. The bad target
+# names the live bits, which every tracker entry's enable reads.
+GATE_CONES_RUN := $(OPENROAD) scripts/gate_cones.tcl
+
+.PHONY: gate-cones gate-cones-bad
+gate-cones: $(BUILD)/3_place.odb
+	GATE_CONES_DB=$(BUILD)/3_place.odb $(GATE_CONES_RUN)
+	@if [ -f $(BUILD)/eco/final.odb ]; then GATE_CONES_DB=$(BUILD)/eco/final.odb $(GATE_CONES_RUN); fi
+
+gate-cones-bad: $(BUILD)/3_place.odb
+	GATE_CONES_DB=$(BUILD)/3_place.odb GATE_CONES_FORBIDDEN='u_tracker.tag_live*' $(GATE_CONES_RUN) \
+	  > $(LOGS)/gate_cones_bad.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "^FAIL gate_cones: 96 enable cones start at" $(LOGS)/gate_cones_bad.log || \
+	  { tail -5 $(LOGS)/gate_cones_bad.log; echo "FAIL gate-cones-bad: enables that read the live bits went unseen"; exit 1; }
+	@echo "PASS gate-cones-bad: the 96 tracker enables that read the live bits are reported"
 
 # SCAN_EN SETTLING
 # Capture and func mode hold scan_en by case analysis, so its tree is timed
