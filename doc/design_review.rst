@@ -72,3 +72,43 @@ The plan was reviewed against the requirements before design work, by readers wh
      - high
      - CFG_RD has READ's window of 4 to 2047 frames. Every retirement of all tags drops a held response, and a response whose frame has passed is dropped at the next north frame start, both counted in ``CFG_RSP_DROP``. The counter stays the response's own, so ``LATE`` keeps counting tags only.
      - bench ``test=sync_window`` (forward and backward SYNC, offset write, each with a response held)
+
+Release 1.1: clock gating
+-------------------------
+
+The clock-gating section of the plan was reviewed against the requirements and the whole plan before design work (G1 to G5). Once the specification had its section on clock gating, a reader with no part in it worked concrete cases through the requirements and the changed specification (N rows). Each row gives the failing case, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 34 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``scan_en`` on SCE of every gate, the controllers' included. During shift clk_frm keeps running for the controller's count, so its latch loads 1 each low phase. When ``scan_en`` falls with clk_frm high, the mux switches at once while the latch still holds 1, and the tree sees a pulse of 0 to 5 ns.
+     - high
+     - The controllers' gates keep SCE tied low, as in 1.0. Only the functional gates take ``scan_en`` on SCE.
+     - ``make -f tests/tests.mk ctl-gls`` (controller bench on the routed netlist with delays at slow and fast, ``scan_en`` fall moved over a whole period in 15 steps); ``make -f tests/tests.mk scan-shift`` through every chain with the gates in, and ``scan-shift-bad``, whose copy with one gate's SCE tied low must fail; ``make scan-en-window`` holds every gate's SCE to the settling windows
+   * - G2
+     - A drive-1 gate under a fanout limit of 8 needs leaf buffers behind it, two stages where an ungated flop has one. If gate pins are plain sinks, gated flops land about 0.4 ns late and over 2.7 ns of insertion.
+     - high
+     - Every gate drives at most eight flops within 80 um, and a larger or wider group gets a copy of its gate per cluster, so a gate stands where a leaf buffer stands. The specification derives insertion and skew for gated and ungated flops, and the enable budget from the same lead. Building each gate's own leaf level was tried first and gave 1.97 ns of skew at the tree stage (run record).
+     - ``scripts/clock_report.tcl`` after the tree and on the ECO database, with insertion and skew at gated and ungated flops, gate pins and SRAM pins, per domain and mode
+   * - G3
+     - Putting every tracker flop in its entry's group includes the due bits, which the every-cycle compare loads. The entry's enable would take in the compare, the worst path of 1.0.
+     - medium
+     - The due bits and the release pipeline stay ungated, and no enable reads the compare.
+     - ``make gate-cones`` on the placed and the ECO database (no enable cone starts at ``tag_frame``, ``tag_due`` or ``nf_target``), seen to fail by ``make gate-cones-bad``; worst setup paths in the run record
+   * - G4
+     - One gate per tracker entry opens on every beat and clocks the slot and frame fields as well, which keep their muxes, so area and power fall short.
+     - medium
+     - Groups are flops that load on one event: slot and frame at accept, the beat count at accept or completion, each with its own gate.
+     - ``make -f tests/tests.mk gate-activity`` (flops and workload share by gate, against the specification's table); power by group in the release run record
+   * - G5
+     - The Gray FIFOs' words fall under the threshold of about eight flops a gate.
+     - low
+     - Of the FIFOs only the ``cmd_fifo`` words are gated. The completion FIFO's words are 9 bits and the write-free FIFO's 5 bits, not 4 and 6 as the plan says; both stay plain.
+     - specification, Clock gating, Gated groups
