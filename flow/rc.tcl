@@ -8,16 +8,30 @@
 set rc_capacitance_factor(slow) 1.12
 set rc_capacitance_factor(fast) 0.88
 
-# Per micron, in kohm and pF: the platform's correlated values.
+# Per micron, in kohm and pF, at nominal capacitance.
+# The platform's values lump the vias into the wire (2.5 ohm/um on Metal2),
+# and global routing then counts its vias again, while extraction gives
+# 0.44 ohm/um on Metal2 to Metal5 and 20 ohms a cut. The layers therefore
+# carry the extracted resistance. Their capacitance is the extracted value
+# divided by 1.12, because global routing lays 12% more wire capacitance than
+# detailed routing, most of it on short nets (1.7 times on nets under 5 fF).
 set rc_layers {
   Metal1 8.54576E-03 1e-10
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
+  Metal2 0.437E-03 0.1183E-03
+  Metal3 0.440E-03 0.1453E-03
+  Metal4 0.434E-03 0.1100E-03
+  Metal5 0.440E-03 0.1351E-03
 }
-set rc_signal {2.07259E-03 1.73072E-04}
-set rc_clock {2.48603E-03 1.44812E-04}
+
+# Placement estimates. The resistance is that of a routed trunk, vias along it
+# included and each pin's own via stack left out (0.755 ohm/um on signal nets,
+# 0.63 on clock nets). The platform's 2.1 and 2.5 ohm/um put the tree stage's
+# insertion 0.3 to 0.5 ns above the routed tree's. Note that the estimate takes
+# the clock wire values only for the tree above the leaf buffers, so the leaf
+# nets and the controllers' nets follow the signal values. Signal capacitance
+# is the extracted value per micron of estimate, 12% under the platform's.
+set rc_signal {0.755E-03 0.153E-03}
+set rc_clock {0.630E-03 1.44812E-04}
 
 # Cut resistance as the technology LEF gives it, in ohms.
 proc lef_cut_resistance {lef} {
