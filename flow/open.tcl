@@ -51,7 +51,7 @@ proc open_checkpoint {name} {
   read_db [file join $results $name]
   read_slow_libraries
   read_constraints flow/sdc/func.sdc
-  set_corner_rc slow
+  set_corner_rc slow placement
   set_dont_use $dont_use_cells
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }

@@ -23,15 +23,22 @@ set rc_layers {
   Metal5 0.440E-03 0.1351E-03
 }
 
-# Placement estimates. The resistance is that of a routed trunk, vias along it
-# included and each pin's own via stack left out (0.755 ohm/um on signal nets,
-# 0.63 on clock nets). The platform's 2.1 and 2.5 ohm/um put the tree stage's
-# insertion 0.3 to 0.5 ns above the routed tree's. Note that the estimate takes
-# the clock wire values only for the tree above the leaf buffers, so the leaf
-# nets and the controllers' nets follow the signal values. Signal capacitance
-# is the extracted value per micron of estimate, 12% under the platform's.
+# Placement estimates from the tree on. The resistance is that of a routed
+# trunk, vias along it included and each pin's own via stack left out
+# (0.755 ohm/um on signal nets, 0.63 on clock nets). The platform's 2.1 and
+# 2.5 ohm/um put the tree stage's insertion 0.3 to 0.5 ns above the routed
+# tree's. Note that the estimate takes the clock values only for tree nets
+# that drive buffers alone, so nets that reach a register or SRAM clock pin,
+# and the controllers' nets, follow the signal values. Signal capacitance is
+# the extracted value per micron of estimate, 12% under the platform's.
 set rc_signal {0.755E-03 0.153E-03}
 set rc_clock {0.630E-03 1.44812E-04}
+
+# Placement and its repair keep the platform's signal values. With the values
+# above, placement left 260 fewer buffers, and its worst clk_frm slack fell by
+# 1.0 to 1.4 ns judged on either set of values, so the platform's pessimism is
+# what closes the placed design.
+set rc_signal_placement {2.07259E-03 1.73072E-04}
 
 # Cut resistance as the technology LEF gives it, in ohms.
 proc lef_cut_resistance {lef} {
@@ -58,16 +65,17 @@ proc lef_cut_resistance {lef} {
 }
 
 # Sets the estimates of each listed corner, or of the only one when the
-# session defines none.
-proc set_corner_rc {corners} {
-  global rc_capacitance_factor rc_layers rc_signal rc_clock tech_lef
+# session defines none, for the placement stages or for the tree and later.
+proc set_corner_rc {corners {stage tree}} {
+  global rc_capacitance_factor rc_layers rc_signal rc_signal_placement rc_clock tech_lef
+  set signal [expr {$stage eq "placement" ? $rc_signal_placement : $rc_signal}]
   foreach corner $corners {
     set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     set factor $rc_capacitance_factor($corner)
     foreach {layer resistance capacitance} $rc_layers {
       set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}] {*}$option
     }
-    set_wire_rc -signal -resistance [lindex $rc_signal 0] -capacitance [expr {[lindex $rc_signal 1] * $factor}] {*}$option
+    set_wire_rc -signal -resistance [lindex $signal 0] -capacitance [expr {[lindex $signal 1] * $factor}] {*}$option
     set_wire_rc -clock -resistance [lindex $rc_clock 0] -capacitance [expr {[lindex $rc_clock 1] * $factor}] {*}$option
     dict for {cut ohms} [lef_cut_resistance $tech_lef] {
       if {$cut ne "Cont"} {

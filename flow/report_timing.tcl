@@ -6,7 +6,7 @@ set mode $::env(MODE)
 read_db [file join $results $::env(CHECKPOINT)]
 read_slow_libraries
 read_constraints flow/sdc/$mode.sdc
-set_corner_rc slow
+set_corner_rc slow placement
 estimate_parasitics -placement
 
 report_clock_slack [file join $reports ${stage}_timing_$mode.txt]
