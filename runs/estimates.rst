@@ -23,7 +23,9 @@ The resistance was wrong, not the capacitance. A least-squares fit of every rout
 Fix
 ---
 
-flow/rc.tcl now sets the layers to the extracted resistance and to the extracted capacitance divided by 1.12, which is what the global-route estimate reads. The placement estimates take the trunk resistance (0.755 ohm/um signal, 0.63 ohm/um clock), the clock capacitance stays at the platform's value, and the signal capacitance is 0.153 fF/um, the extracted value per micron of estimate. The capacitance factor of each corner is unchanged.
+flow/rc.tcl now sets the layers to the extracted resistance and to the extracted capacitance divided by 1.12, which is what the global-route estimate reads. From the tree stage on, the placement estimates take the trunk resistance (0.755 ohm/um signal, 0.63 ohm/um clock), the clock capacitance stays at the platform's value, and the signal capacitance is 0.153 fF/um, the extracted value per micron of estimate. The capacitance factor of each corner is unchanged.
+
+Placement and its timing reports keep the platform's signal values. A first build from the power grid took the measured values throughout. Its placement had 259 fewer buffers (6,067 against 6,326), and its worst clk_frm slack was -0.825 ns on the platform's values, where the release placement reads +0.597 ns, and +0.048 ns on the measured values, where the release placement reads +1.075 ns. The placed design is closed against the platform's pessimism, so that build was stopped at the tree stage. With the split, global placement, scan stitching and placement give the release's figures again (+0.600 / +1.040 ns, 38,458 instances).
 
 Results
 -------
@@ -66,4 +68,4 @@ Failed and not checked
 - Global route and the tree stage still miss the worst path of the tracker. The 1.0 worst extracted path (slot table to ``u_tracker.tag_slot[86]``, +0.683 ns) reads +1.65 ns at global route and +1.43 ns at the tree stage, and read +1.34 and +0.77 ns before the change. Its routed nets carry more capacitance than any estimate gives them (124 fF on a 525 um net mostly on Metal5, 0.24 fF/um against 0.17 on average). The worst global-route slack meets extraction within 0.2 ns on 1.0 only because another path (``u_cfg.counter``, +0.835 ns at global route, +0.927 ns extracted) comes within 0.25 ns of it. On the second build that path is 0.29 ns from the tracker's, and clk_frm reads 0.24 ns above extraction.
 - With physical layer capacitance (extracted values, not divided by 1.12) the global route tracked the nets of the 200 worst extracted paths of each clock more closely (0.95 and 1.08 of their extracted capacitance, against 0.85 and 0.96), but read the worst slack 0.33 and 0.26 ns below sign-off's.
 - The tree stage's setup estimate turned from 0.21 ns pessimistic to 0.28 ns optimistic on clk_frm. In 1.0 the tree stage repaired no setup path either way, since its worst slack was above the 0.05 ns margin.
-- Timing-driven placement, its repair and the clock tree builder also read these values, so the next build places and builds its trees on different resistance. No build from the power grid with these settings had finished when this was written.
+- Run est-2 built the design from the power grid with these settings (3 threads). The tree came out as in the release, and its clock report read the re-timed figures exactly (2.344 / 2.230 ns in func mode). Global route read +0.83 / +0.97 ns. The tree stage's hold repair, now on the measured estimate, left 62 fewer cells (39,568 instances against 39,630), and its fast-corner hold after repair read +0.04 ns on both clocks against the release's +0.04 and +0.05 ns.

@@ -215,3 +215,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean, 0 antenna nets, strict antenna deck 0 markers
      - 31,303 synthesized, 40,240 placed
      - 57.9% utilization
+   * - est-1
+     - d3319ca
+     - 48
+     - from the power grid with the measured signal estimate in placement too; stopped in detailed routing (runs/estimates.rst)
+     - +0.048 / not recorded at placement, +0.36 / +1.26 at global route
+     - 0
+     - +0.06 (fast corner, after the tree)
+     -
+     -
+     - 38,204 placed
+     -
+   * - est-2
+     - c0aed96
+     - 48
+     - from the power grid, placement on the platform's estimate, the tree and later on the measured one
+     - +0.600 / +1.040 at placement, +0.83 / +0.97 at global route
+     - 0
+     - +0.04 (fast corner, after the tree)
+     -
+     -
+     - 38,458 placed, 39,568 after the tree
+     -

@@ -97,7 +97,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- The estimates now take the extracted wire resistance, which the platform's values overstated (runs/estimates.rst). Re-timed with them, the release databases read 2.344 and 2.230 ns of insertion after the tree against 2.389 and 2.203 ns routed (2.724 and 2.704 ns before), and +0.83 ns of worst setup slack on clk_frm at global route against +0.68 ns extracted (-0.18 ns before). The tree stage's clock report stays advisory, and the limit is held on the ECO database.
+- From the tree stage on, the estimates take the extracted wire resistance, which the platform's values overstated, and placement keeps the platform's values, against which it is closed (runs/estimates.rst). Re-timed with them, the release databases read 2.344 and 2.230 ns of insertion after the tree against 2.389 and 2.203 ns routed (2.724 and 2.704 ns before), and +0.83 ns of worst setup slack on clk_frm at global route against +0.68 ns extracted (-0.18 ns before). The tree stage's clock report stays advisory, and the limit is held on the ECO database.
 - Global route and the tree stage still read the tracker's worst extracted path (+0.683 ns) at +1.65 and +1.43 ns, because its routed nets carry more capacitance than any estimate gives them. The worst global-route slack meets extraction within 0.2 ns on the release build only because another path comes close to that one, and a second build of the same netlist read 0.24 ns above extraction on clk_frm. The flow therefore still does not repair at global route.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
