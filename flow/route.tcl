@@ -87,6 +87,20 @@ global_route -congestion_iterations 100 -congestion_report_file [file join $repo
 estimate_parasitics -global_routing
 report_slack "After global route (global-route parasitics)" $timing_file
 
+# REPAIR AT GLOBAL ROUTE
+# The global-route estimate tracks extraction, so setup and hold are repaired
+# on it, and cells on paths with slack to spare are downsized to save power.
+# Each repair is legalized and rerouted incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+repair_timing -recover_power 100 -setup_margin 0.3
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_slack "After repair at global route (global-route parasitics)" $timing_file
+
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5
 check_antennas -report_file [file join $reports route_antenna.txt]
