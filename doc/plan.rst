@@ -439,7 +439,7 @@ The minimum reset length is 16 cycles of the slower clock (178 ns at the nominal
 Scan
 ----
 
-Every flop becomes a scan flop with ``scan_en`` as its enable, except the clock controllers' own flops. There are no clock gates in the logic. Chains stay within one domain, so they need no lockup latch, and no chain ends on a synchronizer's first stage. There are 8 chains, 6 in clk_frm and 2 in clk_mem, balanced by flop count, on ``scan_in[7:0]`` and ``scan_out[7:0]``. The SRAMs are outside the chains.
+Every flop becomes a scan flop with ``scan_en`` as its enable, except the clock controllers' own flops. Every functional clock gate takes ``scan_en`` on SCE, so it is open in shift, and its SCE pin is held to the settling windows of ``scan_en`` like a scan flop's enable (see Clock gating). The copies of the gates that the flow makes at the tree stage, after the chains are stitched, take the same SCE net. Chains stay within one domain, so they need no lockup latch, and no chain ends on a synchronizer's first stage. There are 8 chains, 6 in clk_frm and 2 in clk_mem, balanced by flop count, on ``scan_in[7:0]`` and ``scan_out[7:0]``. The SRAMs are outside the chains.
 
 Size
 ----
@@ -610,12 +610,12 @@ The table lists the groups of the synthesized 1.1 netlist, whose flops are those
    * - ``u_cfg.g_counter[i].u_cg_counter`` (14)
      - 16
      - event counter i
-     - its event, or a clear
+     - its event, or a clear; counters 6, 8 and 9 on every WRITE or WDATA dispatch
      - 0.1% at most
    * - ``u_cfg.u_cg_status``, ``u_cg_offset``, ``u_cg_response``
      - 14, 12, 52
      - STATUS, NORTH_OFFSET, configuration response
-     - any event or STATUS write, write to NORTH_OFFSET, configuration read taken
+     - any counter's wake or a STATUS write, write to NORTH_OFFSET, configuration read taken
      - 0.07%, 0.02%, 0.62%
    * - ``u_south.u_cg_decode``, ``u_cg_count``
      - 82, 12
@@ -623,7 +623,7 @@ The table lists the groups of the synthesized 1.1 netlist, whose flops are those
      - end of a southbound frame, frame start or SYNC
      - 25%
 
-In all, 285 gates clock 4,118 of the 5,727 flops. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
+In all, 285 gates clock 4,118 of the 5,727 flops. The shares are those of a read stream. In a write stream the write side opens far more often: ``u_cg_write``, the counters 6, 8 and 9 and STATUS open on every WRITE or WDATA dispatch (about one cycle in four), the 16 write-slot gates on every free report, and the ``mem_port`` output, skid and capture gates on about every beat, so the power figure of this release holds for reads. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
 
 Some enables are wider than the exact event, so that they stay shallow: a tracker entry loads on any READ that names it while it is not live, a read slot's tag loads on every READ while the slot is free, a ``cmd_fifo`` word loads on every dispatch with room, and the write slots open on any free report. Each of these registers is read only while its entry is live, its slot owned or its word below the write pointer, so an extra load changes no output. ``wb_wr_addr``, ``wb_wr_data``, ``cap_data``, the north capture and both CRC halves had no enable in 1.0 and load only on their event now, for the same reason.
 
@@ -633,7 +633,7 @@ Left ungated:
 - the tracker's due bits, head and release pipeline, which the every-cycle compare loads, and its live, free, owned, sending and done bits (one flop each);
 - registers under five flops (``walk_busy``, ``queue_*``, ``burst_*``, the skid pointers, ``rb_rd_addr[3:0]`` and the like);
 - the synchronizers, reset synchronizers, Gray pointers and the two clock controllers;
-- the completion FIFO (16 words of 9 bits) and the write-free FIFO (10 words of 5 bits), whose words stay plain so that the qualified crossings keep the scheme of 1.0.
+- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (10 words of 5 bits), under five flops a word.
 
 Enable budget
 ~~~~~~~~~~~~~
