@@ -63,7 +63,8 @@ foreach inst [$block getInsts] {
 # Each functional clock gate sits at the centre of its flops.
 source flow/gated_tree.tcl
 puts "functional clock gates centred: [center_gates $block]"
-puts "copies of gates with more than eight flops or a wide span: [clone_gates $block 80]"
+# Eight flops within 80 um gave 207 ps of clock slew at the typical corner.
+puts "copies of gates with more than six flops or a wide span: [clone_gates $block 6 60]"
 detailed_placement
 
 # CLOCK TREES

@@ -80,18 +80,18 @@ proc center_gates {block} {
   return $moved
 }
 
-# A gate drives at most eight flops, as the kit's fanout limit allows, within
-# a short span, since the gate has the kit's weakest output. A larger or wider
-# group is split by place into clusters, and each cluster gets a copy of the
-# gate at its centre on the same enable. Every gated flop
+# The gate has the kit's weakest output, so it drives only a few flops within a
+# short span, or the clock slew at its flops exceeds 150 ps at the typical
+# corner. A larger or wider group is split by place into clusters, and each
+# cluster gets a copy of the gate at its centre on the same enable. Every gated flop
 # then sits one gate stage below the tree, as an ungated one sits one leaf
 # buffer below it.
-proc clone_gates {block span} {
+proc clone_gates {block size span} {
   set dbu [$block getDbUnitsPerMicron]
   set clones 0
   foreach gate [functional_gates $block] {
     set loads [net_loads [[$gate findITerm GCLK] getNet]]
-    set clusters [split_pins $loads 8 [expr {$span * $dbu}]]
+    set clusters [split_pins $loads $size [expr {$span * $dbu}]]
     if {[llength $clusters] == 1} {
       continue
     }
