@@ -112,3 +112,58 @@ The clock-gating section of the plan was reviewed against the requirements and t
      - low
      - Of the FIFOs only the ``cmd_fifo`` words are gated. The completion FIFO's words are 9 bits and the write-free FIFO's 5 bits, not 4 and 6 as the plan says; both stay plain.
      - specification, Clock gating, Gated groups
+   * - N1
+     - The specification put each gate where a leaf buffer stands and derived gated insertion of 2.2 to 2.65 ns, but the gate pins are balanced against the ungated flops as plain sinks, so gated flops come one gate delay later: at the tree stage of the first build gated flops reached 2.833 ns on clk_frm (estimated), over 2.7 ns.
+     - high
+     - The derivation now counts the gate's own delay after a tree level that lands with the ungated flops' leaf buffers, and gives the figures measured after the tree and on the routed database. The limit is held on the ECO database, where the estimates now track extraction (the tree stage read 0.335 ns high in 1.0).
+     - ``scripts/clock_report.tcl`` on the ECO database in every mode (gated, ungated, gate pins, SRAM pins); the release run record
+   * - N2
+     - The ``mem_port`` skid and write-data gates take ``mc_wd_ready`` from its port, against the plan's rule of registered enables, and their clones multiply its fanout. Their gating checks are the worst clk_mem paths of the block.
+     - medium
+     - Kept, with its budget in the specification (4.53 ns from the port). Sign-off times every gating check in every mode and corner. On the first routed build the worst of them met with +0.437 ns at the slow corner, and it is the worst clk_mem path of the block (1.0: +1.048 ns). Taking these enables from registered state would change the skid logic that answers ``mc_wd_ready`` in the same cycle, which this release does not do.
+     - ``signoff`` slack (gating checks) in every mode and corner; the release run record names the worst gating path
+   * - N3
+     - The crossing resets assert asynchronously into the surviving domain mid-cycle. ``cmd_pop`` and the tracker's event pulses can then fall between edges, while a gate's latch is open, so one latch decision clocks 16 to 40 flops together on a short pulse.
+     - medium
+     - Open. The hazard exists in 1.0 through the enable muxes as well, and the release keeps the reset scheme of 1.0. The fix named by the review, handing each crossing reset to the surviving domain through a flop, is an RTL change to every unit's reset and was not made in this release.
+     - none yet; the bench's ``reset_frm`` and ``reset_mem`` runs assert each reset at one phase only, and the gate-level bench runs with both resets held
+   * - N4
+     - The gate-level controller bench searches its probes through buffers and inverters only and counts a gate's clock pin as a leaf, so no gated flop is probed.
+     - medium
+     - Open. The gated flops have the latest arrivals but the same controller behind them, and shift and capture at the gates are timed by sign-off and simulated by the scan shift simulation without delays.
+     - ``make -f tests/tests.mk ctl-gls`` covers the trees up to the gates only
+   * - N5
+     - The specification gave no power estimate, and the gate copies are clocked every cycle.
+     - medium
+     - Measured instead of estimated: power by group in the release run record.
+     - ``signoff`` power goal (``power_mw`` at most 35) on the workload
+   * - N6
+     - The table's write-side shares are 0% only because the workload reads, and counters 6, 8 and 9 and STATUS wake on every WRITE or WDATA dispatch.
+     - low
+     - The table names those enables, and the specification says which gates open in a write stream and that the power figure holds for reads.
+     - specification, Gated groups; no write-stream power run
+   * - N7
+     - The Scan section still said that there are no clock gates, and named no SCE pin.
+     - low
+     - The Scan section names the gates' SCE on ``scan_en``, its settling windows and the copies made at the tree stage.
+     - ``make scan-en-window`` (a row for the gates' SCE per domain); ``make -f tests/tests.mk scan-shift scan-shift-bad``; ``signoff`` shift-mode hold
+   * - N8
+     - The reason given for leaving the completion FIFO plain did not hold.
+     - low
+     - The specification gives its activity, a word on about every beat of a read.
+     - specification
+   * - N9
+     - The integration notes said nothing of the gates, which the chip top's test plan needs.
+     - low
+     - The integration notes describe the gates, their SCE and what capture needs.
+     - integration notes, Scan
+   * - N10
+     - The copies made at the tree stage are not seen by the RTL checks.
+     - low
+     - The specification says which checks see the RTL's 285 gates (bench, four-state check, gate activity) and which see every gate cell of the layout (equivalence and RTL proofs of ``signoff``, scan shift, ``scan_en`` settling, clock report, gate cones).
+     - ``signoff`` equiv and rtl on the ECO netlist
+   * - N11
+     - Gated and ungated flops hang on two trees that meet only at the root, so paths between them take the 5% derate on a clock path of about 1.5 ns that launch and capture do not share.
+     - low
+     - The specification counts that derate in the skew and enable derivations. Setup and hold between the trees are timed by sign-off with the derate.
+     - ``signoff`` slack; hold cells counted in the release run record
