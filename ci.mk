@@ -56,6 +56,27 @@ gate-cones-bad: $(BUILD)/3_place.odb
 	  { tail -5 $(LOGS)/gate_cones_bad.log; echo "FAIL gate-cones-bad: enables that read the live bits went unseen"; exit 1; }
 	@echo "PASS gate-cones-bad: the 96 tracker enables that read the live bits are reported"
 
+# POWER BY GROUP
+# Sign-off's power of each instance on the workload, summed by class of cell
+# and by gate group, on the ECO database. The bad target drops the gated
+# flops' lines, which must fail.
+POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_GROUPS_RUN := POWER_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/power_groups.tcl
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	POWER_TSV=$(POWER_TSV) POWER_REPORT=$(REPORTS)/power_groups.txt $(POWER_GROUPS_RUN)
+
+power-groups-bad:
+	@mkdir -p $(BUILD)/power_bad
+	grep -v "u_tracker.tag_frame" $(POWER_TSV) > $(BUILD)/power_bad/instances.tsv
+	POWER_TSV=$(BUILD)/power_bad/instances.tsv POWER_REPORT=$(BUILD)/power_bad/power_groups.txt $(POWER_GROUPS_RUN) \
+	  > $(BUILD)/power_bad/power_groups.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "^FAIL power_groups: [0-9]* logic cells have no power" $(BUILD)/power_bad/power_groups.log || \
+	  { tail -3 $(BUILD)/power_bad/power_groups.log; echo "FAIL power-groups-bad: the missing tracker flops went unseen"; exit 1; }
+	@echo "PASS power-groups-bad: the tracker frame flops without power are reported"
+
 # SCAN_EN SETTLING
 # Capture and func mode hold scan_en by case analysis, so its tree is timed
 # here, on sign-off's slow extraction of the ECO database. The bad target
