@@ -100,10 +100,11 @@ scan-en-window-bad: $(SCAN_EN_SPEF)
 
 # The sign-off run starts once the views that it compares are built, and the
 # project's own checks run beside it. Its output goes to a log, whose verdict
-# is printed at the end.
+# is printed at the end. The power by group follows from its power report.
 .PHONY: signoff-run
 signoff: views
 	$(MAKE) -j2 signoff-run signoff-checks
+	$(MAKE) power-groups power-groups-bad
 
 signoff-run:
 	@mkdir -p $(LOGS)
