@@ -643,9 +643,9 @@ The gate's latch closes at the rising edge of its CLK pin, which leads the gate'
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gate has drive strength 1 and the kit limits fanout to 8. A gate and a leaf buffer behind it would make two stages where an ungated flop has one, and gated flops would land about one stage (0.3 to 0.5 ns) later than ungated ones, over 2.7 ns of insertion. We therefore give each gate at most eight flops within 80 um of wire span, and a larger or wider group gets a copy of its gate, on the same enable and test enable, at the centre of each cluster. The 285 gates become 1,326 gate cells. Each gate then stands where a leaf buffer stands for ungated flops, one stage above its flops.
+The gate has drive strength 1 and the kit limits fanout to 8. A gate with leaf buffers behind it makes two stages where an ungated flop has one, and in a first build that way gated flops came up to 1.97 ns apart from ungated ones at the tree stage. We therefore give each gate cell at most six flops within 60 um of wire span (width plus height), and a larger or wider group gets a copy of its gate, on the same enable and test enable, at the centre of each cluster. Eight flops within 80 um met every timing limit but gave 207 ps of clock slew at the typical corner on 608 flops, against 150 ps. The 285 gates of the RTL become 1,693 gate cells, which add about 52,000 um2 of cell area. The copies exist only in the layout: the bench, the four-state check and the gate activity see the 285 gates of the RTL, while sign-off's equivalence and RTL proofs, the scan shift simulation, the ``scan_en`` settling check, the clock report and ``make gate-cones`` see every gate cell.
 
-The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and the ungated flops on another, and balances the two at the root. Insertion from the port at the slow corner then adds up as follows, in the same way in every mode.
+The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and the ungated flops on another, and balances the two at the root. A gate pin then arrives with the ungated flops' leaf buffers, and its flops come one gate delay (0.15 to 0.3 ns) after the ungated flops. Insertion from the port at the slow corner, with the 5% late derate, adds up as follows in func and capture mode. Shift mode takes clk_scan through the same mux and reads about 0.06 ns less.
 
 .. list-table::
    :header-rows: 1
@@ -653,20 +653,20 @@ The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and 
    * - stage
      - ungated flop
      - gated flop
-   * - port buffer and controller (func and capture; shift takes clk_scan through the same mux, about 0.07 ns less)
-     - 0.7 ns
-     - 0.7 ns
-   * - root buffer and tree levels down to the last stage
-     - 1.3 to 1.5 ns
-     - 1.3 to 1.5 ns
-   * - last stage: leaf buffer with up to 8 flops, or gate with up to 8 flops within 80 um
-     - 0.25 to 0.35 ns
+   * - port buffer and controller
+     - 0.59 ns
+     - 0.59 ns
+   * - root buffer and tree levels down to the leaf buffer or gate
+     - 0.95 to 1.2 ns
+     - 0.95 to 1.2 ns
+   * - leaf buffer with up to 8 flops, or gate with up to 6 flops within 60 um
+     - 0.2 to 0.3 ns
      - 0.2 to 0.45 ns
    * - insertion
-     - 2.25 to 2.55 ns
-     - 2.2 to 2.65 ns
+     - 1.7 to 2.1 ns
+     - 1.9 to 2.35 ns
 
-Both stay inside 2.7 ns. Skew is the spread of the latest arrivals over all flops of a domain. The two trees meet at their roots within about 0.1 ns, the last levels spread by about 0.3 ns in each tree, and the last stage differs by up to 0.2 ns, which gives at most 0.6 ns. The SRAM clock pins sit on the gates' tree, one stage above the flops, and arrive 0.2 to 0.3 ns before them, as in 1.0. The clock report (``scripts/clock_report.tcl``) gives insertion and skew at gated and ungated flops, at the gate pins and at the SRAM clock pins, per domain and mode, after the tree and on the routed database, and the run records hold its figures.
+The figures are those of the tree stage of the release flow, on estimates that now track extraction (see the run records). Skew is the spread of the latest arrivals over all flops of a domain. The two trees meet at their roots within about 0.1 ns, the leaf levels of each tree spread by about 0.2 ns, and the gate adds up to 0.3 ns over a leaf buffer, which gives at most about 0.55 ns against the 0.6 ns limit. Paths between gated and ungated flops also take the 5% derate on the 1.2 to 1.5 ns of clock path that their two trees do not share, about 0.07 ns, which sign-off counts in setup and hold. The SRAM clock pins sit on the gates' tree and arrive 0.1 to 0.3 ns before the flops, as in 1.0. The clock report (``scripts/clock_report.tcl``) gives insertion and skew at gated and ungated flops, at the gate pins and at the SRAM clock pins, per domain and mode, after the tree and on the routed database, and the run records hold its figures.
 
 Timing budgets at the slow corner
 ---------------------------------
