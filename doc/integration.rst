@@ -274,6 +274,8 @@ Scan
 
 There are 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 in clk_frm and 6 and 7 in clk_mem. Their flop order is written by the scan stage into ``build/chain_router/reports/scan_order.txt``.
 
+From release 1.1 most register groups are clocked through functional clock gates (``sg13g2_slgcp_1``, a latch on the rising edge with the test enable ahead of it). The RTL has 285 of them, and the layout 1.3 to 1.8 thousand cells, because the flow gives every gate cell only a few flops and copies a gate for each cluster of its group. Every functional gate has ``scan_en`` on SCE, so in shift mode every gate is open and each chain shifts through gated and ungated flops alike. In capture mode each gate follows its functional enable: a gated flop captures only if the shifted-in state opens its gate, which the pattern generator must model as a latch-based gate with SCE at 0. The SCE pins are held to the settling windows of ``scan_en`` that the specification derives (Settling of scan_en). The controllers' own gates keep SCE tied low.
+
 Power
 -----
 

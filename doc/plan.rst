@@ -638,7 +638,7 @@ Left ungated:
 Enable budget
 ~~~~~~~~~~~~~
 
-The gate's latch closes at the rising edge of its CLK pin, which leads the gate's flops by the gate's own delay, since every gate drives its flops directly. At the slow corner that delay is 0.2 to 0.45 ns with eight flops within 80 um, and GATE needs 0.1 to 0.3 ns of setup against 0.43 ns at a scan flop's D. With the 3% uncertainty an enable of clk_frm has 10 - 0.30 - 0.45 - 0.30 = 8.95 ns from its launching edge, against 9.27 ns for a D input, and one of clk_mem 11.111 - 0.334 - 0.45 - 0.30 = 10.03 ns. Both lose 5% of data and clock delay to the sign-off derates as any path does. No enable takes in the tag-table compare, and the deepest ones are the ``cmd_fifo`` pop and the pending bits (clk_mem, about six levels) and the mem_port entries, which take ``mc_wd_ready`` from its port with the 5.5 ns input budget, leaving 11.111 - 5.5 - 0.334 - 0.45 - 0.30 = 4.53 ns.
+The gate's latch closes at the rising edge of its CLK pin, which leads the gate's flops by the gate's own delay, since every gate drives its flops directly. At the slow corner that delay is 0.15 to 0.45 ns with six flops within 60 um, and GATE needs 0.1 to 0.3 ns of setup against 0.43 ns at a scan flop's D. With the 3% uncertainty an enable of clk_frm has 10 - 0.30 - 0.45 - 0.30 = 8.95 ns from its launching edge, against 9.27 ns for a D input, and one of clk_mem 11.111 - 0.334 - 0.45 - 0.30 = 10.03 ns. Both lose 5% of data and clock delay to the sign-off derates as any path does. No enable takes in the tag-table compare, and the deepest ones are the ``cmd_fifo`` pop and the pending bits (clk_mem, about six levels) and the mem_port entries, which take ``mc_wd_ready`` from its port with the 5.5 ns input budget, leaving 11.111 - 5.5 - 0.334 - 0.45 - 0.30 = 4.53 ns.
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
