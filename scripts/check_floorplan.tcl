@@ -226,21 +226,50 @@ foreach name $plain_flops {
 check [expr {[llength $outside_controllers] == 0}] \
   "every flop outside the clock controllers is a scan flop ([llength $outside_controllers] are not: [lrange $outside_controllers 0 2])"
 
+# The test enable of a functional gate comes from the scan_en port through
+# the buffers that repair puts on its tree.
+proc from_scan_en {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set stray_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in {sg13g2_lgcp_1 sg13g2_slgcp_1} && ![string match u_ctl_*.u_gate.* [$inst getName]]} {
-    if {$master ne "sg13g2_slgcp_1" || [[[$inst findITerm SCE] getNet] getName] ni {scan_en scan_en_buffered}} {
+    if {$master ne "sg13g2_slgcp_1" || ![from_scan_en [[$inst findITerm SCE] getNet]]} {
       lappend stray_gates [$inst getName]
     }
   }
 }
 check [expr {[llength $stray_gates] == 0}] "clock gates in the logic are sg13g2_slgcp_1 with scan_en as test enable ([llength $stray_gates] are not)"
 
+# A flop's domain is the controller that drives its clock, directly or
+# through a functional clock gate.
 proc domain_of {inst} {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [lindex [split [[$iterm getInst] getName] .] 0]
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_ctl_* [$driver getName]]} {
+        return [domain_of $driver]
+      }
+      return [lindex [split [$driver getName] .] 0]
     }
   }
   return ""
