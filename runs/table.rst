@@ -237,3 +237,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      -
      - 38,458 placed, 39,568 after the tree
      -
+   * - g7
+     - fb6f716
+     - 48
+     - gated RTL, gate copies of eight flops within 80 um, tree stage (runs/gating.rst)
+     - +0.18 / +0.12 after the tree
+     - 0
+     - +0.07 / +0.04 after the tree
+     -
+     -
+     - 1,326 gate cells
+     -
+   * - g9
+     - fb6f716
+     - 48
+     - the same to ECO and a partial sign-off (power, slack, clocks); clock slew 207 ps at the typical corner
+     - +0.437 / (sign-off, worst of both)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 router markers
+     - 34,349 placed
+     - 667,376 um2 cell area
