@@ -252,9 +252,9 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - fb6f716
      - 48
      - the same to ECO and a partial sign-off (power, slack, clocks); clock slew 207 ps at the typical corner
-     - +0.437 / (sign-off, worst of both)
+     - +0.80 / +0.39 routed in the flow; +0.437 worst in sign-off
      - 0
-     - +0.025 (sign-off)
+     - +0.025 worst in sign-off
      - 0
      - 0 router markers
      - 34,349 placed
