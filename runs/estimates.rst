@@ -68,4 +68,4 @@ Failed and not checked
 - Global route and the tree stage still miss the worst path of the tracker. The 1.0 worst extracted path (slot table to ``u_tracker.tag_slot[86]``, +0.683 ns) reads +1.65 ns at global route and +1.43 ns at the tree stage, and read +1.34 and +0.77 ns before the change. Its routed nets carry more capacitance than any estimate gives them (124 fF on a 525 um net mostly on Metal5, 0.24 fF/um against 0.17 on average). The worst global-route slack meets extraction within 0.2 ns on 1.0 only because another path (``u_cfg.counter``, +0.835 ns at global route, +0.927 ns extracted) comes within 0.25 ns of it. On the second build that path is 0.29 ns from the tracker's, and clk_frm reads 0.24 ns above extraction.
 - With physical layer capacitance (extracted values, not divided by 1.12) the global route tracked the nets of the 200 worst extracted paths of each clock more closely (0.95 and 1.08 of their extracted capacitance, against 0.85 and 0.96), but read the worst slack 0.33 and 0.26 ns below sign-off's.
 - The tree stage's setup estimate turned from 0.21 ns pessimistic to 0.28 ns optimistic on clk_frm. In 1.0 the tree stage repaired no setup path either way, since its worst slack was above the 0.05 ns margin.
-- Run est-2 built the design from the power grid with these settings (3 threads). Its clock report after the tree read exactly the figures of the release's tree re-timed (2.344 / 2.230 ns in func mode, 2.291 / 2.137 ns in shift). Global route read +0.83 / +0.97 ns. The tree stage's hold repair, now on the measured estimate, left 62 fewer cells (39,568 instances against 39,630), and its fast-corner hold after repair read +0.04 ns on both clocks against the release's +0.04 and +0.05 ns.
+- Run est-2 built the design from the power grid with these settings (3 threads). Its clock report after the tree read exactly the figures of the release's tree re-timed (2.344 / 2.230 ns in func mode, 2.291 / 2.137 ns in shift). Global route read +0.83 / +0.97 ns. The tree stage's hold repair, now on the measured estimate, left 62 fewer cells (39,568 instances against 39,630), and its fast-corner hold after repair read +0.04 ns on both clocks against the release's +0.04 and +0.05 ns. Est-2 was stopped during the antenna rounds of detailed routing, so its routed slack, hold and insertion were not measured, and the fewer hold cells are not yet judged by extraction or sign-off.

@@ -229,7 +229,7 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
    * - est-2
      - c0aed96
      - 48
-     - from the power grid, placement on the platform's estimate, the tree and later on the measured one
+     - from the power grid, placement on the platform's estimate, the tree and later on the measured one; stopped in the antenna rounds of detailed routing
      - +0.600 / +1.040 at placement, +0.83 / +0.97 at global route
      - 0
      - +0.04 (fast corner, after the tree)
