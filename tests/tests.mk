@@ -62,7 +62,9 @@ ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
 # Two planted faults at the slow corner must each fail with their own message:
 # the rise of the clk_frm controller's output gate 2.5 ns late, which shortens
 # every high phase, and the rise of its mux select 37 ns late, which reaches
-# the mux while clk_scan is high and cuts the first shift pulse to 0.5 ns.
+# the mux while clk_scan is high. That cut the first shift pulse to 0.5 ns on
+# the 1.0 layout and swallows it whole on the 1.1 layout, whose select path is
+# a little faster, so either symptom counts.
 GLS_BAD = $(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
 
 ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
@@ -74,11 +76,11 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }
 	@$(GLS_BAD) --out $(GLS_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_DIR)/late_select.log 2>&1; \
 	status=$$?; \
-	grep "high phase" $(GLS_DIR)/late_select.log | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm root: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log \
-	  && grep -q "clk_frm leaf: high phase of [0-3].[0-9]* ns, under half the functional period" $(GLS_DIR)/late_select.log || \
+	grep -E "high phase|clk_out=0 but clk_scan=1" $(GLS_DIR)/late_select.log | head -2; \
+	test $$status -ne 0 && grep -qE "clk_frm root: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log \
+	  && grep -qE "clk_frm leaf: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log || \
 	  { echo "FAIL ctl-gls-bad: the late mux select of the clk_frm controller went unseen"; exit 1; }
-	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both show as short high phases"
+	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both fail the bench"
 
 # FOUR-STATE CHECK
 # The design is elaborated alone first, so that every clock gate cell in it
