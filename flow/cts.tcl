@@ -63,8 +63,14 @@ foreach inst [$block getInsts] {
 # Each functional clock gate sits at the centre of its flops.
 source flow/gated_tree.tcl
 puts "functional clock gates centred: [center_gates $block]"
-# Eight flops within 80 um gave 207 ps of clock slew at the typical corner.
-puts "copies of gates with more than six flops or a wide span: [clone_gates $block 6 60]"
+# Eight flops within 80 um gave 207 ps of clock slew at the typical corner,
+# and six 151 ps at one gate.
+puts "copies of gates with more than five flops or a wide span: [clone_gates $block 5 60]"
+detailed_placement
+
+# The copies share their gate's enable and test enable, so those nets are
+# buffered again for the fanout limit.
+repair_design
 detailed_placement
 
 # CLOCK TREES

@@ -62,6 +62,11 @@ from = ["u_cmd_fifo.u_fifo.rd_gray", "u_cmd_fifo.u_fifo.wr_gray", "u_read_buffer
 reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_write_buffer.u_free_fifo.wr_bin[4]"]
+reason = "top bit of the write-free FIFO's Gray pointer, equal to the binary pointer's top bit, with which synthesis merges it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.u_fifo.g_gated.g_word*.word*", "u_read_buffer.u_cpl_fifo.storage", "u_write_buffer.u_free_fifo.storage"]
 reason = "FIFO words, read only below the synchronized write pointer"
