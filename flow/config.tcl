@@ -46,6 +46,7 @@ set site CoreSite
 set macro_halo 15.0
 set macro_spacing 10.08                   ;# between neighbors in a row
 set clock_gap_x 700.0                     ;# row A gap, from the core's west edge
+set core_outline {2307.84 1538.46}        ;# core of release 1.0, die 2328 x 1561.14 um
 
 # Scan twins of the mapped flops, and the cells kept out of the chains.
 set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1

@@ -79,6 +79,12 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+
+# The chip top reserves the outline of release 1.0, so the core keeps it while
+# the cell area stays near the one that sized it.
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+}
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
