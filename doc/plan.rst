@@ -488,6 +488,8 @@ Floorplan
 
 Utilization is standard cells and macros over the core area. The six macros cover 1,357,969 um2 (four of 685.49 x 385.37 um and two of 685.49 x 219.77 um). The core is (standard-cell area at the floorplan + 1,357,969 um2) / 0.56, with a width of 1.5 times its height. With 0.45 mm2 of cells this gives about 2,200 by 1,467 um.
 
+From release 1.1 the core is held at release 1.0's 2307.84 by 1538.46 um (die 2328 by 1561.14 um), since the chip top reserves that outline. Sized by the rule above, the gated netlist's smaller cell area would have shrunk it to 2299.68 by 1542.24 um. Utilization at placement then stays within the 56% target's 2 points.
+
 - Row A lies along the north core edge, pins facing south (R0): ``u_rb_e_lo``, ``u_rb_e_hi``, ``u_wb_lo`` from west to east.
 - Row B lies along the south core edge, pins facing north (MX): ``u_rb_o_lo``, ``u_rb_o_hi``, ``u_wb_hi``.
 - The read macros fill the west two thirds, close to the north merge. The write macros fill the east third.

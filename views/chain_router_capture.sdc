@@ -14,28 +14,27 @@ set_clock_uncertainty -hold 0.050000 clk_mem
 set_propagated_clock [get_clocks {clk_mem}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5243}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5251}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP__5252}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
@@ -43,30 +42,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP__5270}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5276}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -80,6 +75,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
@@ -87,6 +83,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -97,46 +94,45 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5308}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP__5314}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP__3040}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
@@ -151,13 +147,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP__3061}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
@@ -173,37 +168,35 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP__3093}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP__3094}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP__3099}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP_}]\
@@ -222,9 +215,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
@@ -246,418 +242,421 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP__3144}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP__3145}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP__3160}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP__3161}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_cmd_fifo.u_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][0]$_DFFE_PP__1235}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][10]$_DFFE_PP__1236}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][11]$_DFFE_PP__1237}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][12]$_DFFE_PP__1238}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][13]$_DFFE_PP__1239}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][15]$_DFFE_PP__1241}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][17]$_DFFE_PP__1243}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][18]$_DFFE_PP__1244}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][19]$_DFFE_PP__1245}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][1]$_DFFE_PP__1246}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][20]$_DFFE_PP__1247}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][23]$_DFFE_PP__1250}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][24]$_DFFE_PP__1251}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][28]$_DFFE_PP__1255}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][2]$_DFFE_PP__1257}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][31]$_DFFE_PP__1259}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][56]$_DFFE_PP__1262}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][57]$_DFFE_PP__1263}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][58]$_DFFE_PP__1264}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][5]$_DFFE_PP__1266}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][62]$_DFFE_PP__1269}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][6]$_DFFE_PP__1271}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][7]$_DFFE_PP__1272}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][0]$_DFFE_PP__1275}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][10]$_DFFE_PP__1276}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][15]$_DFFE_PP__1281}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][17]$_DFFE_PP__1283}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][18]$_DFFE_PP__1284}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][1]$_DFFE_PP__1286}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][21]$_DFFE_PP__1288}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][25]$_DFFE_PP__1292}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][4]$_DFFE_PP__1301}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][56]$_DFFE_PP__1302}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][57]$_DFFE_PP__1303}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][61]$_DFFE_PP__1308}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][7]$_DFFE_PP__1312}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][0]$_DFFE_PP__1315}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][13]$_DFFE_PP__1319}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][61]$_DFFE_PP__1348}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][12]$_DFFE_PP__1358}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][30]$_DFFE_PP__1378}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][59]$_DFFE_PP__1385}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][18]$_DFFE_PP__1404}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][14]$_DFFE_PP__1440}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][3]$_DFFE_PP__1460}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][13]$_DFFE_PP__1479}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][17]$_DFFE_PP__1483}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][1]$_DFFE_PP__1486}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][23]$_DFFE_PP__1490}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][28]$_DFFE_PP__1495}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][63]$_DFFE_PP__1510}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][12]$_DFFE_PP__1518}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][13]$_DFFE_PP__1519}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][16]$_DFFE_PP__1522}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][18]$_DFFE_PP__1524}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][20]$_DFFE_PP__1527}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][28]$_DFFE_PP__1535}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][4]$_DFFE_PP__1541}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][8]$_DFFE_PP__1553}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][9]$_DFFE_PP_}]]\
+    -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P__1235}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[10]$_DFF_P__1236}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[11]$_DFF_P__1237}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P__1238}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P__1310}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P__1411}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P__1459}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[9]$_DFF_P_}]]\
     -to [get_clocks {clk_mem}] 10.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {mc_cmd_ready}]\
@@ -1051,31 +1050,32 @@ set_max_delay -ignore_clock_latency\
 set_false_path -hold\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP__3040}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
@@ -1090,13 +1090,12 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP__3061}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
@@ -1112,37 +1111,35 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP__3093}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP__3094}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP__3099}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP_}]\
@@ -1161,9 +1158,12 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
@@ -1185,60 +1185,60 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP__3144}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP__3145}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP__3160}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP__3161}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5243}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5251}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP__5252}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
@@ -1246,30 +1246,26 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP__5270}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5276}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -1283,6 +1279,7 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
@@ -1290,6 +1287,7 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -1300,398 +1298,398 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5308}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP__5314}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
-    -from [list [get_cells {u_cmd_fifo.u_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][0]$_DFFE_PP__1235}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][10]$_DFFE_PP__1236}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][11]$_DFFE_PP__1237}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][12]$_DFFE_PP__1238}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][13]$_DFFE_PP__1239}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][15]$_DFFE_PP__1241}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][17]$_DFFE_PP__1243}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][18]$_DFFE_PP__1244}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][19]$_DFFE_PP__1245}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][1]$_DFFE_PP__1246}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][20]$_DFFE_PP__1247}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][23]$_DFFE_PP__1250}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][24]$_DFFE_PP__1251}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][28]$_DFFE_PP__1255}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][2]$_DFFE_PP__1257}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][31]$_DFFE_PP__1259}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][56]$_DFFE_PP__1262}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][57]$_DFFE_PP__1263}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][58]$_DFFE_PP__1264}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][5]$_DFFE_PP__1266}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][62]$_DFFE_PP__1269}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][6]$_DFFE_PP__1271}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][7]$_DFFE_PP__1272}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[0][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][0]$_DFFE_PP__1275}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][10]$_DFFE_PP__1276}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][15]$_DFFE_PP__1281}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][17]$_DFFE_PP__1283}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][18]$_DFFE_PP__1284}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][1]$_DFFE_PP__1286}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][21]$_DFFE_PP__1288}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][25]$_DFFE_PP__1292}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][4]$_DFFE_PP__1301}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][56]$_DFFE_PP__1302}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][57]$_DFFE_PP__1303}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][61]$_DFFE_PP__1308}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][7]$_DFFE_PP__1312}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[1][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][0]$_DFFE_PP__1315}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][13]$_DFFE_PP__1319}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][61]$_DFFE_PP__1348}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[2][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][12]$_DFFE_PP__1358}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][30]$_DFFE_PP__1378}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][59]$_DFFE_PP__1385}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[3][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][18]$_DFFE_PP__1404}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[4][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][14]$_DFFE_PP__1440}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][3]$_DFFE_PP__1460}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[5][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][13]$_DFFE_PP__1479}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][17]$_DFFE_PP__1483}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][1]$_DFFE_PP__1486}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][23]$_DFFE_PP__1490}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][28]$_DFFE_PP__1495}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][63]$_DFFE_PP__1510}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[6][9]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][10]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][11]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][12]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][12]$_DFFE_PP__1518}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][13]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][13]$_DFFE_PP__1519}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][14]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][15]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][16]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][16]$_DFFE_PP__1522}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][17]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][18]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][18]$_DFFE_PP__1524}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][19]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][20]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][20]$_DFFE_PP__1527}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][21]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][22]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][23]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][24]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][25]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][26]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][27]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][28]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][28]$_DFFE_PP__1535}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][29]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][30]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][31]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][3]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][4]$_DFFE_PP__1541}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][56]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][57]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][58]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][59]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][60]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][61]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][62]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][63]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][7]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][8]$_DFFE_PP_}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][8]$_DFFE_PP__1553}]\
-           [get_cells {u_cmd_fifo.u_fifo.storage[7][9]$_DFFE_PP_}]]\
+    -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P__1235}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[10]$_DFF_P__1236}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[11]$_DFF_P__1237}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P__1238}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P__1310}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P__1411}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P__1459}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[9]$_DFF_P_}]]\
     -to [get_clocks {clk_mem}]
 set_false_path -hold\
     -from [list [get_ports {mc_cmd_ready}]\
