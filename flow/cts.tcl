@@ -69,8 +69,11 @@ puts "copies of gates with more than five flops or a wide span: [clone_gates $bl
 detailed_placement
 
 # The copies share their gate's enable and test enable, so those nets are
-# buffered again for the fanout limit.
-repair_design
+# buffered again. Every mode holds scan_en by case analysis, which hides the
+# test-enable nets from the repair, so it is released while the repair runs.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # CLOCK TREES

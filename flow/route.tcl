@@ -91,14 +91,16 @@ report_slack "After global route (global-route parasitics)" $timing_file
 # The global-route estimate tracks extraction, so setup and hold are repaired
 # on it, and cells on paths with slack to spare are downsized to save power.
 # Downsizing left port buffers and a delay cell over the capacitance and slew
-# limits, so slew and capacitance are repaired once more after it. Each repair
+# limits, so slew and capacitance are repaired once more after it, with the
+# margins of placement, since global routing reads long nets' capacitance
+# 12% under extraction. Each repair
 # is legalized and rerouted incrementally.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 repair_timing -recover_power 100 -setup_margin 0.3
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
 estimate_parasitics -global_routing
