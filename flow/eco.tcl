@@ -32,6 +32,11 @@ global_route -start_incremental
 # SETUP
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
+# CAPACITANCE
+# A few buffers that the power recovery downsized drive long nets over the
+# 300 fF limit once extracted, which global routing's estimate did not show.
+repair_design -cap_margin 10 -slew_margin 10
+
 # SHIFT HOLD
 # The shift-mode session before this one lists the hold endpoints within its
 # margin, and each gets a delay cell in front of it.
