@@ -29,13 +29,14 @@ report_clock_slack [file join $eco_reports before.txt]
 remove_fillers
 global_route -start_incremental
 
-# SETUP
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-
 # CAPACITANCE
 # A few buffers that the power recovery downsized drive long nets over the
 # 300 fF limit once extracted, which global routing's estimate did not show.
+# They are mended first, while every net still has its global route.
 repair_design -cap_margin 10 -slew_margin 10
+
+# SETUP
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # SHIFT HOLD
 # The shift-mode session before this one lists the hold endpoints within its
