@@ -14,22 +14,20 @@ set_clock_uncertainty -hold 0.050000 clk_mem
 set_propagated_clock [get_clocks {clk_mem}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5247}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
@@ -39,18 +37,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP__5256}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5258}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
@@ -60,6 +62,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -71,24 +74,25 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP__5286}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP__5296}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP__5302}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
@@ -102,10 +106,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5315}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
@@ -115,26 +121,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP__3045}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
@@ -142,13 +150,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP__3052}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP__3055}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
@@ -169,33 +180,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP__3084}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP__3088}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP__3098}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
@@ -215,17 +224,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP__3124}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][5]$_DFFE_PP_}]\
@@ -234,6 +239,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP__3132}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -241,28 +247,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP__3143}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP__3147}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP__3154}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
@@ -271,8 +277,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
@@ -295,53 +301,49 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
@@ -351,10 +353,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -366,19 +366,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P__1295}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
@@ -389,21 +388,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P__1315}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P__1321}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P__1326}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
@@ -412,7 +412,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -420,19 +419,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P__1343}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P__1350}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
@@ -445,16 +445,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
@@ -472,16 +469,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P__1390}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P__1398}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
@@ -489,8 +486,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P__1405}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P__1407}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
@@ -502,41 +501,41 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P__1433}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
@@ -544,9 +543,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
@@ -559,13 +556,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P__1465}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
@@ -573,28 +571,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P__1480}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P__1481}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
@@ -606,9 +604,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
@@ -619,6 +617,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P__1518}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
@@ -627,16 +626,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
@@ -644,7 +642,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P__1541}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
@@ -1049,6 +1049,7 @@ set_max_delay -ignore_clock_latency\
            [get_ports {sbo_sof}]] 10.000000
 set_false_path -hold\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
@@ -1058,26 +1059,28 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP__3045}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
@@ -1085,13 +1088,16 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP__3052}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP__3055}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
@@ -1112,33 +1118,31 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP__3084}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP__3088}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP__3098}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
@@ -1158,17 +1162,13 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP__3124}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][5]$_DFFE_PP_}]\
@@ -1177,6 +1177,7 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP__3132}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -1184,28 +1185,28 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP__3143}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP__3147}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP__3154}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
@@ -1214,26 +1215,24 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5247}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
@@ -1243,18 +1242,22 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP__5256}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5258}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
@@ -1264,6 +1267,7 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -1275,24 +1279,25 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP__5286}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP__5296}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP__5302}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
@@ -1306,7 +1311,8 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5315}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
     -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
@@ -1328,53 +1334,49 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
@@ -1384,10 +1386,8 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1399,19 +1399,18 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P__1295}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
@@ -1422,21 +1421,22 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P__1315}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P__1321}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P__1326}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
@@ -1445,7 +1445,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1453,19 +1452,20 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P__1343}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P__1350}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
@@ -1478,16 +1478,13 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
@@ -1505,16 +1502,16 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P__1390}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P__1398}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
@@ -1522,8 +1519,10 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P__1405}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P__1407}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
@@ -1535,41 +1534,41 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P__1433}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
@@ -1577,9 +1576,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
@@ -1592,13 +1589,14 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P__1465}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
@@ -1606,28 +1604,28 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P__1480}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P__1481}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
@@ -1639,9 +1637,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
@@ -1652,6 +1650,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P__1518}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
@@ -1660,16 +1659,15 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
@@ -1677,7 +1675,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P__1541}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\

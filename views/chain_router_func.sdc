@@ -12,692 +12,690 @@ create_clock -name clk_mem -period 11.111000 [get_ports {clk_mem}]
 set_clock_uncertainty -setup 0.334000 clk_mem
 set_clock_uncertainty -hold 0.050000 clk_mem
 set_propagated_clock [get_clocks {clk_mem}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[0]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[10]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[11]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[12]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[13]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[14]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[15]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[16]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[17]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[18]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[19]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[1]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[20]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[21]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[22]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[23]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[24]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[25]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[26]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[27]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[28]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[29]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[2]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[30]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[31]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[32]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[33]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[34]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[35]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[3]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[4]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[5]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[6]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[7]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[8]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[9]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_sof}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbi_sof}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[10]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[11]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[12]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[13]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[14]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[15]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[16]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[17]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[18]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[19]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[20]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[21]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[22]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[23]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[3]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[4]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[5]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[6]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[7]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[8]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[9]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_sof}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbi_sof}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[104]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[0]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[10]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[11]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[12]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[13]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[14]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[15]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[16]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[17]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[18]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[19]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[1]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[20]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[21]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[22]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[23]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[24]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[25]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[26]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[27]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[28]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[29]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[2]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[30]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[31]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[32]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[33]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[34]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[35]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[3]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[4]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[5]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[6]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[7]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[8]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[9]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_sof}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {nbo_sof}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[0]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[10]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[11]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[12]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[13]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[14]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[15]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[16]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[17]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[18]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[19]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[1]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[20]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[21]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[22]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[23]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[2]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[3]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[4]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[5]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[6]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[7]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[8]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[9]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_sof}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[22]$_DFF_P_/CLK}] [get_ports {sbo_sof}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[0]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[10]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[11]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[12]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[13]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[14]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[15]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[16]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[17]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[18]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[19]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[1]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[20]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[21]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[22]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[23]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[24]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[25]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[26]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[27]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[28]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[29]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[2]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[30]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[31]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[32]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[33]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[34]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[35]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[3]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[4]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[5]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[6]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[7]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[8]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[9]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_sof}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbi_sof}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[10]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[11]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[12]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[13]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[14]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[15]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[16]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[17]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[18]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[19]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[20]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[21]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[22]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[23]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[3]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[4]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[5]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[6]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[7]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[8]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[9]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_sof}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbi_sof}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[85]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[0]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[10]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[11]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[12]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[13]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[14]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[15]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[16]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[17]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[18]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[19]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[1]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[20]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[21]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[22]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[23]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[24]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[25]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[26]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[27]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[28]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[29]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[2]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[30]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[31]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[32]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[33]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[34]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[35]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[3]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[4]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[5]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[6]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[7]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[8]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[9]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_sof}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {nbo_sof}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[0]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[10]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[11]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[12]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[13]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[14]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[15]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[16]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[17]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[18]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[19]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[1]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[20]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[21]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[22]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[23]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[2]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[3]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[4]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[5]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[6]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[7]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[8]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[9]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_sof}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_slot[141]$_DFF_P_/CLK}] [get_ports {sbo_sof}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5247}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
@@ -707,18 +705,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP__5256}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5258}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
@@ -728,6 +730,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -739,24 +742,25 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP__5286}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP__5296}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP__5302}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
@@ -770,10 +774,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5315}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
@@ -783,26 +789,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP__3045}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
@@ -810,13 +818,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP__3052}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP__3055}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
@@ -837,33 +848,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP__3084}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP__3088}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP__3098}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
@@ -883,17 +892,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP__3124}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][5]$_DFFE_PP_}]\
@@ -902,6 +907,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP__3132}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -909,28 +915,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP__3143}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP__3147}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP__3154}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
@@ -939,8 +945,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 10.000000
 set_max_delay -ignore_clock_latency\
@@ -963,53 +969,49 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
@@ -1019,10 +1021,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1034,19 +1034,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P__1295}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
@@ -1057,21 +1056,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P__1315}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P__1321}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P__1326}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
@@ -1080,7 +1080,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1088,19 +1087,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P__1343}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P__1350}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
@@ -1113,16 +1113,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
@@ -1140,16 +1137,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P__1390}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P__1398}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
@@ -1157,8 +1154,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P__1405}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P__1407}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
@@ -1170,41 +1169,41 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P__1433}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
@@ -1212,9 +1211,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
@@ -1227,13 +1224,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P__1465}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
@@ -1241,28 +1239,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P__1480}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P__1481}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
@@ -1274,9 +1272,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
@@ -1287,6 +1285,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P__1518}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
@@ -1295,16 +1294,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
@@ -1312,7 +1310,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P__1541}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
@@ -1382,6 +1382,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_write_buffer.u_free_fifo.g_wr_gray_sync[4].u_sync.stage1$_DFF_PN0_/D}]] 5.000000
 set_false_path -hold\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
@@ -1391,26 +1392,28 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP__3028}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP__3032}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP__3036}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP__3039}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP__3045}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
@@ -1418,13 +1421,16 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP__3052}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP__3055}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP__3056}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
@@ -1445,33 +1451,31 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP__3084}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP__3087}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP__3088}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP__3092}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP__3097}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP__3098}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
@@ -1491,17 +1495,13 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP__3117}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP__3118}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP__3120}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][2]$_DFFE_PP__3124}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][5]$_DFFE_PP_}]\
@@ -1510,6 +1510,7 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP__3132}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
@@ -1517,28 +1518,28 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP__3140}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP__3143}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP__3147}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][1]$_DFFE_PP__3150}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP__3154}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP__3156}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
@@ -1547,26 +1548,24 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP__5238}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5247}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
@@ -1576,18 +1575,22 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP__5256}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5258}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP__5259}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP__5263}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5266}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
@@ -1597,6 +1600,7 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -1608,24 +1612,25 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP__5286}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP__5296}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][1]$_DFFE_PP__5297}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP__5302}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][4]$_DFFE_PP_}]\
@@ -1639,7 +1644,8 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5315}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
     -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
@@ -1661,53 +1667,49 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P__1257}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
@@ -1717,10 +1719,8 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P__1282}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1732,19 +1732,18 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P__1295}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
@@ -1755,21 +1754,22 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P__1315}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[15]$_DFF_P__1321}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[1]$_DFF_P__1326}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P__1328}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
@@ -1778,7 +1778,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1786,19 +1785,20 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[57]$_DFF_P__1343}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[58]$_DFF_P__1344}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P__1350}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P__1352}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
@@ -1811,16 +1811,13 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P__1366}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P__1373}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
@@ -1838,16 +1835,16 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P__1390}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P__1398}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
@@ -1855,8 +1852,10 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P__1405}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P__1407}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
@@ -1868,41 +1867,41 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P__1425}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P__1433}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P__1446}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
@@ -1910,9 +1909,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
@@ -1925,13 +1922,14 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P__1465}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P__1471}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
@@ -1939,28 +1937,28 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P__1480}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P__1481}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P__1485}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P__1487}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
@@ -1972,9 +1970,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P__1508}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
@@ -1985,6 +1983,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[12]$_DFF_P__1518}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[15]$_DFF_P_}]\
@@ -1993,16 +1992,15 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P__1529}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[27]$_DFF_P__1534}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
@@ -2010,7 +2008,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P__1541}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
