@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the signed-off ECO database of release 1.0, commit 13711ee, which run full-9 built from an empty build folder in a clean checkout and signed off with the release bars. The layout is the one first signed off by run full-5 at commit a3b286a, and runs full-6 to full-9 repeated its figures. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the ECO database of run g16, the layout of the release 1.1 candidate (flow at commit 9129788, with the functional clock gates), which a release run from a clean checkout has yet to sign off. The views of release 1.0 are those at tag ``v1.0``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Every view describes the signed-off ECO database of release 1.0, commit 13711ee,
      - the ECO database's signal pins by edge
      -
 
-The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of full-6 and are byte-identical to the LEF and Liberty of full-5, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). The release run full-9, from an empty build folder and sign-off's extraction included, wrote all eight files again byte for byte. After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g16, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 
@@ -69,73 +69,73 @@ The views check reads each written SDC in an OpenROAD session of its own with th
      - hold, own SDC (ns)
      - hold, view (ns)
    * - func
+     - asynchronous
+     - 3.666439
+     - 3.666439
+     - 1.244361
+     - 1.244361
+   * - func
      - clk_frm
-     - 0.682793
-     - 0.682793
-     - 0.229168
-     - 0.229168
+     - 0.519704
+     - 0.519704
+     - 0.164319
+     - 0.164319
    * - func
      - clk_mem
-     - 1.047919
-     - 1.047919
-     - 0.163205
-     - 0.163205
+     - 0.957612
+     - 0.957612
+     - 0.173336
+     - 0.173336
    * - func
      - path delay
-     - 2.398049
-     - 2.398049
+     - 2.588518
+     - 2.588518
      -
      -
-   * - func
-     - asynchronous
-     - 4.788786
-     - 4.788786
-     - 1.267573
-     - 1.267573
+   * - shift
+     - clk_frm
+     - 7.117557
+     - 7.117557
+     - 0.256484
+     - 0.256484
+   * - shift
+     - clk_mem
+     - 8.189418
+     - 8.189418
+     - 0.249518
+     - 0.249518
    * - shift
      - clk_scan
-     - 21.199339
-     - 21.199339
-     - 0.163171
-     - 0.163171
-   * - shift
-     - clk_frm
-     - 7.120583
-     - 7.120583
-     - 0.254999
-     - 0.254999
-   * - shift
-     - clk_mem
-     - 7.978250
-     - 7.978250
-     - 0.258746
-     - 0.258746
+     - 19.203806
+     - 19.203806
+     - 0.164293
+     - 0.164293
    * - shift
      - path delay
-     - 4.962946
-     - 4.962946
+     - 3.264207
+     - 3.264207
      -
      -
    * - capture
      - clk_frm
-     - 0.682793
-     - 0.682793
-     - 0.241263
-     - 0.241263
+     - 0.519704
+     - 0.519704
+     - 0.164319
+     - 0.164319
    * - capture
      - clk_mem
-     - 2.745688
-     - 2.745688
-     - 0.163205
-     - 0.163205
+     - 1.278703
+     - 1.278703
+     - 0.173336
+     - 0.173336
    * - capture
      - path delay
-     - 2.398049
-     - 2.398049
+     - 2.588518
+     - 2.588518
      -
      -
 
-The figures are from ``make views`` on the ECO database of full-6, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal sign-off's slow-corner figures of full-5.
+The figures are from ``make views`` on the ECO database of g16, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal the flow's own sign-off SDC at the slow corner.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -198,48 +198,48 @@ Clocks
 
 ``clk_frm`` (100 MHz) and ``clk_mem`` (90 MHz) are asynchronous to each other. Each enters a clock controller in the north pin gap, and the block's trees are rooted at the controllers' outputs. ``clk_scan`` (25 MHz) reaches both trees in shift mode only.
 
-The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database in runs full-5 and full-6, which read the same values. In shift mode the insertion is counted from ``clk_scan``.
+The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run g16 (release 1.1 candidate). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - tree
-     - registers
+     - registers (behind a gate)
      - earliest register (ns)
      - latest register (ns)
      - skew (ns)
      - SRAM clock pins (ns)
    * - func, capture
      - clk_frm
-     - 4,392
-     - 1.968
-     - 2.389
-     - 0.210
-     - 1.155 to 1.350
+     - 4,392 (3,345)
+     - 1.739
+     - 2.391
+     - 0.466
+     - 1.828 to 2.100
    * - func, capture
      - clk_mem
-     - 1,323
-     - 1.785
-     - 2.203
-     - 0.224
-     - 1.210 to 1.380
+     - 1,323 (773)
+     - 1.671
+     - 2.309
+     - 0.460
+     - 1.624 to 2.043
    * - shift
      - clk_frm
-     - 4,392
-     - 1.892
-     - 2.310
-     - 0.210
-     - 1.079 to 1.271
+     - 4,392 (3,345)
+     - 1.667
+     - 2.317
+     - 0.466
+     - 1.756 to 2.027
    * - shift
      - clk_mem
-     - 1,323
-     - 1.691
-     - 2.101
-     - 0.224
-     - 1.117 to 1.278
+     - 1,323 (773)
+     - 1.584
+     - 2.220
+     - 0.460
+     - 1.538 to 1.953
 
-At the typical and fast corners the latest register, without derate, is given by the timing models' ``max_clock_tree_path``: 1.45 and 1.00 ns for clk_frm, 1.34 and 0.93 ns for clk_mem (rise).
+At the typical and fast corners the latest register, without derate, is given by the timing models' ``max_clock_tree_path``.
 
 Resets
 ------
@@ -274,7 +274,7 @@ Scan
 
 There are 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 in clk_frm and 6 and 7 in clk_mem. Their flop order is written by the scan stage into ``build/chain_router/reports/scan_order.txt``.
 
-From release 1.1 most register groups are clocked through functional clock gates (``sg13g2_slgcp_1``, a latch on the rising edge with the test enable ahead of it). The RTL has 285 of them, and the layout 1.3 to 1.8 thousand cells, because the flow gives every gate cell only a few flops and copies a gate for each cluster of its group. Every functional gate has ``scan_en`` on SCE, so in shift mode every gate is open and each chain shifts through gated and ungated flops alike. In capture mode each gate follows its functional enable: a gated flop captures only if the shifted-in state opens its gate, which the pattern generator must model as a latch-based gate with SCE at 0. The SCE pins are held to the settling windows of ``scan_en`` that the specification derives (Settling of scan_en). The controllers' own gates keep SCE tied low.
+From release 1.1 most register groups are clocked through functional clock gates (``sg13g2_slgcp_1``, a latch on the rising edge with the test enable ahead of it). The RTL has 285 of them, and the layout 1,836 cells, because the flow gives every gate cell only a few flops and copies a gate for each cluster of its group. Every functional gate has ``scan_en`` on SCE, so in shift mode every gate is open and each chain shifts through gated and ungated flops alike. In capture mode each gate follows its functional enable: a gated flop captures only if the shifted-in state opens its gate, which the pattern generator must model as a latch-based gate with SCE at 0. The SCE pins are held to the settling windows of ``scan_en`` that the specification derives (Settling of scan_en). The controllers' own gates keep SCE tied low.
 
 Power
 -----
