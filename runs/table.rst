@@ -259,3 +259,36 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 router markers
      - 34,349 placed
      - 667,376 um2 cell area
+   * - g11
+     - 50ab6ef
+     - 48
+     - estimates that track extraction, repair at global route, gate copies of six flops within 60 um; ECO and a whole sign-off (--record): 26 passed, failed crossings (a merged Gray bit), electrical (gate SCE slew 5.2 ns, a port buffer at 360 fF), clocks (151 ps at one gate), rebuilt, faults (a stale patch)
+     - +0.229 / +1.07 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 DRC, LVS clean
+     - 25,558 synthesized
+     - 675,970 um2 cell area; die 2299.68 x 1542.24 um
+   * - g14
+     - e6b623f
+     - 48
+     - outline of 1.0 held; copies of five flops within 60 um; gate enables repaired with scan_en released; to ECO and a partial sign-off (--record): electrical failed on five buffers over 300 fF
+     - -0.37 / +0.85 routed before the ECO, +0.519 after (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - 0
+     - 0 router markers
+     - 25,558 synthesized, 35,598 placed
+     - 685,821 um2 cell area
+   * - g16
+     - 9129788
+     - 48
+     - g14 with slew and capacitance mended in the ECO; views, and ``make signoff --record`` on the build (runs/signoff-6.rst)
+     - +0.520 / +0.85 (flow, after the ECO)
+     - 0
+     - see the record
+     - 0
+     - see the record
+     - 25,558 synthesized
+     - 685,745 um2 cell area at routing
