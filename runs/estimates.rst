@@ -69,3 +69,23 @@ Failed and not checked
 - With physical layer capacitance (extracted values, not divided by 1.12) the global route tracked the nets of the 200 worst extracted paths of each clock more closely (0.95 and 1.08 of their extracted capacitance, against 0.85 and 0.96), but read the worst slack 0.33 and 0.26 ns below sign-off's.
 - The tree stage's setup estimate turned from 0.21 ns pessimistic to 0.28 ns optimistic on clk_frm. In 1.0 the tree stage repaired no setup path either way, since its worst slack was above the 0.05 ns margin.
 - Run est-2 built the design from the power grid with these settings (3 threads). Its clock report after the tree read exactly the figures of the release's tree re-timed (2.344 / 2.230 ns in func mode, 2.291 / 2.137 ns in shift). Global route read +0.83 / +0.97 ns. The tree stage's hold repair, now on the measured estimate, left 62 fewer cells (39,568 instances against 39,630), and its fast-corner hold after repair read +0.04 ns on both clocks against the release's +0.04 and +0.05 ns. Est-2 was stopped during the antenna rounds of detailed routing, so its routed slack, hold and insertion were not measured, and the fewer hold cells are not yet judged by extraction or sign-off.
+
+On the gated design
+-------------------
+
+The settings above were kept for release 1.1, whose flow also repairs at global route and recovers power there. Run g16 (commit 9129788, gate copies of five flops, outline of 1.0), slow corner, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (clk_frm / clk_mem)
+     - estimate
+     - routed
+   * - insertion, tree stage against the ECO database (ns)
+     - 2.294 / 2.248
+     - 2.391 / 2.309
+   * - worst setup slack, global route after its repair against the routed database before the ECO (ns)
+     - +0.78 / +0.80
+     - -0.37 / +0.85
+
+The tree stage holds within 0.1 ns. Global route does not on clk_frm. It read +1.36 ns before its repair, and the power recovery then downsized cells on paths that it read with more than 0.3 ns to spare; extraction gave 28 of them -0.37 ns, which the ECO brought to +0.52 ns by resizing. The same miss showed on g11 (+0.91 at global route, +0.23 routed) and not on g12 (+1.12 against +1.04 on clk_mem, +0.89 against +0.53 on clk_frm). We did not make a fourth attempt: the three of the section above found the cause in the long Metal5 nets of the tracker and its neighbours, and the recovery spends the slack that the estimate overstates there. A larger recovery margin on clk_frm, or recovery only on clk_mem, is the next thing to try.
