@@ -640,12 +640,12 @@ Left ungated:
 Enable budget
 ~~~~~~~~~~~~~
 
-The gate's latch closes at the rising edge of its CLK pin, which leads the gate's flops by the gate's own delay, since every gate drives its flops directly. At the slow corner that delay is 0.15 to 0.45 ns with six flops within 60 um, and GATE needs 0.1 to 0.3 ns of setup against 0.43 ns at a scan flop's D. With the 3% uncertainty an enable of clk_frm has 10 - 0.30 - 0.45 - 0.30 = 8.95 ns from its launching edge, against 9.27 ns for a D input, and one of clk_mem 11.111 - 0.334 - 0.45 - 0.30 = 10.03 ns. Both lose 5% of data and clock delay to the sign-off derates as any path does. No enable takes in the tag-table compare, and the deepest ones are the ``cmd_fifo`` pop and the pending bits (clk_mem, about six levels) and the mem_port entries, which take ``mc_wd_ready`` from its port with the 5.5 ns input budget, leaving 11.111 - 5.5 - 0.334 - 0.45 - 0.30 = 4.53 ns.
+The gate's latch closes at the rising edge of its CLK pin, which leads the gate's flops by the gate's own delay, since every gate drives its flops directly. At the slow corner that delay is 0.15 to 0.45 ns with five flops within 60 um, and GATE needs 0.1 to 0.3 ns of setup against 0.43 ns at a scan flop's D. With the 3% uncertainty an enable of clk_frm has 10 - 0.30 - 0.45 - 0.30 = 8.95 ns from its launching edge, against 9.27 ns for a D input, and one of clk_mem 11.111 - 0.334 - 0.45 - 0.30 = 10.03 ns. Both lose 5% of data and clock delay to the sign-off derates as any path does. No enable takes in the tag-table compare, and the deepest ones are the ``cmd_fifo`` pop and the pending bits (clk_mem, about six levels) and the mem_port entries, which take ``mc_wd_ready`` from its port with the 5.5 ns input budget, leaving 11.111 - 5.5 - 0.334 - 0.45 - 0.30 = 4.53 ns.
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gate has drive strength 1 and the kit limits fanout to 8. A gate with leaf buffers behind it makes two stages where an ungated flop has one, and in a first build that way gated flops came up to 1.97 ns apart from ungated ones at the tree stage. We therefore give each gate cell at most six flops within 60 um of wire span (width plus height), and a larger or wider group gets a copy of its gate, on the same enable and test enable, at the centre of each cluster. Eight flops within 80 um met every timing limit but gave 207 ps of clock slew at the typical corner on 608 flops, against 150 ps. The 285 gates of the RTL become 1,693 gate cells, which add about 52,000 um2 of cell area. The copies exist only in the layout: the bench, the four-state check and the gate activity see the 285 gates of the RTL, while sign-off's equivalence and RTL proofs, the scan shift simulation, the ``scan_en`` settling check, the clock report and ``make gate-cones`` see every gate cell.
+The gate has drive strength 1 and the kit limits fanout to 8. A gate with leaf buffers behind it makes two stages where an ungated flop has one, and in a first build that way gated flops came up to 1.97 ns apart from ungated ones at the tree stage. We therefore give each gate cell at most five flops within 60 um of wire span (width plus height), and a larger or wider group gets a copy of its gate, on the same enable and test enable, at the centre of each cluster. Eight flops within 80 um met every timing limit but gave 207 ps of clock slew at the typical corner on 608 flops, and six gave 151 ps at one gate, against 150 ps. The 285 gates of the RTL become 1,836 gate cells, which add about 56,000 um2 of cell area. The copies exist only in the layout: the bench, the four-state check and the gate activity see the 285 gates of the RTL, while sign-off's equivalence and RTL proofs, the scan shift simulation, the ``scan_en`` settling check, the clock report and ``make gate-cones`` see every gate cell.
 
 The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and the ungated flops on another, and balances the two at the root. A gate pin then arrives with the ungated flops' leaf buffers, and its flops come one gate delay (0.15 to 0.3 ns) after the ungated flops. Insertion from the port at the slow corner, with the 5% late derate, adds up as follows in func and capture mode. Shift mode takes clk_scan through the same mux and reads about 0.06 ns less.
 
@@ -661,7 +661,7 @@ The tree builder puts the gates' and SRAMs' clock pins on a tree of its own and 
    * - root buffer and tree levels down to the leaf buffer or gate
      - 0.95 to 1.2 ns
      - 0.95 to 1.2 ns
-   * - leaf buffer with up to 8 flops, or gate with up to 6 flops within 60 um
+   * - leaf buffer with up to 8 flops, or gate with up to 5 flops within 60 um
      - 0.2 to 0.3 ns
      - 0.2 to 0.45 ns
    * - insertion

@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run g16: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.1 (clock gating) is not cut yet.** Its candidate is main at commit {CAND} (RTL at ffabf33, flow at b9d3a5e and later only documents and views). Run g16 rebuilt the candidate's layout and ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on it, which ended `{G16_VERDICT}` ({G16_DETAIL}); its record is runs/signoff-6.rst. The release run itself, `make signoff SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, takes about two hours here and did not fit in the session after the last flow fix, so the tag `v1.1` is not set. The figures below are from g16, whose build began from placement of an earlier run of the same placement inputs; its views are the committed ones.
+**Release 1.1 (clock gating) is not cut yet.** Its candidate is main at commit f12735f (RTL at ffabf33, flow at 9129788; later commits change only documents, records and the committed views). Run g16 rebuilt the candidate's layout and ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on it, which ended `SIGNOFF FAIL chain_router (not signed off): 30 passed; failed: electrical` (two buffers that the ECO inserted drive 377 fF and 306 fF once extracted, against 300 fF; every other check passed, DRC and LVS clean, faults 10 of 10, goals 6 of 6, views rebuilt 8 of 8, and every project check of `make signoff-checks` passed); its record is runs/signoff-6.rst. The release run itself, `make signoff SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, takes about two hours here and did not fit in the session after the last flow fix, so the tag `v1.1` is not set. The figures below are from g16, whose build began from placement of an earlier run of the same placement inputs; its views are the committed ones.
 
 Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). It stays buildable from its tag with the same `make signoff`.
 
@@ -18,27 +18,27 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 
 | target | limit | 1.1 (g16) | 1.0 (full-9) |
 |---|---|---|---|
-| power on the workload, typical corner | <= 35 mW (goal) | {POWER} mW: clock {PCLK}, sequential {PSEQ}, combinational {PCOMB}, SRAMs {PMAC} | 51.7 mW: clock 22.6, sequential 24.7, combinational 2.6, SRAMs 1.8 |
-| cell area | <= 699,526 um2 (goal) | {CELL_AREA} um2 | 699,526 um2 |
+| power on the workload, typical corner | <= 35 mW (goal) | 32.6 mW: clock 18.6, sequential 9.9, combinational 2.3, SRAMs 1.8 | 51.7 mW: clock 22.6, sequential 24.7, combinational 2.6, SRAMs 1.8 |
+| cell area | <= 699,526 um2 (goal) | 685,947 um2 | 699,526 um2 |
 | die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um), the outline of 1.0 | 3,634,334 um2 |
 | read throughput | >= 3.2 Gb/s | 3.2 Gb/s | 3.2 Gb/s |
 | south / north pass-through latency | <= 3 / 4 cycles | 3 / 4 | 3 / 4 |
 | synthesized cells | at most 1.5 x 62,000 | 25,558 | 31,303 |
 | gated flops | | 4,118 of 5,727 behind 285 gates, 1,836 gate cells in the layout | none |
-| setup, every mode and corner | >= 0 | {SETUP} ns | +0.683 ns (tracker tag table) |
-| hold, every mode and corner | >= 0 | {HOLD} ns | +0.020 ns (shift, fast) |
+| setup, every mode and corner | >= 0 | +0.520 ns (func and capture, slow corner, clk_frm); the worst clk_mem paths are `mem_port` gating checks from `mc_wd_ready` | +0.683 ns (tracker tag table) |
+| hold, every mode and corner | >= 0 | +0.022 ns | +0.020 ns (shift, fast) |
 | skew per domain, every mode | <= 0.6 ns | 0.466 / 0.460 ns clk_frm / clk_mem | 0.210 / 0.224 ns |
 | insertion from the port | <= 2.7 ns | 2.391 / 2.309 ns clk_frm / clk_mem (func and capture; shift 2.317 / 2.220) | 2.389 / 2.203 ns |
 | gated / ungated flops, clk_frm (func) | | 1.931 to 2.391 / 1.739 to 2.144 ns | |
 | tree-stage insertion against routed | within 0.1 ns | 2.294 / 2.248 against 2.391 / 2.309 ns | 2.724 / 2.704 against 2.389 / 2.203 ns |
 | global-route setup slack against routed | within 0.2 ns per clock | +0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it) | -0.18 against +0.683 ns (clk_frm) |
-| clock slew at register pins, typical corner | <= 150 ps | {CLK_SLEW} ps | within |
+| clock slew at register pins, typical corner | <= 150 ps | 132 ps | within |
 | `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns from the port | 9.40 ns worst arrival (a clock gate's SCE, rise), 8.55 ns at scan flops; a one-cycle fall window fails | 4.97 ns |
-| static IR drop per rail | <= 1.5% | {IR} | 0.112% |
-| DRC, LVS, router markers, antennas | clean | {DECKS} | clean |
+| static IR drop per rail | <= 1.5% | 0.085% | 0.112% |
+| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical fails on 2 pins (capacitance, see Open) | clean |
 | mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | 30 of 30, 20 of 20 |
 | coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | 100% / 100% |
-| gate-level bench (`signoff` gatesim) | every run, both netlists | {GATESIM} | 24 of 24 |
+| gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 |
 | clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.927 ns (clk_frm leaf, slow); both planted faults fail | pass, shortest 4.899 ns |
 | no unknown control output or gate pin after reset | none | pass, 287 gates probed | pass |
 | scan shift through every chain | every chain | 8 chains, 5,715 flops, 1,720 shifts, through 1,836 gate cells; the swapped, tied and closed-gate netlists fail | 8 chains, 5,715 flops |
@@ -51,7 +51,7 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 105 minutes on 8 threads in the release run of 1.0 (full-9), and runs outside CI; the sign-off part alone took {G16_MIN} minutes in g16. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 105 minutes on 8 threads in the release run of 1.0 (full-9), and runs outside CI; the sign-off part alone took 65 minutes in g16. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. `make views-bad` runs the views checks on three planted faults and passes only if each is reported.
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners, and `ctl-gls-bad` on two planted faults. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail.
@@ -79,7 +79,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Closed
 
-- Release 1.1, clock gating: 285 functional clock gates on `sg13g2_slgcp_1` clock 4,118 of the 5,727 flops, grouped by the event that loads them, each with `scan_en` on SCE; the controllers' own gates keep SCE tied low. The specification (Clock gating) lists each group with its flops, enable and workload share, the groups left ungated and why, the enable budget at the slow corner, and insertion and skew of gated and ungated flops. Power on the workload fell from 51.7 to {POWER} mW at the typical corner, cell area from 699,526 to {CELL_AREA} um2, with the function, ports, outline, macro rows, modes and every limit of 1.0 kept (g16).
+- Release 1.1, clock gating: 285 functional clock gates on `sg13g2_slgcp_1` clock 4,118 of the 5,727 flops, grouped by the event that loads them, each with `scan_en` on SCE; the controllers' own gates keep SCE tied low. The specification (Clock gating) lists each group with its flops, enable and workload share, the groups left ungated and why, the enable budget at the slow corner, and insertion and skew of gated and ungated flops. Power on the workload fell from 51.7 to 32.6 mW at the typical corner, cell area from 699,526 to 685,947 um2, with the function, ports, outline, macro rows, modes and every limit of 1.0 kept (g16).
 - The clock trees are built through the gates. Each gate drives at most five flops within 60 um, and the flow copies a gate for each cluster of a larger group, so that a gate stands where a leaf buffer stands; the tree builder balances the gates' tree against the registers' tree (runs/gating.rst). The clock report gives insertion and skew at gated and ungated flops, gate pins and SRAM pins per domain in every mode, after the tree and on the routed database.
 - The review of the plan's gating section (G1 to G5) and an independent reading of the changed specification (N1 to N11) are in the review table, each row with its test or run; what stays open is listed below.
 - The locked testbench passes unchanged on the gated RTL and on both netlists; mutants and coverage hold their bars on it. New checks of the gating are the project's own: the four-state check probes every gate, `gate-activity` measures each enable's share of the workload, `gate-cones` shows that no enable starts at the tracker's compare, the scan shift simulation and the `scan_en` settling check cover every gate's SCE, and `power-groups` gives power by group; each has a planted fault or negative target.
@@ -88,13 +88,15 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
+- Sign-off's electrical check fails on two pins in g16: the ECO's repair of slew and capacitance inserted buffers (`fanout19596`, `wire19586`) that drive 376.8 fF and 305.5 fF at the slow corner once extracted, against 300 fF (the first also 338.8 fF at typical and 301 fF at fast). The repair sized them on wire-load estimates, since a net that it makes has no extracted parasitics. A try on placement estimates instead (g17) left four pins over, so it was not kept. The next step is a second ECO round on sign-off's extraction, or sizing the drivers of nets over 270 fF directly. This is the only check that keeps the candidate from a release run.
+- The release run of 1.1 (clean checkout, empty build folder, `--release`) and the tag `v1.1` are still to be done, and `runs/signoff.csv` was recorded by g16, not by a release run.
 - Global route's worst setup slack misses the routed figure by more than 0.2 ns on clk_frm (+0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it)). Three attempts measured the cause: the layer resistance of extraction (the change that made the difference), the layers' capacitance without the 12% global-route excess, and placement on the platform's estimate. The worst routed clk_frm paths run on long Metal5 nets that carry more capacitance than any estimate gives them (runs/estimates.rst), and the power recovery at global route spends slack that the estimate shows there.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
 - Review row N4: the gate-level controller bench probes the trees up to the gates only, not a gated flop.
 - The write side's gates open far more often in a write stream than on the read workload, and no write-stream power was run, so the power figure holds for reads (review row N6).
 - The `mem_port` skid and write-data gates take `mc_wd_ready` from its port, and their gating checks are the worst clk_mem paths (review row N2).
-- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power ({PCLK} mW), and smaller buffers were not tried.
+- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power (18.6 mW), and smaller buffers were not tried.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
 - The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
