@@ -287,8 +287,8 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - g14 with slew and capacitance mended in the ECO; views, and ``make signoff --record`` on the build (runs/signoff-6.rst)
      - +0.520 / +0.85 (flow, after the ECO)
      - 0
-     - see the record
+     - +0.022 (sign-off)
      - 0
-     - see the record
+     - 0 DRC, LVS clean; electrical: 2 pins over 300 fF
      - 25,558 synthesized
      - 685,745 um2 cell area at routing
