@@ -89,10 +89,12 @@ $(REPORTS)/eco/shift_hold_pins.txt: $(STAMPS)/eco_shift
 	@tail -1 $(LOGS)/11_eco_shift.log
 
 $(STAMPS)/eco: $(REPORTS)/eco/shift_hold_pins.txt FORCE
-	$(call fingerprint,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<)
+	$(call fingerprint,flow/eco.tcl flow/eco_size.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<)
 
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }
+	$(OPENROAD) flow/eco_size.tcl > $(LOGS)/11_eco_size.log 2>&1 || { tail -20 $(LOGS)/11_eco_size.log; exit 1; }
+	@grep "^capacitance\|^upsized" $(LOGS)/11_eco_size.log
 	@cat $(REPORTS)/eco/before.txt $(REPORTS)/eco/after.txt | grep -A4 "^group"
 
 $(BUILD)/eco/layout.png: $(BUILD)/eco/final.odb

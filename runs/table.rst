@@ -292,3 +292,47 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 DRC, LVS clean; electrical: 2 pins over 300 fF
      - 25,558 synthesized
      - 685,745 um2 cell area at routing
+   * - g17
+     - 9129788
+     - 48
+     - g16's ECO with slew and capacitance repaired on placement estimates in place of sign-off's extraction (not kept)
+     -
+     -
+     -
+     -
+     - 4 pins over 300 fF (flow's extraction)
+     -
+     -
+   * - g18
+     - 9129788 and a working copy of ``flow/eco.tcl``
+     - 48
+     - g16's ECO with repair_design run again on the ECO's own extraction of its routed result, up to three rounds (stopped in the second round, not kept)
+     -
+     -
+     -
+     -
+     - round 1: 2 pins over; round 2 read 8 pins over, since a second extraction in one session read 1.27 times the first (``adjust_rc`` keeps its last factor); with that reset, the new buffer that repair_design put on the same net was 370 fF once routed
+     -
+     -
+   * - g19
+     - 9129788 and a working copy of ``flow/eco.tcl``
+     - 48
+     - g16's ECO, then each driver over its limit on the ECO's own extraction swapped for the next larger size, in the same session; views and a partial sign-off with ``--record`` (not kept)
+     - +0.520 / +0.850 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - electrical passed (``fanout19596`` and ``wire19586`` to ``sg13g2_buf_2``); routing failed: 9,705 Min_Area markers on Metal2 to Metal4, since ``extract_parasitics`` had dropped the router's patches before the database was written
+     - 25,558 synthesized
+     - 685,950 um2 cell area (sign-off)
+   * - g20
+     - the commit that adds ``flow/eco_size.tcl``
+     - 48
+     - g16's ECO, then a sizing session of its own on the ECO's extraction: 2 drivers to ``sg13g2_buf_2``, the wires of the 2 cells that moved taken off and 4 nets routed again; views and a partial sign-off with ``--record``
+     - +0.520 / +0.850 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0 router markers; electrical passed, worst capacitance 299.3 fF at ``input16932/X`` (300 allowed); DRC and LVS not run
+     - 25,558 synthesized, 35,613 placed
+     - 685,950 um2 cell area (sign-off)

@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run g16: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.1 (clock gating) is not cut yet.** Its candidate is main at commit f12735f (RTL at ffabf33, flow at 9129788; later commits change only documents, records and the committed views). Run g16 rebuilt the candidate's layout and ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on it, which ended `SIGNOFF FAIL chain_router (not signed off): 30 passed; failed: electrical` (two buffers that the ECO inserted drive 377 fF and 306 fF once extracted, against 300 fF; every other check passed, DRC and LVS clean, faults 10 of 10, goals 6 of 6, views rebuilt 8 of 8, and every project check of `make signoff-checks` passed); its record is runs/signoff-6.rst. The release run itself, `make signoff SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, takes about two hours here and did not fit in the session after the last flow fix, so the tag `v1.1` is not set. The figures below are from g16, whose build began from placement of an earlier run of the same placement inputs; its views are the committed ones.
+**Release 1.1 (clock gating) is not cut yet.** Its candidate is the commit that adds the ECO's sizing session (`flow/eco_size.tcl`), with the RTL at ffabf33. Run g16 rebuilt the gated layout and ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on it, which failed only electrical: two buffers that the ECO inserted drove 377 fF and 306 fF once extracted, against 300 fF (runs/signoff-6.rst). Run g20 repeated g16's ECO on the same build with the sizing session after it, which swapped both drivers for `sg13g2_buf_2`, and a partial sign-off of the layout, timing, power and view checks with `--record` then passed every check that it ran, electrical included (worst 299.3 fF at the port buffer `input16932`). The views and `runs/signoff.csv` are g20's. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, is the next step, and the tag `v1.1` is not set. Unless a row says otherwise, the figures below are from g16, whose layout g20 changed in two cells and four nets.
 
 Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). It stays buildable from its tag with the same `make signoff`.
 
@@ -35,7 +35,7 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 | clock slew at register pins, typical corner | <= 150 ps | 132 ps | within |
 | `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns from the port | 9.40 ns worst arrival (a clock gate's SCE, rise), 8.55 ns at scan flops; a one-cycle fall window fails | 4.97 ns |
 | static IR drop per rail | <= 1.5% | 0.085% | 0.112% |
-| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical fails on 2 pins (capacitance, see Open) | clean |
+| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical passed in g20 (capacitance 299.3 fF worst, 300 allowed), failed in g16 on 2 pins | clean |
 | mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | 30 of 30, 20 of 20 |
 | coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | 100% / 100% |
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 |
@@ -70,7 +70,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`. It is locked and unchanged since release 1.0.
 - `tests/`: the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
-- `flow/`: Yosys and OpenROAD stage scripts, `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface.
+- `flow/`: Yosys and OpenROAD stage scripts, `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface.
 - `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check and the layout picture.
 - `signoff/`: the sign-off configuration with the goals of release 1.1, and the locked limits.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table (`design_review.rst`).
@@ -84,12 +84,13 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The review of the plan's gating section (G1 to G5) and an independent reading of the changed specification (N1 to N11) are in the review table, each row with its test or run; what stays open is listed below.
 - The locked testbench passes unchanged on the gated RTL and on both netlists; mutants and coverage hold their bars on it. New checks of the gating are the project's own: the four-state check probes every gate, `gate-activity` measures each enable's share of the workload, `gate-cones` shows that no enable starts at the tracker's compare, the scan shift simulation and the `scan_en` settling check cover every gate's SCE, and `power-groups` gives power by group; each has a planted fault or negative target.
 - Estimates: the tree stage's insertion now tracks the routed figure within 0.1 ns (2.294 / 2.248 against 2.391 / 2.309 ns), after the estimates took the extracted wire resistance, which the platform's values overstated (runs/estimates.rst). The flow repairs setup, hold, slew and capacitance at global route and recovers power on paths with slack.
+- The ECO's own nets: repair_design sizes the buffers that it inserts by their pins alone, since their nets have no extracted parasitics yet, and in g16 two of them drove 377 and 306 fF once extracted. A second ECO session (`flow/eco_size.tcl`) reads the ECO's own extraction, swaps each driver over its limit for the next larger cell of its family, takes the wires off every net of a swapped or moved cell, routes those nets again and checks a new extraction, which must show no pin over. It stops with an error when a pin over its limit has no larger cell (seen once on an SRAM output in a trial session). Two earlier tries are in the run table: repair_design run again on the extraction put another `sg13g2_buf_1` on the same long net (g18), and sizing in the ECO's own session lost the router's patches to the extraction (g19, 9,705 Min_Area markers).
 - Everything closed for release 1.0 still holds, except the items listed below.
 
 ## Open
 
-- Sign-off's electrical check fails on two pins in g16: the ECO's repair of slew and capacitance inserted buffers (`fanout19596`, `wire19586`) that drive 376.8 fF and 305.5 fF at the slow corner once extracted, against 300 fF (the first also 338.8 fF at typical and 301 fF at fast). The repair sized them on wire-load estimates, since a net that it makes has no extracted parasitics. A try on placement estimates instead (g17) left four pins over, so it was not kept. The next step is a second ECO round on sign-off's extraction, or sizing the drivers of nets over 270 fF directly. This is the only check that keeps the candidate from a release run.
-- The release run of 1.1 (clean checkout, empty build folder, `--release`) and the tag `v1.1` are still to be done, and `runs/signoff.csv` was recorded by g16, not by a release run.
+- The release run of 1.1 (clean checkout, empty build folder, `--release`) and the tag `v1.1` are still to be done, and `runs/signoff.csv` was recorded by the partial sign-off of g20, not by a release run.
+- The worst capacitance is 299.3 fF at the port buffer `input16932` against 300 fF. The sizing session works to the limit without a margin, and the flow's extraction read that net under the limit where sign-off's reads 0.7 fF below it.
 - Global route's worst setup slack misses the routed figure by more than 0.2 ns on clk_frm (+0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it)). Three attempts measured the cause: the layer resistance of extraction (the change that made the difference), the layers' capacitance without the 12% global-route excess, and placement on the platform's estimate. The worst routed clk_frm paths run on long Metal5 nets that carry more capacitance than any estimate gives them (runs/estimates.rst), and the power recovery at global route spends slack that the estimate shows there.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
