@@ -10,6 +10,7 @@ KIT_NOTE = "sorry: ifnone with an edge-sensitive path is not supported"
 ANNOTATION_ERROR = re.compile(r"SDF ERROR|SDF WARNING|VPI error|Could not|Error: ", re.I)
 SUMMARY = re.compile(r"^(clk_\w+ \w+): (\d+) clk_out edges, shortest high ([\d.]+) ns, shortest low ([\d.]+) ns")
 CAPTURE = re.compile(r"^\s*([\d.]+) ns  (clk_\w+ \w+) capture: 2 pulses ([\d.]+) ns apart")
+CLOSED = re.compile(r"^\s*([\d.]+) ns  (clk_\w+ gated) capture without enable: (\d+) pulses")
 LATENCY = re.compile(r"^(clk_\w+ \w+): latency from the clock port ([\d.]+) ns simulated, ([\d.]+) ns timed")
 
 failures = []
@@ -153,7 +154,7 @@ def main():
         return 1
 
     # One run for each offset of the scan_en fall, at most four at a time.
-    probes = ["clk_frm root", "clk_frm leaf", "clk_mem root", "clk_mem leaf"]
+    probes = ["clk_frm root", "clk_frm leaf", "clk_frm gated", "clk_mem root", "clk_mem leaf", "clk_mem gated"]
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         jobs = [pool.submit(simulate, arguments, binary, sdf, offset, f"sim_{index:02d}")
@@ -177,7 +178,7 @@ def main():
     # LOG EXCERPT
     first = results[0][4].splitlines()
     for line in first:
-        if LATENCY.match(line) or CAPTURE.match(line) or SUMMARY.match(line):
+        if LATENCY.match(line) or CAPTURE.match(line) or CLOSED.match(line) or SUMMARY.match(line):
             print(line.strip())
     print(f"{'probe':14s} {'high_ns':>8s} {'low_ns':>8s}  shortest phases over {len(results)} runs")
     for probe in probes:
@@ -191,7 +192,7 @@ def main():
         print(f"FAIL ctl-gls: {arguments.corner}: {len(failures)} problems")
         return 1
     print(f"PASS ctl-gls: {arguments.corner}, {len(results)} offsets of the scan_en fall, "
-          f"two pulses per capture at root and leaf, no short phase")
+          f"two pulses per capture at root, leaf and gated register, none behind a closed gate, no short phase")
     return 0
 
 

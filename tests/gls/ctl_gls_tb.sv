@@ -26,6 +26,7 @@ module ctl_gls_tb;
   logic  test_cap_mem;
   mode_t mode      = MODE_CHANGE;
   logic  armed     = 1'b0;
+  logic  enables_held = 1'b1;
   int    changes   = 0;
   int    errors    = 0;
 
@@ -100,6 +101,36 @@ module ctl_gls_tb;
   wire root_mem = dut.u_ctl_mem_u_mux_u_nand_out.Y;
   wire leaf_frm = `LEAF_FRM;
   wire leaf_mem = `LEAF_MEM;
+  wire gated_frm = `GATED_FRM;
+  wire gated_mem = `GATED_MEM;
+
+  // GATE ENABLES
+  // Both resets are held, so every functional enable is low and a probed gate
+  // would pass only the shift edges that SCE lets through. Its GATE pin is
+  // forced open instead, and released for one capture in which the gated
+  // probe must see no pulse.
+  initial begin
+    force `ENABLE_FRM = 1'b1;
+    force `ENABLE_MEM = 1'b1;
+  end
+
+  task automatic release_enables;
+    release `ENABLE_FRM;
+    release `ENABLE_MEM;
+    enables_held = 1'b0;
+    #(PIN_MARGIN);
+    if (`ENABLE_FRM !== 1'b0 || `ENABLE_MEM !== 1'b0) begin
+      $display("ERROR: gate enables %b and %b once released, 0 expected with both resets held",
+               `ENABLE_FRM, `ENABLE_MEM);
+      errors++;
+    end
+  endtask
+
+  task automatic hold_enables;
+    force `ENABLE_FRM = 1'b1;
+    force `ENABLE_MEM = 1'b1;
+    enables_held = 1'b1;
+  endtask
 
   probe_monitor #(
     .LABEL       ("clk_frm root"),
@@ -132,6 +163,21 @@ module ctl_gls_tb;
   );
 
   probe_monitor #(
+    .LABEL       ("clk_frm gated"),
+    .PERIOD      (FRM_HIGH + FRM_LOW),
+    .PHASE_SLACK (PHASE_SLACK),
+    .SAMPLE_SKEW (SAMPLE_SKEW)
+  ) u_gated_frm (
+    .clk_func (clk_frm),
+    .clk_scan (clk_scan),
+    .probe    (gated_frm),
+    .scan_en  (scan_en),
+    .cap_en   (test_cap_frm && enables_held),
+    .mode     (mode),
+    .armed    (armed)
+  );
+
+  probe_monitor #(
     .LABEL       ("clk_mem root"),
     .PERIOD      (MEM_HIGH + MEM_LOW),
     .PHASE_SLACK (PHASE_SLACK),
@@ -157,6 +203,21 @@ module ctl_gls_tb;
     .probe    (leaf_mem),
     .scan_en  (scan_en),
     .cap_en   (test_cap_mem),
+    .mode     (mode),
+    .armed    (armed)
+  );
+
+  probe_monitor #(
+    .LABEL       ("clk_mem gated"),
+    .PERIOD      (MEM_HIGH + MEM_LOW),
+    .PHASE_SLACK (PHASE_SLACK),
+    .SAMPLE_SKEW (SAMPLE_SKEW)
+  ) u_gated_mem (
+    .clk_func (clk_mem),
+    .clk_scan (clk_scan),
+    .probe    (gated_mem),
+    .scan_en  (scan_en),
+    .cap_en   (test_cap_mem && enables_held),
     .mode     (mode),
     .armed    (armed)
   );
@@ -261,8 +322,8 @@ module ctl_gls_tb;
     mode         = MODE_FUNC;
 
     // Each probe measures its latency in func mode before the checks start.
-    wait (u_root_frm.latency >= 0.0 && u_leaf_frm.latency >= 0.0
-          && u_root_mem.latency >= 0.0 && u_leaf_mem.latency >= 0.0);
+    wait (u_root_frm.latency >= 0.0 && u_leaf_frm.latency >= 0.0 && u_gated_frm.latency >= 0.0
+          && u_root_mem.latency >= 0.0 && u_leaf_mem.latency >= 0.0 && u_gated_mem.latency >= 0.0);
     @(negedge clk_mem);
     #(PIN_MARGIN);
     armed = 1'b1;
@@ -289,8 +350,15 @@ module ctl_gls_tb;
     run_scan_clock();
     enter_capture(1'b1, 1'b1);
 
+    // capture of both behind closed gates
+    enter_shift_from_capture();
+    run_scan_clock();
+    release_enables();
+    enter_capture(1'b1, 1'b1);
+
     // capture with no enable
     enter_shift_from_capture();
+    hold_enables();
     run_scan_clock();
     enter_capture(1'b0, 1'b0);
     enter_func_from_capture();
@@ -316,24 +384,33 @@ module ctl_gls_tb;
   task automatic finish_run;
     u_root_frm.u_monitor.summary();
     u_leaf_frm.u_monitor.summary();
+    u_gated_frm.u_monitor.summary();
     u_root_mem.u_monitor.summary();
     u_leaf_mem.u_monitor.summary();
-    errors += u_root_frm.u_monitor.errors + u_leaf_frm.u_monitor.errors
-            + u_root_mem.u_monitor.errors + u_leaf_mem.u_monitor.errors;
+    u_gated_mem.u_monitor.summary();
+    errors += u_root_frm.u_monitor.errors + u_leaf_frm.u_monitor.errors + u_gated_frm.u_monitor.errors
+            + u_root_mem.u_monitor.errors + u_leaf_mem.u_monitor.errors + u_gated_mem.u_monitor.errors;
     check_latency("clk_frm root", u_root_frm.latency, `STA_ROOT_FRM);
     check_latency("clk_frm leaf", u_leaf_frm.latency, `STA_LEAF_FRM);
+    check_latency("clk_frm gated", u_gated_frm.latency, `STA_GATED_FRM);
     check_latency("clk_mem root", u_root_mem.latency, `STA_ROOT_MEM);
     check_latency("clk_mem leaf", u_leaf_mem.latency, `STA_LEAF_MEM);
+    check_latency("clk_mem gated", u_gated_mem.latency, `STA_GATED_MEM);
 
     // A run that saw too little proves nothing, so missing coverage is an error.
-    if (changes != 13) begin
-      $display("ERROR: %0d mode changes made, 13 expected", changes);
+    if (changes != 15) begin
+      $display("ERROR: %0d mode changes made, 15 expected", changes);
       errors++;
     end
-    foreach_probe_counts();
+    check_counts("clk_frm root", u_root_frm.u_monitor.captures, u_root_frm.u_monitor.pulses, 6);
+    check_counts("clk_frm leaf", u_leaf_frm.u_monitor.captures, u_leaf_frm.u_monitor.pulses, 6);
+    check_counts("clk_frm gated", u_gated_frm.u_monitor.captures, u_gated_frm.u_monitor.pulses, 4);
+    check_counts("clk_mem root", u_root_mem.u_monitor.captures, u_root_mem.u_monitor.pulses, 6);
+    check_counts("clk_mem leaf", u_leaf_mem.u_monitor.captures, u_leaf_mem.u_monitor.pulses, 6);
+    check_counts("clk_mem gated", u_gated_mem.u_monitor.captures, u_gated_mem.u_monitor.pulses, 4);
 
     if (errors == 0) begin
-      $display("PASS ctl-gls: %0d mode changes, 4 captures per domain at root and leaf, no short phase, no X", changes);
+      $display("PASS ctl-gls: %0d mode changes, 5 captures per domain at root, leaf and gated register, one of them behind closed gates, no short phase, no X", changes);
       $finish;
     end else begin
       $display("FAIL ctl-gls: %0d errors", errors);
@@ -341,19 +418,12 @@ module ctl_gls_tb;
     end
   endtask
 
-  task automatic foreach_probe_counts;
-    if (u_root_frm.u_monitor.captures != 4 || u_leaf_frm.u_monitor.captures != 4
-        || u_root_mem.u_monitor.captures != 4 || u_leaf_mem.u_monitor.captures != 4) begin
-      $display("ERROR: captures checked %0d %0d %0d %0d, 4 expected at each probe",
-               u_root_frm.u_monitor.captures, u_leaf_frm.u_monitor.captures,
-               u_root_mem.u_monitor.captures, u_leaf_mem.u_monitor.captures);
-      errors++;
-    end
-    if (u_root_frm.u_monitor.pulses != 4 || u_leaf_frm.u_monitor.pulses != 4
-        || u_root_mem.u_monitor.pulses != 4 || u_leaf_mem.u_monitor.pulses != 4) begin
-      $display("ERROR: capture pulses %0d %0d %0d %0d, 4 expected at each probe",
-               u_root_frm.u_monitor.pulses, u_leaf_frm.u_monitor.pulses,
-               u_root_mem.u_monitor.pulses, u_leaf_mem.u_monitor.pulses);
+  // A gated probe must see no pulse in the capture behind its closed gate, so
+  // it counts two capture pulses fewer than root and leaf.
+  task automatic check_counts(input string name, input int captures, input int pulses, input int expected);
+    if (captures != 5 || pulses != expected) begin
+      $display("ERROR: %s checked %0d captures with %0d capture pulses, 5 captures with %0d pulses expected",
+               name, captures, pulses, expected);
       errors++;
     end
   endtask

@@ -99,39 +99,76 @@ while {[llength $pending]} {
   }
 }
 
-# Trees forward from each root, through repeaters to the register clock pins.
+# Trees forward from each root, through repeaters and the functional clock
+# gates to the register clock pins. Behind a gate only the branch to the
+# probed register joins the cone, to keep the annotation short.
 foreach domain {frm mem} {
   set sinks($domain) {}
-  set nets [list [[$root($domain) findITerm Y] getNet]]
+  set gated($domain) {}
+  set gates($domain) {}
+  set nets [list [list [[$root($domain) findITerm Y] getNet] "" [$root($domain) getName]]]
   while {[llength $nets]} {
-    set net [lindex $nets end]
+    lassign [lindex $nets end] net gate driver
     set nets [lrange $nets 0 end-1]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
+      set name [$inst getName]
+      set pin [[$iterm getMTerm] getName]
       if {[is_repeater $inst]} {
-        dict set cone [$inst getName] 1
+        if {$gate eq ""} {
+          dict set cone $name 1
+        }
+        set upstream($name) $driver
         set output [$inst findITerm X]
         if {$output eq "NULL"} {
           set output [$inst findITerm Y]
         }
         if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] $gate $name]
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks($domain) [$inst getName]
+      } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
+        if {$gate ne ""} {
+          error "clock gate $name is clocked through clock gate $gate"
+        }
+        lappend gates($domain) $name
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $name $name]
+        }
+      } elseif {$pin eq "CLK"} {
+        if {$gate eq ""} {
+          lappend sinks($domain) $name
+        } else {
+          lappend gated($domain) $name
+          set upstream($name) $driver
+          set gate_of($name) $gate
+        }
       }
     }
   }
 }
 
-# LEAF REGISTERS
-# The probed register of each tree is the one that its clock reaches last in
-# func mode. Icarus takes the SDF's max values at the slow corner and its min
-# values at the fast one, and the timer's arrivals at the probes are given to
-# the testbench to compare with.
+# PROBED REGISTERS
+# The probed registers of each tree are the ungated one and the gated one that
+# its clock reaches last in func mode. Icarus takes the SDF's max values at the
+# slow corner and its min values at the fast one, and the timer's arrivals at
+# the probes are given to the testbench to compare with.
+proc latest_pin {names} {
+  set latest ""
+  set found ""
+  foreach name $names {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+      set found $name
+    }
+  }
+  return $found
+}
+
 set selection [expr {$role eq "fast" ? "min" : "max"}]
 create_clock -name clk_frm -period 10.000 [get_ports clk_frm]
 create_clock -name clk_mem -period 11.111 [get_ports clk_mem]
@@ -140,26 +177,58 @@ set_case_analysis 0 [get_ports test_mode]
 sta::find_timing 1
 set probes [open $::env(GLS_PROBES) w]
 foreach domain {frm mem} {
-  set latest ""
-  foreach name $sinks($domain) {
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
-      set latest $arrival
-      set leaf($domain) $name
-    }
-  }
-  if {$latest eq ""} {
-    error "no register clock pin found on the clk_$domain tree"
-  }
-  dict set cone $leaf($domain) 1
   set upper [string toupper $domain]
+  set leaf [latest_pin $sinks($domain)]
+  if {$leaf eq ""} {
+    error "no ungated register clock pin found on the clk_$domain tree"
+  }
+  dict set cone $leaf 1
   set root_arrival [get_property [get_pins [$root($domain) getName]/Y] arrival_${selection}_rise]
-  set leaf_arrival [get_property [get_pins $leaf($domain)/CLK] arrival_${selection}_rise]
-  puts $probes "`define LEAF_$upper dut.$leaf($domain).CLK"
+  set leaf_arrival [get_property [get_pins $leaf/CLK] arrival_${selection}_rise]
+  puts $probes "`define LEAF_$upper dut.$leaf.CLK"
   puts $probes [format "`define STA_ROOT_%s %.4f" $upper $root_arrival]
   puts $probes [format "`define STA_LEAF_%s %.4f" $upper $leaf_arrival]
-  puts [format "clk_%s tree: %d register clock pins, latest %s, %s rise arrival %.3f ns at the root, %.3f ns at the leaf" \
-    $domain [llength $sinks($domain)] $leaf($domain) $selection $root_arrival $leaf_arrival]
+  puts [format "clk_%s tree: %d ungated register clock pins, latest %s, %s rise arrival %.3f ns at the root, %.3f ns at the leaf" \
+    $domain [llength $sinks($domain)] $leaf $selection $root_arrival $leaf_arrival]
+
+  # gated register and its branch
+  set register [latest_pin $gated($domain)]
+  if {$register eq ""} {
+    error "no gated register clock pin found on the clk_$domain tree"
+  }
+  set gate $gate_of($register)
+  set name $register
+  while {$name ne $gate} {
+    dict set cone $name 1
+    set name $upstream($name)
+  }
+  dict set cone $gate 1
+
+  # The scan enable reaches SCE through its own buffer tree, which is
+  # annotated back to the port so that the gate opens for shift when the
+  # delays say.
+  set net [[[$block findInst $gate] findITerm SCE] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set cone [$inst getName] 1
+        if {[is_repeater $inst]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+
+  set gate_arrival [get_property [get_pins $gate/CLK] arrival_${selection}_rise]
+  set gated_arrival [get_property [get_pins $register/CLK] arrival_${selection}_rise]
+  puts $probes "`define GATED_$upper dut.$register.CLK"
+  puts $probes "`define ENABLE_$upper dut.$gate.GATE"
+  puts $probes [format "`define STA_GATED_%s %.4f" $upper $gated_arrival]
+  puts [format "clk_%s gated: %d register clock pins behind %d gates, latest %s behind %s, %s rise arrival %.3f ns at the gate, %.3f ns at the register" \
+    $domain [llength $gated($domain)] [llength $gates($domain)] $register $gate $selection $gate_arrival $gated_arrival]
 }
 close $probes
 
