@@ -59,12 +59,15 @@ ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
 	    --offsets $(GLS_OFFSETS) || exit 1; \
 	done
 
-# Two planted faults at the slow corner must each fail with their own message:
+# Four planted faults at the slow corner must each fail with their own message:
 # the rise of the clk_frm controller's output gate 2.5 ns late, which shortens
 # every high phase, and the rise of its mux select 37 ns late, which reaches
 # the mux while clk_scan is high. That cut the first shift pulse to 0.5 ns on
 # the 1.0 layout and swallows it whole on the 1.1 layout, whose select path is
-# a little faster, so either symptom counts.
+# a little faster, so either symptom counts. The other two sit behind the
+# probed clk_frm clock gate and only its gated probe may see them: the rise at
+# GCLK 2.5 ns late, and the fall of SCE 100 ns late, which keeps the gate open
+# through the capture in which its enable is low.
 GLS_BAD = $(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
 
 ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
@@ -80,7 +83,19 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	test $$status -ne 0 && grep -qE "clk_frm root: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log \
 	  && grep -qE "clk_frm leaf: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log || \
 	  { echo "FAIL ctl-gls-bad: the late mux select of the clk_frm controller went unseen"; exit 1; }
-	@echo "PASS ctl-gls-bad: the late output rise and the late mux select both fail the bench"
+	@$(GLS_BAD) --out $(GLS_DIR)/gate_late_rise --fault tests/faults/ctl_gls_gate_late_rise.py > $(GLS_DIR)/gate_late_rise.log 2>&1; \
+	status=$$?; \
+	grep "high phase" $(GLS_DIR)/gate_late_rise.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm gated: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/gate_late_rise.log \
+	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_DIR)/gate_late_rise.log || \
+	  { echo "FAIL ctl-gls-bad: the late rise at the probed clk_frm clock gate went unseen, or was seen outside its branch"; exit 1; }
+	@$(GLS_BAD) --out $(GLS_DIR)/late_test_enable --fault tests/faults/ctl_gls_late_test_enable.py > $(GLS_DIR)/late_test_enable.log 2>&1; \
+	status=$$?; \
+	grep "capture without enable" $(GLS_DIR)/late_test_enable.log | grep ERROR | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm gated: [1-9][0-9]* pulses in a capture without enable" $(GLS_DIR)/late_test_enable.log \
+	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_DIR)/late_test_enable.log || \
+	  { echo "FAIL ctl-gls-bad: the late SCE fall at the probed clk_frm clock gate went unseen, or was seen outside its branch"; exit 1; }
+	@echo "PASS ctl-gls-bad: the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench"
 
 # FOUR-STATE CHECK
 # The design is elaborated alone first, so that every clock gate cell in it
