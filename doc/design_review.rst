@@ -130,8 +130,8 @@ The clock-gating section of the plan was reviewed against the requirements and t
    * - N4
      - The gate-level controller bench searches its probes through buffers and inverters only and counts a gate's clock pin as a leaf, so no gated flop is probed.
      - medium
-     - Open. The gated flops have the latest arrivals but the same controller behind them, and shift and capture at the gates are timed by sign-off and simulated by the scan shift simulation without delays.
-     - ``make -f tests/tests.mk ctl-gls`` covers the trees up to the gates only
+     - The bench's tree walk passes through the functional gates (``sg13g2_slgcp_1``, CLK to GCLK) and probes the latest gated register of each tree besides the root and the latest ungated register. The probed gate, its branch and the buffers on its SCE net are annotated. Both resets are held, so every enable is low, and the probed gate's GATE pin is forced high except in one capture, in which the gated probe must see no pulse. The old walk had also taken a gate's clock pin as the clk_mem leaf, and the leaf probes are now ungated registers only. At the slow corner the gated probes read 2.276 ns (clk_frm) and 2.205 ns (clk_mem) from the clock port against 2.277 ns and 2.199 ns timed. The latch's setup and hold are not simulated, because Icarus skips timing checks, and rest on sign-off.
+     - ``make -f tests/tests.mk ctl-gls`` at the slow and fast corners; ``ctl-gls-bad``, in which a late GCLK rise and a late SCE fall at the probed clk_frm gate must each fail at the gated probe alone
    * - N5
      - The specification gave no power estimate, and the gate copies are clocked every cycle.
      - medium

@@ -53,7 +53,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
 - `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 105 minutes on 8 threads in the release run of 1.0 (full-9), and runs outside CI; the sign-off part alone took 65 minutes in g16. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. `make views-bad` runs the views checks on three planted faults and passes only if each is reported.
-- `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners, and `ctl-gls-bad` on two planted faults. The integration notes say how the chip top runs it.
+- `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail.
 - `make gate-cones` holds every functional gate's enable to start at none of the tag-table compare's registers, on the placed and on the ECO database, and `gate-cones-bad` names the live bits, which 96 enables read, and must fail.
 - `make power-groups` sums sign-off's power of each instance on the workload by class of cell and by gate group (`runs/signoff-6.rst` has the table), and `power-groups-bad` drops some flops' lines, which must fail.
