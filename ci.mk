@@ -67,6 +67,19 @@ POWER_GROUPS_RUN := POWER_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/power_gr
 power-groups:
 	POWER_TSV=$(POWER_TSV) POWER_REPORT=$(REPORTS)/power_groups.txt $(POWER_GROUPS_RUN)
 
+# POWER OF A WRITE STREAM
+# The power check alone, with the bench's writes run as the workload
+# (signoff/writes.toml), then the power by group of that run. A measurement
+# beside the sign-off, which judges the read workload.
+WRITES_OUT := $(BUILD)/signoff_writes
+.PHONY: power-writes
+power-writes:
+	@mkdir -p $(LOGS)
+	signoff run signoff/writes.toml --only power --out $(WRITES_OUT) > $(LOGS)/15_power_writes.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|SIGNOFF)" $(LOGS)/15_power_writes.log; \
+	test $$status -eq 0 && grep -q "^PASS  power" $(LOGS)/15_power_writes.log || exit 1
+	POWER_TSV=$(WRITES_OUT)/power/instances.tsv POWER_REPORT=$(REPORTS)/power_groups_writes.txt $(POWER_GROUPS_RUN)
+
 power-groups-bad:
 	@mkdir -p $(BUILD)/power_bad
 	grep -v "u_tracker.tag_frame" $(POWER_TSV) > $(BUILD)/power_bad/instances.tsv

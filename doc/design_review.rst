@@ -140,8 +140,8 @@ The clock-gating section of the plan was reviewed against the requirements and t
    * - N6
      - The table's write-side shares are 0% only because the workload reads, and counters 6, 8 and 9 and STATUS wake on every WRITE or WDATA dispatch.
      - low
-     - The table names those enables, and the specification says which gates open in a write stream and that the power figure holds for reads.
-     - specification, Gated groups; no write-stream power run
+     - The table names those enables, and the specification says which gates open in a write stream. Sign-off's power check with the bench's ``writes`` run as the workload read 29.4 mW against 32.6 mW on the reads, at the typical corner. That run is not a saturated write stream, which was not run.
+     - ``make power-writes`` (signoff/writes.toml, power only) on the g20 layout; specification, Gated groups
    * - N7
      - The Scan section still said that there are no clock gates, and named no SCE pin.
      - low

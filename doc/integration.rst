@@ -287,9 +287,9 @@ Clock controller simulation with delays
 The chip top can rerun the clock controller bench on the block's routed netlist with delays from its extraction. ``make -f tests/tests.mk ctl-gls`` takes the ECO database (``build/chain_router/eco/final.odb``, or ``GLS_DB``) and sign-off's parasitics of that database (``build/chain_router/signoff_views/parasitics/``, or ``GLS_PARASITICS``), which ``make signoff-checks`` makes before it calls the target. It needs OpenROAD, Icarus Verilog 13 and the kit's cell and SRAM models. Each corner writes its output under ``build/checks/ctl_gls/<corner>/``.
 
 - ``tests/gls/write_sdf.tcl`` writes the netlist and the SDF at the corner, with every instance name reduced to letters, digits and underscores, since Icarus splits SDF instance paths at every dot.
-- ``tests/gls/sdf_cone.py`` keeps the entries of the clock cone: the fan-in of both controller outputs back to the ports, the repeaters of both trees and the probed leaf registers. Icarus looks each SDF instance up by a linear search, and the whole file did not finish annotating in 20 minutes.
+- ``tests/gls/sdf_cone.py`` keeps the entries of the clock cone: the fan-in of both controller outputs back to the ports, the repeaters of both trees, the probed registers, and for each gated probe its clock gate, the branch from the gate to the register and the buffers on the gate's SCE net. Icarus looks each SDF instance up by a linear search, and the whole file did not finish annotating in 20 minutes.
 - ``tests/gls/kit_paths.py`` writes a copy of the kit's cell models in which each cell has one plain module path per input and output. Icarus drops the kit's ``ifnone`` edge paths (on the AOI, mux and XOR cells and on the scan flops' clock-to-Q), and it cannot read the SDF's ``COND`` entries, so the copy takes the unconditional IOPATH of each pin pair.
-- ``tests/gls/ctl_gls_tb.sv`` drives the protocol below and checks the controller output (tree root) and the latest register clock pin of each tree. Icarus takes the SDF's maximum delays at the slow corner and its minimum delays at the fast corner.
+- ``tests/gls/ctl_gls_tb.sv`` drives the protocol below and checks three probes on each tree: the controller output (tree root), the latest ungated register and the latest register behind a functional clock gate. The resets are held, so every gate enable is low, and the bench forces the probed gates' GATE pins high, except in one added capture of both domains in which the gated probes must see no pulse while the root and leaf see two. Icarus takes the SDF's maximum delays at the slow corner and its minimum delays at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +371,12 @@ From the slow-corner log of ``make -f tests/tests.mk ctl-gls`` at commit 1d94ccf
 
 What the run does not show:
 
-- Timing checks are not simulated, because Icarus does not support them. Setup and hold at the clock gate's latch and at the synchronizers rest on the sign-off timing.
+- Timing checks are not simulated, because Icarus does not support them. Setup and hold at the clock gates' latches and at the synchronizers rest on the sign-off timing.
+- One functional gate is probed in each domain, the gate of the latest gated register at that corner, and its enable is forced. The other gates and the enable logic are not simulated here.
 - The SRAM models are compiled with ``FUNCTIONAL``, which has no specify block, so the macros take no delay. They are only clock sinks here.
 - Cells outside the clock cone run without delay, and the resets are held asserted, so the functional logic is quiet.
 - State-dependent arcs take the unconditional delay of their pin pair (30 conditional entries in the cone).
 
-``make -f tests/tests.mk ctl-gls-bad`` runs two planted faults at the slow corner and passes only if each fails with its own message: the rise of the clk_frm controller's output NAND 2.5 ns late gives high phases of 2.518 ns at the root and 2.601 ns at the leaf, and the rise of its mux select 37 ns late reaches the mux while clk_scan is high and cuts the first pulse of each shift to 0.474 ns at the root.
+``make -f tests/tests.mk ctl-gls-bad`` runs four planted faults at the slow corner and passes only if each fails with its own message: the rise of the clk_frm controller's output NAND 2.5 ns late gives high phases of 2.518 ns at the root and 2.601 ns at the leaf (full-5), and the rise of its mux select 37 ns late reaches the mux while clk_scan is high and cuts the first pulse of each shift to 0.474 ns at the root on the 1.0 layout and swallows it on the 1.1 layout. At the probed clk_frm gate, a GCLK rise 2.5 ns late gives a gated high phase of 2.502 ns, and an SCE fall 100 ns late keeps the gate open through the capture without enable, which then shows two pulses. Neither of the last two may show at a root or leaf probe.
 
 In that run one corner took 20 s for the netlist and SDF, 5 s to compile and about 37 s for each run, four at a time, so 2.5 minutes in all. Both corners took 5.9 minutes and the two faults 2.1 minutes.

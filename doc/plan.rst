@@ -625,7 +625,7 @@ The table lists the groups of the synthesized 1.1 netlist, whose flops are those
      - end of a southbound frame, frame start or SYNC
      - 25%
 
-In all, 285 gates clock 4,118 of the 5,727 flops. The shares are those of a read stream. In a write stream the write side opens far more often: ``u_cg_write``, the counters 6, 8 and 9 and STATUS open on every WRITE or WDATA dispatch (about one cycle in four), the 16 write-slot gates on every free report, and the ``mem_port`` output, skid and capture gates on about every beat, so the power figure of this release holds for reads. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
+In all, 285 gates clock 4,118 of the 5,727 flops. The shares are those of a read stream. In a write stream the write side opens far more often: ``u_cg_write``, the counters 6, 8 and 9 and STATUS open on every WRITE or WDATA dispatch (about one cycle in four), the 16 write-slot gates on every free report, and the ``mem_port`` output, skid and capture gates on about every beat. The bench's ``writes`` run, taken as the workload on the g20 layout (``make power-writes``), drew 29.4 mW at the typical corner against 32.6 mW on the read workload: the gated flops 1.4 mW against 2.2 mW, the SRAMs 0.4 mW against 1.8 mW, and the clock buffers the same 15.4 mW. That run fills and writes the write slots with a stalled burst in between, so it is no saturated write stream. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
 
 Some enables are wider than the exact event, so that they stay shallow: a tracker entry loads on any READ that names it while it is not live, a read slot's tag loads on every READ while the slot is free, a ``cmd_fifo`` word loads on every dispatch with room, and the write slots open on any free report. Each of these registers is read only while its entry is live, its slot owned or its word below the write pointer, so an extra load changes no output. ``wb_wr_addr``, ``wb_wr_data``, ``cap_data``, the north capture and both CRC halves had no enable in 1.0 and load only on their event now, for the same reason.
 

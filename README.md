@@ -56,6 +56,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail.
 - `make gate-cones` holds every functional gate's enable to start at none of the tag-table compare's registers, on the placed and on the ECO database, and `gate-cones-bad` names the live bits, which 96 enables read, and must fail.
+- `make power-writes` runs sign-off's power check alone with the bench's `writes` run as the workload (`signoff/writes.toml`), a measurement beside the sign-off, and then the power by group of that run.
 - `make power-groups` sums sign-off's power of each instance on the workload by class of cell and by gate group (`runs/signoff-6.rst` has the table), and `power-groups-bad` drops some flops' lines, which must fail.
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
@@ -95,7 +96,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
 - Review row N4: the gate-level controller bench probes the trees up to the gates only, not a gated flop.
-- The write side's gates open far more often in a write stream than on the read workload, and no write-stream power was run, so the power figure holds for reads (review row N6).
+- The write side's gates open far more often in a write stream than on the read workload. Sign-off's power check with the bench's `writes` run as workload (`make power-writes`, g20 layout) read 29.4 mW, under the 32.6 mW of the reads, but that run is not a saturated write stream, and none was run (review row N6).
 - The `mem_port` skid and write-data gates take `mc_wd_ready` from its port, and their gating checks are the worst clk_mem paths (review row N2).
 - The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power (18.6 mW), and smaller buffers were not tried.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
