@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the ECO database of run g16, the layout of the release 1.1 candidate (flow at commit 9129788, with the functional clock gates), which a release run from a clean checkout has yet to sign off. The views of release 1.0 are those at tag ``v1.0``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the ECO database of release 1.1 (tag ``v1.1``, commit c18f5a1, with the functional clock gates), signed off by run full-10 from a clean checkout. The views of release 1.0 are those at tag ``v1.0``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Every view describes the ECO database of run g16, the layout of the release 1.1 
      - the ECO database's signal pins by edge
      -
 
-The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g16, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g20 and rebuilt equal by the release run full-10, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 
@@ -135,7 +135,7 @@ The views check reads each written SDC in an OpenROAD session of its own with th
      -
      -
 
-The figures are from ``make views`` on the ECO database of g16, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal the flow's own sign-off SDC at the slow corner.
+The figures are from ``make views`` on the ECO database of full-10, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal the flow's own sign-off SDC at the slow corner.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -198,7 +198,7 @@ Clocks
 
 ``clk_frm`` (100 MHz) and ``clk_mem`` (90 MHz) are asynchronous to each other. Each enters a clock controller in the north pin gap, and the block's trees are rooted at the controllers' outputs. ``clk_scan`` (25 MHz) reaches both trees in shift mode only.
 
-The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run g16 (release 1.1 candidate). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
+The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-10 (release 1.1). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,8 @@ From the slow-corner log of ``make -f tests/tests.mk ctl-gls`` at commit 1d94ccf
    * - clk_mem leaf
      - 5.602 / 5.509
      - 5.573 / 5.538
+
+On the release database (full-10) the gated probes gave shortest phases of 5.002 / 4.998 ns (clk_frm) and 5.553 / 5.558 ns (clk_mem) at the slow corner, and a latency of 2.276 / 2.205 ns from the clock port against 2.277 / 2.199 ns timed. The other probes of that run are in the release record.
 
 What the run does not show:
 

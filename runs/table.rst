@@ -336,3 +336,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0 router markers; electrical passed, worst capacitance 299.3 fF at ``input16932/X`` (300 allowed); DRC and LVS not run
      - 25,558 synthesized, 35,613 placed
      - 685,950 um2 cell area (sign-off)
+   * - full-10
+     - c18f5a1
+     - 48
+     - release run of 1.1: clean clone, empty build folder, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release``, 107 minutes (runs/signoff-7.rst)
+     - +0.520 / +0.850 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - SIGNOFF PASS, 32 passed: 0 DRC, LVS clean, electrical within (299.3 fF worst)
+     - 25,558 synthesized, 35,613 placed
+     - 685,950 um2 cell area (sign-off)

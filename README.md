@@ -4,9 +4,9 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run g16: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-10: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.1 (clock gating) is not cut yet.** Its candidate is the commit that adds the ECO's sizing session (`flow/eco_size.tcl`), with the RTL at ffabf33. Run g16 rebuilt the gated layout and ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on it, which failed only electrical: two buffers that the ECO inserted drove 377 fF and 306 fF once extracted, against 300 fF (runs/signoff-6.rst). Run g20 repeated g16's ECO on the same build with the sizing session after it, which swapped both drivers for `sg13g2_buf_2`, and a partial sign-off of the layout, timing, power and view checks with `--record` then passed every check that it ran, electrical included (worst 299.3 fF at the port buffer `input16932`). The views and `runs/signoff.csv` are g20's. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, is the next step, and the tag `v1.1` is not set. Unless a row says otherwise, the figures below are from g16, whose layout g20 changed in two cells and four nets.
+**Release 1.1 (clock gating) is commit c18f5a1, tag `v1.1`, signed off by run full-10** (runs/signoff-7.rst). A clean clone of c18f5a1 with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 107 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. CI (`.ci/run`) passed at c18f5a1 in 15 minutes on 4 threads with an empty HOME. Later commits on main change tests, documents and records only: the gated probes of the gate-level controller bench, the write-side power measurement, and this record. The figures below are from full-10 unless a row says otherwise.
 
 Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). It stays buildable from its tag with the same `make signoff`.
 
@@ -14,12 +14,12 @@ Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signo
 
 ## Targets and results
 
-Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from the release run full-9 (commit 13711ee), unless the row says otherwise. The records are in `runs/`, g16's in runs/signoff-6.rst.
+Figures of 1.1 are from the release run full-10 (commit c18f5a1) and those of 1.0 from the release run full-9 (commit 13711ee), unless the row says otherwise. The records are in `runs/`, full-10's in runs/signoff-7.rst.
 
-| target | limit | 1.1 (g16) | 1.0 (full-9) |
+| target | limit | 1.1 (full-10) | 1.0 (full-9) |
 |---|---|---|---|
 | power on the workload, typical corner | <= 35 mW (goal) | 32.6 mW: clock 18.6, sequential 9.9, combinational 2.3, SRAMs 1.8 | 51.7 mW: clock 22.6, sequential 24.7, combinational 2.6, SRAMs 1.8 |
-| cell area | <= 699,526 um2 (goal) | 685,947 um2 | 699,526 um2 |
+| cell area | <= 699,526 um2 (goal) | 685,950 um2 | 699,526 um2 |
 | die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um), the outline of 1.0 | 3,634,334 um2 |
 | read throughput | >= 3.2 Gb/s | 3.2 Gb/s | 3.2 Gb/s |
 | south / north pass-through latency | <= 3 / 4 cycles | 3 / 4 | 3 / 4 |
@@ -35,7 +35,7 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 | clock slew at register pins, typical corner | <= 150 ps | 132 ps | within |
 | `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns from the port | 9.40 ns worst arrival (a clock gate's SCE, rise), 8.55 ns at scan flops; a one-cycle fall window fails | 4.97 ns |
 | static IR drop per rail | <= 1.5% | 0.085% | 0.112% |
-| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical passed in g20 (capacitance 299.3 fF worst, 300 allowed), failed in g16 on 2 pins | clean |
+| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical passed, worst capacitance 299.3 fF (300 allowed) | clean |
 | mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | 30 of 30, 20 of 20 |
 | coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | 100% / 100% |
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 |
@@ -43,7 +43,7 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 | no unknown control output or gate pin after reset | none | pass, 287 gates probed | pass |
 | scan shift through every chain | every chain | 8 chains, 5,715 flops, 1,720 shifts, through 1,836 gate cells; the swapped, tied and closed-gate netlists fail | 8 chains, 5,715 flops |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8; LEF 2328 x 1561.14 um | 8 of 8 |
-| CI | near 20 minutes | pass in 15 minutes on 4 threads at f12735f (clean clone, empty HOME) | 17 minutes |
+| CI | near 20 minutes | pass in 15 minutes on 4 threads at c18f5a1 (clean clone, empty HOME) | 17 minutes |
 
 
 ## Using it
@@ -51,7 +51,7 @@ Figures of 1.1 are from run g16 (the candidate's layout) and those of 1.0 from t
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 105 minutes on 8 threads in the release run of 1.0 (full-9), and runs outside CI; the sign-off part alone took 65 minutes in g16. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 107 minutes on 8 threads in the release run of 1.1 (full-10), and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. `make views-bad` runs the views checks on three planted faults and passes only if each is reported.
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail.
@@ -60,7 +60,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make power-groups` sums sign-off's power of each instance on the workload by class of cell and by gate group (`runs/signoff-6.rst` has the table), and `power-groups-bad` drops some flops' lines, which must fail.
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check, `signoff --early` on the placed database and the gate enable cones. `.ci/run` calls it; it passed in 15 minutes on 4 threads at f12735f.
+- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check, `signoff --early` on the placed database and the gate enable cones. `.ci/run` calls it; it passed in 15 minutes on 4 threads at c18f5a1.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
@@ -80,7 +80,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Closed
 
-- Release 1.1, clock gating: 285 functional clock gates on `sg13g2_slgcp_1` clock 4,118 of the 5,727 flops, grouped by the event that loads them, each with `scan_en` on SCE; the controllers' own gates keep SCE tied low. The specification (Clock gating) lists each group with its flops, enable and workload share, the groups left ungated and why, the enable budget at the slow corner, and insertion and skew of gated and ungated flops. Power on the workload fell from 51.7 to 32.6 mW at the typical corner, cell area from 699,526 to 685,947 um2, with the function, ports, outline, macro rows, modes and every limit of 1.0 kept (g16).
+- Release 1.1, clock gating: 285 functional clock gates on `sg13g2_slgcp_1` clock 4,118 of the 5,727 flops, grouped by the event that loads them, each with `scan_en` on SCE; the controllers' own gates keep SCE tied low. The specification (Clock gating) lists each group with its flops, enable and workload share, the groups left ungated and why, the enable budget at the slow corner, and insertion and skew of gated and ungated flops. Power on the workload fell from 51.7 to 32.6 mW at the typical corner, cell area from 699,526 to 685,950 um2, with the function, ports, outline, macro rows, modes and every limit of 1.0 kept (full-10).
 - The clock trees are built through the gates. Each gate drives at most five flops within 60 um, and the flow copies a gate for each cluster of a larger group, so that a gate stands where a leaf buffer stands; the tree builder balances the gates' tree against the registers' tree (runs/gating.rst). The clock report gives insertion and skew at gated and ungated flops, gate pins and SRAM pins per domain in every mode, after the tree and on the routed database.
 - The review of the plan's gating section (G1 to G5) and an independent reading of the changed specification (N1 to N11) are in the review table, each row with its test or run; what stays open is listed below.
 - The locked testbench passes unchanged on the gated RTL and on both netlists; mutants and coverage hold their bars on it. New checks of the gating are the project's own: the four-state check probes every gate, `gate-activity` measures each enable's share of the workload, `gate-cones` shows that no enable starts at the tracker's compare, the scan shift simulation and the `scan_en` settling check cover every gate's SCE, and `power-groups` gives power by group; each has a planted fault or negative target.
@@ -90,7 +90,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- The release run of 1.1 (clean checkout, empty build folder, `--release`) and the tag `v1.1` are still to be done, and `runs/signoff.csv` was recorded by the partial sign-off of g20, not by a release run.
 - The worst capacitance is 299.3 fF at the port buffer `input16932` against 300 fF. The sizing session works to the limit without a margin, and the flow's extraction read that net under the limit where sign-off's reads 0.7 fF below it.
 - Global route's worst setup slack misses the routed figure by more than 0.2 ns on clk_frm (+0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it)). Three attempts measured the cause: the layer resistance of extraction (the change that made the difference), the layers' capacitance without the 12% global-route excess, and placement on the platform's estimate. The worst routed clk_frm paths run on long Metal5 nets that carry more capacitance than any estimate gives them (runs/estimates.rst), and the power recovery at global route spends slack that the estimate shows there.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
