@@ -39,7 +39,7 @@ Figures of 1.1 are from the release run full-10 (commit c18f5a1) and those of 1.
 | mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | 30 of 30, 20 of 20 |
 | coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | 100% / 100% |
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 |
-| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.927 ns (clk_frm leaf, slow); both planted faults fail | pass, shortest 4.899 ns |
+| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.927 ns (clk_frm leaf, slow); gated probes 4.998 / 5.553 ns (after the release, same database); all four planted faults fail | pass, shortest 4.899 ns |
 | no unknown control output or gate pin after reset | none | pass, 287 gates probed | pass |
 | scan shift through every chain | every chain | 8 chains, 5,715 flops, 1,720 shifts, through 1,836 gate cells; the swapped, tied and closed-gate netlists fail | 8 chains, 5,715 flops |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8; LEF 2328 x 1561.14 um | 8 of 8 |
@@ -86,6 +86,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The locked testbench passes unchanged on the gated RTL and on both netlists; mutants and coverage hold their bars on it. New checks of the gating are the project's own: the four-state check probes every gate, `gate-activity` measures each enable's share of the workload, `gate-cones` shows that no enable starts at the tracker's compare, the scan shift simulation and the `scan_en` settling check cover every gate's SCE, and `power-groups` gives power by group; each has a planted fault or negative target.
 - Estimates: the tree stage's insertion now tracks the routed figure within 0.1 ns (2.294 / 2.248 against 2.391 / 2.309 ns), after the estimates took the extracted wire resistance, which the platform's values overstated (runs/estimates.rst). The flow repairs setup, hold, slew and capacitance at global route and recovers power on paths with slack.
 - The ECO's own nets: repair_design sizes the buffers that it inserts by their pins alone, since their nets have no extracted parasitics yet, and in g16 two of them drove 377 and 306 fF once extracted. A second ECO session (`flow/eco_size.tcl`) reads the ECO's own extraction, swaps each driver over its limit for the next larger cell of its family, takes the wires off every net of a swapped or moved cell, routes those nets again and checks a new extraction, which must show no pin over. It stops with an error when a pin over its limit has no larger cell (seen once on an SRAM output in a trial session). Two earlier tries are in the run table: repair_design run again on the extraction put another `sg13g2_buf_1` on the same long net (g18), and sizing in the ECO's own session lost the router's patches to the extraction (g19, 9,705 Min_Area markers).
+- Review row N4: the gate-level controller bench now also probes the latest register behind a functional gate in each domain, with the gate's enable forced open except in one capture that must show no pulse, and two more planted faults at the probed gate. It passed at both corners on full-10's database after the release (runs/signoff-7.rst); the release run itself ran the earlier bench.
 - Everything closed for release 1.0 still holds, except the items listed below.
 
 ## Open
@@ -94,7 +95,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - Global route's worst setup slack misses the routed figure by more than 0.2 ns on clk_frm (+0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it)). Three attempts measured the cause: the layer resistance of extraction (the change that made the difference), the layers' capacitance without the 12% global-route excess, and placement on the platform's estimate. The worst routed clk_frm paths run on long Metal5 nets that carry more capacitance than any estimate gives them (runs/estimates.rst), and the power recovery at global route spends slack that the estimate shows there.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
-- Review row N4: the gate-level controller bench probes the trees up to the gates only, not a gated flop.
 - The write side's gates open far more often in a write stream than on the read workload. Sign-off's power check with the bench's `writes` run as workload (`make power-writes`, g20 layout) read 29.4 mW, under the 32.6 mW of the reads, but that run is not a saturated write stream, and none was run (review row N6).
 - The `mem_port` skid and write-data gates take `mc_wd_ready` from its port, and their gating checks are the worst clk_mem paths (review row N2).
 - The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power (18.6 mW), and smaller buffers were not tried.
