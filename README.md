@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-10: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.1 (clock gating) is commit c18f5a1, tag `v1.1`, signed off by run full-10** (runs/signoff-7.rst). A clean clone of c18f5a1 with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 107 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. CI (`.ci/run`) passed at c18f5a1 in 15 minutes on 4 threads with an empty HOME. Later commits on main change tests, documents and records only: the gated probes of the gate-level controller bench, the write-side power measurement, and this record. The figures below are from full-10 unless a row says otherwise.
+**Release 1.1 (clock gating) is commit c18f5a1, tag `v1.1`, signed off by run full-10** (runs/signoff-7.rst). A clean clone of c18f5a1 with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 107 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. CI (`.ci/run`) passed at c18f5a1 and again at e51fcbb, each in 15 minutes on 4 threads with an empty HOME. Later commits on main change tests, documents and records only: the gated probes of the gate-level controller bench, the write-side power measurement, and this record. The figures below are from full-10 unless a row says otherwise.
 
 Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). It stays buildable from its tag with the same `make signoff`.
 
