@@ -16,6 +16,10 @@ export REPORTS := $(BUILD)/reports
 export NUM_THREADS
 export N_TAGS
 export RTL_FILES
+# The layout is built and closed at the 111 MHz grade (flow/sdc/grades.sdc);
+# the 100 MHz grade signs off the same database. Checks that time a grade of
+# their own set GRADE themselves.
+export GRADE := g111
 
 # Yosys's abc hangs with a long TMPDIR.
 YOSYS := env TMPDIR=/tmp yosys
@@ -52,13 +56,13 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 	$(call fingerprint,flow/pdn.tcl $(FLOW_COMMON) $<)
 
 $(STAMPS)/global_place: $(BUILD)/2_pdn.odb FORCE
-	$(call fingerprint,flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 $(STAMPS)/scan: $(BUILD)/3_1_global.odb FORCE
-	$(call fingerprint,flow/scan_chains.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/scan_chains.tcl $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 $(STAMPS)/place: $(BUILD)/3_2_scan.odb FORCE
-	$(call fingerprint,flow/place.tcl flow/report_timing.tcl scripts/layout_image.py $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/place.tcl flow/report_timing.tcl scripts/layout_image.py $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 # STAGES
 $(BUILD)/synth.v: $(STAMPS)/synth

@@ -10,13 +10,13 @@ gds: $(BUILD)/final.gds
 
 # STAMPS
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call fingerprint,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 $(STAMPS)/shift_hold: $(BUILD)/4_1_cts.odb FORCE
-	$(call fingerprint,flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call fingerprint,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $<)
+	$(call fingerprint,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $<,GRADE=$(GRADE))
 
 $(STAMPS)/finish: $(BUILD)/5_route.odb FORCE
 	$(call fingerprint,flow/finish.tcl $(FLOW_COMMON) $<)
@@ -77,19 +77,19 @@ clock_report: $(BUILD)/final.odb
 eco: $(BUILD)/eco/final.gds $(BUILD)/eco/layout.png
 
 $(BUILD)/signoff_spef/slow_1p08V_125C.spef: $(BUILD)/final.gds
-	signoff run signoff/chain_router.toml -D run=$(BUILD) --only parasitics --out $(BUILD)/signoff_pre
+	signoff run signoff/chain_router_g111.toml -D run=$(BUILD) --only parasitics --out $(BUILD)/signoff_pre
 	@mkdir -p $(BUILD)/signoff_spef
 	cp $(BUILD)/signoff_pre/parasitics/*.spef $(BUILD)/signoff_spef/
 
 $(STAMPS)/eco_shift: $(BUILD)/signoff_spef/slow_1p08V_125C.spef FORCE
-	$(call fingerprint,flow/eco_shift.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef)
+	$(call fingerprint,flow/eco_shift.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef,GRADE=$(GRADE))
 
 $(REPORTS)/eco/shift_hold_pins.txt: $(STAMPS)/eco_shift
 	$(OPENROAD) flow/eco_shift.tcl > $(LOGS)/11_eco_shift.log 2>&1 || { tail -20 $(LOGS)/11_eco_shift.log; exit 1; }
 	@tail -1 $(LOGS)/11_eco_shift.log
 
 $(STAMPS)/eco: $(REPORTS)/eco/shift_hold_pins.txt FORCE
-	$(call fingerprint,flow/eco.tcl flow/eco_size.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<)
+	$(call fingerprint,flow/eco.tcl flow/eco_size.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<,GRADE=$(GRADE))
 
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }

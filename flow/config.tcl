@@ -33,7 +33,7 @@ set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_1 A X}
 
 # SYNTHESIS
-set abc_period_ps 10000
+set abc_period_ps 9000
 set abc_driver sg13g2_buf_4
 set abc_load_ff 20
 

@@ -1,4 +1,5 @@
 source flow/sdc/environment.sdc
+source flow/sdc/grades.sdc
 
 # MODE
 # Capture mode: clock controllers pass their two functional pulses.

@@ -1,4 +1,5 @@
 source flow/sdc/environment.sdc
+source flow/sdc/grades.sdc
 
 # MODE
 # Functional mode: clock controllers pass the functional clocks.

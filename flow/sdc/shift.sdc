@@ -1,4 +1,5 @@
 source flow/sdc/environment.sdc
+source flow/sdc/grades.sdc
 
 # MODE
 # Shift mode: both clock controllers pass clk_scan.
@@ -11,8 +12,8 @@ source flow/sdc/clk_scan.sdc
 # FUNCTIONAL CLOCKS IN SHIFT
 # The functional clocks keep running during shift but reach only the clock
 # controllers, whose flops are held clear, so they get the test clock's uncertainty.
-create_clock -name clk_frm -period 10.000 [get_ports clk_frm]
-create_clock -name clk_mem -period 11.111 [get_ports clk_mem]
+create_clock -name clk_frm -period $frm_period [get_ports clk_frm]
+create_clock -name clk_mem -period $mem_period [get_ports clk_mem]
 set_clock_uncertainty -setup 1.200 [get_clocks {clk_frm clk_mem}]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_frm clk_mem}]
 
