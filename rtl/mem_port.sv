@@ -282,7 +282,9 @@ module mem_port (
     logic entry_en;
     logic entry_clk;
 
-    assign entry_en = skid_push && skid_tail == 2'(i);
+    // The entry at the tail is free, so it loads every captured word, pushed or not.
+    // Only the tail pointer follows mc_wd_ready, which thereby stays out of the gate enables.
+    assign entry_en = cap_valid && skid_tail == 2'(i);
 
     clock_gate u_cg_skid (
       .clk     (clk),

@@ -93,6 +93,7 @@ module reorder_tracker #(
   // clocks driving one variable.
   /* verilator lint_off MULTIDRIVEN */
   logic [N_TAGS-1:0]                tag_live;
+  logic [N_TAGS-1:0]                tag_live_next;
   logic [N_TAGS-1:0]                tag_due;     // sampled at E1
   logic [N_TAGS-1:0][11:0]          tag_frame;
   logic [N_TAGS-1:0][5:0]           tag_slot;
@@ -109,9 +110,10 @@ module reorder_tracker #(
   /* verilator lint_on MULTIDRIVEN */
 
   // RETIRE ALL
+  // nf_jump is only ever set together with nf_start.
   logic retire_all;
 
-  assign retire_all = sync_moved || (nf_start && nf_jump);
+  assign retire_all = sync_moved || nf_jump;
 
   // READ DISPATCH
   logic                  tag_in_range;
@@ -126,7 +128,18 @@ module reorder_tracker #(
 
   assign tag_in_range = dsp_tag < TAG_BITS'(N_TAGS);
   assign tag_index    = dsp_tag[INDEX_BITS-1:0];
-  assign tag_bad      = !tag_in_range || tag_live[tag_index];
+
+  // Live-bit lookup
+  // The south unit holds the READ's tag from e5, a cycle before dsp_read, so the
+  // lookup is made on the next state of the live bits and registered. This keeps
+  // the 64-way lookup off the path from the payload to the slot state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_bad <= 1'b0;
+    end else begin
+      tag_bad <= !tag_in_range || tag_live_next[tag_index];
+    end
+  end
 
   // Lowest free slot
   always_comb begin
@@ -399,13 +412,17 @@ module reorder_tracker #(
   end
 
   // TAG STATE
+  always_comb begin
+    for (int i = 0; i < N_TAGS; i++) begin
+      tag_live_next[i] = tag_take[i] || (tag_live[i] && !retire_all && !(decide && tag_due[i]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_live <= '0;
     end else begin
-      for (int i = 0; i < N_TAGS; i++) begin
-        tag_live[i] <= tag_take[i] || (tag_live[i] && !retire_all && !(decide && tag_due[i]));
-      end
+      tag_live <= tag_live_next;
     end
   end
 
@@ -539,6 +556,10 @@ module reorder_tracker #(
         else $error("rel_done with no slot sending");
       assert (!rd_cmd_push || cmd_room)
         else $error("read command pushed without room");
+      assert (!dsp_read || tag_bad == (!tag_in_range || tag_live[tag_index]))
+        else $error("registered live-bit lookup differs from the live bit of the READ's tag");
+      assert (!nf_jump || nf_start)
+        else $error("numbering jump without a north frame start");
       assert (!(nf_start && stage1_valid && !retire_all))
         else $error("north frame starts one cycle apart without a retire-all");
       assert (!win || (slot_due[win_slot] && slot_tag[win_slot] == win_tag))
