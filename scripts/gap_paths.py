@@ -40,18 +40,20 @@ def classify(check):
     wire = 0.0
     cell = 0.0
     length = 0.0
+    buffers = 0
+    buffer_delay = 0.0
     prev = None
     for point in path:
         pin = point['pin']
         if prev is not None:
             step = point['arrival'] - prev['arrival']
-            if point.get('net') and prev.get('net') != point.get('net') or (point.get('net') and '/' in pin and pin.endswith(('/A', '/B', '/C', '/D', '/A1', '/A2', '/B1', '/B2', '/S', '/S0', '/S1', '/A0', '/A3', '/C1', '/D_N', '/A_N', '/B_N'))):
-                pass
-            # An input pin ends a wire; an output pin ends a cell arc.
-            direction_out = point.get('capacitance') is not None
-            if direction_out:
+            # An output pin ends a cell arc, an input pin a wire.
+            if point.get('capacitance') is not None:
                 depth += 1
                 cell += step
+                if point.get('cell', '').startswith('sg13g2_buf'):
+                    buffers += 1
+                    buffer_delay += step
             else:
                 wire += step
                 if 'x' in point and 'x' in prev:
@@ -66,6 +68,8 @@ def classify(check):
         'clocks': f"{check.get('source_clock', '-')}>{check.get('target_clock', '-')}",
         'depth': depth,
         'cell': cell * 1e9,
+        'buffers': buffers,
+        'buffer_delay': buffer_delay * 1e9,
         'wire': wire * 1e9,
         'length_um': length * 1e6,
         'offset': (end_clk - start_clk) * 1e9,
@@ -91,11 +95,11 @@ def main():
         classes[(r['clocks'], r['from'], r['sig_from'], r['to'], r['sig_to'])].append(r)
     print(f'{len(rows)} endpoints with setup slack under {limit} ns in {sys.argv[1].rsplit("/", 1)[-1]}\n')
     print('.. list-table::\n   :header-rows: 1\n')
-    print('   * - clocks\n     - from\n     - to\n     - endpoints\n     - worst ns\n     - depth\n     - cells ns\n     - wire ns\n     - wire um\n     - clock offset ns')
+    print('   * - clocks\n     - from\n     - to\n     - endpoints\n     - worst ns\n     - depth\n     - buffers (ns)\n     - cells ns\n     - wire ns\n     - wire um\n     - clock offset ns')
     for key, members in sorted(classes.items(), key=lambda kv: min(m['slack'] for m in kv[1])):
         worst = min(members, key=lambda m: m['slack'])
         print(f"   * - {key[0]}\n     - {key[1]} ``{key[2]}``\n     - {key[3]} ``{key[4]}``\n     - {len(members)}\n"
-              f"     - {worst['slack']:+.3f}\n     - {worst['depth']}\n     - {worst['cell']:.2f}\n     - {worst['wire']:.2f}\n"
+              f"     - {worst['slack']:+.3f}\n     - {worst['depth']}\n     - {worst['buffers']} ({worst['buffer_delay']:.2f})\n     - {worst['cell']:.2f}\n     - {worst['wire']:.2f}\n"
               f"     - {worst['length_um']:.0f}\n     - {worst['offset']:+.3f}")
     return 0
 
