@@ -3,7 +3,7 @@ Chain router specification
 
 The chain router is the link and buffer block of the memory-module buffer chip. One buffer chip sits on each memory module, and up to eight modules hang in a daisy chain from the host. Southbound frames from the host enter on the west edge and are repeated to the next module on the east edge. Northbound frames from further down the chain enter on the east edge and leave west toward the host. Commands and write data that carry this module's ID are terminated and handed to the SDRAM controller on the south edge. Read data comes back from the controller out of order, waits in the read-return buffer, and goes north in frame slots that the host has scheduled.
 
-The block is one flat level, ``chain_router``, in IHP SG13G2, with six two-port SRAM macros. Ports and registers are specified in the interface document (:doc:`interface`). This document gives the frames, the units and their pipelines, the clocks, resets and modes, and the floorplan with its budgets.
+The block is one flat level, ``chain_router``, in IHP SG13G2, with six two-port SRAM macros. One netlist and one layout are signed off at two speed grades, with clk_frm at 100 MHz or 111 MHz. Ports and registers are specified in the interface document (:doc:`interface`). This document gives the frames, the units and their pipelines, the clocks, resets and modes, the floorplan with its budgets, and the speed grades.
 
 Links and frames
 ----------------
@@ -291,6 +291,8 @@ with H the window's high cycles, which the controller keeps within 180. A read t
 
 With clk_mem no faster than clk_frm, at most one word is pushed per clk_frm cycle and each is popped within five clk_frm cycles of its push, so at most 6 words are unread at any time. With at most 5 pops not yet seen (Tm up to 13 ns), the clk_mem side counts at most 11 words, and ``mc_rd_ready`` stays high after the walk (N = 0).
 
+The table is for clk_frm at 10 ns. Speed grades gives N with clk_frm at 9 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -354,11 +356,11 @@ Clocks, resets and modes
      - domain
    * - clk_frm
      - port, north edge
-     - 10.000 ns
+     - 10.000 ns (9.000 ns at the 111 MHz grade)
      - links, tracker, registers, read side of the read buffer, write side of the write buffer
    * - clk_mem
      - port, north edge
-     - 11.111 ns
+     - 11.111 ns (10.000 ns at the 111 MHz grade)
      - controller interface, the other side of each buffer
    * - clk_scan
      - port, north edge
@@ -367,7 +369,7 @@ Clocks, resets and modes
 
 clk_frm and clk_mem are asynchronous. The only paths between them are the synchronizers of the Gray pointers and resets, and the FIFO words that those qualify (``cmd_fifo``, the completion FIFO and the write-free FIFO). The SRAMs carry data between the domains, and each read is qualified by a synchronized completion.
 
-The block is timed with clk_mem at 11.111 ns. The logic makes no assumption on the ratio of the two clocks, and we run the testbench with clk_mem from 7 ns to 13 ns. The slow end is set by the host's 1 us wait after a reset, which must cover the slot walk (see Resets). A faster clk_mem needs the block timed again.
+The 100 MHz grade times the block with clk_mem at 11.111 ns, and the 111 MHz grade with clk_frm at 9 ns and clk_mem at 10 ns (see Speed grades). The logic makes no assumption on the ratio of the two clocks, and we run the testbench with clk_mem from 7 ns to 13 ns. The slow end is set by the host's 1 us wait after a reset, which must cover the slot walk (see Resets). A faster clk_mem needs the block timed again.
 
 Clock controllers
 ~~~~~~~~~~~~~~~~~
@@ -399,14 +401,14 @@ Each fast domain has a clock controller (``u_ctl_frm``, ``u_ctl_mem``) whose out
      - 0
      - two pulses of clk_frm, clk_mem or both
 
-Test protocol: clk_scan is low while ``scan_en`` changes, stays low from the fall of ``scan_en`` until the next rise, and capture enables are set before ``scan_en`` falls. The tester drives ``scan_en`` as it drives ``scan_in``: from an edge of its own scan clock, within the scan port budget of 16 ns, and the next rising edge of clk_scan comes one clk_scan period (40 ns) after that edge at the earliest. ``scan_en`` rises again no sooner than 12 cycles of the slower functional clock after its fall (133 ns at the nominal periods), when both capture pulses have ended.
+Test protocol: clk_scan is low while ``scan_en`` changes, stays low from the fall of ``scan_en`` until the next rise, and capture enables are set before ``scan_en`` falls. The tester drives ``scan_en`` as it drives ``scan_in``: from an edge of its own scan clock, within the scan port budget of 16 ns, and the next rising edge of clk_scan comes one clk_scan period (40 ns) after that edge at the earliest. ``scan_en`` rises again no sooner than 12 cycles of the slower functional clock after its fall (133 ns at the 100 MHz grade, 120 ns at the 111 MHz grade), when both capture pulses have ended.
 
 Settling of scan_en
 ~~~~~~~~~~~~~~~~~~~
 
 Func and capture mode hold ``scan_en`` at 0 by case analysis and shift mode holds it at 1, so its buffer tree to the scan flops' enables and to the controllers is timed in no mode. Both of its edges are bounded instead by ``make scan-en-window``, on sign-off's slow extraction of the routed design.
 
-- Fall. The controller takes the fall through its two-flop synchronizer, counts four cycles and opens the gate, so the first capture edge leaves the controller at the seventh clock edge after the fall reaches it. In the synchronizer's best case the fall reaches the first stage just ahead of an edge, which leaves six functional cycles, 60 ns at clk_frm, the faster clock. The tester's fall may reach the port up to 16 ns after its own reference edge, and we count that budget against the window as for any timed input, with the controllers taken to see the fall at the reference edge itself. Every scan enable and every controller input must therefore settle 60 − 16 − 0.3 = 43.7 ns after the fall at the port, setup or recovery included, with the 3% setup uncertainty of clk_frm.
+- Fall. The controller takes the fall through its two-flop synchronizer, counts four cycles and opens the gate, so the first capture edge leaves the controller at the seventh clock edge after the fall reaches it. In the synchronizer's best case the fall reaches the first stage just ahead of an edge, which leaves six functional cycles, 60 ns at clk_frm, the faster clock. The tester's fall may reach the port up to 16 ns after its own reference edge, and we count that budget against the window as for any timed input, with the controllers taken to see the fall at the reference edge itself. Every scan enable and every controller input must therefore settle 60 − 16 − 0.3 = 43.7 ns after the fall at the port, setup or recovery included, with the 3% setup uncertainty of clk_frm. At the 111 MHz grade the window is 54 − 16 − 0.27 = 37.73 ns (see Speed grades).
 - Rise. After the capture the enables must settle before the first shift edge, one clk_scan period after the tester's reference edge. With the same port budget and the 3% uncertainty of clk_scan this leaves 40 − 16 − 1.2 = 22.8 ns from the port. The rise cannot race the capture itself, because the protocol raises ``scan_en`` only after both pulses have ended: the second pulse leaves the controller at most eight cycles after the fall, and the tree adds under 2.7 ns.
 - Clock latency is left out on both sides, since the port budgets count from the mean clock arrival. The mux output NAND is reached by the clocks as well, so it is judged by the gate-level controller simulation rather than here.
 
@@ -430,11 +432,11 @@ A third and fourth ``reset_sync`` in each domain take the AND of both pins and r
      - all clk_mem state, the crossing FIFOs, the tracker, the busy map and masks, a release in progress
      - the frame counter, synced bit, registers, counters, repeater and north pass
 
-After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. After a reset of clk_mem alone the pending bits are clear, so the walk returns every read slot, however many reads were outstanding. This rests on the controller's rule that it drops its outstanding reads while ``rst_mem_n`` is asserted, so that no old beat arrives for a slot after the walk. The walk makes 65 reports, at most one a cycle of the slower clock, because the completion FIFO drains in clk_frm. With the synchronizers, the walk end reaches the tracker within 75 cycles of the slower clock after the later pin rises (833 ns at the nominal periods, 975 ns with clk_mem at 13 ns). The host waits 1 us after a reset before it sends a command.
+After either reset, clk_frm holds every read slot waiting and every write slot busy, and drops READ, WRITE and WDATA (``NOT_READY``) until clk_mem has reported its slots. Once the crossing reset is released, clk_mem walks the write slots, reporting each one that is not pending and then a walk end through the write-free FIFO, and walks the read slots, reporting each one that is not pending and then a walk end through the completion FIFO. A write burst that was streaming during a clk_frm reset therefore keeps its slot busy until it ends. After a reset of clk_mem alone the pending bits are clear, so the walk returns every read slot, however many reads were outstanding. This rests on the controller's rule that it drops its outstanding reads while ``rst_mem_n`` is asserted, so that no old beat arrives for a slot after the walk. The walk makes 65 reports, at most one a cycle of the slower clock, because the completion FIFO drains in clk_frm. With the synchronizers, the walk end reaches the tracker within 75 cycles of the slower clock after the later pin rises (833 ns at the 100 MHz grade, 750 ns at the 111 MHz grade, 975 ns with clk_mem at 13 ns). The host waits 1 us after a reset before it sends a command.
 
 While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
 
-The minimum reset length is 16 cycles of the slower clock (178 ns at the nominal periods), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
+The minimum reset length is 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
 
 Scan
 ----
@@ -673,6 +675,8 @@ The figures are those of the tree stage of the release flow, on estimates that n
 Timing budgets at the slow corner
 ---------------------------------
 
+The budgets below are those of the 100 MHz grade. Speed grades gives them at 111 MHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -700,6 +704,245 @@ Timing budgets at the slow corner
    * - repeater hop, about 1.1 mm
      - 9.70 ns
      - about 1 ns
+
+Speed grades
+------------
+
+From release 1.2 the block has two speed grades on one netlist and one layout. The 111 MHz grade runs the chain 10/9 as fast as the 100 MHz grade of releases 1.0 and 1.1, with the same frames, so a read stream carries 3.556 Gb/s in place of 3.2. The function, ports, latency in cycles (3 south, 4 north), release edge table, outline, macro rows, modes and clock gates are the same at both grades, as are the limits of 0.6 ns of skew and 2.7 ns of insertion. The layout is built and closed at the 111 MHz grade, and the same database is signed off at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 100 MHz grade
+     - 111 MHz grade
+   * - clk_frm period, setup uncertainty
+     - 10.000 ns, 0.30 ns
+     - 9.000 ns, 0.27 ns
+   * - clk_mem period, setup uncertainty
+     - 11.111 ns, 0.334 ns
+     - 10.000 ns, 0.30 ns
+   * - module oscillator (clk_mem)
+     - 90 MHz
+     - 100 MHz
+   * - clk_scan period, setup uncertainty
+     - 40 ns, 1.2 ns
+     - 40 ns, 1.2 ns
+   * - hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+   * - port budgets of ``sbi_`` and ``sbo_``, ``nbi_`` and ``nbo_``, ``mc_``, ``scan_``
+     - 4.5, 4.0, 5.5 and 16 ns
+     - 4.5, 4.0, 5.5 and 16 ns
+   * - read throughput
+     - at least 3.2 Gb/s
+     - at least 3.555 Gb/s
+   * - power on the workload, typical corner
+     - at most 35 mW
+     - at most 38.9 mW
+   * - cell area
+     - at most 699,526 um2
+     - at most 699,526 um2
+   * - ``GRADE``
+     - ``g100``
+     - ``g111``
+   * - sign-off configuration and design file
+     - ``signoff/chain_router.toml`` (``chain_router``), ``design.json``
+     - ``signoff/chain_router_g111.toml`` (``chain_router_g111``), ``design_g111.json``
+
+- The setup uncertainty is 3% of each period, as at 100 MHz. Hold uncertainty does not depend on the period.
+- The port budgets are the requirements' and stay in ns at both grades, because the neighbour blocks are signed off to them.
+- The constraints keep one set of files by clock and interface. Each grade's periods and setup uncertainties come from one table (``flow/sdc/grades.sdc``), whose row the variable ``GRADE`` names. It has no default, so no check is timed at a grade that it did not name.
+- The crossing bounds (``flow/sdc/crossings.sdc``) are 4.5 ns into the first stage of a pointer synchronizer and 9.0 ns on the FIFO words, at both grades. They are half of and the whole of the shortest functional period of either grade (9 ns), so they are tighter than the 100 MHz grade needs (5.0 and 10.0 ns).
+- Each grade has its own sign-off configuration under its own name, with its own design file, figures and record rows. The 111 MHz design file gives clocks of 9 and 10 ns, and its bench runs set clk_mem to 10 ns (``+mem_period_ns=10``) unless a run sets a clk_mem period of its own, as ``mixed`` does at 7 ns.
+
+Figures in ns elsewhere in this document are those of the 100 MHz grade unless a grade is named. This section restates each of them at 111 MHz.
+
+Throughput, power and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-byte read fills 16 frames of 4 cycles, which is 2,048 bits in 64 cycles or 32 bits a cycle. At 111.1 MHz that gives 32 x 111.1 MHz = 3.556 Gb/s (3.2 x 10/9), and the bench prints 3.556 at this grade. The limit is 3.555 Gb/s so that one own frame lost from the workload's 768 (3.556 x 767/768 = 3.551 Gb/s) fails, as the same loss fails 3.2 Gb/s at 100 MHz.
+
+The power limit keeps the energy per frame of release 1.1, 35 x 10/9 = 38.9 mW. Release 1.1 drew 32.6 mW on the workload, and both clocks run 10/9 as fast at this grade, so we expect about 32.6 x 10/9 = 36.2 mW. The 100 MHz grade keeps its limit of 35 mW on the same layout. The cell area limit is that of release 1.0, and release 1.1's 685,950 um2 leaves 13,576 um2 (2%) for the cells that closing the grade adds.
+
+Read data path
+~~~~~~~~~~~~~~
+
+The read macros' DOUT to their capture registers sets the grade. The capture registers already stand at the macro pins with no logic between (B_CLK at E5, capture at E6 in the release edge table), so this path cannot be shortened in the logic. At the slow corner the macros give DOUT 7.45 ns after B_CLK as timed in release 1.1. The Liberty table spans 7.41 to 7.71 ns over clock slew and load, and 7.48 ns (Memories) is the planning figure.
+
+- At 111 MHz the path needs 7.45 x 1.05 + 0.43 = 8.25 ns (5% derate, setup of a scan flop) against 9 - 0.27 = 8.73 ns. That leaves 0.48 ns for the wire from DOUT and the clock offset between B_CLK and the capture register. With the planning figure it leaves 8.73 - (7.48 x 1.05 + 0.43) = 0.45 ns.
+- The read macros' clock pins sit on the gates' tree and arrive 0.1 to 0.3 ns before the capture flops (Clock trees through the gates). This adds to the 0.48 ns, less about 0.07 ns of derate on the clock path that the two do not share.
+- At 100 MHz the same path has 9.70 - 8.25 = 1.45 ns to spare.
+- At 120 MHz (8.333 ns, 0.25 ns of uncertainty) it would have 8.333 - 0.25 = 8.08 ns against 8.25 ns, 0.17 ns short before any wire. The DOUT path alone allows no period below 8.25 / 0.97 = 8.51 ns (117.5 MHz), even with no wire and no clock offset.
+
+Timing at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table restates the timing budgets at the slow corner for the 111 MHz grade. Every clk_frm path loses the period change less the uncertainty change, 9.70 - 8.73 = 0.97 ns, and every clk_mem path loses 10.78 - 9.70 = 1.08 ns. The estimates move release 1.1's figures to the new periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - available at 111 MHz
+     - estimate
+   * - read macro DOUT to capture register
+     - 9 - 0.27 = 8.73 ns
+     - 7.45 x 1.05 + 0.43 = 8.25 ns
+   * - write macro DOUT to register (clk_mem)
+     - 10 - 0.30 = 9.70 ns
+     - 6.62 x 1.05 + 0.43 = 7.38 ns
+   * - ``sbi_*`` to input register
+     - 9 - 4.5 - 0.27 = 4.23 ns
+     - next to the pins
+   * - ``nbi_*`` to input register
+     - 9 - 4.0 - 0.27 = 4.73 ns
+     - next to the pins
+   * - ``sbo_*`` register to pin
+     - 9 - 4.5 - 0.27 = 4.23 ns
+     - next to the pins
+   * - ``nbo_*`` register to pin
+     - 9 - 4.0 - 0.27 = 4.73 ns
+     - next to the pins
+   * - ``mc_*`` to or from registers
+     - 10 - 5.5 - 0.30 = 4.20 ns
+     - 1.08 ns less than 5.28 ns, so an ``mc_`` path with less than +1.08 ns in 1.1 fails
+   * - scan ports
+     - 40 - 16 - 1.2 = 22.8 ns
+     -
+   * - repeater hop, about 1.1 mm
+     - 8.73 ns
+     - about 1 ns
+   * - clk_frm register to register
+     - 8.73 ns
+     - 1.1's worst, +0.520 ns (tracker tag table), becomes about 0.520 - 0.97 = -0.45 ns
+   * - clk_mem register to register
+     - 9.70 ns
+     - a path with less than +1.08 ns in 1.1 fails
+   * - clock gate enable, clk_frm
+     - 9 - 0.27 - 0.45 - 0.30 = 7.98 ns
+     - against 9 - 0.27 - 0.43 = 8.30 ns for a D input
+   * - clock gate enable, clk_mem
+     - 10 - 0.30 - 0.45 - 0.30 = 8.95 ns
+     - against 10 - 0.30 - 0.43 = 9.27 ns for a D input
+   * - ``mc_wd_ready`` to the ``mem_port`` skid and write-data gates
+     - 10 - 5.5 - 0.30 - 0.45 - 0.30 = 3.45 ns
+     - 3.68 ns in 1.1, so about -0.23 ns
+
+A hold check compares launch and capture at the same clock edge, so hold slack does not change with the period, and both grades see the same hold figures on one layout.
+
+The enable budgets follow Enable budget with the same gate lead (up to 0.45 ns) and latch setup (up to 0.30 ns). At 100 MHz they are 8.95 ns for clk_frm and 10.03 ns for clk_mem, against 9.27 and 10.35 ns for a D input. The ``mem_port`` skid and write-data gates take ``mc_wd_ready`` from its port after the 5.5 ns input budget. Their enables have 4.53 ns at 100 MHz and 3.45 ns at 111 MHz, and a D input behind the same port would have 11.111 - 5.5 - 0.334 - 0.43 = 4.85 ns and 10 - 5.5 - 0.30 - 0.43 = 3.77 ns. In 1.1 that cone took 4.53 - 0.85 = 3.68 ns, since its slack of +0.85 ns was the worst of clk_mem, so at this grade it misses the gate budget by 0.23 ns and must be closed within 3.45 ns.
+
+``mc_wd_ready`` is not registered to gain time. With valid and ready, a sender that acts on a registered ready either loses a beat or sends one twice, or must leave a bubble after every beat, which halves the burst rate.
+
+Memory clock of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host's pacing (Pacing) rests on the controller's minimum rate of one command in 32 clk_mem cycles, against one READ or WRITE in 9 south frames (36 clk_frm cycles). The rule holds while 32 Tm <= 36 Tf, that is Tm <= 1.125 Tf.
+
+- At 111 MHz, Tf = 9 ns needs Tm <= 10.125 ns, so clk_mem must run at 98.8 MHz or faster. A 100 MHz oscillator gives 32 x 10 = 320 ns per command against 36 x 9 = 324 ns of frames.
+- A 90 MHz oscillator would take 32 x 11.111 = 356 ns per command against 324 ns. A host that sends at the pacing limit would fill ``cmd_fifo``, and commands would be dropped (``CMD_FULL``).
+- The grade's constraints time clk_mem at 10 ns, so clk_mem must also run no faster than 100 MHz. The 111 MHz grade therefore pairs with a 100 MHz module oscillator, inside a range of 98.8 to 100 MHz.
+- At 100 MHz, Tf = 10 ns needs Tm <= 11.25 ns (88.9 MHz or faster), which the 90 MHz oscillator meets.
+
+The completion side adds no floor. clk_mem stays slower than clk_frm (10 against 9 ns), so the completion FIFO, which drains one word a clk_frm cycle, keeps up with one beat a clk_mem cycle, and ``mc_rd_ready`` stays high after the walk (N = 0 in Completion FIFO). A full-rate read stream needs 32 beats in 64 clk_frm cycles, which any clk_mem period up to 2 x 9 = 18 ns delivers.
+
+Crossings, resets and test timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 100 against 111.1 MHz), so every rule of the crossings that counts cycles keeps its derivation. The FIFO depths and thresholds are in words and do not change: ``cmd_fifo`` has 8 words, the completion FIFO 16 with ``mc_rd_ready`` falling at a count of 13, and the write-free FIFO 10. The table gives each figure that this document states in ns, at both grades. Tf and Tm are the clk_frm and clk_mem periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 100 MHz
+     - 111 MHz
+   * - a word popped from ``cmd_fifo`` is seen at dispatch
+     - 5 clk_frm cycles
+     - 50 ns
+     - 45 ns
+   * - controller acceptance, at least one command in
+     - 32 clk_mem cycles
+     - 356 ns, 35.6 frame cycles
+     - 320 ns, 35.6 frame cycles
+   * - host pacing, at most one READ or WRITE in
+     - 9 south frames, 36 clk_frm cycles
+     - 360 ns
+     - 324 ns
+   * - full-rate read stream, one READ in
+     - 16 frames, 64 clk_frm cycles
+     - 640 ns
+     - 576 ns
+   * - at most 4 words unread when the clk_frm side finds none
+     - Tm above 2 Tf / 3
+     - 6.67 ns
+     - 6.0 ns
+   * - at most 5 pops not yet seen by clk_mem
+     - Tm below 4 Tf / 3
+     - 13.3 ns
+     - 12.0 ns
+   * - last beat of a read, clk_mem no faster than clk_frm
+     - 180 clk_mem cycles
+     - 2,000 ns
+     - 1,800 ns
+   * - last beat of a read, clk_mem faster
+     - 192 clk_frm cycles
+     - 1,920 ns
+     - 1,728 ns
+   * - drain time of a late read
+     - last beat, then 64 clk_frm cycles
+     - 2,000 + 640 = 2,640 ns
+     - 1,800 + 576 = 2,376 ns
+   * - walk end at the tracker after the later reset pin rises
+     - 75 cycles of the slower clock
+     - 833 ns
+     - 750 ns
+   * - minimum reset length
+     - 16 cycles of the slower clock
+     - 178 ns
+     - 160 ns
+   * - ``scan_en`` held low after its fall, at least
+     - 12 cycles of the slower functional clock
+     - 133 ns
+     - 120 ns
+   * - ``scan_en`` fall window at the port
+     - 6 Tf - 16 - 0.03 Tf
+     - 60 - 16 - 0.30 = 43.7 ns
+     - 54 - 16 - 0.27 = 37.73 ns
+   * - ``scan_en`` rise window at the port
+     - 40 - 16 - 1.2
+     - 22.8 ns
+     - 22.8 ns
+   * - capture pulses, one functional period apart
+     - clk_frm, clk_mem
+     - 10, 11.111 ns
+     - 9, 10 ns
+   * - shortest clock phase at a probe
+     - half the period less 150 ps, clk_frm and clk_mem
+     - 4.85, 5.41 ns
+     - 4.35, 4.85 ns
+
+- At 111 MHz the bound of 5 unseen pops holds for clk_mem below 12 ns. From 12 to 13 ns a sixth pop can be unseen, and the clk_mem side then counts at most 6 + 6 = 12 words, still below 13, so ``mc_rd_ready`` stays high after the walk up to 13 ns at this grade too.
+- With clk_mem faster than clk_frm, N = floor(192 Tf / Tm) - 180 as in Completion FIFO. With clk_frm at 9 ns this gives N = 66 (246 cycles, 1,722 ns) at clk_mem 7 ns, N = 36 (216 cycles, 1,728 ns) at 8 ns, and N = 0 (180 cycles, 1,620 to 2,340 ns) from 9 to 13 ns. The bench holds the design file's ``mixed`` run at 7 ns to N = 66, and at commit 48922be that run saw at most 45 low cycles in a read.
+- The host's wait of 1 us after a reset covers the walk at both grades (750 ns at 111 MHz, and 975 ns with clk_mem at 13 ns at either grade).
+- The fall window counts six cycles of clk_frm, the faster clock at both grades. At clk_mem it would be 60 - 16 - 0.30 = 43.7 ns at 111 MHz, so clk_frm sets 37.73 ns. The worst ``scan_en`` arrival on the 1.1 layout was 9.40 ns (a gate's SCE), far inside either window. The settling check must hold the layout to 37.73 ns, which also covers the 43.7 ns of the 100 MHz grade.
+- The second capture pulse leaves the controller at most eight cycles after the fall, 72 ns in clk_frm and 80 ns in clk_mem at 111 MHz, and the tree adds under 2.7 ns, so both pulses end before the 120 ns at which ``scan_en`` may rise again.
+- Each controller phase is half a functional period, while the trees' duty-cycle distortion is a fixed time. At the slow corner the clk_frm leaf was low for 4.899 ns at 10 ns on the 1.0 layout and 4.927 ns on 1.1's, 0.101 and 0.073 ns short of half the period. At 9 ns that gives about 4.5 - 0.10 = 4.40 ns against a floor of 4.5 - 0.15 = 4.35 ns, which leaves 50 ps. The clk_mem leaf was 0.056 ns short (5.500 ns low at 11.111 ns), which gives about 5.0 - 0.056 = 4.94 ns at 10 ns against 4.85 ns. The gate-level controller bench checks these floors at the periods of both grades.
+
+Slew and capacitance margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every pin to the Liberty limits of maximum capacitance and transition at each corner (300 fF at a drive-1 buffer and at the clock gate cell, 600 fF at drive 2, and 2.507 ns of transition at the slow corner). Release 1.1 passed with 0.7 fF to spare, 299.3 fF at the port buffer ``input16932`` against 300 fF. The flow's last sizing session works to the limit on the flow's own extraction, and that extraction does not read every net as sign-off's does. On the worst new net of run g16 it read 361 fF where sign-off read 322 fF, 12% high, while it read the net of ``input16932`` below the 300 fF that sign-off nearly reached. A net that is routed again after the last repair that judged it also changes before sign-off reads it. Closing the 111 MHz grade inserts and resizes more cells in the ECO than release 1.1 did, so more nets are judged in this way.
+
+The flow and the ECO therefore keep a margin of 5% to sign-off's limits. Every repair and sizing step, the last included, works to 95% of each pin's maximum capacitance and transition on its own parasitics (285 fF at a 300 fF pin, 2.38 ns of transition at the slow corner).
+
+- 5% of 300 fF is 15 fF, about 60 to 90 um of routed signal wire at the 0.17 to 0.24 fF/um measured on this layout. That covers the change of a net routed again after sizing, and a difference between the two extractions of that size on one net.
+- The earlier stages already repair with 20% (placement, tree, global route) and the ECO with 10%, so the margin binds only on the nets that the last session touches, and it costs few cells.
+- For one driver, transition follows load nearly linearly, so the same share serves both limits.
+
+Sign-off still passes at 100% of the limits, and a pin inside the margin does not fail. The release record lists every pin that sign-off reads above 95% of a limit, with its cell and its reading on the flow's extraction and on sign-off's, so that the margin can be judged against the runs.
 
 Verification
 ------------
