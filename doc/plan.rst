@@ -675,7 +675,7 @@ The figures are those of the tree stage of the release flow, on estimates that n
 Timing budgets at the slow corner
 ---------------------------------
 
-The budgets below are those of the 100 MHz grade. Speed grades gives them at 111 MHz.
+The budgets below are those of the 100 MHz grade. Speed grades gives them at 111 MHz. The SRAM estimates take the 0.43 ns setup of a scan flop's D, as Enable budget does.
 
 .. list-table::
    :header-rows: 1
@@ -685,10 +685,10 @@ The budgets below are those of the 100 MHz grade. Speed grades gives them at 111
      - estimate
    * - read macro DOUT to capture register
      - 10 - 0.30 = 9.70 ns
-     - 7.48 x 1.05 + 0.30 = 8.15 ns
+     - 7.48 x 1.05 + 0.43 = 8.28 ns
    * - write macro DOUT to register (clk_mem)
      - 11.111 - 0.334 = 10.78 ns
-     - 6.62 x 1.05 + 0.30 = 7.25 ns
+     - 6.62 x 1.05 + 0.43 = 7.38 ns
    * - ``sbi_*`` to input register
      - 10 - 4.5 - 0.30 = 5.20 ns
      - next to the pins
