@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``chain_router`` is a hard block of 2,328 by 1,561.14 um for the chip top. It has 362 signal pins on its four edges and its supply on TopMetal2 straps. Behaviour at the ports is in :doc:`interface`, and the frames, pipelines and resets in :doc:`plan`.
+``chain_router`` is a hard block of 2,328 by 1,561.14 um for the chip top. It has 362 signal pins on its four edges and its supply on TopMetal2 straps. From release 1.2 one layout is signed off at two speed grades, with clk_frm at 100 MHz or 111 MHz (see Clocks). Behaviour at the ports is in :doc:`interface`, and the frames, pipelines and resets in :doc:`plan`.
 
 Hand-off views
 --------------
@@ -43,6 +43,12 @@ Every view describes the ECO database of release 1.1 (tag ``v1.1``, commit c18f5
      - ``views/chain_router_pins.csv``
      - the ECO database's signal pins by edge
      -
+
+Both grades share one layout, so the layout, netlist, abstract, parasitics and pin order serve both. The timing models' arcs are the block's own delays, which do not depend on the clock periods, so one set serves both grades too. The constraints differ by grade, and the hand-off SDC is written for each grade and mode: ``views/chain_router_<mode>.sdc`` for the 100 MHz grade and ``views/chain_router_g111_<mode>.sdc`` for the 111 MHz grade, with ``<mode>`` one of ``func``, ``shift`` and ``capture``.
+
+.. note::
+
+   The 111 MHz file names are the intended naming, not yet files of the repository. The committed views are those of release 1.1, written at the 100 MHz grade, and ``make views`` does not yet write a second set. When the 111 MHz files are committed this note is removed, and the names above are corrected if they differ.
 
 The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g20 and rebuilt equal by the release run full-10, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
@@ -196,7 +202,25 @@ The block routes signals on Metal1 to Metal5, and its grid uses Metal5 over the 
 Clocks
 ------
 
-``clk_frm`` (100 MHz) and ``clk_mem`` (90 MHz) are asynchronous to each other. Each enters a clock controller in the north pin gap, and the block's trees are rooted at the controllers' outputs. ``clk_scan`` (25 MHz) reaches both trees in shift mode only.
+``clk_frm`` and ``clk_mem`` are asynchronous to each other. Each enters a clock controller in the north pin gap, and the block's trees are rooted at the controllers' outputs. ``clk_scan`` (25 MHz) reaches both trees in shift mode only. The block is signed off at two speed grades on the same layout, each with its own pair of functional clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_frm`` (host reference)
+     - ``clk_mem`` (module oscillator)
+     - ``clk_scan``
+   * - 100 MHz (releases 1.0 to 1.2)
+     - 100 MHz, 10.000 ns
+     - 90 MHz, 11.111 ns
+     - 25 MHz, 40 ns
+   * - 111 MHz (from release 1.2)
+     - 111.1 MHz, 9.000 ns
+     - 100 MHz, 10.000 ns
+     - 25 MHz, 40 ns
+
+A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host sends at most one READ or WRITE in 9 south frames, 324 ns at this grade, and that pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
 
 The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-10 (release 1.1). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 
@@ -256,12 +280,12 @@ Resets
      - low
      - asynchronous
      - on the second rising edge of clk_frm after the pin rises
-     - 16 cycles of the slower clock (178 ns at the nominal periods)
+     - 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade)
    * - ``rst_mem_n``
      - low
      - asynchronous
      - on the second rising edge of clk_mem after the pin rises
-     - 16 cycles of the slower clock (178 ns at the nominal periods)
+     - 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade)
 
 - Either reset may be asserted alone at any time. Each is also synchronized into the other domain, so the crossing structures stay in reset while either pin is low.
 - While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low.
