@@ -18,12 +18,12 @@ Ports
      - in
      -
      -
-     - frame clock, 100 MHz, shared along the chain
+     - frame clock, 100 MHz or 111 MHz by speed grade, shared along the chain
    * - ``clk_mem``
      - in
      -
      -
-     - memory clock, 90 MHz, shared with the SDRAM controller
+     - memory clock, 90 MHz or 100 MHz by speed grade, shared with the SDRAM controller
    * - ``clk_scan``
      - in
      -
@@ -149,6 +149,8 @@ The block bounds those cycles. After a reset, ``mc_rd_ready`` first rises when t
    * - 10 to 13 ns, 11.111 ns nominal
      - 0
      - 180 cycles (1,800 to 2,340 ns, 2,000 ns nominal)
+
+The table is for clk_frm at 10 ns. At the 111 MHz grade (clk_frm 9 ns, clk_mem 10 ns) N = 0, and the last beat is taken within 180 cycles (1,800 ns). The plan gives N with clk_frm at 9 ns for the other clk_mem periods (Speed grades).
 
 Registers
 ---------
