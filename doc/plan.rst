@@ -934,11 +934,17 @@ clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 1
 Slew and capacitance margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off holds every pin to the Liberty limits of maximum capacitance and transition at each corner (300 fF at a drive-1 buffer and at the clock gate cell, 600 fF at drive 2, and 2.507 ns of transition at the slow corner). Release 1.1 passed with 0.7 fF to spare, 299.3 fF at the port buffer ``input16932`` against 300 fF. The flow's last sizing session works to the limit on the flow's own extraction, and that extraction does not read every net as sign-off's does. On the worst new net of run g16 it read 361 fF where sign-off read 322 fF, 12% high, while it read the net of ``input16932`` below the 300 fF that sign-off nearly reached. A net that is routed again after the last repair that judged it also changes before sign-off reads it. Closing the 111 MHz grade inserts and resizes more cells in the ECO than release 1.1 did, so more nets are judged in this way.
+Sign-off holds every pin to the Liberty limits of maximum capacitance and transition at each corner (300 fF at a drive-1 buffer and at the clock gate cell, 600 fF at drive 2, and 2.507 ns of transition at the slow corner). Release 1.1 passed with 0.7 fF to spare, 299.3 fF at the port buffer ``input16932`` against 300 fF. The flow's last sizing session works to the limit on the flow's own extraction, and three things move a pin between that reading and sign-off's.
 
-The flow and the ECO therefore keep a margin of 5% to sign-off's limits. Every repair and sizing step, the last included, works to 95% of each pin's maximum capacitance and transition on its own parasitics (285 fF at a 300 fF pin, 2.38 ns of transition at the slow corner).
+- A net that a repair creates has no extracted parasitics in that session. In run g16 the ECO judged two new drive-1 buffers by their pins alone, and sign-off read 376.8 and 305.5 fF on their nets.
+- A net that is routed again after the last repair that judged it changes before sign-off reads it.
+- The two extractions differ net by net. The flow read the net of ``input16932`` below the 300 fF that sign-off nearly reached.
 
-- 5% of 300 fF is 15 fF, about 60 to 90 um of routed signal wire at the 0.17 to 0.24 fF/um measured on this layout. That covers the change of a net routed again after sizing, and a difference between the two extractions of that size on one net.
+At the 111 MHz grade 1.1's worst paths move to about -0.45 ns, so the repairs will insert and resize more cells than in release 1.1, and more nets will be judged in this way.
+
+The flow and the ECO therefore keep a margin of 5% to sign-off's limits. No repair or sizing step, the last included, leaves a pin above 95% of its maximum capacitance or transition on its own parasitics (285 fF at a 300 fF pin, 2.38 ns of transition at the slow corner).
+
+- 5% of 300 fF is 15 fF, about 60 to 90 um of routed signal wire at the 0.17 to 0.24 fF/um measured on the routed block (run records, Estimates against extraction). That covers the change of a net routed again after sizing, and a difference between the two extractions of that size on one net.
 - The earlier stages already repair with 20% (placement, tree, global route) and the ECO with 10%, so the margin binds only on the nets that the last session touches, and it costs few cells.
 - For one driver, transition follows load nearly linearly, so the same share serves both limits.
 
