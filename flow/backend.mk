@@ -94,7 +94,7 @@ $(STAMPS)/eco: $(REPORTS)/eco/shift_hold_pins.txt FORCE
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }
 	$(OPENROAD) flow/eco_size.tcl > $(LOGS)/11_eco_size.log 2>&1 || { tail -20 $(LOGS)/11_eco_size.log; exit 1; }
-	@grep "^capacitance\|^upsized" $(LOGS)/11_eco_size.log
+	@grep "^limit margin\|^upsized" $(LOGS)/11_eco_size.log
 	@cat $(REPORTS)/eco/before.txt $(REPORTS)/eco/after.txt | grep -A4 "^group"
 
 $(BUILD)/eco/layout.png: $(BUILD)/eco/final.odb

@@ -1,18 +1,18 @@
 source flow/open.tcl
 
-# CAPACITANCE ON THE ECO'S OWN NETS
+# LIMIT MARGIN ON THE ECO'S OWN NETS
 # The nets that the ECO's repairs create have no extracted parasitics, so
 # repair_design judged them by their pins alone: in run g16 two new buf_1
-# drove 377 and 306 fF once extracted, against 300. Run again on an
-# extraction, repair_design put another buf_1 on the same long net, which was
-# as far over once routed. This stage reads the ECO database with the ECO's
-# own extraction, and swaps each driver over its limit for the next larger
-# cell of its family until none is over: the net stays as it is routed, so its
-# extracted load still holds. That extraction reads above sign-off's on such
-# nets (361 against 322 fF on the worst of g16). The changed cells are placed
-# and routed, the database is written again, and its new extraction must have
-# no pin over. This is a session of its own because extract_parasitics drops
-# the router's patches from every wire, so nothing may be written after it.
+# drove 377 and 306 fF in sign-off, against 300. Run again on an extraction,
+# repair_design put another buf_1 on the same long net, which was as far over
+# once routed. This stage reads the ECO database with the ECO's own
+# extraction, and swaps the driver of each pin within 5% of its capacitance or
+# slew limit for the next larger cell of its family: the net stays as it is
+# routed, so its extracted load still holds. The changed cells are placed and
+# routed, the database is written again, and its new extraction must leave no
+# pin inside the margin. This is a session of its own because
+# extract_parasitics drops the router's patches from every wire, so nothing
+# may be written after it.
 set eco_results [file join $results eco]
 set eco_reports [file join $reports eco]
 read_db [file join $eco_results final.odb]
@@ -35,20 +35,35 @@ foreach corner {slow fast} {
   read_spef -corner $corner ${spef_prefix}_$corner.spef
 }
 
-proc capacitance_violators {} {
+# MARGIN
+# The specification keeps every pin 5% under its capacitance and slew limits,
+# since sign-off extracts afresh and reads some nets above this extraction.
+# The timer reports the pin whose slack is the smallest share of its limit, so
+# pins are taken one at a time while that share is under the margin.
+set limit_margin 0.05
+
+proc worst_pin {check} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -$check
   set text [sta::redirect_string_end]
-  set pins {}
   foreach line [split $text \n] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\((VIOLATED|MET)\)} $line -> pin]} {
+      return $pin
     }
   }
-  if {[llength $pins] != [sta::max_capacitance_violation_count]} {
-    error "read [llength $pins] capacitance violators where the timer counts [sta::max_capacitance_violation_count]:\n$text"
+  error "no pin in the $check report:\n$text"
+}
+
+proc pins_inside_margin {} {
+  global limit_margin
+  set pins {}
+  foreach check {max_capacitance max_slew} {
+    set ratio [expr {$check eq "max_capacitance" ? [sta::max_capacitance_check_slack_limit] : [sta::max_slew_check_slack_limit]}]
+    if {$ratio < $limit_margin} {
+      lappend pins [worst_pin $check]
+    }
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 proc barred {cell} {
@@ -61,15 +76,33 @@ proc barred {cell} {
   return 0
 }
 
+# A slew report names a load pin, such as an SRAM input, so the net's driver
+# is the cell to swap.
 proc upsize_driver {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL"} {
-    error "capacitance violator $pin_name is not a pin of the design"
+    error "$pin_name is not a pin of the design"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    set driver ""
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+    }
+    if {$driver eq ""} {
+      error "$pin_name is inside the limit margin, and its net has no cell driver"
+    }
+    set pin [sta::find_pin $driver]
+    set pin_name $driver
   }
   set inst [$pin instance]
   set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-    error "$pin_name is over its capacitance limit, and its cell $master has no larger size"
+    error "$pin_name is inside the limit margin, and its cell $master has no larger size"
   }
   set larger {}
   foreach cell [get_lib_cells -quiet ${family}_*] {
@@ -81,19 +114,19 @@ proc upsize_driver {pin_name} {
     }
   }
   if {$larger eq ""} {
-    error "$pin_name is over its capacitance limit, and its cell $master has no larger size"
+    error "$pin_name is inside the limit margin, and its cell $master has no larger size"
   }
   replace_cell $inst [lindex $larger 0]
   puts "upsized [get_full_name $inst] from $master to [lindex $larger 0]"
   return [[sta::sta_to_db_inst $inst] getName]
 }
 
-set over [capacitance_violators]
-puts "capacitance on the ECO's extraction: [llength $over] pins over"
+set over [pins_inside_margin]
+puts "limit margin on the ECO's extraction: [llength $over] pins inside"
 if {[llength $over] == 0} {
   exit
 }
-report_check_types -max_capacitance -violators
+report_check_types -max_capacitance -max_slew
 
 # SIZING
 # Global routing must be in incremental mode before the first swap. The swaps
@@ -110,13 +143,13 @@ foreach inst [$block getInsts] {
 set resized {}
 set steps 0
 while {[llength $over]} {
-  if {[incr steps] > 4} {
-    error "[llength $over] pins still over their capacitance limit after four sizes: $over"
+  if {[incr steps] > 200} {
+    error "pins still inside the limit margin after 200 swaps: $over"
   }
   foreach pin_name $over {
     lappend resized [upsize_driver $pin_name]
   }
-  set over [capacitance_violators]
+  set over [pins_inside_margin]
 }
 detailed_placement
 check_placement -verbose
@@ -174,14 +207,10 @@ write_def [file join $eco_results final.def]
 write_verilog -remove_cells $fill [file join $eco_results final.v]
 
 extract_corners {slow fast} $spef_prefix
-set over [capacitance_violators]
+set over [pins_inside_margin]
 if {[llength $over]} {
-  report_check_types -max_capacitance -violators
-  error "[llength $over] pins over their capacitance limit after the drivers were upsized and routed: $over"
+  report_check_types -max_capacitance -max_slew
+  error "pins inside the limit margin after the drivers were upsized and routed: $over"
 }
-if {[sta::max_slew_violation_count] > 0} {
-  report_check_types -max_slew -violators
-  error "[sta::max_slew_violation_count] pins over their slew limit after the drivers were upsized and routed"
-}
-puts "capacitance after sizing and routing: no pin over"
+puts "limit margin after sizing and routing: no pin inside"
 report_clock_slack [file join $eco_reports after.txt]
