@@ -80,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, help="binary of the top-level bench")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--name", default="period-sweep", help="target name in the verdict lines")
     parser.add_argument("--out", required=True)
     parser.add_argument("--periods", nargs="+", default=PERIODS)
     parser.add_argument("--seeds", nargs="+", default=SEEDS)
@@ -89,14 +90,14 @@ def main():
     args = parser.parse_args()
 
     if not os.access(args.bench, os.X_OK):
-        print(f"FAIL period-sweep: {args.bench} is missing")
+        print(f"FAIL {args.name}: {args.bench} is missing")
         return 1
     clk_frm, main_sets = read_runs(args.design)
     if args.tests:
         main_sets = [item for item in main_sets
                      if any(f"+test={test}" in item.split() for test in args.tests)]
         if not main_sets:
-            print(f"FAIL period-sweep: no run of design.json has +test={' or '.join(args.tests)}")
+            print(f"FAIL {args.name}: no run of {args.design} has +test={' or '.join(args.tests)}")
             return 1
 
     jobs = []
@@ -120,12 +121,12 @@ def main():
         results = list(pool.map(one, jobs))
 
     failed = [name for name, reason in results if reason]
-    print(f"period-sweep: {len(results)} runs at clk_mem {', '.join(args.periods)} ns, "
+    print(f"{args.name}: {len(results)} runs at clk_frm {clk_frm:g} ns and clk_mem {', '.join(args.periods)} ns, "
           f"{len(results) - len(failed)} passed, {len(failed)} failed")
     for name in failed:
-        print(f"FAIL period-sweep: {name}")
+        print(f"FAIL {args.name}: {name}")
     if not failed:
-        print("PASS period-sweep")
+        print(f"PASS {args.name}")
     return 1 if failed else 0
 
 
