@@ -227,6 +227,36 @@ period-sweep-bad: $(SWEEP_DIR)/bench/bench
 	  { echo "FAIL period-sweep-bad: the walk beyond the host's wait at clk_mem 16 ns went unseen"; exit 1; }; \
 	echo "PASS period-sweep-bad: reset_frm fails at clk_mem 16 ns, the walk outlasts the host's wait"
 
+# 111 MHZ GRADE
+# The same bench binary with clk_frm at 9 ns from design_g111.json, so both design files must
+# name the same RTL and bench. clk_mem stops at 10.125 ns because the pacing rule needs the
+# controller's 32 cycles within the host's 36 clk_frm cycles. 9 ns is where clk_mem stops being
+# the faster clock and the drain bound drops to zero, and 10 ns is the grade's own period.
+SWEEP_G111_DESIGN  := design_g111.json
+SWEEP_G111_PERIODS := 7 8 9 10 10.125
+SWEEP_G111_RUN     := $(SWEEP_RUN) --design $(SWEEP_G111_DESIGN) --name period-sweep-g111
+SWEEP_SAME_FILES   := python3 -c 'import json, sys; \
+  names = [(setup["files"], setup["bench"]["files"]) for setup in map(json.load, map(open, sys.argv[1:]))]; \
+  sys.exit(names[0] != names[1])'
+
+.PHONY: period-sweep-g111 period-sweep-g111-bad
+
+period-sweep-g111: $(SWEEP_DIR)/bench/bench
+	@$(SWEEP_SAME_FILES) design.json $(SWEEP_G111_DESIGN) || \
+	  { echo "FAIL period-sweep-g111: $(SWEEP_G111_DESIGN) and design.json name different files"; exit 1; }
+	@$(SWEEP_G111_RUN) --periods $(SWEEP_G111_PERIODS) --out $(SWEEP_DIR)/runs_g111
+
+# The walk makes 65 reports at one a cycle of the slower clock, so at clk_mem 16 ns it takes
+# 1,040 ns or more at either grade. The pacing run cannot serve here: at clk_mem 11.111 ns its
+# 24 commands at the limit gain only about two words on the controller, and it passes.
+period-sweep-g111-bad: $(SWEEP_DIR)/bench/bench
+	@rm -rf $(SWEEP_DIR)/bad_g111
+	@$(SWEEP_G111_RUN) --tests reset_frm --periods 16 --seeds 1 --out $(SWEEP_DIR)/bad_g111; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "outlasts the host's 1 us wait" $(SWEEP_DIR)/bad_g111/*period_ns=9.log || \
+	  { echo "FAIL period-sweep-g111-bad: the walk beyond the host's wait at clk_frm 9 ns and clk_mem 16 ns went unseen"; exit 1; }; \
+	echo "PASS period-sweep-g111-bad: reset_frm fails at clk_frm 9 ns and clk_mem 16 ns, the walk outlasts the host's wait"
+
 # CLOCK GATE ACTIVITY
 # The workload run of the bench, built as the period sweep builds it, with a
 # counter bound into every clock_gate. SYNTH names a netlist in which the
