@@ -13,7 +13,7 @@ ci-function:
 # leaves off.
 ci-checks:
 	python3 model/chain_router_model.py
-	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad
+	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad period-sweep-g111 period-sweep-g111-bad
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
