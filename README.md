@@ -60,7 +60,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make power-groups` sums sign-off's power of each instance on the workload by class of cell and by gate group (`runs/signoff-6.rst` has the table), and `power-groups-bad` drops some flops' lines, which must fail.
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check, `signoff --early` on the placed database and the gate enable cones. `.ci/run` calls it; it passed in 15 minutes on 4 threads at c18f5a1.
+- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on at both grades (`period-sweep` at clk_frm 10 ns, `period-sweep-g111` at 9 ns with clk_mem up to the pacing floor of 10.125 ns) and their negative targets, the flow through detailed placement and scan stitching, the floorplan check, `signoff --early` on the placed database and the gate enable cones. `.ci/run` calls it; it passed in 15 minutes on 4 threads at c18f5a1.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
@@ -103,7 +103,8 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
-- The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. The sweep keeps clk_frm at 10 ns, and the bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns. Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
+- The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. At clk_frm 9 ns a read saw at most 48 low cycles against 66 at clk_mem 7 ns and 20 against 36 at 8 ns. The bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns (clk_frm 10 ns) and 9 to 10.125 ns (clk_frm 9 ns). Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
+- The pacing rule at the 111 MHz grade (clk_mem at 10.125 ns or faster) is not checked by the bench. Its pacing run sends only 24 commands at the limit, which at clk_mem 11.111 ns gain about two words on the controller, and it passes there and at 12 and 13 ns. The grade's negative target is therefore the slot walk at clk_mem 16 ns, which fails at either grade.
 - The bench's own checks have planted faults of their own since the release (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles, `mc_rd_ready` held low after every beat), and `signoff`'s faults check passed all eight entries at 824ef3a on the full-9 build. Each of these commands rebuilds the bench, which took about 4 to 5 minutes, so they add about 10 minutes to the faults check. The command idle check now lets a WRITE wait at the head of `cmd_fifo` only while an accepted WRITE has not started its burst, as `mem_port` holds it; before that change it excused a WRITE through any burst, so that `command_held` went unseen on the `writes` run, which now fails it as well. The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
