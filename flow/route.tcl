@@ -93,13 +93,52 @@ report_slack "After global route (global-route parasitics)" $timing_file
 # Downsizing left port buffers and a delay cell over the capacitance and slew
 # limits, so slew and capacitance are repaired once more after it, with the
 # margins of placement, since global routing reads long nets' capacitance
-# 12% under extraction. Each repair
-# is legalized and rerouted incrementally.
+# 12% under extraction. Each repair is legalized and rerouted incrementally.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+
+# Power recovery leaves the drivers of long nets at their size. The estimate
+# reads those nets under extraction, and in release 1.1 recovery turned their
+# drivers into buf_1 cells that extraction then read 1.15 ns slower on clk_frm
+# than global route did. A net counts as long from 200 um of pin bounding box.
+set long_net_um 200
+set held_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span < $long_net_um} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend held_drivers $inst
+    }
+  }
+}
+puts "power recovery: [llength $held_drivers] drivers of nets from $long_net_um um held at their size"
 repair_timing -recover_power 100 -setup_margin 0.3
+foreach inst $held_drivers {
+  $inst setDoNotTouch 0
+}
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
