@@ -609,7 +609,7 @@ The table lists the groups of the synthesized 1.1 netlist, whose flops are those
    * - ``u_mem_port.g_skid[i].u_cg_skid`` (4)
      - 65
      - skid entry i
-     - push into entry i
+     - captured word while the tail points at entry i
      - 0%
    * - ``u_cfg.g_counter[i].u_cg_counter`` (14)
      - 16
@@ -834,6 +834,10 @@ A hold check compares launch and capture at the same clock edge, so hold slack d
 The enable budgets follow Enable budget with the same gate lead (up to 0.45 ns) and latch setup (up to 0.30 ns). At 100 MHz they are 8.95 ns for clk_frm and 10.03 ns for clk_mem, against 9.27 and 10.35 ns for a D input. The ``mem_port`` skid and write-data gates take ``mc_wd_ready`` from its port after the 5.5 ns input budget. Their enables have 4.53 ns at 100 MHz and 3.45 ns at 111 MHz, and a D input behind the same port would have 11.111 - 5.5 - 0.334 - 0.43 = 4.85 ns and 10 - 5.5 - 0.30 - 0.43 = 3.77 ns. In 1.1 that cone took 4.53 - 0.85 = 3.68 ns, since its slack of +0.85 ns was the worst of clk_mem, so at this grade it misses the gate budget by 0.23 ns and must be closed within 3.45 ns.
 
 ``mc_wd_ready`` is not registered to gain time. With valid and ready, a sender that acts on a registered ready either loses a beat or sends one twice, or must leave a bubble after every beat, which halves the burst rate.
+
+The cone is closed by structure instead. From release 1.2 the skid entry at the tail loads every captured word, whether it is pushed or goes straight to the output register. The tail entry is free whenever a word is captured (the skid never overflows, which an assertion holds), so a word that is not pushed overwrites nothing that is read, and only the tail pointer and the count follow ``mc_wd_ready``. The four skid gates therefore take no path from the port. What remains on it is the output register's gate (``u_cg_out``) and the D inputs of ``mc_wd_valid``, the skid pointers and the count, all beside the ``mc_wd_*`` pins.
+
+The tracker's take path is shortened in the same way. The READ's tag stands in the south unit's payload register from e5, a cycle before ``dsp_read``, so the tracker looks up the tag's live bit on the next state of the live bits at e6 and registers it. The take at e7 then starts from registers, and an assertion holds the registered bit equal to the live bit of the tag whenever ``dsp_read`` is high. Retire-all takes ``nf_jump`` alone, since the north unit sets it only together with ``nf_start``. Neither change moves an edge: the release table of Release is that of 1.1, and no configuration counter is changed. The gap report of release 1.1 at this grade (run records) showed these paths, not the release reduction or the counters, as the ones that fail.
 
 Memory clock of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
