@@ -16,10 +16,15 @@ export REPORTS := $(BUILD)/reports
 export NUM_THREADS
 export N_TAGS
 export RTL_FILES
+# SPEED GRADES
 # The layout is built and closed at the 111 MHz grade (flow/sdc/grades.sdc);
 # the 100 MHz grade signs off the same database. Checks that time a grade of
-# their own set GRADE themselves.
+# their own set GRADE themselves, for each grade of GRADES, and each grade
+# signs off under its own configuration name.
 export GRADE := g111
+GRADES := g100 g111
+SIGNOFF_NAME_g100 := chain_router
+SIGNOFF_NAME_g111 := chain_router_g111
 
 # Yosys's abc hangs with a long TMPDIR.
 YOSYS := env TMPDIR=/tmp yosys

@@ -5,6 +5,10 @@ CHECKS_SRAMS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECKS_MODELS  := $(CHECKS_CELLS)/sg13g2_stdcell.v $(CHECKS_CELLS)/sg13g2_udp.v
 CHECKS_TIMEOUT ?= 120
 
+# Speed grades, the rows of flow/sdc/grades.sdc. A check that depends on the
+# clock periods runs at each of them and names the grade itself.
+GRADES ?= g100 g111
+
 # The kit's cell models carry timing arcs that Icarus skips with this message.
 CHECKS_KIT_NOTE := sorry: ifnone with an edge-sensitive path is not supported
 
@@ -34,9 +38,10 @@ ctl-sim:
 
 # CLOCK CONTROLLERS WITH DELAYS
 # The controller bench on the routed netlist of the ECO database, with the
-# delays of sign-off's parasitics at the slow and the fast corner. Icarus reads
-# a copy of the kit's cell models in which every module path is a plain one,
-# because it drops the ifnone edge paths of the originals.
+# delays of sign-off's parasitics at the slow and the fast corner, at the
+# clock periods of each grade. Icarus reads a copy of the kit's cell models
+# in which every module path is a plain one, because it drops the ifnone edge
+# paths of the originals.
 GLS_DIR         := $(CHECKS_DIR)/ctl_gls
 GLS_DB          ?= build/chain_router/eco/final.odb
 GLS_PARASITICS  ?= build/chain_router/signoff_views/parasitics
@@ -54,10 +59,14 @@ $(GLS_DIR)/sg13g2_stdcell.v: $(CHECKS_CELLS)/sg13g2_stdcell.v tests/gls/kit_path
 	@python3 tests/gls/kit_paths.py $< $@
 
 ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
-	@for corner in $(GLS_CORNERS); do \
-	  $(GLS_RUN) --corner $$corner --spef $(GLS_PARASITICS)/$$corner.spef --out $(GLS_DIR)/$$corner \
-	    --offsets $(GLS_OFFSETS) || exit 1; \
-	done
+	@status=0; \
+	for grade in $(GRADES); do \
+	  for corner in $(GLS_CORNERS); do \
+	    $(GLS_RUN) --grade $$grade --corner $$corner --spef $(GLS_PARASITICS)/$$corner.spef \
+	      --out $(GLS_DIR)/$$grade/$$corner --offsets $(GLS_OFFSETS) || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Four planted faults at the slow corner must each fail with their own message:
 # the rise of the clk_frm controller's output gate 2.5 ns late, which shortens
@@ -67,35 +76,40 @@ ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
 # a little faster, so either symptom counts. The other two sit behind the
 # probed clk_frm clock gate and only its gated probe may see them: the rise at
 # GCLK 2.5 ns late, and the fall of SCE 100 ns late, which keeps the gate open
-# through the capture in which its enable is low.
-GLS_BAD = $(GLS_RUN) --corner slow_1p08V_125C --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
+# through the capture in which its enable is low. They run at the 111 MHz
+# grade, whose shorter phases leave the least room.
+GLS_BAD_GRADE := g111
+GLS_BAD_DIR    = $(GLS_DIR)/$(GLS_BAD_GRADE)
+GLS_BAD        = $(GLS_RUN) --grade $(GLS_BAD_GRADE) --corner slow_1p08V_125C \
+                 --spef $(GLS_PARASITICS)/slow_1p08V_125C.spef
 
 ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
-	@$(GLS_BAD) --out $(GLS_DIR)/late_rise --fault tests/faults/ctl_gls_late_rise.py > $(GLS_DIR)/late_rise.log 2>&1; \
+	@mkdir -p $(GLS_BAD_DIR)
+	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_rise --fault tests/faults/ctl_gls_late_rise.py > $(GLS_BAD_DIR)/late_rise.log 2>&1; \
 	status=$$?; \
-	grep "high phase" $(GLS_DIR)/late_rise.log | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log \
-	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/late_rise.log || \
+	grep "high phase" $(GLS_BAD_DIR)/late_rise.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log \
+	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log || \
 	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }
-	@$(GLS_BAD) --out $(GLS_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_DIR)/late_select.log 2>&1; \
+	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_BAD_DIR)/late_select.log 2>&1; \
 	status=$$?; \
-	grep -E "high phase|clk_out=0 but clk_scan=1" $(GLS_DIR)/late_select.log | head -2; \
-	test $$status -ne 0 && grep -qE "clk_frm root: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log \
-	  && grep -qE "clk_frm leaf: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_DIR)/late_select.log || \
+	grep -E "high phase|clk_out=0 but clk_scan=1" $(GLS_BAD_DIR)/late_select.log | head -2; \
+	test $$status -ne 0 && grep -qE "clk_frm root: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_BAD_DIR)/late_select.log \
+	  && grep -qE "clk_frm leaf: (high phase of [0-3].[0-9]* ns, under half the functional period|shift mode, clk_out=0 but clk_scan=1)" $(GLS_BAD_DIR)/late_select.log || \
 	  { echo "FAIL ctl-gls-bad: the late mux select of the clk_frm controller went unseen"; exit 1; }
-	@$(GLS_BAD) --out $(GLS_DIR)/gate_late_rise --fault tests/faults/ctl_gls_gate_late_rise.py > $(GLS_DIR)/gate_late_rise.log 2>&1; \
+	@$(GLS_BAD) --out $(GLS_BAD_DIR)/gate_late_rise --fault tests/faults/ctl_gls_gate_late_rise.py > $(GLS_BAD_DIR)/gate_late_rise.log 2>&1; \
 	status=$$?; \
-	grep "high phase" $(GLS_DIR)/gate_late_rise.log | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm gated: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_DIR)/gate_late_rise.log \
-	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_DIR)/gate_late_rise.log || \
+	grep "high phase" $(GLS_BAD_DIR)/gate_late_rise.log | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm gated: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/gate_late_rise.log \
+	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_BAD_DIR)/gate_late_rise.log || \
 	  { echo "FAIL ctl-gls-bad: the late rise at the probed clk_frm clock gate went unseen, or was seen outside its branch"; exit 1; }
-	@$(GLS_BAD) --out $(GLS_DIR)/late_test_enable --fault tests/faults/ctl_gls_late_test_enable.py > $(GLS_DIR)/late_test_enable.log 2>&1; \
+	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_test_enable --fault tests/faults/ctl_gls_late_test_enable.py > $(GLS_BAD_DIR)/late_test_enable.log 2>&1; \
 	status=$$?; \
-	grep "capture without enable" $(GLS_DIR)/late_test_enable.log | grep ERROR | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm gated: [1-9][0-9]* pulses in a capture without enable" $(GLS_DIR)/late_test_enable.log \
-	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_DIR)/late_test_enable.log || \
+	grep "capture without enable" $(GLS_BAD_DIR)/late_test_enable.log | grep ERROR | head -2; \
+	test $$status -ne 0 && grep -q "clk_frm gated: [1-9][0-9]* pulses in a capture without enable" $(GLS_BAD_DIR)/late_test_enable.log \
+	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_BAD_DIR)/late_test_enable.log || \
 	  { echo "FAIL ctl-gls-bad: the late SCE fall at the probed clk_frm clock gate went unseen, or was seen outside its branch"; exit 1; }
-	@echo "PASS ctl-gls-bad: the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench"
+	@echo "PASS ctl-gls-bad: at grade $(GLS_BAD_GRADE), the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench"
 
 # FOUR-STATE CHECK
 # The design is elaborated alone first, so that every clock gate cell in it

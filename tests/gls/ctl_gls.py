@@ -8,7 +8,10 @@ import time
 
 KIT_NOTE = "sorry: ifnone with an edge-sensitive path is not supported"
 ANNOTATION_ERROR = re.compile(r"SDF ERROR|SDF WARNING|VPI error|Could not|Error: ", re.I)
-SUMMARY = re.compile(r"^(clk_\w+ \w+): (\d+) clk_out edges, shortest high ([\d.]+) ns, shortest low ([\d.]+) ns")
+SUMMARY = re.compile(r"^(clk_\w+ \w+): (\d+) clk_out edges, shortest high ([\d.]+) ns, shortest low ([\d.]+) ns "
+                     r"\(limit ([\d.]+) ns\)")
+GRADE = re.compile(r"^grade (\w+): clk_frm ([\d.]+) ns, clk_mem ([\d.]+) ns")
+PHASE_SLACK = 0.150  # ns under half the period that a phase may fall, as the bench allows
 CAPTURE = re.compile(r"^\s*([\d.]+) ns  (clk_\w+ \w+) capture: 2 pulses ([\d.]+) ns apart")
 CLOSED = re.compile(r"^\s*([\d.]+) ns  (clk_\w+ gated) capture without enable: (\d+) pulses")
 LATENCY = re.compile(r"^(clk_\w+ \w+): latency from the clock port ([\d.]+) ns simulated, ([\d.]+) ns timed")
@@ -34,7 +37,8 @@ def run(command, log, timeout, env=None):
 
 # SDF AND NETLIST
 def write_views(arguments):
-    env = dict(os.environ, GLS_DB=arguments.db, GLS_SPEF=arguments.spef, GLS_CORNER=arguments.corner,
+    env = dict(os.environ, GRADE=arguments.grade, GLS_DB=arguments.db, GLS_SPEF=arguments.spef,
+               GLS_CORNER=arguments.corner,
                GLS_NETLIST=os.path.join(arguments.out, "chain_router.v"),
                GLS_SDF=os.path.join(arguments.out, "chain_router.sdf"),
                GLS_PROBES=os.path.join(arguments.out, "probes.vh"),
@@ -48,10 +52,17 @@ def write_views(arguments):
     if status != 0:
         print(text[-2000:])
         fail("no SDF written" if status is not None else "write_sdf timed out")
-        return None
+        return None, None
+    periods = None
     for line in text.splitlines():
-        if line.startswith(("renamed", "clk_", "clock cone")):
+        if line.startswith(("renamed", "clk_", "clock cone", "grade")):
             print(line)
+        match = GRADE.match(line)
+        if match:
+            periods = match.groups()
+    if periods is None or periods[0] != arguments.grade:
+        fail(f"write_sdf gave no clock periods of grade {arguments.grade}")
+        return None, None
 
     cone_sdf = os.path.join(arguments.out, "cone.sdf")
     result = subprocess.run([sys.executable, "tests/gls/sdf_cone.py", "--sdf", env["GLS_SDF"], "--cone",
@@ -59,9 +70,9 @@ def write_views(arguments):
     print(result.stdout, end="")
     if result.returncode != 0:
         fail("the clock cone SDF was not written")
-        return None
+        return None, None
     print(f"time: SDF and netlist {seconds:.0f} s")
-    return cone_sdf
+    return cone_sdf, {"clk_frm": float(periods[1]), "clk_mem": float(periods[2])}
 
 
 # COMPILE
@@ -100,7 +111,7 @@ def simulate(arguments, binary, sdf, offset, name):
     return name, offset, status, seconds, text
 
 
-def check_run(name, offset, status, text, expected_probes):
+def check_run(name, offset, status, text, expected_probes, grade, periods):
     problems = []
     if status is None:
         problems.append("time-out")
@@ -111,14 +122,25 @@ def check_run(name, offset, status, text, expected_probes):
         problems.append(f"{len(annotation)} annotation errors, first: {annotation[0].strip()}")
     if not re.search(r"^PASS ctl-gls", text, re.M):
         problems.append("no PASS line")
-    summaries = {match.group(1): match.groups()[1:] for match in map(SUMMARY.match, text.splitlines()) if match}
+    # The bench must run at the grade's periods and judge phases against them.
+    bench_grade = [match.groups() for match in map(GRADE.match, text.splitlines()) if match]
+    expected_grade = (grade, f"{periods['clk_frm']:.3f}", f"{periods['clk_mem']:.3f}")
+    if bench_grade != [expected_grade]:
+        problems.append(f"bench clocks {bench_grade}, {expected_grade} expected")
+    summaries = {match.group(1): match.groups()[1:4] for match in map(SUMMARY.match, text.splitlines()) if match}
     if sorted(summaries) != sorted(expected_probes):
         problems.append(f"probe summaries {sorted(summaries)}")
+    for match in map(SUMMARY.match, text.splitlines()):
+        if match:
+            limit = periods[match.group(1).split()[0]] / 2.0 - PHASE_SLACK
+            if abs(float(match.group(5)) - limit) > 0.0005:
+                problems.append(f"{match.group(1)} phase limit {match.group(5)} ns, {limit:.3f} ns expected")
     return problems, summaries
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", required=True, help="row of flow/sdc/grades.sdc")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--db", required=True)
     parser.add_argument("--spef", required=True)
@@ -138,7 +160,7 @@ def main():
     if failures:
         return 1
 
-    sdf = write_views(arguments)
+    sdf, periods = write_views(arguments)
     if sdf is None:
         return 1
     if arguments.fault:
@@ -164,7 +186,7 @@ def main():
 
     shortest = {probe: [1e9, 1e9] for probe in probes}
     for name, offset, status, seconds, text in results:
-        problems, summaries = check_run(name, offset, status, text, probes)
+        problems, summaries = check_run(name, offset, status, text, probes, arguments.grade, periods)
         for line in text.splitlines():
             if line.startswith(("ERROR", "FAIL")):
                 print(f"{name}: {line}")
@@ -180,18 +202,19 @@ def main():
     for line in first:
         if LATENCY.match(line) or CAPTURE.match(line) or CLOSED.match(line) or SUMMARY.match(line):
             print(line.strip())
-    print(f"{'probe':14s} {'high_ns':>8s} {'low_ns':>8s}  shortest phases over {len(results)} runs")
+    print(f"{'probe':14s} {'high_ns':>8s} {'low_ns':>8s} {'limit_ns':>8s}  shortest phases over {len(results)} runs")
     for probe in probes:
-        print(f"{probe:14s} {shortest[probe][0]:8.3f} {shortest[probe][1]:8.3f}")
+        limit = periods[probe.split()[0]] / 2.0 - PHASE_SLACK
+        print(f"{probe:14s} {shortest[probe][0]:8.3f} {shortest[probe][1]:8.3f} {limit:8.3f}")
     print(f"annotation: {sum(1 for result in results for line in result[4].splitlines() if ANNOTATION_ERROR.search(line))} "
           f"SDF errors in {len(results)} runs")
     serial = sum(result[3] for result in results)
     print(f"time: {len(results)} runs in {wall:.0f} s ({serial:.0f} s of simulation)")
 
     if failures:
-        print(f"FAIL ctl-gls: {arguments.corner}: {len(failures)} problems")
+        print(f"FAIL ctl-gls: {arguments.grade} {arguments.corner}: {len(failures)} problems")
         return 1
-    print(f"PASS ctl-gls: {arguments.corner}, {len(results)} offsets of the scan_en fall, "
+    print(f"PASS ctl-gls: {arguments.grade} {arguments.corner}, {len(results)} offsets of the scan_en fall, "
           f"two pulses per capture at root, leaf and gated register, none behind a closed gate, no short phase")
     return 0
 

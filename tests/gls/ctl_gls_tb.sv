@@ -4,10 +4,10 @@
 
 module ctl_gls_tb;
 
-  localparam realtime FRM_HIGH      = 5.000;
-  localparam realtime FRM_LOW       = 5.000;
-  localparam realtime MEM_HIGH      = 5.556;
-  localparam realtime MEM_LOW       = 5.555;              // 11.111 ns at 1 ps resolution
+  localparam realtime FRM_HIGH      = `FRM_HIGH;          // the grade's periods, from probes.vh
+  localparam realtime FRM_LOW       = `FRM_LOW;
+  localparam realtime MEM_HIGH      = `MEM_HIGH;
+  localparam realtime MEM_LOW       = `MEM_LOW;
   localparam realtime SCAN_HALF     = 20.000;
   localparam realtime PIN_MARGIN    = 1.000;
   localparam realtime PHASE_SLACK   = 0.150;              // duty-cycle distortion allowed through a tree
@@ -312,6 +312,7 @@ module ctl_gls_tb;
   // SEQUENCE
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    $display("grade %s: clk_frm %.3f ns, clk_mem %.3f ns", `GRADE, FRM_HIGH + FRM_LOW, MEM_HIGH + MEM_LOW);
     if ($value$plusargs("scan_en_delay=%f", scan_en_delay)) begin
       $display("scan_en falls %.3f ns later than in the base protocol", scan_en_delay);
     end

@@ -170,12 +170,24 @@ proc latest_pin {names} {
 }
 
 set selection [expr {$role eq "fast" ? "min" : "max"}]
-create_clock -name clk_frm -period 10.000 [get_ports clk_frm]
-create_clock -name clk_mem -period 11.111 [get_ports clk_mem]
+source flow/sdc/grades.sdc
+create_clock -name clk_frm -period $frm_period [get_ports clk_frm]
+create_clock -name clk_mem -period $mem_period [get_ports clk_mem]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 sta::find_timing 1
 set probes [open $::env(GLS_PROBES) w]
+
+# FUNCTIONAL CLOCKS OF THE GRADE
+# The bench drives each clock with these phases. An odd period in ps gives
+# the high phase the extra picosecond.
+puts $probes "`define GRADE \"$grade\""
+foreach {upper period} [list FRM $frm_period MEM $mem_period] {
+  set high [expr {round($period * 500.0 + 0.25) / 1000.0}]
+  puts $probes [format "`define %s_HIGH %.3f" $upper $high]
+  puts $probes [format "`define %s_LOW %.3f" $upper [expr {$period - $high}]]
+}
+puts [format "grade %s: clk_frm %.3f ns, clk_mem %.3f ns" $grade $frm_period $mem_period]
 foreach domain {frm mem} {
   set upper [string toupper $domain]
   set leaf [latest_pin $sinks($domain)]
