@@ -29,7 +29,7 @@ signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	$(MAKE) $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
 	$(MAKE) -f tests/tests.mk ctl-gls ctl-gls-bad GLS_DB=$(BUILD)/eco/final.odb GLS_PARASITICS=$(BUILD)/signoff_views/parasitics
-	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
+	$(MAKE) clock_report CLOCK_REPORT_DB=$(BUILD)/eco/final.odb
 	$(MAKE) scan-en-window scan-en-window-bad
 	$(MAKE) gate-cones gate-cones-bad
 	$(MAKE) -f tests/tests.mk gate-activity SYNTH=$(BUILD)/synth.v
@@ -92,19 +92,26 @@ power-groups-bad:
 
 # SCAN_EN SETTLING
 # Capture and func mode hold scan_en by case analysis, so its tree is timed
-# here, on sign-off's slow extraction of the ECO database. The bad target
-# narrows the fall window to one clk_frm cycle, which must fail.
+# here, on sign-off's slow extraction of the ECO database, at each grade,
+# since the fall window is six clk_frm cycles. The bad target narrows the
+# fall window to one clk_frm cycle of the 111 MHz grade, which must fail.
 SCAN_EN_SPEF := $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
 SCAN_EN_RUN := SCAN_EN_DB=$(BUILD)/eco/final.odb SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(OPENROAD) scripts/scan_en_window.tcl
 
 .PHONY: scan-en-window scan-en-window-bad
 scan-en-window: $(SCAN_EN_SPEF)
-	SCAN_EN_REPORT=$(REPORTS)/scan_en_window.txt $(SCAN_EN_RUN) > $(LOGS)/13_scan_en_window.log 2>&1 \
-	  || { tail -40 $(LOGS)/13_scan_en_window.log; exit 1; }
-	@cat $(REPORTS)/scan_en_window.txt
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  GRADE=$$grade SCAN_EN_REPORT=$(REPORTS)/scan_en_window_$$grade.txt $(SCAN_EN_RUN) \
+	    > $(LOGS)/13_scan_en_window_$$grade.log 2>&1 || { tail -40 $(LOGS)/13_scan_en_window_$$grade.log; status=1; continue; }; \
+	  cat $(REPORTS)/scan_en_window_$$grade.txt; \
+	done; \
+	exit $$status
 
 scan-en-window-bad: $(SCAN_EN_SPEF)
-	SCAN_EN_FALL_WINDOW_NS=10 SCAN_EN_REPORT=$(REPORTS)/scan_en_window_bad.txt $(SCAN_EN_RUN) \
+	@mkdir -p $(LOGS)
+	GRADE=g111 SCAN_EN_FALL_WINDOW_NS=9 SCAN_EN_REPORT=$(REPORTS)/scan_en_window_bad.txt $(SCAN_EN_RUN) \
 	  > $(LOGS)/13_scan_en_window_bad.log 2>&1; \
 	status=$$?; \
 	test $$status -ne 0 && grep -q "^FAIL .*SCE: slack -" $(REPORTS)/scan_en_window_bad.txt || \

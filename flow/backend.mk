@@ -2,7 +2,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 
-.PHONY: cts route finish gds clock_report
+.PHONY: cts route finish gds
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/final.gds $(BUILD)/layout.png
@@ -65,10 +65,19 @@ $(BUILD)/layout.png: $(BUILD)/final.odb
 	  -r scripts/layout_image.py > $(LOGS)/10_layout_image.log 2>&1 || { tail -20 $(LOGS)/10_layout_image.log; exit 1; }
 
 # CLOCK REPORT
-# Skew and insertion per domain in every mode, on the final database unless
-# CLOCK_REPORT_DB names another one.
-clock_report: $(BUILD)/final.odb
-	$(OPENROAD) scripts/clock_report.tcl
+# Skew and insertion per domain in every mode, at each grade, on the ECO
+# database unless CLOCK_REPORT_DB names another one.
+CLOCK_REPORT_DB ?= $(BUILD)/eco/final.odb
+
+.PHONY: clock_report
+clock_report:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  echo "clock report, grade $$grade"; \
+	  GRADE=$$grade CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_DIR=$(REPORTS)/clock_report_$$grade \
+	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ECO
 # The last setup and shift-hold misses are mended on the routed database,

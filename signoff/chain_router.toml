@@ -77,7 +77,7 @@ says = "FAIL  u_wb_hi orientation R0"
 name = "clock_leaf_delayed"
 build = "openroad -no_splash -exit tests/faults/clock_skew.tcl"
 needs = ["build/chain_router/eco/final.odb"]
-command = "CLOCK_REPORT_DB=build/chain_router/eco/final.odb openroad -no_splash -exit -threads 8 scripts/clock_report.tcl"
+command = "GRADE=g100 CLOCK_REPORT_DB=build/chain_router/eco/final.odb openroad -no_splash -exit -threads 8 scripts/clock_report.tcl"
 says = "FAIL shift clk_frm: skew"
 
 [[rebuilt]]
