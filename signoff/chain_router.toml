@@ -88,9 +88,19 @@ built = "build/chain_router/views/chain_router.lef"
 committed = "views/chain_router_*.lib"
 built = "build/chain_router/views/chain_router_*.lib"
 
+# Each mode is named, so that the 111 MHz grade's constraints
+# (chain_router_g111_*.sdc) are left to that grade's configuration.
 [[rebuilt]]
-committed = "views/chain_router_*.sdc"
-built = "build/chain_router/views/chain_router_*.sdc"
+committed = "views/chain_router_func.sdc"
+built = "build/chain_router/views/chain_router_func.sdc"
+
+[[rebuilt]]
+committed = "views/chain_router_shift.sdc"
+built = "build/chain_router/views/chain_router_shift.sdc"
+
+[[rebuilt]]
+committed = "views/chain_router_capture.sdc"
+built = "build/chain_router/views/chain_router_capture.sdc"
 
 [[rebuilt]]
 committed = "views/chain_router_pins.csv"

@@ -29,6 +29,25 @@ name = "capture"
 sdc = ["flow/sdc/capture.sdc"]
 vars = { GRADE = "g111" }
 
+# The hand-off views of this grade: its own constraints, and the abstract,
+# pin order and timing models that both grades share (make views checks that
+# the models written with this grade's constraints are the same).
+[[rebuilt]]
+committed = "views/chain_router.lef"
+built = "build/chain_router/views/chain_router.lef"
+
+[[rebuilt]]
+committed = "views/chain_router_*.lib"
+built = "build/chain_router/views/chain_router_*.lib"
+
+[[rebuilt]]
+committed = "views/chain_router_g111_*.sdc"
+built = "build/chain_router/views/chain_router_g111_*.sdc"
+
+[[rebuilt]]
+committed = "views/chain_router_pins.csv"
+built = "build/chain_router/views/chain_router_pins.csv"
+
 [[goal]]
 figure = "power_mw"
 max = 38.9
