@@ -1,13 +1,19 @@
-SIGNOFF_CONFIG := signoff/chain_router.toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME_g100).toml
+SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(SIGNOFF_NAME_$(grade)))
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-checks ci-flow signoff
 
 # CHECKS ON EVERY LANDING
+# Coverage and mutants run on the 100 MHz configuration only, since both
+# grades share the RTL and the bench. Every configuration has its lock,
+# design file and bench checked, and its constraints held to its limits on
+# the one placed database.
 ci: ci-function ci-checks ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(SIGNOFF_NAME_g111).toml --only lock,design,bench --out $(CI_OUT)/function_g111
 
 # The sweep builds the bench with assertions on, which the sign-off bench
 # leaves off.
@@ -17,13 +23,16 @@ ci-checks:
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early/$$name || exit 1; \
+	done
 	$(MAKE) gate-cones gate-cones-bad
 
 # FULL SIGN-OFF
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-# signoff-checks runs the project's own checks on the ECO database, and
-# signoff adds the whole sign-off run.
+# SIGNOFF_ARGS=--record renews the rows of both configurations in
+# runs/signoff.csv after a change that moves the figures. signoff-checks runs
+# the project's own checks on the ECO database, those that depend on the
+# clock periods at each grade, and signoff adds the sign-off run of each grade.
 .PHONY: signoff-checks
 signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
@@ -57,15 +66,17 @@ gate-cones-bad: $(BUILD)/3_place.odb
 	@echo "PASS gate-cones-bad: the 96 tracker enables that read the live bits are reported"
 
 # POWER BY GROUP
-# Sign-off's power of each instance on the workload, summed by class of cell
-# and by gate group, on the ECO database. The bad target drops the gated
-# flops' lines, which must fail.
-POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv
+# Sign-off's power of each instance on each grade's workload, summed by class
+# of cell and by gate group, on the ECO database, one report a grade. The bad
+# target drops the gated flops' lines, which must fail.
 POWER_GROUPS_RUN := POWER_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/power_groups.tcl
+power_tsv = build/signoff/$(SIGNOFF_NAME_$(1))/power/instances.tsv
 
-.PHONY: power-groups power-groups-bad
-power-groups:
-	POWER_TSV=$(POWER_TSV) POWER_REPORT=$(REPORTS)/power_groups.txt $(POWER_GROUPS_RUN)
+.PHONY: power-groups power-groups-bad $(GRADES:%=power-groups-%)
+power-groups: $(GRADES:%=power-groups-%)
+
+$(GRADES:%=power-groups-%): power-groups-%:
+	POWER_TSV=$(call power_tsv,$*) POWER_REPORT=$(REPORTS)/power_groups_$*.txt $(POWER_GROUPS_RUN)
 
 # POWER OF A WRITE STREAM
 # The power check alone, with the bench's writes run as the workload
@@ -82,7 +93,7 @@ power-writes:
 
 power-groups-bad:
 	@mkdir -p $(BUILD)/power_bad
-	grep -v "u_tracker.tag_frame" $(POWER_TSV) > $(BUILD)/power_bad/instances.tsv
+	grep -v "u_tracker.tag_frame" $(call power_tsv,g111) > $(BUILD)/power_bad/instances.tsv
 	POWER_TSV=$(BUILD)/power_bad/instances.tsv POWER_REPORT=$(BUILD)/power_bad/power_groups.txt $(POWER_GROUPS_RUN) \
 	  > $(BUILD)/power_bad/power_groups.log 2>&1; \
 	status=$$?; \
@@ -118,17 +129,33 @@ scan-en-window-bad: $(SCAN_EN_SPEF)
 	  { tail -20 $(LOGS)/13_scan_en_window_bad.log; echo "FAIL scan-en-window-bad: a fall window of one cycle went unseen"; exit 1; }
 	@grep -c "^FAIL" $(REPORTS)/scan_en_window_bad.txt | xargs echo "PASS scan-en-window-bad: failure lines:"
 
-# The sign-off run starts once the views that it compares are built, and the
-# project's own checks run beside it. Its output goes to a log, whose verdict
-# is printed at the end. The power by group follows from its power report.
-.PHONY: signoff-run
+# The sign-off runs start once the views that they compare are built, and
+# the project's own checks run beside them. Each configuration's output goes
+# to a log of its own and its exit status to a file beside it, so that one
+# grade's failure stops neither the other grade nor the checks. The power by
+# group follows from their power reports.
+.PHONY: signoff-runs $(SIGNOFF_NAMES:%=signoff-run-%)
 signoff: views
-	$(MAKE) -j2 signoff-run signoff-checks
+	$(MAKE) -j3 signoff-runs signoff-checks
 	$(MAKE) power-groups power-groups-bad
 
-signoff-run:
-	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(LOGS)/14_signoff.log 2>&1; \
-	status=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" $(LOGS)/14_signoff.log; \
+signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
+	@status=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  echo "$$name: $$(grep -E '^SIGNOFF' $(LOGS)/14_signoff_$$name.log | tail -1), exit status $$(cat $(LOGS)/14_signoff_$$name.status)"; \
+	  test "$$(cat $(LOGS)/14_signoff_$$name.status)" = 0 || status=1; \
+	done; \
 	exit $$status
+
+$(SIGNOFF_NAMES:%=signoff-run-%): signoff-run-%:
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/14_signoff_$*.status
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(LOGS)/14_signoff_$*.log 2>&1; \
+	echo $$? > $(LOGS)/14_signoff_$*.status; \
+	grep -E "^(FAIL|SIGNOFF)" $(LOGS)/14_signoff_$*.log || true
+
+# Each recording run rewrites runs/signoff.csv, so with --record the two
+# runs go in turn rather than side by side.
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+signoff-run-$(SIGNOFF_NAME_g111): | signoff-run-$(SIGNOFF_NAME_g100)
+endif
