@@ -284,7 +284,7 @@ The static drop limit of 3% per rail is shared between the block and the chip to
 Clock controller simulation with delays
 ---------------------------------------
 
-The chip top can rerun the clock controller bench on the block's routed netlist with delays from its extraction. ``make -f tests/tests.mk ctl-gls`` takes the ECO database (``build/chain_router/eco/final.odb``, or ``GLS_DB``) and sign-off's parasitics of that database (``build/chain_router/signoff_views/parasitics/``, or ``GLS_PARASITICS``), which ``make signoff-checks`` makes before it calls the target. It needs OpenROAD, Icarus Verilog 13 and the kit's cell and SRAM models. Each corner writes its output under ``build/checks/ctl_gls/<corner>/``.
+The chip top can rerun the clock controller bench on the block's routed netlist with delays from its extraction. ``make -f tests/tests.mk ctl-gls`` takes the ECO database (``build/chain_router/eco/final.odb``, or ``GLS_DB``) and sign-off's parasitics of that database (``build/chain_router/signoff_views/parasitics/``, or ``GLS_PARASITICS``), which ``make signoff-checks`` makes before it calls the target. It needs OpenROAD, Icarus Verilog 13 and the kit's cell and SRAM models. It runs at the clock periods of each speed grade that ``GRADES`` names (``g100`` and ``g111`` by default), and each grade and corner writes its output under ``build/checks/ctl_gls/<grade>/<corner>/``.
 
 - ``tests/gls/write_sdf.tcl`` writes the netlist and the SDF at the corner, with every instance name reduced to letters, digits and underscores, since Icarus splits SDF instance paths at every dot.
 - ``tests/gls/sdf_cone.py`` keeps the entries of the clock cone: the fan-in of both controller outputs back to the ports, the repeaters of both trees, the probed registers, and for each gated probe its clock gate, the branch from the gate to the register and the buffers on the gate's SCE net. Icarus looks each SDF instance up by a linear search, and the whole file did not finish annotating in 20 minutes.
@@ -337,7 +337,7 @@ The chip top can rerun the clock controller bench on the block's routed netlist 
      - 0
      - 0
 
-Both functional clocks start low at time 0 and rise first at 5.000 ns (clk_frm, 10 ns) and 5.555 ns (clk_mem, 11.111 ns). Each run repeats the sequence with the fall of scan_en moved by one of 15 offsets from 0 to 10.5 ns in steps of 0.75 ns, which places it across one clk_mem period against both clocks.
+Both functional clocks start low at time 0 and rise first after their low phase, at 5.000 ns (clk_frm, 10 ns) and 5.555 ns (clk_mem, 11.111 ns) at 100 MHz, and at 4.500 ns (9 ns) and 5.000 ns (10 ns) at 111 MHz. Each run repeats the sequence with the fall of scan_en moved by one of 15 offsets from 0 to 10.5 ns in steps of 0.75 ns, which places it across one clk_mem period against both clocks.
 
 A probe fails on an unknown value, an edge while the mode pins move, a phase shorter than half its functional period less 150 ps, a capture with other than two pulses one functional period apart, an output that does not follow clk_scan in shift or the functional clock in func, or a latency from the clock port more than 50 ps away from the timer's. The 150 ps cover the duty-cycle distortion of the trees, which the slow corner shows at the clk_frm leaf in func mode (4.899 ns low, 5.101 ns high). Because scan_en reaches the controllers through its own buffer tree, the bench accepts the first capture pulse on the sixth, seventh or eighth clk_func edge after the fall at the port. The runs gave the seventh or the eighth, which agrees with the window derived in :doc:`plan` (Settling of scan_en). Any SDF or VPI error also fails the run.
 
@@ -379,6 +379,6 @@ What the run does not show:
 - Cells outside the clock cone run without delay, and the resets are held asserted, so the functional logic is quiet.
 - State-dependent arcs take the unconditional delay of their pin pair (30 conditional entries in the cone).
 
-``make -f tests/tests.mk ctl-gls-bad`` runs four planted faults at the slow corner and passes only if each fails with its own message: the rise of the clk_frm controller's output NAND 2.5 ns late gives high phases of 2.518 ns at the root and 2.601 ns at the leaf (full-5), and the rise of its mux select 37 ns late reaches the mux while clk_scan is high and cuts the first pulse of each shift to 0.474 ns at the root on the 1.0 layout and swallows it on the 1.1 layout. At the probed clk_frm gate, a GCLK rise 2.5 ns late gives a gated high phase of 2.502 ns, and an SCE fall 100 ns late keeps the gate open through the capture without enable, which then shows two pulses. Neither of the last two may show at a root or leaf probe.
+``make -f tests/tests.mk ctl-gls-bad`` runs four planted faults at the slow corner and the 111 MHz grade and passes only if each fails with its own message: the rise of the clk_frm controller's output NAND 2.5 ns late gives high phases of 2.518 ns at the root and 2.601 ns at the leaf at 100 MHz (full-5), and of 2.007 and 2.073 ns at 111 MHz (full-10), and the rise of its mux select 37 ns late reaches the mux while clk_scan is high and cuts the first pulse of each shift to 0.474 ns at the root on the 1.0 layout and swallows it on the 1.1 layout. At the probed clk_frm gate, a GCLK rise 2.5 ns late gives a gated high phase of 2.502 ns at 100 MHz and 2.002 ns at 111 MHz, and an SCE fall 100 ns late keeps the gate open through the capture without enable, which then shows two pulses. Neither of the last two may show at a root or leaf probe.
 
 In that run one corner took 20 s for the netlist and SDF, 5 s to compile and about 37 s for each run, four at a time, so 2.5 minutes in all. Both corners took 5.9 minutes and the two faults 2.1 minutes.

@@ -51,16 +51,17 @@ Figures of 1.1 are from the release run full-10 (commit c18f5a1) and those of 1.
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views, then the whole `signoff` run beside `make signoff-checks` (the clock controller bench at RTL and on the routed netlist with SDF delays at both corners, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults), and then the power by group. `SIGNOFF_ARGS=--release` applies the release bars. It took 107 minutes on 8 threads in the release run of 1.1 (full-10), and runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-- `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. `make views-bad` runs the views checks on three planted faults and passes only if each is reported.
-- `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
-- `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows, and `scan-en-window-bad` narrows the fall window to one cycle, which must fail.
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views. It then runs the whole `signoff` run of each speed grade side by side, `chain_router` (100 MHz) and `chain_router_g111` (111 MHz), each with its own log and exit status in `build/chain_router/logs/`, beside `make signoff-checks`. Those are the clock controller bench at RTL and on the routed netlist with SDF delays, the four-state simulation, the clock report, the `scan_en` settling check, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults. The gate-level controller bench, the clock report and the `scan_en` settling check run at both grades. The power by group of each grade's workload follows. `SIGNOFF_ARGS=--release` applies the release bars. The release run of 1.1 (full-10), with one grade, took 107 minutes on 8 threads, and the target runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews the rows of both names in `runs/signoff.csv` (the two runs then go one after the other, since each rewrites the file).
+- `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. The constraints are written for each grade, `chain_router_<mode>.sdc` at 100 MHz and `chain_router_g111_<mode>.sdc` at 111 MHz. One set of Liberty models, each corner written in a session of its own, serves both grades: the target writes them again with the 111 MHz constraints and fails unless they are equal but for the library name. `make views-bad` runs the views checks on three planted faults, with the 111 MHz constraints, and passes only if each is reported.
+- `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners, at the clock periods of each grade (`GRADES`, both by default), which the bench takes from `flow/sdc/grades.sdc`. Pulses and phases are judged against the grade's period, and no phase may fall more than 150 ps under half of it. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults at the 111 MHz grade: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
+- `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows at each grade. The fall window is six clk_frm cycles, so the bound from the port is 43.7 ns at 100 MHz and 37.73 ns at 111 MHz, and the rise bound is 22.8 ns at both. `scan-en-window-bad` narrows the fall window to one cycle of the 111 MHz grade, which must fail.
+- `make clock_report` gives insertion and skew per domain in func, shift and capture, at gated and ungated flops and SRAM pins, on the ECO database (or `CLOCK_REPORT_DB`) at each grade, with a report for each in `build/chain_router/reports/clock_report_<grade>/`.
 - `make gate-cones` holds every functional gate's enable to start at none of the tag-table compare's registers, on the placed and on the ECO database, and `gate-cones-bad` names the live bits, which 96 enables read, and must fail.
 - `make power-writes` runs sign-off's power check alone with the bench's `writes` run as the workload (`signoff/writes.toml`), a measurement beside the sign-off, and then the power by group of that run.
-- `make power-groups` sums sign-off's power of each instance on the workload by class of cell and by gate group (`runs/signoff-6.rst` has the table), and `power-groups-bad` drops some flops' lines, which must fail.
+- `make power-groups` sums sign-off's power of each instance on each grade's workload (`build/signoff/<name>/power/instances.tsv`) by class of cell and by gate group, one report a grade (`runs/signoff-6.rst` has the table of 1.1), and `power-groups-bad` drops some flops' lines from the 111 MHz workload's, which must fail.
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the bench, coverage and mutants in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching, the floorplan check, `signoff --early` on the placed database and the gate enable cones. `.ci/run` calls it; it passed in 15 minutes on 4 threads at c18f5a1.
+- `make ci` is the test command: the lock, design file and bench of both configurations and the coverage and mutants of `chain_router` in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on and its negative target, the flow through detailed placement and scan stitching (once, at the 111 MHz grade), the floorplan check, `signoff --early` of both configurations on that placed database and the gate enable cones. `.ci/run` calls it; it passed in 21 minutes on 4 threads at b9a9f70 (clean clone, empty HOME), against 15 minutes with one configuration at c18f5a1.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
