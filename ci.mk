@@ -1,13 +1,19 @@
-SIGNOFF_CONFIG := signoff/chain_router.toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME_g100).toml
+SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(SIGNOFF_NAME_$(grade)))
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-checks ci-flow signoff
 
 # CHECKS ON EVERY LANDING
+# Coverage and mutants run on the 100 MHz configuration only, since both
+# grades share the RTL and the bench. Every configuration has its lock,
+# design file and bench checked, and its constraints held to its limits on
+# the one placed database.
 ci: ci-function ci-checks ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(SIGNOFF_NAME_g111).toml --only lock,design,bench --out $(CI_OUT)/function_g111
 
 # The sweep builds the bench with assertions on, which the sign-off bench
 # leaves off.
@@ -17,19 +23,22 @@ ci-checks:
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early/$$name || exit 1; \
+	done
 	$(MAKE) gate-cones gate-cones-bad
 
 # FULL SIGN-OFF
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-# signoff-checks runs the project's own checks on the ECO database, and
-# signoff adds the whole sign-off run.
+# SIGNOFF_ARGS=--record renews the rows of both configurations in
+# runs/signoff.csv after a change that moves the figures. signoff-checks runs
+# the project's own checks on the ECO database, those that depend on the
+# clock periods at each grade, and signoff adds the sign-off run of each grade.
 .PHONY: signoff-checks
 signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-sim xsim
 	$(MAKE) $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
 	$(MAKE) -f tests/tests.mk ctl-gls ctl-gls-bad GLS_DB=$(BUILD)/eco/final.odb GLS_PARASITICS=$(BUILD)/signoff_views/parasitics
-	CLOCK_REPORT_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/clock_report.tcl
+	$(MAKE) clock_report CLOCK_REPORT_DB=$(BUILD)/eco/final.odb
 	$(MAKE) scan-en-window scan-en-window-bad
 	$(MAKE) gate-cones gate-cones-bad
 	$(MAKE) -f tests/tests.mk gate-activity SYNTH=$(BUILD)/synth.v
@@ -57,15 +66,17 @@ gate-cones-bad: $(BUILD)/3_place.odb
 	@echo "PASS gate-cones-bad: the 96 tracker enables that read the live bits are reported"
 
 # POWER BY GROUP
-# Sign-off's power of each instance on the workload, summed by class of cell
-# and by gate group, on the ECO database. The bad target drops the gated
-# flops' lines, which must fail.
-POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv
+# Sign-off's power of each instance on each grade's workload, summed by class
+# of cell and by gate group, on the ECO database, one report a grade. The bad
+# target drops the gated flops' lines, which must fail.
 POWER_GROUPS_RUN := POWER_DB=$(BUILD)/eco/final.odb $(OPENROAD) scripts/power_groups.tcl
+power_tsv = build/signoff/$(SIGNOFF_NAME_$(1))/power/instances.tsv
 
-.PHONY: power-groups power-groups-bad
-power-groups:
-	POWER_TSV=$(POWER_TSV) POWER_REPORT=$(REPORTS)/power_groups.txt $(POWER_GROUPS_RUN)
+.PHONY: power-groups power-groups-bad $(GRADES:%=power-groups-%)
+power-groups: $(GRADES:%=power-groups-%)
+
+$(GRADES:%=power-groups-%): power-groups-%:
+	POWER_TSV=$(call power_tsv,$*) POWER_REPORT=$(REPORTS)/power_groups_$*.txt $(POWER_GROUPS_RUN)
 
 # POWER OF A WRITE STREAM
 # The power check alone, with the bench's writes run as the workload
@@ -82,7 +93,7 @@ power-writes:
 
 power-groups-bad:
 	@mkdir -p $(BUILD)/power_bad
-	grep -v "u_tracker.tag_frame" $(POWER_TSV) > $(BUILD)/power_bad/instances.tsv
+	grep -v "u_tracker.tag_frame" $(call power_tsv,g111) > $(BUILD)/power_bad/instances.tsv
 	POWER_TSV=$(BUILD)/power_bad/instances.tsv POWER_REPORT=$(BUILD)/power_bad/power_groups.txt $(POWER_GROUPS_RUN) \
 	  > $(BUILD)/power_bad/power_groups.log 2>&1; \
 	status=$$?; \
@@ -92,36 +103,59 @@ power-groups-bad:
 
 # SCAN_EN SETTLING
 # Capture and func mode hold scan_en by case analysis, so its tree is timed
-# here, on sign-off's slow extraction of the ECO database. The bad target
-# narrows the fall window to one clk_frm cycle, which must fail.
+# here, on sign-off's slow extraction of the ECO database, at each grade,
+# since the fall window is six clk_frm cycles. The bad target narrows the
+# fall window to one clk_frm cycle of the 111 MHz grade, which must fail.
 SCAN_EN_SPEF := $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef
 SCAN_EN_RUN := SCAN_EN_DB=$(BUILD)/eco/final.odb SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(OPENROAD) scripts/scan_en_window.tcl
 
 .PHONY: scan-en-window scan-en-window-bad
 scan-en-window: $(SCAN_EN_SPEF)
-	SCAN_EN_REPORT=$(REPORTS)/scan_en_window.txt $(SCAN_EN_RUN) > $(LOGS)/13_scan_en_window.log 2>&1 \
-	  || { tail -40 $(LOGS)/13_scan_en_window.log; exit 1; }
-	@cat $(REPORTS)/scan_en_window.txt
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  GRADE=$$grade SCAN_EN_REPORT=$(REPORTS)/scan_en_window_$$grade.txt $(SCAN_EN_RUN) \
+	    > $(LOGS)/13_scan_en_window_$$grade.log 2>&1 || { tail -40 $(LOGS)/13_scan_en_window_$$grade.log; status=1; continue; }; \
+	  cat $(REPORTS)/scan_en_window_$$grade.txt; \
+	done; \
+	exit $$status
 
 scan-en-window-bad: $(SCAN_EN_SPEF)
-	SCAN_EN_FALL_WINDOW_NS=10 SCAN_EN_REPORT=$(REPORTS)/scan_en_window_bad.txt $(SCAN_EN_RUN) \
+	@mkdir -p $(LOGS)
+	GRADE=g111 SCAN_EN_FALL_WINDOW_NS=9 SCAN_EN_REPORT=$(REPORTS)/scan_en_window_bad.txt $(SCAN_EN_RUN) \
 	  > $(LOGS)/13_scan_en_window_bad.log 2>&1; \
 	status=$$?; \
 	test $$status -ne 0 && grep -q "^FAIL .*SCE: slack -" $(REPORTS)/scan_en_window_bad.txt || \
 	  { tail -20 $(LOGS)/13_scan_en_window_bad.log; echo "FAIL scan-en-window-bad: a fall window of one cycle went unseen"; exit 1; }
 	@grep -c "^FAIL" $(REPORTS)/scan_en_window_bad.txt | xargs echo "PASS scan-en-window-bad: failure lines:"
 
-# The sign-off run starts once the views that it compares are built, and the
-# project's own checks run beside it. Its output goes to a log, whose verdict
-# is printed at the end. The power by group follows from its power report.
-.PHONY: signoff-run
+# The sign-off runs start once the views that they compare are built, and
+# the project's own checks run beside them. Each configuration's output goes
+# to a log of its own and its exit status to a file beside it, so that one
+# grade's failure stops neither the other grade nor the checks. The power by
+# group follows from their power reports.
+.PHONY: signoff-runs $(SIGNOFF_NAMES:%=signoff-run-%)
 signoff: views
-	$(MAKE) -j2 signoff-run signoff-checks
+	$(MAKE) -j3 signoff-runs signoff-checks
 	$(MAKE) power-groups power-groups-bad
 
-signoff-run:
-	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(LOGS)/14_signoff.log 2>&1; \
-	status=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" $(LOGS)/14_signoff.log; \
+signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
+	@status=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  echo "$$name: $$(grep -E '^SIGNOFF' $(LOGS)/14_signoff_$$name.log | tail -1), exit status $$(cat $(LOGS)/14_signoff_$$name.status)"; \
+	  test "$$(cat $(LOGS)/14_signoff_$$name.status)" = 0 || status=1; \
+	done; \
 	exit $$status
+
+$(SIGNOFF_NAMES:%=signoff-run-%): signoff-run-%:
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/14_signoff_$*.status
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(LOGS)/14_signoff_$*.log 2>&1; \
+	echo $$? > $(LOGS)/14_signoff_$*.status; \
+	grep -E "^(FAIL|SIGNOFF)" $(LOGS)/14_signoff_$*.log || true
+
+# Each recording run rewrites runs/signoff.csv, so with --record the two
+# runs go in turn rather than side by side.
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+signoff-run-$(SIGNOFF_NAME_g111): | signoff-run-$(SIGNOFF_NAME_g100)
+endif

@@ -2,7 +2,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 
-.PHONY: cts route finish gds clock_report
+.PHONY: cts route finish gds
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/final.gds $(BUILD)/layout.png
@@ -65,10 +65,19 @@ $(BUILD)/layout.png: $(BUILD)/final.odb
 	  -r scripts/layout_image.py > $(LOGS)/10_layout_image.log 2>&1 || { tail -20 $(LOGS)/10_layout_image.log; exit 1; }
 
 # CLOCK REPORT
-# Skew and insertion per domain in every mode, on the final database unless
-# CLOCK_REPORT_DB names another one.
-clock_report: $(BUILD)/final.odb
-	$(OPENROAD) scripts/clock_report.tcl
+# Skew and insertion per domain in every mode, at each grade, on the ECO
+# database unless CLOCK_REPORT_DB names another one.
+CLOCK_REPORT_DB ?= $(BUILD)/eco/final.odb
+
+.PHONY: clock_report
+clock_report:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  echo "clock report, grade $$grade"; \
+	  GRADE=$$grade CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_DIR=$(REPORTS)/clock_report_$$grade \
+	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ECO
 # The last setup and shift-hold misses are mended on the routed database,
@@ -109,16 +118,25 @@ $(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
 # Abstract, timing models, constraints of each mode, pin order, parasitics,
 # netlist and GDS of the block for the chip top. They are taken from the ECO
 # run unless VIEWS_RUN names another folder that holds final.odb, final.gds
-# and synth.v, as sign-off reads them.
+# and synth.v, as sign-off reads them. The constraints are written for each
+# grade and carry the name of its sign-off configuration. One set of timing
+# models serves both grades, because write_timing_model takes neither period
+# nor uncertainty into its arcs, and the bounds that follow the period become
+# setup arcs that hold path delays only. That is checked on every build: the
+# models are written again with the 111 MHz constraints and must equal the
+# others but for the library name.
 VIEWS_RUN ?= $(BUILD)/eco
 VIEWS := $(BUILD)/views
+VIEWS_GRADES := $(BUILD)/views_grades
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
 
 .PHONY: views views-bad
 views: $(VIEWS)/$(DESIGN).lef
 	VIEWS_DB=$(VIEWS_RUN)/final.odb VIEW_CORNERS='$(VIEW_CORNERS)' $(OPENROAD) scripts/check_views.tcl
-	VIEWS_DIR=$(VIEWS) NUM_THREADS=$(NUM_THREADS) tclsh scripts/check_views_sdc.tcl
+	$(foreach grade,$(GRADES),GRADE=$(grade) VIEWS_DIR=$(VIEWS) SDC_CHECK_DIR=$(VIEWS)/sdc_check/$(grade) \
+	  NUM_THREADS=$(NUM_THREADS) tclsh scripts/check_views_sdc.tcl \
+	  $(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS)/$(SIGNOFF_NAME_$(grade))_$(mode).sdc) || exit 1;)
 
 $(STAMPS)/views_parasitics: $(VIEWS_RUN)/final.gds FORCE
 	$(call fingerprint,$(VIEWS_RUN)/final.odb)
@@ -134,8 +152,9 @@ $(STAMPS)/views: $(BUILD)/signoff_views/parasitics/slow_1p08V_125C.spef FORCE
 
 # The models are written from a copy of func.sdc without set_driving_cell,
 # since write_timing_model counts the clock port's driver into every arc.
+# Each corner's model is written in an openroad session of its own.
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views
-	@mkdir -p $(LOGS) $(VIEWS) $(BUILD)/views_sdc
+	@mkdir -p $(LOGS) $(VIEWS) $(BUILD)/views_sdc $(VIEWS_GRADES)
 	sed '/set_driving_cell/d' flow/sdc/environment.sdc > $(BUILD)/views_sdc/environment.sdc
 	sed 's|flow/sdc/environment.sdc|$(BUILD)/views_sdc/environment.sdc|' flow/sdc/func.sdc > $(BUILD)/views_sdc/func.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -144,13 +163,21 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views
 	cp $(VIEWS_RUN)/final.gds $(VIEWS)/$(DESIGN).gds
 	VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl > $(LOGS)/12_views.log 2>&1 || { tail -20 $(LOGS)/12_views.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/12_views_$$corner.log; exit 1; }; \
+	  GRADE=g100 VIEW_NAME=$(DESIGN) CORNER=$$corner VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/12_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/12_views_$$corner.log; exit 1; }; \
+	  GRADE=g111 VIEW_NAME=$(SIGNOFF_NAME_g111) CORNER=$$corner VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/12_views_g111_$$corner.log 2>&1 || { tail -20 $(LOGS)/12_views_g111_$$corner.log; exit 1; }; \
+	  mv $(VIEWS)/$(SIGNOFF_NAME_g111)_$$corner.lib $(VIEWS_GRADES)/ || exit 1; \
+	  tail -n +2 $(VIEWS)/$(DESIGN)_$$corner.lib > $(VIEWS_GRADES)/g100_$$corner.body; \
+	  tail -n +2 $(VIEWS_GRADES)/$(SIGNOFF_NAME_g111)_$$corner.lib > $(VIEWS_GRADES)/g111_$$corner.body; \
+	  cmp $(VIEWS_GRADES)/g100_$$corner.body $(VIEWS_GRADES)/g111_$$corner.body \
+	    || { echo "FAIL views: the $$corner models of the two grades differ, so one set no longer serves both"; exit 1; }; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  MODE=$$mode VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/12_views_$$mode.log; exit 1; }; \
-	done
+	@echo "views: the timing models written at both grades are equal but for the library name"
+	$(foreach grade,$(GRADES),for mode in $(VIEW_MODES); do \
+	  GRADE=$(grade) VIEW_NAME=$(SIGNOFF_NAME_$(grade)) MODE=$$mode VIEWS_DB=$(VIEWS_RUN)/final.odb $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/12_views_$(grade)_$$mode.log 2>&1 || { tail -20 $(LOGS)/12_views_$(grade)_$$mode.log; exit 1; }; \
+	done;)
 	sed -i '1i # Generated by make views (flow/views.tcl) from the ECO database.' $(VIEWS)/$(DESIGN).lef
 	for corner in $(VIEW_CORNERS); do \
 	  sed -i '0,/comment *: "";/s//comment : "Generated by make views (flow\/views.tcl) from the ECO database";/' \
@@ -160,23 +187,25 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views
 
 # Three planted faults, each of which the views checks must report in their
 # own words: a port renamed and an input delay raised in the func SDC, and a
-# pin put on another layer in the pin order.
+# pin put on another layer in the pin order. The constraints are those of
+# the 111 MHz grade.
 VIEWS_BAD := $(BUILD)/views_bad
+VIEWS_BAD_SDC := $(VIEWS)/$(SIGNOFF_NAME_g111)_func.sdc
 
 views-bad: $(VIEWS)/$(DESIGN).lef
 	@rm -rf $(VIEWS_BAD)
 	@mkdir -p $(VIEWS_BAD)
 	@for fault in port_renamed delay_raised; do \
-	  sed -f tests/faults/views_$$fault.sed $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_BAD)/$$fault.sdc; \
-	  ! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_BAD)/$$fault.sdc || { echo "FAIL views-bad: $$fault changed nothing"; exit 1; }; \
+	  sed -f tests/faults/views_$$fault.sed $(VIEWS_BAD_SDC) > $(VIEWS_BAD)/$$fault.sdc; \
+	  ! cmp -s $(VIEWS_BAD_SDC) $(VIEWS_BAD)/$$fault.sdc || { echo "FAIL views-bad: $$fault changed nothing"; exit 1; }; \
 	done
 	@sed -f tests/faults/views_pin_layer.sed $(VIEWS)/$(DESIGN)_pins.csv > $(VIEWS_BAD)/pins.csv
 	@! cmp -s $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS_BAD)/pins.csv || { echo "FAIL views-bad: pin_layer changed nothing"; exit 1; }
-	@VIEWS_DIR=$(VIEWS) SDC_CHECK_DIR=$(VIEWS_BAD)/port_renamed NUM_THREADS=$(NUM_THREADS) \
+	@GRADE=g111 VIEWS_DIR=$(VIEWS) SDC_CHECK_DIR=$(VIEWS_BAD)/port_renamed NUM_THREADS=$(NUM_THREADS) \
 	  tclsh scripts/check_views_sdc.tcl func $(VIEWS_BAD)/port_renamed.sdc > $(VIEWS_BAD)/port_renamed.log 2>&1; \
 	test $$? -ne 0 && grep -q "^FAIL views-sdc: func: .* does not read cleanly, .*port 'sbi_start' not found" $(VIEWS_BAD)/port_renamed.log || \
 	  { cat $(VIEWS_BAD)/port_renamed.log; echo "FAIL views-bad: the renamed port went unseen"; exit 1; }
-	@VIEWS_DIR=$(VIEWS) SDC_CHECK_DIR=$(VIEWS_BAD)/delay_raised NUM_THREADS=$(NUM_THREADS) \
+	@GRADE=g111 VIEWS_DIR=$(VIEWS) SDC_CHECK_DIR=$(VIEWS_BAD)/delay_raised NUM_THREADS=$(NUM_THREADS) \
 	  tclsh scripts/check_views_sdc.tcl func $(VIEWS_BAD)/delay_raised.sdc > $(VIEWS_BAD)/delay_raised.log 2>&1; \
 	test $$? -ne 0 && grep -q "^FAIL views-sdc: func clk_frm setup slack .* from the view" $(VIEWS_BAD)/delay_raised.log || \
 	  { cat $(VIEWS_BAD)/delay_raised.log; echo "FAIL views-bad: the raised input delay went unseen"; exit 1; }
