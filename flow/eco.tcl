@@ -33,14 +33,10 @@ global_route -start_incremental
 # A few buffers that the power recovery downsized drive long nets over the
 # 300 fF limit once extracted, which global routing's estimate did not show.
 # They are mended first, while every net still has its global route.
-# Delay cells are kept for hold, as at global route.
-set delay_cells [get_lib_cells sg13g2_dlygate*]
-set_dont_use $delay_cells
 repair_design -cap_margin 10 -slew_margin 10
 
 # SETUP
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-unset_dont_use $delay_cells
 
 # SHIFT HOLD
 # The shift-mode session before this one lists the hold endpoints within its

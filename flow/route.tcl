@@ -95,17 +95,9 @@ report_slack "After global route (global-route parasitics)" $timing_file
 # margins of placement, since global routing reads long nets' capacitance
 # 12% under extraction. Each repair is legalized and rerouted incrementally.
 global_route -start_incremental
-
-# The delay cells count as buffers, and repair_design laid them as repeaters
-# on long nets: in run g22 two in a row took 2.1 ns on clk_frm's worst routed
-# path. They are barred from every repair here but the hold repair.
-set delay_cells [get_lib_cells sg13g2_dlygate*]
-set_dont_use $delay_cells
 repair_design
 repair_timing -setup -setup_margin 0.05
-unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
-set_dont_use $delay_cells
 
 # Power recovery leaves the drivers of long nets at their size. The estimate
 # reads those nets under extraction, and in release 1.1 recovery turned their
@@ -148,7 +140,6 @@ foreach inst $held_drivers {
   $inst setDoNotTouch 0
 }
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
 estimate_parasitics -global_routing
