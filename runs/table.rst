@@ -347,3 +347,47 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS, 32 passed: 0 DRC, LVS clean, electrical within (299.3 fF worst)
      - 25,558 synthesized, 35,613 placed
      - 685,950 um2 cell area (sign-off)
+   * - g21
+     - 48922be
+     - 48
+     - detailed route, stopped in the antenna rounds: RTL of 1.1 on the 111 MHz constraints (runs/route-111.rst)
+     - +0.18 / +0.20 (global route after repair)
+     - 0
+     - +0.05 (global route, fast)
+     - 0
+     -
+     - 25,564 synthesized
+     -
+   * - g22
+     - 8128c6e
+     - 48
+     - ECO: the RTL changes of runs/gap-111.rst at 9 / 10 ns
+     - -0.01 / +1.06 routed, +0.43 / +1.06 after the ECO (sign-off extraction)
+     - -0.02 routed
+     - +0.01 (flow, fast)
+     - 0
+     - 0 router markers
+     - 25,749 synthesized, 35,746 routed
+     -
+   * - g23
+     - 2c2a854
+     - 48
+     - ECO from g22's tree database: power recovery leaves drivers of nets of 200 um or more at their size; views and a partial sign-off of both grades with ``--record``
+     - +0.527 / +1.48 at 111 MHz, +1.497 at 100 MHz (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 router markers; electrical passed with no pin inside the 5% margin on the ECO's extraction; DRC and LVS not run
+     - 25,743 synthesized, 35,579 placed
+     - 686,246 um2 cell area (sign-off)
+   * - g24
+     - 6208e62
+     - 48
+     - route from g22's tree database: g23 and no delay cells as repeaters; not used
+     - +0.55 / +1.57 (global route after repair)
+     -
+     - +0.05 (global route, fast)
+     - 0
+     -
+     - 25,743 synthesized
+     -
