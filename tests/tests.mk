@@ -77,7 +77,9 @@ ctl-gls: $(GLS_DIR)/sg13g2_stdcell.v
 # probed clk_frm clock gate and only its gated probe may see them: the rise at
 # GCLK 2.5 ns late, and the fall of SCE 100 ns late, which keeps the gate open
 # through the capture in which its enable is low. They run at the 111 MHz
-# grade, whose shorter phases leave the least room.
+# grade, whose shorter phases leave the least room. There a rise 2.5 ns late
+# leaves a high phase of about 2.0 ns, which read 1.997 ns at the root on the
+# 1.2 layout, so the message is matched for 1.x and 2.x ns.
 GLS_BAD_GRADE := g111
 GLS_BAD_DIR    = $(GLS_DIR)/$(GLS_BAD_GRADE)
 GLS_BAD        = $(GLS_RUN) --grade $(GLS_BAD_GRADE) --corner slow_1p08V_125C \
@@ -88,8 +90,8 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_rise --fault tests/faults/ctl_gls_late_rise.py > $(GLS_BAD_DIR)/late_rise.log 2>&1; \
 	status=$$?; \
 	grep "high phase" $(GLS_BAD_DIR)/late_rise.log | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm root: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log \
-	  && grep -q "clk_frm leaf: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log || \
+	test $$status -ne 0 && grep -q "clk_frm root: high phase of [12]\.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log \
+	  && grep -q "clk_frm leaf: high phase of [12]\.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/late_rise.log || \
 	  { echo "FAIL ctl-gls-bad: the late rise at the clk_frm controller output went unseen"; exit 1; }
 	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_select --fault tests/faults/ctl_gls_late_select.py > $(GLS_BAD_DIR)/late_select.log 2>&1; \
 	status=$$?; \
@@ -100,7 +102,7 @@ ctl-gls-bad: $(GLS_DIR)/sg13g2_stdcell.v
 	@$(GLS_BAD) --out $(GLS_BAD_DIR)/gate_late_rise --fault tests/faults/ctl_gls_gate_late_rise.py > $(GLS_BAD_DIR)/gate_late_rise.log 2>&1; \
 	status=$$?; \
 	grep "high phase" $(GLS_BAD_DIR)/gate_late_rise.log | head -2; \
-	test $$status -ne 0 && grep -q "clk_frm gated: high phase of 2.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/gate_late_rise.log \
+	test $$status -ne 0 && grep -q "clk_frm gated: high phase of [12]\.[0-9]* ns, under half the functional period" $(GLS_BAD_DIR)/gate_late_rise.log \
 	  && ! grep -qE "ERROR.*clk_(frm|mem) (root|leaf)[: ]" $(GLS_BAD_DIR)/gate_late_rise.log || \
 	  { echo "FAIL ctl-gls-bad: the late rise at the probed clk_frm clock gate went unseen, or was seen outside its branch"; exit 1; }
 	@$(GLS_BAD) --out $(GLS_BAD_DIR)/late_test_enable --fault tests/faults/ctl_gls_late_test_enable.py > $(GLS_BAD_DIR)/late_test_enable.log 2>&1; \
