@@ -171,7 +171,7 @@ The clock-gating section of the plan was reviewed against the requirements and t
 Release 1.2: the 111 MHz speed grade
 ------------------------------------
 
-The speed-grade section of the plan was reviewed against the requirements and the whole plan by a reader with no part in it. Cases worked through without a fault were the throughput and latency at 9 ns, the read macros' DOUT to their capture registers, the write macros in clk_mem, the clock-gate enable budgets, the crossings at the unchanged clock ratio, the ``scan_en`` windows, the controller phases, power and hold. Bench runs of these rows are named by their plusargs in design_g111.json for the 111 MHz grade and in design.json for the 100 MHz grade. No row is closed yet, because the release run of the grade has not been made. At commit 48922be, on the RTL of release 1.1, ``signoff run signoff/chain_router_g111.toml --only design,bench`` passed the locked bench at the grade (17 of 17 items, ``bench_read_gbps`` 3.556).
+The speed-grade section of the plan was reviewed against the requirements and the whole plan. Cases worked through without a fault were the throughput and latency at 9 ns, the read macros' DOUT to their capture registers, the write macros in clk_mem, the clock-gate enable budgets, the crossings at the unchanged clock ratio, the ``scan_en`` windows, the controller phases, power and hold. Bench runs of these rows are named by their plusargs in design_g111.json for the 111 MHz grade and in design.json for the 100 MHz grade. The release run of 1.2 is full-11 (runs/signoff-8.rst).
 
 .. list-table::
    :header-rows: 1
@@ -185,25 +185,25 @@ The speed-grade section of the plan was reviewed against the requirements and th
    * - F1
      - The first limits for the grade scaled the port budgets with the period (4.05, 3.6 and 4.95 ns), but the requirements give them in ns and the neighbour blocks are signed off to those values. At the required 5.5 ns the ``mc_wd_ready`` cone into the ``mem_port`` skid and write-data gates has 10 - 5.5 - 0.30 - 0.45 - 0.30 = 3.45 ns, where release 1.1 uses 3.68 ns, so it misses by 0.23 ns. Every ``mc_`` path with less than +1.08 ns in 1.1 fails too. A registered ready does not help, since the sender then loses or repeats a beat, or leaves a bubble after every beat and halves the burst rate.
      - high
-     - The grade keeps the budgets of 4.5, 4.0, 5.5 and 16 ns. ``mc_wd_ready`` stays unregistered. The specification (Speed grades) gives the cone's budget at both grades, 4.53 and 3.45 ns to a gate, 4.85 and 3.77 ns to a D input, and every ``mc_`` path's 4.20 ns at 111 MHz. Open: the grade's timing has not been closed or signed off.
-     - ``signoff`` timing of ``chain_router_g111`` in func and capture at the slow and fast corners, with the worst ``mc_`` paths named in the release record. Not yet run.
+     - The grade keeps the budgets of 4.5, 4.0, 5.5 and 16 ns, and ``mc_wd_ready`` stays unregistered. The cone is closed by structure: the skid entry at the tail loads every captured word, so the four skid gates take no path from the port, and only the output register's gate and the D inputs beside the ``mc_wd_*`` pins follow it (specification, Speed grades). On 1.1's layout at the grade that cone read -0.119 ns (runs/gap-111.rst).
+     - ``signoff`` timing of ``chain_router_g111`` in func and capture at the slow and fast corners (full-11). The worst ``mc_`` paths at the slow corner are ``mc_wd_ready`` to ``u_mem_port.u_cg_out``'s gate at +1.652 ns and ``mc_cmd_ready`` to the command queue at +2.344 ns; outputs have at least +2.648 ns (runs/signoff-8.rst).
    * - F2
      - The release edge table has one spare edge, because the hold register must be loaded by E11 for the output shift register to copy it at E12. Splitting both the due compare and the release reduction adds two edges, so row 0 leaves a frame late and row 15 lands in another module's frame. A register added outside the rule that a retirement of every tag clears a decision in flight releases a retired tag.
      - medium
-     - Any stage added to the release keeps the hold register loaded by E11. The second edge comes from presenting the target frame one cycle early, which the north phase counter allows, or only one of the two is split. The specification restates the edge table with every added register inside the clear rule, and the pipeline model is run again on it. Open: the edge table is still that of release 1.1.
-     - the edge table in the specification (Release); ``make -f model/murphi/model.mk model`` on it; the locked bench's ``workload`` (``FIGURE read_gbps``) and ``late`` runs at both grades. At 48922be the ``workload`` and ``late`` runs passed at the 111 MHz grade on the unchanged table. The model has not been run again, and the runs at both grades are still to be made on any changed table.
+     - Neither is split. Timed at the grade, release 1.1's layout failed on the take path from the payload to the slot state, the completion lookup and the frame start's retire-all, and the release reduction and due compare kept positive slack (runs/gap-111.rst). The edge table of Release is unchanged, and no stage register is added to the decision.
+     - ``make -f model/murphi/model.mk model`` on the unchanged table (both models passed at 4ae4442: 2,093,132 and 1,559,968 states); the locked bench's ``workload`` (``FIGURE read_gbps`` 3.556 at 9 ns, 3.2 at 10 ns) and ``late`` runs at both grades in full-11.
    * - F3
      - Two configurations under one name share their rows in ``runs/signoff.csv``, so the record check fails one grade on every release run (period 9 against 10 ns, 3.556 against 3.2 Gb/s), and both write one sign-off folder. With one design file the grade's bench runs with clk_frm at 10 ns, so its throughput and power are measured at the wrong grade. The crossing bounds of 5.0 and 10.0 ns are those of the 100 MHz grade.
      - medium
-     - The grade has its own configuration, ``signoff/chain_router_g111.toml`` under the name ``chain_router_g111``, and its own design file, design_g111.json, with clocks of 9 and 10 ns and ``+mem_period_ns=10`` in every run that sets no clk_mem period of its own. Both names are recorded. The crossing bounds are 4.5 and 9.0 ns, which serve both grades. In place at 48922be.
-     - ``signoff run`` of both configurations with ``--release``, with ``record`` passing for both, and rows of both names in ``runs/signoff.csv``. Pending: only the bench of ``chain_router_g111`` has run (48922be, under its own name and folder).
+     - The grade has its own configuration, ``signoff/chain_router_g111.toml`` under the name ``chain_router_g111``, and its own design file, design_g111.json, with clocks of 9 and 10 ns and ``+mem_period_ns=10`` in every run that sets no clk_mem period of its own. Both names are recorded. The crossing bounds are 4.5 and 9.0 ns, which serve both grades.
+     - ``signoff run`` of both configurations with ``--release`` in full-11, with ``record`` passing for both, and rows of both names in ``runs/signoff.csv``.
    * - F4
      - A configuration counter whose carry is held in a flop reads 0x0000 for one cycle after 0x00FF counts, and a clearing CFG_WR followed by the carry leaves 0x0100 where the interface gives 0.
      - low
-     - A counter changed for timing keeps the interface's rules. A CFG_RD reads the count of its sample edge, and a counter that counts in the cycle it is written keeps the write's result (Registers in the interface). Open: no counter has been changed yet.
-     - the locked bench's register checks in its ``errors`` and ``workload`` runs at both grades. Both passed at the 111 MHz grade at 48922be, with the counters of release 1.1. To be run again on any changed counter.
+     - No counter is changed: the counters' paths keep positive slack at the grade (runs/gap-111.rst), and the worst counter path on the release layout has +0.711 ns. A counter changed later keeps the interface's rules (Registers in the interface).
+     - the locked bench's register checks in its ``errors`` and ``workload`` runs at both grades (full-11).
    * - F5
      - With a throughput limit of 3.55 Gb/s, one own frame lost from the workload's 768 gives 3.551 Gb/s and passes, where the same loss fails 3.2 Gb/s at 100 MHz.
      - low
      - The grade's limit is 3.555 Gb/s, the full rate of 3.556 Gb/s as the bench prints it.
-     - ``signoff`` goal ``bench_read_gbps`` >= 3.555 of ``chain_router_g111``. Pending: the bench printed 3.556 at 48922be, but the goal is judged in a whole run, which has not been made.
+     - ``signoff`` goal ``bench_read_gbps`` >= 3.555 of ``chain_router_g111`` (full-11).

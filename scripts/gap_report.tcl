@@ -1,7 +1,7 @@
 # Setup paths of a routed database at a grade, one per endpoint, as JSON for
-# scripts/gap_paths.py. GAP_DB, GAP_SPEF (slow corner), GAP_MODE, GRADE and
-# GAP_JSON come from the environment.
-foreach name {GAP_DB GAP_SPEF GAP_MODE GRADE GAP_JSON} {
+# scripts/gap_paths.py. GAP_DB, GAP_SPEF (slow corner), GAP_MODE, GRADE,
+# GAP_JSON and GAP_SLACK_MAX (paths kept) come from the environment.
+foreach name {GAP_DB GAP_SPEF GAP_MODE GRADE GAP_JSON GAP_SLACK_MAX} {
   if {![info exists ::env($name)]} {
     error "gap_report: $name is not set"
   }
@@ -25,5 +25,5 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc flow/sdc/$::env(GAP_MODE).sdc
 set_propagated_clock [all_clocks]
-report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.3 \
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(GAP_SLACK_MAX) \
   -format json > $::env(GAP_JSON)

@@ -1,50 +1,50 @@
 # Chain router
 
-`chain_router` is the link and buffer block of a spacecraft recorder's memory-module buffer chip, in IHP SG13G2. It repeats southbound frames from the host down the module chain, terminates the commands and write data addressed to its module, hands them to the local SDRAM controller, buffers the controller's out-of-order read data in four two-port SRAMs, and merges it into the northbound frames in the slots that the host scheduled. Two more SRAMs hold write data. It runs on a 100 MHz frame clock (`clk_frm`) and a 90 MHz memory clock (`clk_mem`), with a 25 MHz scan clock and three modes (func, shift, capture). From release 1.1 its register groups are clocked through 285 functional clock gates.
+`chain_router` is the link and buffer block of a spacecraft recorder's memory-module buffer chip, in IHP SG13G2. It repeats southbound frames from the host down the module chain, terminates the commands and write data addressed to its module, hands them to the local SDRAM controller, buffers the controller's out-of-order read data in four two-port SRAMs, and merges it into the northbound frames in the slots that the host scheduled. Two more SRAMs hold write data. One netlist and one layout serve two speed grades: a frame clock (`clk_frm`) of 100 MHz with a 90 MHz memory clock (`clk_mem`), and from release 1.2 a frame clock of 111 MHz with a 100 MHz memory clock. A 25 MHz scan clock and three modes (func, shift, capture) serve both. Its register groups are clocked through 285 functional clock gates.
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run full-10: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-11, the layout of release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.1 (clock gating) is commit c18f5a1, tag `v1.1`, signed off by run full-10** (runs/signoff-7.rst). A clean clone of c18f5a1 with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 107 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels`, with nothing pending. Every project check of `make signoff-checks` passed, and the eight committed views were rebuilt byte for byte. CI (`.ci/run`) passed at c18f5a1 and again at e51fcbb, each in 15 minutes on 4 threads with an empty HOME. Later commits on main change tests, documents and records only: the gated probes of the gate-level controller bench, the write-side power measurement, and this record. The figures below are from full-10 unless a row says otherwise.
+**Release 1.2 (the 111 MHz speed grade) is not yet signed off.** Its candidate run full-11 (clean clone of 09e1912, empty build folder, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`) ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending and the views rebuilt equal, but one project check failed: the negative target `ctl-gls-bad` matched its own planted fault's message too narrowly (runs/signoff-8.rst). Commit 9e798ad fixes the pattern, and its release run full-12 from a clean checkout was in progress when this was written. The figures below are those of full-11, whose flow the release run repeats. CI (`.ci/run`) passed at 09e1912 in 23 minutes on 4 threads with an empty HOME.
 
-Release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). It stays buildable from its tag with the same `make signoff`.
+Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
-**RTL freeze** for release 1.1 is declared at commit ffabf33, the last change to `rtl/`: the gated RTL passed the locked testbench (17 of 17), mutants (27 of 30 and 18 of 20) and coverage (100% of lines and branches) there. Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** for release 1.2 is declared at commit dbaf442, the last change to `rtl/`. The freeze of 1.1 (ffabf33) was reopened by the timing of 1.1's routed database at the 111 MHz grade (runs/gap-111.rst), which failed on 61 endpoints by up to 0.45 ns. The changed RTL passed the locked testbench unchanged at both grades (17 of 17 items each, 3.2 and 3.556 Gb/s), mutants (27 of 30 and 18 of 20), coverage (100% of lines and branches), the clk_mem period sweep with assertions at clk_frm 10 and 9 ns, and the Murphi models, whose release table is unchanged. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of 1.1 are from the release run full-10 (commit c18f5a1) and those of 1.0 from the release run full-9 (commit 13711ee), unless the row says otherwise. The records are in `runs/`, full-10's in runs/signoff-7.rst.
+Figures of 1.2 are from the release candidate run full-11 (commit 09e1912, runs/signoff-8.rst) and those of 1.1 from its release run full-10 (commit c18f5a1), unless the row says otherwise. Where a limit differs by grade, the 111 MHz grade's is given second.
 
-| target | limit | 1.1 (full-10) | 1.0 (full-9) |
-|---|---|---|---|
-| power on the workload, typical corner | <= 35 mW (goal) | 32.6 mW: clock 18.6, sequential 9.9, combinational 2.3, SRAMs 1.8 | 51.7 mW: clock 22.6, sequential 24.7, combinational 2.6, SRAMs 1.8 |
-| cell area | <= 699,526 um2 (goal) | 685,950 um2 | 699,526 um2 |
-| die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um), the outline of 1.0 | 3,634,334 um2 |
-| read throughput | >= 3.2 Gb/s | 3.2 Gb/s | 3.2 Gb/s |
-| south / north pass-through latency | <= 3 / 4 cycles | 3 / 4 | 3 / 4 |
-| synthesized cells | at most 1.5 x 62,000 | 25,558 | 31,303 |
-| gated flops | | 4,118 of 5,727 behind 285 gates, 1,836 gate cells in the layout | none |
-| setup, every mode and corner | >= 0 | +0.520 ns (func and capture, slow corner, clk_frm); the worst clk_mem paths are `mem_port` gating checks from `mc_wd_ready` | +0.683 ns (tracker tag table) |
-| hold, every mode and corner | >= 0 | +0.022 ns | +0.020 ns (shift, fast) |
-| skew per domain, every mode | <= 0.6 ns | 0.466 / 0.460 ns clk_frm / clk_mem | 0.210 / 0.224 ns |
-| insertion from the port | <= 2.7 ns | 2.391 / 2.309 ns clk_frm / clk_mem (func and capture; shift 2.317 / 2.220) | 2.389 / 2.203 ns |
-| gated / ungated flops, clk_frm (func) | | 1.931 to 2.391 / 1.739 to 2.144 ns | |
-| tree-stage insertion against routed | within 0.1 ns | 2.294 / 2.248 against 2.391 / 2.309 ns | 2.724 / 2.704 against 2.389 / 2.203 ns |
-| global-route setup slack against routed | within 0.2 ns per clock | +0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it) | -0.18 against +0.683 ns (clk_frm) |
-| clock slew at register pins, typical corner | <= 150 ps | 132 ps | within |
-| `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns from the port | 9.40 ns worst arrival (a clock gate's SCE, rise), 8.55 ns at scan flops; a one-cycle fall window fails | 4.97 ns |
-| static IR drop per rail | <= 1.5% | 0.085% | 0.112% |
-| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets; strict antenna deck 0 markers; electrical passed, worst capacitance 299.3 fF (300 allowed) | clean |
-| mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | 30 of 30, 20 of 20 |
-| coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | 100% / 100% |
-| gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 |
-| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.927 ns (clk_frm leaf, slow); gated probes 4.998 / 5.553 ns (after the release, same database); all four planted faults fail | pass, shortest 4.899 ns |
-| no unknown control output or gate pin after reset | none | pass, 287 gates probed | pass |
-| scan shift through every chain | every chain | 8 chains, 5,715 flops, 1,720 shifts, through 1,836 gate cells; the swapped, tied and closed-gate netlists fail | 8 chains, 5,715 flops |
-| hand-off views | equal to the rebuild | `rebuilt` 8 of 8; LEF 2328 x 1561.14 um | 8 of 8 |
-| CI | near 20 minutes | pass in 15 minutes on 4 threads at c18f5a1 (clean clone, empty HOME) | 17 minutes |
-
+| target | limit (100 / 111 MHz) | 1.2 at 111 MHz | 1.2 at 100 MHz | 1.1 at 100 MHz (full-10) |
+|---|---|---|---|---|
+| clocks clk_frm / clk_mem | 10 / 11.111 ns; 9 / 10 ns | 9 / 10 ns | 10 / 11.111 ns | 10 / 11.111 ns |
+| power on the workload, typical corner | <= 35 / 38.9 mW (goal) | 36.22 mW: clock 20.63, sequential 11.07, combinational 2.56, SRAMs 1.96 | 32.62 mW: clock 18.57, sequential 9.98, combinational 2.31, SRAMs 1.77 | 32.59 mW: clock 18.6, sequential 9.9, combinational 2.3, SRAMs 1.8 |
+| cell area | <= 699,526 um2 (goal) | 686,246 um2 | the same layout | 685,950 um2 |
+| die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um), the outline of 1.0 | the same | 3,634,334 um2 |
+| read throughput | >= 3.2 / 3.555 Gb/s | 3.556 Gb/s | 3.2 Gb/s | 3.2 Gb/s |
+| south / north pass-through latency | <= 3 / 4 cycles | 3 / 4 | 3 / 4 | 3 / 4 |
+| synthesized cells | at most 1.5 x 62,000 | 25,743 | the same netlist | 25,558 |
+| gated flops | | 4,118 of 5,728 behind 285 gates, 1,767 gate cells in the layout | the same | 4,118 of 5,727, 1,836 gate cells |
+| setup clk_frm, every mode and corner | >= 0 | +0.527 ns (read macro DOUT to `u_north.capture`) | +1.497 ns | +0.520 ns (tracker) |
+| setup clk_mem | >= 0 | +1.479 ns (`u_read_buffer.in_slot` to `beat_count`) | +2.556 ns | +0.850 ns (`mc_wd_ready` to the `mem_port` gates) |
+| worst `mc_` path | >= 0 | +1.652 ns (`mc_wd_ready` to `u_mem_port.u_cg_out`) | | |
+| hold clk_frm / clk_mem, every mode and corner | >= 0 | +0.030 / +0.043 ns (fast corner) | the same | +0.022 ns |
+| skew per domain, every mode | <= 0.6 ns | 0.540 / 0.413 ns clk_frm / clk_mem | the same | 0.466 / 0.460 ns |
+| insertion from the port | <= 2.7 ns | 2.485 / 2.238 ns (func and capture; shift 2.380 / 2.146) | the same | 2.391 / 2.309 ns |
+| tree-stage insertion against routed | within 0.1 ns | 2.412 / 2.258 against 2.485 / 2.238 ns | | 2.294 / 2.248 against 2.391 / 2.309 ns |
+| global-route setup slack against routed before the ECO | within 0.2 ns per clock | +0.55 / +1.57 against +0.53 / +1.48 ns (111 MHz) | | +0.78 / +0.80 against -0.37 / +0.85 ns |
+| clock slew at register pins, typical corner | <= 150 ps | 126 ps | the same | 132 ps |
+| `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns; 37.73 / 22.8 ns from the port | 6.63 / 7.48 ns worst arrival (clock gates' SCE); a one-cycle fall window fails | the same arrivals | 9.40 ns worst arrival |
+| static IR drop per rail | <= 1.5% | 0.093% | 0.084% | 0.085% |
+| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets | the same layout | clean |
+| slew and capacitance, 5% margin kept | within | worst 0.480 of 0.595 ns (SRAM input) and 253.9 of 300 fF; no pin above 95% of a limit | the same | 299.3 of 300 fF |
+| mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors under Open) | the same | 27 of 30, 18 of 20 |
+| coverage, locked bench | 90% lines and branches | 100% of lines, 100% of branches | | 100% / 100% |
+| gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | | 24 of 24 |
+| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.468 ns (clk_frm leaf low, slow; limit 4.350); all four planted faults fail | shortest 4.968 ns (limit 4.850) | shortest 4.927 ns |
+| hand-off views | equal to the rebuild | `rebuilt` 8 of 8 in each configuration; one set of Liberty models for both grades | | 8 of 8 |
+| CI | near 20 minutes | pass in 23 minutes on 4 threads at 09e1912 (clean clone, empty HOME) | | 15 minutes |
 
 ## Using it
 
@@ -72,15 +72,21 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`. It is locked and unchanged since release 1.0.
 - `tests/`: the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
-- `flow/`: Yosys and OpenROAD stage scripts, `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface.
-- `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check and the layout picture.
-- `signoff/`: the sign-off configuration with the goals of release 1.1, and the locked limits.
+- `flow/`: Yosys and OpenROAD stage scripts, `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface, whose periods come from the table of speed grades in `flow/sdc/grades.sdc` (the variable `GRADE` chooses `g100` or `g111`; the flow builds at `g111`).
+- `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check, the layout picture, and the setup paths by class (`gap_report.tcl` and `gap_paths.py`, used for runs/gap-111.rst).
+- `signoff/`: the sign-off configurations of the two speed grades, `chain_router.toml` (100 MHz, design file `design.json`) and `chain_router_g111.toml` (111 MHz, design file `design_g111.json`), with their shared settings in `chain_router.common.toml`, their goals and the locked limits of each.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table (`design_review.rst`).
-- `views/`: the hand-off LEF, Liberty models, constraints of each mode and pin order of the signed-off database, generated by `make views`.
+- `views/`: the hand-off LEF, Liberty models (one set for both grades), constraints of each mode at each grade and pin order of the signed-off database, generated by `make views`.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed
 
+- Release 1.2, the 111 MHz speed grade: one netlist and one layout signed off at both grades, with the function, ports, latency in cycles, outline, macro rows, modes, clock gates and every limit of 1.1 kept. Each grade has its own sign-off configuration, name and design file (`chain_router`, `chain_router_g111`), and both are recorded in `runs/signoff.csv`. The constraints stay one set of files by clock and interface, with each grade's periods from one table (`flow/sdc/grades.sdc`) and the crossing bounds at 4.5 and 9.0 ns for both.
+- The gap of 1.1 at the grade was timed and classed (runs/gap-111.rst). Three RTL changes close it within 1.1's latency and interfaces: the tracker registers the READ's live-bit lookup a cycle ahead, retire-all takes `nf_jump` alone, and the `mem_port` skid entries load every captured word at the tail, so that `mc_wd_ready` leaves their gate enables (review row F1). The release table and the configuration counters are unchanged (rows F2 and F4); the Murphi models pass on it.
+- The specification has a section on the speed grades: periods, budgets and uncertainty of each grade, the read macros' DOUT path that sets the grade, the pacing floor on clk_mem (98.8 MHz with clk_frm at 111 MHz), crossings, drain bound, reset lengths, `scan_en` windows, enable budgets and controller phases restated at 9 and 10 ns, and the 5% margin to slew and capacitance limits. The integration notes give the clocks of each grade, the pairing with a 100 MHz module oscillator and the views of each grade. Review rows F1 to F5 are in the review table with their tests.
+- Estimates track extraction at the grade: power recovery at global route leaves the drivers of long nets at their size, after which global route reads +0.55 / +1.57 ns against +0.53 / +1.48 ns extracted, and the tree stage's insertion is within 0.08 ns of the routed figure (runs/route-111.rst). 1.1's miss of 1.15 ns on clk_frm is gone.
+- The ECO's sizing session keeps a 5% margin to every capacitance and slew limit on its own extraction, and sign-off reads no pin above 95% of a limit on the release layout. 1.1's open item of 0.7 fF of margin at `input16932` is closed.
+- The period-bound project checks run at both grades: the gate-level controller bench (phases against half of each grade's period less 150 ps), the `scan_en` windows, the clock report and the power by group; the clk_mem sweep with assertions runs at clk_frm 10 and 9 ns in CI, each with a negative target. The hand-off SDC is written for each grade, and the Liberty models, each corner written in a session of its own, are checked equal at both grades on every build.
 - Release 1.1, clock gating: 285 functional clock gates on `sg13g2_slgcp_1` clock 4,118 of the 5,727 flops, grouped by the event that loads them, each with `scan_en` on SCE; the controllers' own gates keep SCE tied low. The specification (Clock gating) lists each group with its flops, enable and workload share, the groups left ungated and why, the enable budget at the slow corner, and insertion and skew of gated and ungated flops. Power on the workload fell from 51.7 to 32.6 mW at the typical corner, cell area from 699,526 to 685,950 um2, with the function, ports, outline, macro rows, modes and every limit of 1.0 kept (full-10).
 - The clock trees are built through the gates. Each gate drives at most five flops within 60 um, and the flow copies a gate for each cluster of a larger group, so that a gate stands where a leaf buffer stands; the tree builder balances the gates' tree against the registers' tree (runs/gating.rst). The clock report gives insertion and skew at gated and ungated flops, gate pins and SRAM pins per domain in every mode, after the tree and on the routed database.
 - The review of the plan's gating section (G1 to G5) and an independent reading of the changed specification (N1 to N11) are in the review table, each row with its test or run; what stays open is listed below.
@@ -92,12 +98,16 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- The worst capacitance is 299.3 fF at the port buffer `input16932` against 300 fF. The sizing session works to the limit without a margin, and the flow's extraction read that net under the limit where sign-off's reads 0.7 fF below it.
-- Global route's worst setup slack misses the routed figure by more than 0.2 ns on clk_frm (+0.78 / +0.80 ns at global route after its repair, against -0.37 / +0.85 ns extracted before the ECO (+0.52 / +0.85 ns after it)). Three attempts measured the cause: the layer resistance of extraction (the change that made the difference), the layers' capacitance without the 12% global-route excess, and placement on the platform's estimate. The worst routed clk_frm paths run on long Metal5 nets that carry more capacitance than any estimate gives them (runs/estimates.rst), and the power recovery at global route spends slack that the estimate shows there.
-- Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA.
+- Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA. The release 1.2 RTL keeps the same five survivors (its run numbers them 1, 5, 9, 98 and 108).
+- The 111 MHz grade pairs only with a clk_mem of 98.8 to 100 MHz (pacing floor to the grade's own period), and the locked bench does not check the pacing floor: its pacing run passes at clk_frm 9 ns with clk_mem at 11.111, 12 and 13 ns. The grade's negative sweep target is the slot walk at clk_mem 16 ns, which is not specific to the grade.
+- The read macros' DOUT path sets the grade: it has +0.527 ns at 111 MHz, and the plan's arithmetic leaves nothing at 120 MHz.
+- clk_frm skew is 0.540 ns against 0.6 ns (0.466 ns in 1.1), with the gated flops 0.2 to 0.3 ns after the ungated ones.
+- Repair at global route may lay delay cells as repeaters on long nets; in run g22 two of them in a row took 2.1 ns on the worst routed path. With the long-net drivers held (the release flow) one such cell remains, on no failing path. A bar on delay cells outside hold repair (run g24) routed to +0.53 / +1.53 ns and was not taken into the release, because it had not been judged after the ECO.
+- The first release run of 1.2 (full-11, commit 09e1912) failed on the pattern of its own negative target `ctl-gls-bad` (1.997 ns read where 2.x ns was matched), not on the design; the checks it cut off were run by hand on its database and passed (runs/signoff-8.rst).
+- The specification's Completion FIFO section still states its bound on unseen pops with clk_frm at 10 ns; at 9 ns the same argument holds for clk_mem below 12 ns, and the bench passed at 12 and 13 ns. The read macros' DOUT is given as 7.48 ns in one place and 7.45 ns in another (the Liberty table spans 7.41 to 7.71 ns).
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
 - The write side's gates open far more often in a write stream than on the read workload. Sign-off's power check with the bench's `writes` run as workload (`make power-writes`, g20 layout) read 29.4 mW, under the 32.6 mW of the reads, but that run is not a saturated write stream, and none was run (review row N6).
-- The `mem_port` skid and write-data gates take `mc_wd_ready` from its port, and their gating checks are the worst clk_mem paths (review row N2).
+- The `mem_port` output register's gate still takes `mc_wd_ready` from its port (review row N2). From 1.2 the skid gates do not, and the output gate's check has +1.652 ns at the 111 MHz grade.
 - The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power (18.6 mW), and smaller buffers were not tried.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
