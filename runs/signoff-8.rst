@@ -188,6 +188,7 @@ Project checks on full-11's database:
    PASS scan-shift-bad: all three broken netlists fail
    PASS views-bad: the renamed port, the raised delay and the pin on another layer each fail the views checks
    PASS power-groups-bad: the tracker frame flops without power are reported
+   PASS antenna-strict: no marker
 
 Failed and not checked
 ----------------------

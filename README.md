@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-11, the layout of release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.2 (the 111 MHz speed grade) is not yet signed off.** Its candidate run full-11 (clean clone of 09e1912, empty build folder, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`) ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending and the views rebuilt equal, but one project check failed: the negative target `ctl-gls-bad` matched its own planted fault's message too narrowly (runs/signoff-8.rst). Commit 9e798ad fixes the pattern, and its release run full-12 from a clean checkout was in progress when this was written. The figures below are those of full-11, whose flow the release run repeats. CI (`.ci/run`) passed at 09e1912 in 23 minutes on 4 threads with an empty HOME.
+**Release 1.2 (the 111 MHz speed grade) is not yet signed off.** Its candidate run full-11 (clean clone of 09e1912, empty build folder, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`) ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending and the views rebuilt equal, but one project check failed: the negative target `ctl-gls-bad` matched its own planted fault's message too narrowly (runs/signoff-8.rst). Commit 9e798ad fixes the pattern, and its release run full-12 from a clean checkout was in progress when this was written. The figures below are those of full-11, whose flow the release run repeats. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME.
 
 Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
@@ -44,7 +44,7 @@ Figures of 1.2 are from the release candidate run full-11 (commit 09e1912, runs/
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | | 24 of 24 |
 | clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.468 ns (clk_frm leaf low, slow; limit 4.350); all four planted faults fail | shortest 4.968 ns (limit 4.850) | shortest 4.927 ns |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8 in each configuration; one set of Liberty models for both grades | | 8 of 8 |
-| CI | near 20 minutes | pass in 23 minutes on 4 threads at 09e1912 (clean clone, empty HOME) | | 15 minutes |
+| CI | near 20 minutes | pass in 23 minutes on 4 threads at 09e1912 and 9e798ad (clean clone, empty HOME) | | 15 minutes |
 
 ## Using it
 
