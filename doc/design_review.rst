@@ -120,7 +120,7 @@ The clock-gating section of the plan was reviewed against the requirements and t
    * - N2
      - The ``mem_port`` skid and write-data gates take ``mc_wd_ready`` from its port, against the plan's rule of registered enables, and their clones multiply its fanout. Their gating checks are the worst clk_mem paths of the block.
      - medium
-     - Kept, with its budget in the specification (4.53 ns from the port). Sign-off times every gating check in every mode and corner. On the first routed build the worst of them met with +0.437 ns at the slow corner, and it is the worst clk_mem path of the block (1.0: +1.048 ns). Taking these enables from registered state would change the skid logic that answers ``mc_wd_ready`` in the same cycle, which this release does not do.
+     - Kept, with its budget in the specification (4.53 ns from the port). Sign-off times every gating check in every mode and corner. On the first routed build the worst of them met with +0.437 ns at the slow corner, and it is the worst clk_mem path of the block (1.0: +1.048 ns). Taking these enables from registered state would change the skid logic that answers ``mc_wd_ready`` in the same cycle, which this release does not do. From release 1.2 the skid entries load every captured word at the tail, so only the output register's gate still takes the port (row F1).
      - ``signoff`` slack (gating checks) in every mode and corner; the release run record names the worst gating path
    * - N3
      - The crossing resets assert asynchronously into the surviving domain mid-cycle. ``cmd_pop`` and the tracker's event pulses can then fall between edges, while a gate's latch is open, so one latch decision clocks 16 to 40 flops together on a short pulse.
