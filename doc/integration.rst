@@ -46,7 +46,7 @@ Every view describes the ECO database of release 1.1 (tag ``v1.1``, commit c18f5
 
 Both grades share one layout, so the layout, netlist, abstract, parasitics and pin order serve both. The timing models' arcs are the block's own delays, which do not depend on the clock periods, so one set serves both grades too. The constraints differ by grade, and the hand-off SDC is written for each grade and mode: ``views/chain_router_<mode>.sdc`` for the 100 MHz grade and ``views/chain_router_g111_<mode>.sdc`` for the 111 MHz grade, with ``<mode>`` one of ``func``, ``shift`` and ``capture``.
 
-The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g23 and rebuilt equal by the release run full-11, whose layout repeats g23's, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g23 and rebuilt equal by the release runs full-11 and full-12, whose layout repeats g23's, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 

@@ -35,7 +35,24 @@ Commit 9e798ad matches 1.x and 2.x ns. On full-11's database the target then pas
 Run full-12
 -----------
 
-Commit 9e798ad, the release commit of 1.2. Its result is in the section at the end.
+Commit 9e798ad, the release commit of 1.2 (tag ``v1.2``). The build took 126 minutes on 8 threads. Every stage repeated full-11: synthesis, the tree database, the routed slack, the ECO's DEF and the power by group are equal, and the views rebuilt equal the committed ones. Both sign-off runs passed, and every project check passed:
+
+::
+
+   SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels
+   PASS ctl-gls: g100 and g111, slow_1p08V_125C and fast_1p32V_m40C, 15 offsets of the scan_en fall each
+   PASS ctl-gls-bad: at grade g111, the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench
+   PASS clock_report (g100, g111)
+   PASS scan_en_window (g100, g111)
+   PASS scan-en-window-bad: failure lines: 21
+   PASS gate-cones-bad: the 96 tracker enables that read the live bits are reported
+   PASS scan-shift-bad: all three broken netlists fail
+   PASS antenna-strict: no marker
+   PASS views-bad: the renamed port, the raised delay and the pin on another layer each fail the views checks
+   PASS power-groups-bad: the tracker frame flops without power are reported
+
+The figures below are full-11's and hold for full-12.
 
 Results of the 1.2 layout
 -------------------------

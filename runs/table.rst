@@ -402,3 +402,14 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed); ``ctl-gls-bad`` failed on its own pattern
      - 25,743 synthesized, 35,579 placed
      - 686,246 um2 cell area (sign-off)
+   * - full-12
+     - 9e798ad
+     - 48
+     - release run of 1.2: clean clone, empty build folder, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release``, 126 minutes; repeated full-11 (runs/signoff-8.rst)
+     - +0.527 / +1.479 at 111 MHz, +1.497 / +2.556 at 100 MHz (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed); every project check passed
+     - 25,743 synthesized, 35,579 placed
+     - 686,246 um2 cell area (sign-off)

@@ -4,9 +4,9 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run full-11, the layout of release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-11, whose layout the release run full-12 repeats exactly: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.2 (the 111 MHz speed grade) is not yet signed off.** Its candidate run full-11 (clean clone of 09e1912, empty build folder, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`) ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending and the views rebuilt equal, but one project check failed: the negative target `ctl-gls-bad` matched its own planted fault's message too narrowly (runs/signoff-8.rst). Commit 9e798ad fixes the pattern, and its release run full-12 from a clean checkout was in progress when this was written. The figures below are those of full-11, whose flow the release run repeats. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME.
+**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main change documents and records only. The figures below are those of full-12, which equal full-11's.
 
 Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
@@ -14,7 +14,7 @@ Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10
 
 ## Targets and results
 
-Figures of 1.2 are from the release candidate run full-11 (commit 09e1912, runs/signoff-8.rst) and those of 1.1 from its release run full-10 (commit c18f5a1), unless the row says otherwise. Where a limit differs by grade, the 111 MHz grade's is given second.
+Figures of 1.2 are from the release run full-12 (commit 9e798ad), which equal those of the candidate run full-11 (runs/signoff-8.rst), and those of 1.1 from its release run full-10 (commit c18f5a1), unless the row says otherwise. Where a limit differs by grade, the 111 MHz grade's is given second.
 
 | target | limit (100 / 111 MHz) | 1.2 at 111 MHz | 1.2 at 100 MHz | 1.1 at 100 MHz (full-10) |
 |---|---|---|---|---|
@@ -103,7 +103,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The read macros' DOUT path sets the grade: it has +0.527 ns at 111 MHz, and the plan's arithmetic leaves nothing at 120 MHz.
 - clk_frm skew is 0.540 ns against 0.6 ns (0.466 ns in 1.1), with the gated flops 0.2 to 0.3 ns after the ungated ones.
 - Repair at global route may lay delay cells as repeaters on long nets; in run g22 two of them in a row took 2.1 ns on the worst routed path. With the long-net drivers held (the release flow) one such cell remains, on no failing path. A bar on delay cells outside hold repair (run g24) routed to +0.53 / +1.53 ns and was not taken into the release, because it had not been judged after the ECO.
-- The first release run of 1.2 (full-11, commit 09e1912) failed on the pattern of its own negative target `ctl-gls-bad` (1.997 ns read where 2.x ns was matched), not on the design; the checks it cut off were run by hand on its database and passed (runs/signoff-8.rst).
 - The specification's Completion FIFO section still states its bound on unseen pops with clk_frm at 10 ns; at 9 ns the same argument holds for clk_mem below 12 ns, and the bench passed at 12 and 13 ns. The read macros' DOUT is given as 7.48 ns in one place and 7.45 ns in another (the Liberty table spans 7.41 to 7.71 ns).
 - The locked limits now include the 111 MHz grade's file, so the `lock` check of a checkout of v1.1 or v1.0 reports that file as missing until the lock is copied into the checkout again; the builds themselves are unchanged.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
