@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-11, whose layout the release run full-12 repeats exactly: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main change documents and records only. The figures below are those of full-12, which equal full-11's.
+**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main change documents, records and the gap report script (`scripts/gap_report.tcl`, which the release does not run) only. The figures below are those of full-12, which equal full-11's.
 
 Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
