@@ -289,7 +289,7 @@ Let t be the last low cycle of the window and s the last clk_frm edge before t a
 
 with H the window's high cycles, which the controller keeps within 180. A read therefore sees at most N = floor(192 Tf / Tm) - 180 low cycles, and its last beat comes within 180 + N cycles of its command, or 192 Tf in time. In other words, once the clk_frm side sets the pace, 180 beats and a backlog of 12 words take at most 192 clk_frm cycles.
 
-With clk_mem no faster than clk_frm, at most one word is pushed per clk_frm cycle and each is popped within five clk_frm cycles of its push, so at most 6 words are unread at any time. With at most 5 pops not yet seen (Tm up to 13 ns), the clk_mem side counts at most 11 words, and ``mc_rd_ready`` stays high after the walk (N = 0).
+With clk_mem no faster than clk_frm, at most one word is pushed per clk_frm cycle and each is popped within five clk_frm cycles of its push, so at most 6 words are unread at any time. The clk_mem side has not yet seen at most floor(3 Tm / Tf) + 2 pops. For Tm up to 13 ns that is 5 with clk_frm at 10 ns and 6 with clk_frm at 9 ns, so the clk_mem side counts at most 11 or 12 words, below 13, and ``mc_rd_ready`` stays high after the walk (N = 0) at both grades.
 
 The table is for clk_frm at 10 ns. Speed grades gives N with clk_frm at 9 ns.
 

@@ -103,7 +103,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The read macros' DOUT path sets the grade: it has +0.527 ns at 111 MHz, and the plan's arithmetic leaves nothing at 120 MHz.
 - clk_frm skew is 0.540 ns against 0.6 ns (0.466 ns in 1.1), with the gated flops 0.2 to 0.3 ns after the ungated ones.
 - Repair at global route may lay delay cells as repeaters on long nets; in run g22 two of them in a row took 2.1 ns on the worst routed path. With the long-net drivers held (the release flow) one such cell remains, on no failing path. A bar on delay cells outside hold repair (run g24) routed to +0.53 / +1.53 ns and was not taken into the release, because it had not been judged after the ECO.
-- The specification's Completion FIFO section still states its bound on unseen pops with clk_frm at 10 ns; at 9 ns the same argument holds for clk_mem below 12 ns, and the bench passed at 12 and 13 ns. The read macros' DOUT is given as 7.48 ns in one place and 7.45 ns in another (the Liberty table spans 7.41 to 7.71 ns).
 - The locked limits now include the 111 MHz grade's file, so the `lock` check of a checkout of v1.1 or v1.0 reports that file as missing until the lock is copied into the checkout again; the builds themselves are unchanged.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
 - The write side's gates open far more often in a write stream than on the read workload. Sign-off's power check with the bench's `writes` run as workload (`make power-writes`, g20 layout) read 29.4 mW, under the 32.6 mW of the reads, but that run is not a saturated write stream, and none was run (review row N6).
