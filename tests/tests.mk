@@ -313,3 +313,106 @@ bench-one: $(SWEEP_DIR)/bench/bench
 	@rm -rf $(SWEEP_DIR)/one
 	@$(SWEEP_RUN) --tests $(TEST) --periods $(PERIOD) --seeds $(SEED) --jobs 1 --out $(SWEEP_DIR)/one || \
 	  { grep -hsE "BENCH FAIL|%Error|Assertion failed" $(SWEEP_DIR)/one/*.log; exit 1; }
+
+# STREAM BENCH
+# A top-level bench of its own, written from the interface and the specification, built as the
+# period sweep builds the locked bench. Its runs and each grade's clk_frm come from the write
+# stream's design files, which must name the RTL of design.json.
+STREAM_DIR     := $(CHECKS_DIR)/stream
+STREAM_BENCH   := tests/stream/chain_router_stream_tb.sv
+STREAM_G111    := design_write_stream.json
+STREAM_G100    := design_write_stream_g100.json
+STREAM_BINARY  := $(STREAM_DIR)/bench/bench
+STREAM_RUN     := python3 tests/period_sweep.py --bench $(STREAM_BINARY) --timeout $(CHECKS_TIMEOUT)
+STREAM_SAME_RTL = python3 -c 'import json, sys; \
+  files = [json.load(open(name))["files"] for name in sys.argv[1:]]; \
+  sys.exit(any(item != files[0] for item in files))'
+
+.PHONY: pacing-floor pacing-floor-bad pacing-write-burst write-stream write-stream-bad
+
+$(STREAM_BINARY): $(STREAM_BENCH) $(XSIM_RTL) design.json
+	@test -n "$(XSIM_RTL)" || { echo "FAIL stream bench: no file list in design.json"; exit 1; }
+	@for file in $(SWEEP_MODELS); do \
+	  test -f $$file || { echo "FAIL stream bench: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@echo "verilator $(STREAM_BENCH)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_stream_tb -o bench \
+	  $(SWEEP_MODELS) $(XSIM_RTL) $(STREAM_BENCH) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL stream bench: $(STREAM_BENCH) does not build"; exit 1; }
+
+# The pacing floor of each grade and a margin above it, in every phase of the clocks that the
+# seeds give (clk_mem's start offset and the controller's acceptance cycle). The controller
+# model takes one command in 32 clk_mem cycles.
+STREAM_SEEDS ?= 1 2 3 4 5 6 7
+
+pacing-floor: $(STREAM_BINARY)
+	@$(STREAM_SAME_RTL) design.json $(STREAM_G111) $(STREAM_G100) || \
+	  { echo "FAIL pacing-floor: $(STREAM_G111) or $(STREAM_G100) names other RTL than design.json"; exit 1; }
+	@status=0; \
+	$(STREAM_RUN) --design $(STREAM_G111) --name pacing-floor-g111 --tests pacing --periods 10.125 10 \
+	  --seeds $(STREAM_SEEDS) --out $(STREAM_DIR)/pacing_g111 || status=1; \
+	$(STREAM_RUN) --design $(STREAM_G100) --name pacing-floor-g100 --tests pacing --periods 11.25 11.111 \
+	  --seeds $(STREAM_SEEDS) --out $(STREAM_DIR)/pacing_g100 || status=1; \
+	exit $$status
+
+# clk_mem at 10.5 ns with clk_frm at 9 ns takes a command in 336 ns against one sent in 324 ns,
+# so the stream must lose at least two commands to CMD_FULL, and the bench must count the same
+# number missing at mc_cmd as the register reads.
+pacing-floor-bad: $(STREAM_BINARY)
+	@rm -rf $(STREAM_DIR)/pacing_bad
+	@$(STREAM_RUN) --design $(STREAM_G111) --name pacing-floor-bad --tests pacing --periods 10.5 --seeds 1 \
+	  --out $(STREAM_DIR)/pacing_bad > /dev/null; \
+	status=$$?; \
+	grep -h "commands dropped" $(STREAM_DIR)/pacing_bad/*.log; \
+	test $$status -ne 0 \
+	  && grep -qE "^BENCH FAIL pacing: ([2-9]|[1-9][0-9]+) of [0-9]+ commands dropped \(CMD_FULL reads [1-9]" $(STREAM_DIR)/pacing_bad/*.log \
+	  && ! grep -q "but CMD_FULL reads" $(STREAM_DIR)/pacing_bad/*.log || \
+	  { echo "FAIL pacing-floor-bad: the commands lost at clk_mem 10.5 ns went unseen or miscounted"; exit 1; }; \
+	echo "PASS pacing-floor-bad: at clk_frm 9 ns and clk_mem 10.5 ns the bench reports the dropped commands"
+
+# A burst of 8 WRITEs from filled slots in place of the 8 READs, then the same stream. mem_port
+# presents no WRITE on mc_cmd while an accepted WRITE waits for its burst, and back-to-back bursts
+# take 37 clk_mem cycles, so at the pacing floor one command is dropped in some phases. The
+# target fails while that holds.
+pacing-write-burst: $(STREAM_BINARY)
+	@mkdir -p $(STREAM_DIR)/write_burst
+	@failed=0; runs=0; \
+	for clocks in 9:10.125 9:10 10:11.25 10:11.111; do \
+	  for seed in $(STREAM_SEEDS); do \
+	    log=$(STREAM_DIR)/write_burst/frm$${clocks%%:*}_mem$${clocks##*:}_seed$$seed.log; \
+	    timeout $(CHECKS_TIMEOUT) $(STREAM_BINARY) +test=pacing +burst_writes=8 +seed=$$seed \
+	      +mem_period_ns=$${clocks##*:} +period_ns=$${clocks%%:*} > $$log 2>&1; \
+	    runs=$$((runs + 1)); \
+	    grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || { failed=$$((failed + 1)); grep -h "commands dropped" $$log; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "FAIL pacing-write-burst: $$failed of $$runs runs dropped commands"; exit 1; }; \
+	echo "PASS pacing-write-burst: $$runs runs"
+
+# WRITE STREAM
+# The write_stream run at each grade's clocks, and two planted faults of its checks: one
+# expected word of write 20 flipped, and mc_wd_last taken as low on that write's last beat.
+write-stream: $(STREAM_BINARY)
+	@status=0; \
+	$(STREAM_RUN) --design $(STREAM_G111) --name write-stream-g111 --tests write_stream --periods 10 --seeds 1 \
+	  --out $(STREAM_DIR)/write_g111 || status=1; \
+	$(STREAM_RUN) --design $(STREAM_G100) --name write-stream-g100 --tests write_stream --periods 11.111 --seeds 1 \
+	  --out $(STREAM_DIR)/write_g100 || status=1; \
+	grep -H "FIGURE write_gbps" $(STREAM_DIR)/write_g111/*.log $(STREAM_DIR)/write_g100/*.log; \
+	exit $$status
+
+write-stream-bad: $(STREAM_BINARY)
+	@mkdir -p $(STREAM_DIR)/write_bad
+	@for fault in data last; do \
+	  timeout $(CHECKS_TIMEOUT) $(STREAM_BINARY) +test=write_stream +fault=$$fault +mem_period_ns=10 +period_ns=9 \
+	    > $(STREAM_DIR)/write_bad/$$fault.log 2>&1; \
+	  grep "^BENCH FAIL" $(STREAM_DIR)/write_bad/$$fault.log | head -1; \
+	done
+	@! grep -v "^- " $(STREAM_DIR)/write_bad/data.log | tail -1 | grep -qx "BENCH PASS" \
+	  && grep -q "^BENCH FAIL write_stream: write 20 (slot 4) beat 7: mc_wd_data" $(STREAM_DIR)/write_bad/data.log || \
+	  { echo "FAIL write-stream-bad: the flipped word of write 20 went unseen"; exit 1; }
+	@! grep -v "^- " $(STREAM_DIR)/write_bad/last.log | tail -1 | grep -qx "BENCH PASS" \
+	  && grep -q "^BENCH FAIL write_stream: write 20 (slot 4) beat 31: mc_wd_last 0" $(STREAM_DIR)/write_bad/last.log || \
+	  { echo "FAIL write-stream-bad: the missing mc_wd_last of write 20 went unseen"; exit 1; }
+	@echo "PASS write-stream-bad: the flipped word and the missing mc_wd_last both fail the write stream"
