@@ -20,6 +20,7 @@ ci-function:
 ci-checks:
 	python3 model/chain_router_model.py
 	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad period-sweep-g111 period-sweep-g111-bad
+	$(MAKE) -f tests/tests.mk pacing-floor pacing-floor-bad write-stream write-stream-bad
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -90,6 +91,30 @@ power-writes:
 	status=$$?; grep -E "^(PASS|FAIL|SIGNOFF)" $(LOGS)/15_power_writes.log; \
 	test $$status -eq 0 && grep -q "^PASS  power" $(LOGS)/15_power_writes.log || exit 1
 	POWER_TSV=$(WRITES_OUT)/power/instances.tsv POWER_REPORT=$(REPORTS)/power_groups_writes.txt $(POWER_GROUPS_RUN)
+
+# POWER OF A SATURATED WRITE STREAM
+# The power check alone at each grade, with the stream bench's write_stream
+# run as the workload over its steady state (signoff/write_stream.toml at
+# 111 MHz, signoff/write_stream_g100.toml at 100 MHz), then the power by group
+# of each. WRITE_STREAM_RUN names the folder of the routed database, by
+# default this build's ECO.
+WRITE_STREAM_RUN ?= $(BUILD)/eco
+WRITE_STREAM_CONFIG_g111 := signoff/write_stream.toml
+WRITE_STREAM_CONFIG_g100 := signoff/write_stream_g100.toml
+WRITE_STREAM_OUT_g111 := build/signoff_write_stream
+WRITE_STREAM_OUT_g100 := build/signoff_write_stream_g100
+
+.PHONY: power-write-stream $(GRADES:%=power-write-stream-%)
+power-write-stream: $(GRADES:%=power-write-stream-%)
+
+$(GRADES:%=power-write-stream-%): power-write-stream-%:
+	@mkdir -p $(LOGS) $(REPORTS)
+	signoff run $(WRITE_STREAM_CONFIG_$*) -j 4 --only power --out $(WRITE_STREAM_OUT_$*) -D run=$(WRITE_STREAM_RUN) \
+	  > $(LOGS)/15_power_write_stream_$*.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|SIGNOFF)|figures:" $(LOGS)/15_power_write_stream_$*.log; \
+	test $$status -eq 0 && grep -q "^PASS  power" $(LOGS)/15_power_write_stream_$*.log || exit 1
+	POWER_DB=$(WRITE_STREAM_RUN)/final.odb POWER_TSV=$(WRITE_STREAM_OUT_$*)/power/instances.tsv \
+	  POWER_REPORT=$(REPORTS)/power_groups_write_stream_$*.txt $(OPENROAD) scripts/power_groups.tcl
 
 power-groups-bad:
 	@mkdir -p $(BUILD)/power_bad
