@@ -140,8 +140,8 @@ The clock-gating section of the plan was reviewed against the requirements and t
    * - N6
      - The table's write-side shares are 0% only because the workload reads, and counters 6, 8 and 9 and STATUS wake on every WRITE or WDATA dispatch.
      - low
-     - The table names those enables, and the specification says which gates open in a write stream. Sign-off's power check with the bench's ``writes`` run as the workload read 29.4 mW against 32.6 mW on the reads, at the typical corner. That run is not a saturated write stream, which was not run.
-     - ``make power-writes`` (signoff/writes.toml, power only) on the g20 layout; specification, Gated groups
+     - The table names those enables, and the specification says which gates open in a write stream. Sign-off's power check with the locked bench's ``writes`` run as the workload read 29.4 mW against 32.6 mW on the reads, at the typical corner, but that run is not a saturated write stream. The stream testbench's ``write_stream`` run is one: every south frame carries WDATA or the WRITE of the slot just filled, through all 16 write slots, with ``mc_wd_ready`` high, at 1.724 Gb/s (111 MHz) and 1.551 Gb/s (100 MHz). Over its steady state it drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz on the release 1.2 layout, against 36.22 and 32.62 mW on the read workload. The ``mem_port`` skid, capture and output gates draw 0.55 mW in it at 111 MHz, and the north and read side fall quiet (specification, Stream testbench).
+     - ``make power-writes`` (signoff/writes.toml) on the g20 layout; ``make power-write-stream`` (signoff/write_stream.toml and write_stream_g100.toml, power only) on the ECO database of commit 9e798ad; ``make -f tests/tests.mk write-stream write-stream-bad``
    * - N7
      - The Scan section still said that there are no clock gates, and named no SCE pin.
      - low

@@ -627,7 +627,7 @@ The table lists the groups of the synthesized 1.1 netlist, whose flops are those
      - end of a southbound frame, frame start or SYNC
      - 25%
 
-In all, 285 gates clock 4,118 of the 5,727 flops. The shares are those of a read stream. In a write stream the write side opens far more often: ``u_cg_write``, the counters 6, 8 and 9 and STATUS open on every WRITE or WDATA dispatch (about one cycle in four), the 16 write-slot gates on every free report, and the ``mem_port`` output, skid and capture gates on about every beat. The bench's ``writes`` run, taken as the workload on the g20 layout (``make power-writes``), drew 29.4 mW at the typical corner against 32.6 mW on the read workload: the gated flops 1.4 mW against 2.2 mW, the SRAMs 0.4 mW against 1.8 mW, and the clock buffers the same 15.4 mW. That run fills and writes the write slots with a stalled burst in between, so it is no saturated write stream. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
+In all, 285 gates clock 4,118 of the 5,727 flops. The shares are those of a read stream. In a write stream the write side opens far more often: ``u_cg_write``, the counters 6, 8 and 9 and STATUS open on every WRITE or WDATA dispatch (about one cycle in four), the 16 write-slot gates on every free report, and the ``mem_port`` output, skid and capture gates on about every beat. The bench's ``writes`` run, taken as the workload on the g20 layout (``make power-writes``), drew 29.4 mW at the typical corner against 32.6 mW on the read workload: the gated flops 1.4 mW against 2.2 mW, the SRAMs 0.4 mW against 1.8 mW, and the clock buffers the same 15.4 mW. That run fills and writes the write slots with a stalled burst in between, so it is no saturated write stream. The stream testbench's saturated write stream is measured under Verification. The plan's rule of thumb gates groups of about eight flops or more. We gate the tracker's beat counts and slot tags (6 flops) and the read buffer's beat counts (5 flops) as well, since their events are absent in over 98% of cycles, a gate (30.8 um2) is smaller than the five or six enable muxes that it replaces, and in the layout every gate drives at most eight flops anyway (see Clock trees through the gates).
 
 Some enables are wider than the exact event, so that they stay shallow: a tracker entry loads on any READ that names it while it is not live, a read slot's tag loads on every READ while the slot is free, a ``cmd_fifo`` word loads on every dispatch with room, and the write slots open on any free report. Each of these registers is read only while its entry is live, its slot owned or its word below the write pointer, so an extra load changes no output. ``wb_wr_addr``, ``wb_wr_data``, ``cap_data``, the north capture and both CRC halves had no enable in 1.0 and load only on their event now, for the same reason.
 
@@ -849,6 +849,8 @@ The host's pacing (Pacing) rests on the controller's minimum rate of one command
 - The grade's constraints time clk_mem at 10 ns, so clk_mem must also run no faster than 100 MHz. The 111 MHz grade therefore pairs with a 100 MHz module oscillator, inside a range of 98.8 to 100 MHz.
 - At 100 MHz, Tf = 10 ns needs Tm <= 11.25 ns (88.9 MHz or faster), which the 90 MHz oscillator meets.
 
+The stream testbench (Verification) runs a stream at the host's limit against a controller at this floor, at both grades. It passes with the bursts that the derivation assumes, and it loses a command in some phases of the clocks with a burst of 7 or 8 WRITEs, which ``mem_port`` issues more slowly than one in 32 clk_mem cycles.
+
 The completion side adds no floor. clk_mem stays slower than clk_frm (10 against 9 ns), so the completion FIFO, which drains one word a clk_frm cycle, keeps up with one beat a clk_mem cycle, and ``mc_rd_ready`` stays high after the walk (N = 0 in Completion FIFO). A full-rate read stream needs 32 beats in 64 clk_frm cycles, which any clk_mem period up to 2 x 9 = 18 ns delivers.
 
 Crossings, resets and test timing
@@ -960,3 +962,100 @@ Verification
 The Python reference model (``model/``) follows this document at frame level. The slot ownership, release order and resets are model-checked in two Murphi models (``make model``): one of the messages between the host, both clock domains and the controller, with resets of either domain at any time, and one of the tracker pipeline cycle by cycle. They run at 2 tags, 2 read slots, 2 beats per burst and FIFOs of 2 words, and check ownership, data, order, the return of every slot and deadlock. The messages model folds the decision into one step a frame and leaves out the frame counter, the window and configuration reads. The pipeline model leaves out write slots and holds each reset for one cycle.
 
 The models found three rules that the first draft lacked, all now above: reports for a slot already free are ignored, a retirement of every tag cancels the decision in flight, and a retirement sees a last beat in the same cycle. They also rest on one rule of the controller: it drops its outstanding reads when ``rst_mem_n`` is asserted, since it shares that reset. The top-level bench is written from this document and :doc:`interface`, and a separate bench drives each clock controller through every mode change.
+
+Stream testbench
+~~~~~~~~~~~~~~~~
+
+A second top-level testbench (``tests/stream/``) is written from this document and :doc:`interface` alone, to check the pacing floor and to give a saturated write stream for power. Its host model sends every frame with its CRC, keeps the number of each south frame from a SYNC on, sets the chain-end bit and reads registers with CFG_RD. Its controller model checks every transfer on ``mc_cmd`` and ``mc_wd`` and returns the 32 beats of each read in a scrambled order. Every north frame must carry the release or response scheduled in it, or else be idle. The design files ``design_write_stream.json`` (111 MHz) and ``design_write_stream_g100.json`` (100 MHz) name its two runs.
+
+The ``pacing`` run sends commands at the host's limit: a burst of 8 READs in 8 frames, then 128 commands one every 9 frames, a WRITE and three READs in turn.
+
+- The mix is set by the link. The 32 frames between the commands of a group carry the WDATA that fills the next WRITE's slot, so at most every fourth command can be a WRITE.
+- Each READ is scheduled 16 frames after the one before, and at least 120 frames ahead, so that a read queued behind a full ``cmd_fifo`` is complete at its decision. Three READs in 36 frames need 48 north frames, so the schedule runs further ahead with each group. It reaches 617 frames ahead, with at most 39 reads live against 48 tags.
+- The controller takes a command in exactly one clk_mem cycle in 32, the slowest that the interface allows, and holds ``mc_wd_ready`` high.
+- The run passes when every command reaches ``mc_cmd`` intact and in order, the handshakes equal the commands sent, ``CMD_FULL`` and every other counter read zero at the end, and every write burst and every release carries its data.
+
+The length is set so that a controller whose clk_mem period is 3.7% over the floor must lose commands. With clk_frm at 9 ns and clk_mem at 10.5 ns the controller takes one command in 336 ns against one sent every 324 ns, and the block holds at most 9 (8 words and the ``mc_cmd`` register). Command 8 + j after the burst is sent (64 + 36 j) Tf after the first, when the controller has taken at most 1 + floor((576 + 324 j) / 336) commands. A command must therefore be dropped from j = 77 on, and at least two are dropped within the 128 commands.
+
+Seeds move clk_mem's start and the controller's acceptance cycle. ``make -f tests/tests.mk pacing-floor`` runs seven of them at each pair of periods, and ``pacing-floor-bad`` runs clk_mem at 10.5 ns. At commit 7cb948e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_frm
+     - clk_mem
+     - runs
+     - outcome
+   * - 9 ns
+     - 10.125 ns (floor), 10 ns
+     - 7 each
+     - pass, at most 9 commands sent and not yet taken
+   * - 10 ns
+     - 11.25 ns (floor), 11.111 ns
+     - 7 each
+     - pass, at most 9 commands sent and not yet taken
+   * - 9 ns
+     - 10.25 ns
+     - 7
+     - 1 command dropped in every run, ``CMD_FULL`` 1
+   * - 9 ns
+     - 10.5 ns
+     - 7
+     - 4 commands dropped in every run, ``CMD_FULL`` 4
+
+A burst of WRITEs is not covered by the rule. ``mem_port`` presents no WRITE on ``mc_cmd`` while an accepted WRITE waits for its burst, and back-to-back bursts start 37 clk_mem cycles apart (32 beats and 5 idle cycles). In a burst of 8 WRITEs from filled slots, the ``mc_cmd`` register is then empty at one of the controller's acceptance cycles, and ``cmd_fifo`` holds the 9 commands alone. At the floor that cycle is never made up, and one command is dropped. ``make -f tests/tests.mk pacing-write-burst`` puts 8 WRITEs in the burst, and 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). Bursts of up to 6 WRITEs passed in all of 8 phases at 9 and 10.125 ns, 9 and 10 ns, and 10 and 11.25 ns, and bursts of 7 dropped a command in 2 of 8 phases at each floor. A limit of 6 WRITEs a burst would rest on these runs alone, since no derivation covers it yet, so the rule for bursts of WRITEs is open.
+
+The ``write_stream`` run keeps the south link busy. Each write slot in turn gets 32 WDATA frames and then its WRITE in the next frame, through all 16 slots three times (48 writes). The controller takes every command at once and holds ``mc_wd_ready`` high. Every beat on ``mc_wd`` is checked for its data, its order and ``mc_wd_last``, and the throughput is taken from the first beat of write 16 to that of write 47. A write takes 33 frames, which is 2,048 bits in 132 clk_frm cycles, so the stream carries 1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, as the bench measures. The south link sets this rate. ``mc_wd`` could carry 3.2 times as much at either grade, at 37 clk_mem cycles a burst.
+
+Sign-off's power check with this run as the workload (``make power-write-stream``, ``signoff/write_stream.toml`` and ``signoff/write_stream_g100.toml``) counts activity over the same steady state, while the read workload's figures are those of its whole run in the release sign-off. On the routed ECO database of release 1.2 (commit 9e798ad), at the typical corner, by the power-groups script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - write stream, 111 MHz
+     - read workload, 111 MHz
+     - write stream, 100 MHz
+     - read workload, 100 MHz
+   * - clock buffers
+     - 17.20
+     - 17.20
+     - 15.48
+     - 15.48
+   * - ungated flops
+     - 8.16
+     - 8.60
+     - 7.34
+     - 7.75
+   * - functional clock gates
+     - 3.27
+     - 3.41
+     - 2.95
+     - 3.07
+   * - gated flops
+     - 1.79
+     - 2.40
+     - 1.61
+     - 2.16
+   * - other logic
+     - 1.44
+     - 2.56
+     - 1.30
+     - 2.31
+   * - SRAMs
+     - 1.21
+     - 1.96
+     - 1.09
+     - 1.77
+   * - clock controllers
+     - 0.09
+     - 0.09
+     - 0.08
+     - 0.08
+   * - total
+     - 33.16
+     - 36.22
+     - 29.84
+     - 32.62
+
+The write side's gates open as Gated groups expects (``mem_port`` skid, capture and output 0.55 mW together at 111 MHz against nearly nothing on reads), but the north merge and read path stay quiet, so a saturated write stream draws less than the read workload at both grades.
