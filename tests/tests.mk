@@ -390,6 +390,29 @@ pacing-write-burst: $(STREAM_BINARY)
 	test $$failed -eq 0 || { echo "FAIL pacing-write-burst: $$failed of $$runs runs dropped commands"; exit 1; }; \
 	echo "PASS pacing-write-burst: $$runs runs"
 
+# mem_port's command and burst timing in clk_mem cycles, from a second build of the stream bench
+# with a monitor bound into mem_port: pop, mc_cmd_valid, acceptance, burst start, last beat and
+# ws_done of every write, and each acceptance slot that found a command waiting in cmd_fifo but
+# mc_cmd_valid low. It runs the burst of 8 WRITEs at clk_frm 9 ns and clk_mem 10 ns.
+STREAM_TRACE        := tests/stream/mem_port_trace.sv
+STREAM_TRACE_BINARY := $(STREAM_DIR)/trace/bench
+TRACE_ARGS          ?= +test=pacing +burst_writes=8 +seed=1 +mem_period_ns=10 +period_ns=9
+
+.PHONY: pacing-trace
+
+$(STREAM_TRACE_BINARY): $(STREAM_BENCH) $(STREAM_TRACE) $(XSIM_RTL) design.json
+	@mkdir -p $(@D)
+	@echo "verilator $(STREAM_BENCH) $(STREAM_TRACE)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_stream_tb -o bench \
+	  $(SWEEP_MODELS) $(XSIM_RTL) $(STREAM_BENCH) $(STREAM_TRACE) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL pacing-trace: the stream bench does not build with $(STREAM_TRACE)"; exit 1; }
+
+pacing-trace: $(STREAM_TRACE_BINARY)
+	@timeout $(CHECKS_TIMEOUT) $(STREAM_TRACE_BINARY) $(TRACE_ARGS) > $(STREAM_DIR)/trace/run.log 2>&1; \
+	grep -E "^(TRACE|BENCH FAIL)" $(STREAM_DIR)/trace/run.log; \
+	grep -q "^TRACE [0-9]* commands taken" $(STREAM_DIR)/trace/run.log || \
+	  { echo "FAIL pacing-trace: the run ended without its trace"; exit 1; }
+
 # WRITE STREAM
 # The write_stream run at each grade's clocks, and two planted faults of its checks: one
 # expected word of write 20 flipped, and mc_wd_last taken as low on that write's last beat.
