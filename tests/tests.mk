@@ -390,6 +390,65 @@ pacing-write-burst: $(STREAM_BINARY)
 	test $$failed -eq 0 || { echo "FAIL pacing-write-burst: $$failed of $$runs runs dropped commands"; exit 1; }; \
 	echo "PASS pacing-write-burst: $$runs runs"
 
+# The host's write rule: at most six WRITEs in a row. Every write slot is filled before the
+# burst, the burst holds six WRITEs, a READ and a WRITE, and the stream keeps runs of six WRITEs
+# with a single READ between them while filled slots last. Each clock pair runs with the
+# controller taking one command in 32 cycles and with one that takes every WRITE as soon as it is
+# presented, which raises each burst's wait behind the one before.
+STREAM_CLOCKS ?= 9:10.125 9:10 10:11.25 10:11.111
+
+.PHONY: pacing-write-rule pacing-write-rule-bad
+
+pacing-write-rule: $(STREAM_BINARY)
+	@mkdir -p $(STREAM_DIR)/write_rule
+	@failed=0; runs=0; \
+	for accept in slot early; do \
+	  for clocks in $(STREAM_CLOCKS); do \
+	    passed=0; count=0; \
+	    for seed in $(STREAM_SEEDS); do \
+	      log=$(STREAM_DIR)/write_rule/$${accept}_frm$${clocks%%:*}_mem$${clocks##*:}_seed$$seed.log; \
+	      timeout $(CHECKS_TIMEOUT) $(STREAM_BINARY) +test=pacing +write_run=6 +accept=$$accept +seed=$$seed \
+	        +mem_period_ns=$${clocks##*:} +period_ns=$${clocks%%:*} > $$log 2>&1; \
+	      count=$$((count + 1)); \
+	      if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); \
+	      else \
+	        grep -h "BENCH FAIL" $$log | head -3; \
+	      fi; \
+	    done; \
+	    echo "pacing-write-rule: accept=$$accept clk_frm $${clocks%%:*} ns, clk_mem $${clocks##*:} ns: $$passed of $$count runs passed"; \
+	    runs=$$((runs + count)); failed=$$((failed + count - passed)); \
+	  done; \
+	done; \
+	echo "$$((runs - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0 || { echo "FAIL pacing-write-rule: $$failed of $$runs runs failed"; exit 1; }; \
+	echo "PASS pacing-write-rule: $$runs runs"
+
+# One WRITE beyond the rule. Runs of seven lose no acceptance slot on their own, but each carries
+# 3 cycles of lag into the next run, so the seventh WRITE of the second run leaves cmd_fifo 30
+# cycles after the acceptance before it, and in some phases a push then meets a full FIFO. The
+# seeds below are such phases at each floor. Runs of eight lose the slot of every eighth WRITE,
+# which the floor never makes up, in every phase. Each run must report its dropped commands, and
+# CMD_FULL must count the same number.
+WRITE_RULE_BAD := 7:9:10.125:5 7:9:10.125:8 7:10:11.25:7 7:10:11.25:10 \
+  $(foreach seed,$(STREAM_SEEDS),8:9:10.125:$(seed) 8:10:11.25:$(seed))
+
+pacing-write-rule-bad: $(STREAM_BINARY)
+	@mkdir -p $(STREAM_DIR)/write_rule_bad
+	@missed=0; runs=0; \
+	for case in $(WRITE_RULE_BAD); do \
+	  set -- $$(echo $$case | tr ':' ' '); \
+	  log=$(STREAM_DIR)/write_rule_bad/run$$1_frm$$2_mem$$3_seed$$4.log; \
+	  timeout $(CHECKS_TIMEOUT) $(STREAM_BINARY) +test=pacing +write_run=$$1 +seed=$$4 \
+	    +mem_period_ns=$$3 +period_ns=$$2 > $$log 2>&1; \
+	  runs=$$((runs + 1)); \
+	  echo "runs of $$1, seed $$4: $$(grep -h "commands dropped" $$log)"; \
+	  grep -qE "^BENCH FAIL pacing: [1-9][0-9]* of [0-9]+ commands dropped \(CMD_FULL reads [1-9]" $$log \
+	    && ! grep -q "but CMD_FULL reads" $$log || missed=$$((missed + 1)); \
+	done; \
+	test $$missed -eq 0 || { echo "FAIL pacing-write-rule-bad: $$missed of $$runs runs beyond the write rule saw no drop or miscounted it"; exit 1; }; \
+	echo "PASS pacing-write-rule-bad: all $$runs runs beyond the write rule report the dropped commands"
+
 # mem_port's command and burst timing in clk_mem cycles, from a second build of the stream bench
 # with a monitor bound into mem_port: pop, mc_cmd_valid, acceptance, burst start, last beat and
 # ws_done of every write, and each acceptance slot that found a command waiting in cmd_fifo but

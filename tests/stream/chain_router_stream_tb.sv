@@ -22,6 +22,14 @@ module chain_router_stream_tb;
   localparam int READ_LEAD   = 120;       // frames from a READ to its release
   localparam int RELEASE     = 16;        // frames of one release
 
+  // Write-rule stream (+write_run=N): every write slot filled before the burst, then commands one
+  // every 9 frames in runs of N WRITEs with a single READ between runs. A run starts only when N
+  // filled slots wait, so once the filled slots are used the runs are parted by READs while the
+  // free frames refill the slots that their bursts have released.
+  localparam int WRITE_SLOTS      = 16;
+  localparam int RULE_COMMANDS    = 128;    // after the burst
+  localparam int SLOT_FREE_FRAMES = 4;      // from the last beat at mc_wd to a WDATA for that slot
+
   // Write stream: 32 WDATA frames and the slot's WRITE, through the 16 slots in turn. Throughput
   // and the power window run from the first beat of write 16 to that of write 47.
   localparam int STREAM_WRITES = 48;
@@ -63,6 +71,8 @@ module chain_router_stream_tb;
   string   fault;
   int      seed;
   int      burst_writes;
+  int      write_run;
+  string   accept;
   real     frm_period;
   real     mem_period;
 
@@ -97,6 +107,8 @@ module chain_router_stream_tb;
     if (!$value$plusargs("fault=%s", fault)) fault = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("burst_writes=%d", burst_writes)) burst_writes = 0;
+    if (!$value$plusargs("write_run=%d", write_run)) write_run = 0;
+    if (!$value$plusargs("accept=%s", accept)) accept = "slot";
     if (!$value$plusargs("period_ns=%f", frm_period)) frm_period = 10.0;
     if (!$value$plusargs("mem_period_ns=%f", mem_period)) mem_period = 11.111;
     window_phase = (seed * 11) % 32;
@@ -465,12 +477,17 @@ module chain_router_stream_tb;
 
   // CONTROLLER MODEL
   // In the pacing run mc_cmd_ready is high in one clk_mem cycle in 32, the slowest that the
-  // interface allows. mc_wd_ready is always high.
+  // interface allows. With +accept=early a WRITE is taken in the first cycle it is presented, and
+  // any command from the 32nd cycle after the previous acceptance on. Taking WRITEs early raises
+  // the wait of each burst behind the one before, the worst case for the write rule when the
+  // controller takes a late command at once. mc_wd_ready is always high.
   int          mem_cycle = 0;
   int          handshakes = 0;
   int          missing = 0;
   int          next_command = 0;
   int          backlog_max = 0;
+  int          last_take = 0;
+  int          early_takes = 0;
   bit          command_held = 1'b0;
   logic [63:0] held_data;
 
@@ -479,6 +496,7 @@ module chain_router_stream_tb;
   int          burst_head = 0;
   int          burst_beat = 0;
   realtime     burst_start [MAX_WRITES];
+  int          burst_end_frame [MAX_WRITES];
   int          beats_checked = 0;
 
   bit          slot_pending [64];
@@ -513,6 +531,7 @@ module chain_router_stream_tb;
     beats_checked++;
     burst_beat++;
     if (burst_beat == 32) begin
+      burst_end_frame[write] = next_frame;
       burst_beat = 0;
       burst_head++;
     end
@@ -565,6 +584,7 @@ module chain_router_stream_tb;
     mem_cycle++;
 
     if (!rst_mem_n) mc_cmd_ready = 1'b0;
+    else if (test == "pacing" && accept == "early") mc_cmd_ready = mem_cycle - last_take >= 32 || mc_cmd_valid && mc_cmd_data[63];
     else if (test == "pacing") mc_cmd_ready = mem_cycle % 32 == window_phase;
     else mc_cmd_ready = 1'b1;
     mc_wd_ready = rst_mem_n;
@@ -575,7 +595,11 @@ module chain_router_stream_tb;
       fail($sformatf("mc_cmd_data %h was withdrawn before the controller took it", held_data));
     command_held = mc_cmd_valid && !mc_cmd_ready;
     held_data = mc_cmd_data;
-    if (mc_cmd_valid && mc_cmd_ready) take_command(mc_cmd_data);
+    if (mc_cmd_valid && mc_cmd_ready) begin
+      if (mem_cycle - last_take < 32) early_takes++;
+      last_take = mem_cycle;
+      take_command(mc_cmd_data);
+    end
     if (command_count - handshakes - missing > backlog_max) backlog_max = command_count - handshakes - missing;
 
     // Read data
@@ -661,25 +685,29 @@ module chain_router_stream_tb;
     int          last_frame;
     int          dropped;
 
-    // Filled slots for the burst and the first group
-    for (int write = 0; write <= burst_writes; write++) begin
-      write_slot[write] = write % 16;
-      for (int beat = 0; beat < 32; beat++) send_wdata(write, beat);
-    end
+    if (write_run > 0) begin
+      send_write_runs();
+    end else begin
+      // Filled slots for the burst and the first group
+      for (int write = 0; write <= burst_writes; write++) begin
+        write_slot[write] = write % 16;
+        for (int beat = 0; beat < 32; beat++) send_wdata(write, beat);
+      end
 
-    for (int command = 0; command < BURST; command++) begin
-      if (command < burst_writes) send_write(command);
-      else send_read();
-    end
-
-    for (int group = 0; group < GROUPS; group++) begin
-      int refill;
-      refill = burst_writes + group + 1;
-      write_slot[refill] = refill % 16;
-      for (int command = 0; command < GROUP_SIZE; command++) begin
-        if (command == 0) send_write(burst_writes + group);
+      for (int command = 0; command < BURST; command++) begin
+        if (command < burst_writes) send_write(command);
         else send_read();
-        for (int beat = 8 * command; beat < 8 * command + PACING_GAP - 1; beat++) send_wdata(refill, beat);
+      end
+
+      for (int group = 0; group < GROUPS; group++) begin
+        int refill;
+        refill = burst_writes + group + 1;
+        write_slot[refill] = refill % 16;
+        for (int command = 0; command < GROUP_SIZE; command++) begin
+          if (command == 0) send_write(burst_writes + group);
+          else send_read();
+          for (int beat = 8 * command; beat < 8 * command + PACING_GAP - 1; beat++) send_wdata(refill, beat);
+        end
       end
     end
 
@@ -704,6 +732,11 @@ module chain_router_stream_tb;
     $display("FIGURE pacing_writes %0d", writes);
     $display("FIGURE pacing_reads %0d", read_count);
     $display("FIGURE command_backlog_max %0d", backlog_max);
+    if (write_run > 0) begin
+      $display("FIGURE write_run %0d", write_run);
+      $display("FIGURE write_runs_full %0d", full_runs);
+      $display("FIGURE early_takes %0d", early_takes);
+    end
     $display("FIGURE cmd_full %0d", cmd_full[15:0]);
     if (dropped != 0 || cmd_full[15:0] != 0 || handshakes != command_count) begin
       errors++;
@@ -721,6 +754,57 @@ module chain_router_stream_tb;
     if (rows_checked != RELEASE * (read_count - dropped_reads()))
       fail($sformatf("%0d release rows checked on the north link, expected %0d", rows_checked,
                      RELEASE * (read_count - dropped_reads())));
+  endtask
+
+  // WRITE RUNS
+  int refill_write = WRITE_SLOTS;
+  int refill_beat = 0;
+  int writes_filled = 0;
+  int full_runs = 0;
+
+  // One free frame of the stream: the next beat of the oldest write whose slot has been released
+  // by its previous write's burst, or an idle frame.
+  task automatic send_refill_frame();
+    int previous;
+    previous = refill_write - WRITE_SLOTS;
+    if (refill_write < MAX_WRITES && burst_head > previous
+        && next_frame - burst_end_frame[previous] >= SLOT_FREE_FRAMES) begin
+      write_slot[refill_write] = refill_write % WRITE_SLOTS;
+      send_wdata(refill_write, refill_beat);
+      refill_beat++;
+      if (refill_beat == 32) begin
+        refill_beat = 0;
+        refill_write++;
+        writes_filled = refill_write;
+      end
+    end else begin
+      send_idle(1);
+    end
+  endtask
+
+  task automatic send_write_runs();
+    int writes_sent = 0;
+    int run = 0;
+
+    for (int write = 0; write < WRITE_SLOTS; write++) begin
+      write_slot[write] = write;
+      for (int beat = 0; beat < 32; beat++) send_wdata(write, beat);
+    end
+    writes_filled = WRITE_SLOTS;
+
+    for (int command = 0; command < BURST + RULE_COMMANDS; command++) begin
+      if (run < write_run && writes_sent < writes_filled && (run > 0 || writes_filled - writes_sent >= write_run)) begin
+        send_write(writes_sent);
+        writes_sent++;
+        run++;
+        if (run == write_run) full_runs++;
+      end else begin
+        send_read();
+        run = 0;
+      end
+      if (command >= BURST)
+        for (int frame = 0; frame < PACING_GAP - 1; frame++) send_refill_frame();
+    end
   endtask
 
   function automatic int dropped_reads();
