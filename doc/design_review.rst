@@ -171,7 +171,7 @@ The clock-gating section of the plan was reviewed against the requirements and t
 Release 1.2: the 111 MHz speed grade
 ------------------------------------
 
-The speed-grade section of the plan was reviewed against the requirements and the whole plan. Cases worked through without a fault were the throughput and latency at 9 ns, the read macros' DOUT to their capture registers, the write macros in clk_mem, the clock-gate enable budgets, the crossings at the unchanged clock ratio, the ``scan_en`` windows, the controller phases, power and hold. Bench runs of these rows are named by their plusargs in design_g111.json for the 111 MHz grade and in design.json for the 100 MHz grade. The release run of 1.2 is full-11 (runs/signoff-8.rst).
+The speed-grade section of the plan was reviewed against the requirements and the whole plan. Cases worked through without a fault were the throughput and latency at 9 ns, the read macros' DOUT to their capture registers, the write macros in clk_mem, the clock-gate enable budgets, the crossings at the unchanged clock ratio, the ``scan_en`` windows, the controller phases, power and hold. Bench runs of these rows are named by their plusargs in design_g111.json for the 111 MHz grade and in design.json for the 100 MHz grade. The release run of 1.2 is full-11 (runs/signoff-8.rst). Row F6 was found after the release by the stream testbench.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,8 @@ The speed-grade section of the plan was reviewed against the requirements and th
      - low
      - The grade's limit is 3.555 Gb/s, the full rate of 3.556 Gb/s as the bench prints it.
      - ``signoff`` goal ``bench_read_gbps`` >= 3.555 of ``chain_router_g111`` (full-11).
+   * - F6
+     - Found by the stream testbench after the release. The host pacing of releases 1.0 to 1.2 (one READ or WRITE in 9 south frames on average, bursts of up to 8) lets a host send WRITEs in a row. ``mem_port`` takes a WRITE from ``cmd_fifo`` only after the burst before it starts, and back-to-back bursts start 37 clk_mem cycles apart, so each WRITE taken in the acceptance cycle after another adds 5 cycles of lag. The eighth WRITE in a row misses its acceptance cycle, and a run of seven behind another run of seven holds its word in ``cmd_fifo`` 30 cycles after the acceptance before it. A burst of 8 WRITEs followed by the stream dropped a command to ``CMD_FULL`` in 11 of 28 runs, at the grades' own clocks too.
+     - medium
+     - The specification's host rule, the block unchanged: at most six WRITEs in a row, derived from the lag recurrence with the measured cycle counts (specification, Pacing and Write issue timing). The rule rests on the controller taking a late-presented command at once after an early acceptance. An RTL change that presents the next WRITE while an earlier one waits for its burst, or starts back-to-back bursts without the 5 idle cycles, would lift the rule in a later release and was not made.
+     - ``make -f tests/tests.mk pacing-write-rule`` (runs of six at both grades' floors and own clocks, both controller models, 56 runs) and ``pacing-write-rule-bad`` (runs of seven and eight must drop and be counted), both in CI; ``pacing-write-burst`` kept as the failing case of the old rule; ``make -f tests/tests.mk pacing-trace``; ``tests/stream/write_lag.py``

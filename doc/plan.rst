@@ -330,6 +330,71 @@ The write buffer is two 512x32 macros (``u_wb_lo`` for data bits 31:0, ``u_wb_hi
 - After the last beat is accepted, the pending bit is cleared and the slot returns through the write-free FIFO to clk_frm, which clears its busy bit and fill mask.
 - The busy map and the full masks can be read in ``WBUSY``.
 
+Write issue timing
+~~~~~~~~~~~~~~~~~~
+
+``mem_port`` holds one accepted WRITE in its write queue until that WRITE's burst starts, and it pops a WRITE from ``cmd_fifo`` only while the queue is empty. A WRITE behind another WRITE therefore waits for the earlier burst to start, however early the controller takes the earlier command. The counts below are clk_mem edges, measured with ``make -f tests/tests.mk pacing-trace``, which binds a monitor into ``mem_port`` in the stream testbench, with ``mc_wd_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - pop from ``cmd_fifo``
+     - first edge that can take the command (``mc_cmd_valid`` high)
+     - 1
+   * - acceptance of a command
+     - pop of the next READ, or of a WRITE when no WRITE waits in the queue
+     - 1
+   * - acceptance of a WRITE, no burst running
+     - burst start
+     - 1
+   * - burst start
+     - beat 31 taken
+     - 36
+   * - beat 31 taken
+     - ``ws_done``, and the start of a burst already waiting
+     - 1
+   * - burst start
+     - pop of a WRITE waiting behind it
+     - 1
+
+With a_k the edge at which the controller takes WRITE k and s_k the start of its burst, the bursts follow
+
+   s_k = max(a_k + 1, s_(k-1) + 37)
+
+and the next WRITE can be taken from edge s_k + 2. We call L_k = s_k - a_k the lag of WRITE k. A controller that takes one command every 32 cycles takes the next WRITE in its next acceptance cycle only while s_k + 2 <= a_k + 32, that is L_k <= 30. If g acceptance cycles separate two WRITEs (g = 1 when they follow each other, 2 with one READ between), the lag of the second is
+
+   L_(k+1) = max(1, L_k + 37 - 32 g)
+
+so each WRITE that follows a WRITE adds 5 cycles, and each command or empty cycle between two WRITEs takes 32 off.
+
+- A run starting with no burst running has lags of 1, 6, 11, 16, 21, 26 and 31. Seven WRITEs in a row keep every acceptance cycle, and the eighth misses one, since 31 > 30. At the pacing floor a missed cycle is never made up.
+- A single READ after a run of six brings the lag to max(1, 26 - 27) = 1, so runs of six with a READ between them repeat without limit.
+- A run of seven leaves 31, then 4 after a READ. The second run of seven ends at 34, and the third starts at 7 and misses the acceptance cycle of its seventh WRITE (lag 32 before it). Runs of seven lose a cycle in every few runs, and the losses add up.
+- Over any w commands in a row that begin and end with a WRITE and hold n WRITEs, no cycle is missed while 37 n <= 32 w + 39. With at most six WRITEs in a row this holds for every w.
+
+The wait also holds a word in ``cmd_fifo``. A WRITE behind a WRITE leaves the FIFO L + 1 cycles after the acceptance before it, where a READ leaves after 1 cycle, and ``mc_cmd`` stays empty meanwhile. The block then holds one command less than the 9 that Pacing counts on. In runs of six the latest such pop comes 22 cycles after the acceptance before it (behind the fifth WRITE, lag 21). In runs of seven it comes 27 cycles after in the first run and 30 in the second. We have not derived how much of this delay the floor tolerates, since that depends on the phase of the controller's acceptance cycle against the host's frames. The stream testbench measures it (Verification, Stream testbench).
+
+A controller that takes a WRITE early does not move its burst. Each cycle taken early adds a cycle of lag (up to 35, when a WRITE is taken two cycles after the burst before it starts), and the controller's next 32 cycles count from the early acceptance. The next WRITE can then be presented after those 32 cycles. If the controller takes such a late command in the cycle it is presented, it loses at most what it gained, and runs of six still never leave it behind one command in 32 cycles from the start of a backlog. If it keeps to 32-cycle points counted from its early acceptance, a late command waits for the next point. Runs of three WRITEs then fall behind without limit (the second WRITE of a run taken 7 cycles after the first, the third missing by one cycle), and no rule on the order of commands alone protects the floor. ``tests/stream/write_lag.py`` works the recurrence over every order of 300 commands and every acceptance time that each kind of controller may choose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - controller
+     - WRITEs in a row
+     - largest lag behind one command in 32 cycles
+   * - one command every 32 cycles
+     - 6 / 7 / 8
+     - 0 / 384 / 1,056 cycles
+   * - early, late command taken at once
+     - 6 / 7 / 8
+     - 0 / 104 / 257 cycles
+   * - early, otherwise at its 32-cycle points
+     - 2 / 3 / 4
+     - 0 / 525 / 720 cycles
+
 Command FIFO
 ------------
 
@@ -340,7 +405,15 @@ The room check at dispatch reads a room flag that clk_frm registers from the rea
 Pacing
 ~~~~~~
 
-The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles). The host therefore sends at most one READ or WRITE in 9 south frames (36 cycles) on average, and the 8 words absorb bursts of up to 8 commands. A full-rate read stream needs one READ in 16 frames, well within this. A command that meets a full FIFO is dropped and counted before it takes a tag, slot or busy bit.
+The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles), counted from its previous acceptance. A command that ``mem_port`` presents later than that is taken in the cycle it is presented. With the rule below this happens only after the controller took the previous command early. The host keeps three rules:
+
+- at most one READ or WRITE in 9 south frames (36 cycles) on average;
+- at most 8 commands in a burst, which the 8 words absorb;
+- at most six WRITEs in a row, so that any seven READs and WRITEs in the order sent hold at least one READ.
+
+A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The third rule follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
+
+Releases 1.0 to 1.2 were specified with the first two rules only. A host that keeps them but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent, and the host reissues the command. The block is unchanged. An RTL change would lift the third rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
 
 The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker. The beats return within 180 clk_mem cycles of the command when clk_mem is no faster than clk_frm (2 us at 90 MHz, 2.34 us at 13 ns), and within 192 clk_frm cycles (1.92 us) when it is faster, because the clk_frm side then sets the pace (see Completion FIFO).
 
@@ -849,7 +922,7 @@ The host's pacing (Pacing) rests on the controller's minimum rate of one command
 - The grade's constraints time clk_mem at 10 ns, so clk_mem must also run no faster than 100 MHz. The 111 MHz grade therefore pairs with a 100 MHz module oscillator, inside a range of 98.8 to 100 MHz.
 - At 100 MHz, Tf = 10 ns needs Tm <= 11.25 ns (88.9 MHz or faster), which the 90 MHz oscillator meets.
 
-The stream testbench (Verification) runs a stream at the host's limit against a controller at this floor, at both grades. It passes with the bursts that the derivation assumes, and it loses a command in some phases of the clocks with a burst of 7 or 8 WRITEs, which ``mem_port`` issues more slowly than one in 32 clk_mem cycles.
+The stream testbench (Verification) runs a stream at the host's limit against a controller at this floor, at both grades. It passes with bursts of READs and with runs of six WRITEs, and it loses commands with runs of seven or more, which ``mem_port`` issues more slowly than one in 32 clk_mem cycles (Write issue timing).
 
 The completion side adds no floor. clk_mem stays slower than clk_frm (10 against 9 ns), so the completion FIFO, which drains one word a clk_frm cycle, keeps up with one beat a clk_mem cycle, and ``mc_rd_ready`` stays high after the walk (N = 0 in Completion FIFO). A full-rate read stream needs 32 beats in 64 clk_frm cycles, which any clk_mem period up to 2 x 9 = 18 ns delivers.
 
@@ -1003,7 +1076,40 @@ Seeds move clk_mem's start and the controller's acceptance cycle. ``make -f test
      - 7
      - 4 commands dropped in every run, ``CMD_FULL`` 4
 
-A burst of WRITEs is not covered by the rule. ``mem_port`` presents no WRITE on ``mc_cmd`` while an accepted WRITE waits for its burst, and back-to-back bursts start 37 clk_mem cycles apart (32 beats and 5 idle cycles). In a burst of 8 WRITEs from filled slots, the ``mc_cmd`` register is then empty at one of the controller's acceptance cycles, and ``cmd_fifo`` holds the 9 commands alone. At the floor that cycle is never made up, and one command is dropped. ``make -f tests/tests.mk pacing-write-burst`` puts 8 WRITEs in the burst, and 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). Bursts of up to 6 WRITEs passed in all of 8 phases at 9 and 10.125 ns, 9 and 10 ns, and 10 and 11.25 ns, and bursts of 7 dropped a command in 2 of 8 phases at each floor. A limit of 6 WRITEs a burst would rest on these runs alone, since no derivation covers it yet, so the rule for bursts of WRITEs is open.
+The first version of the run put WRITEs in the burst, and it showed that the first two rules of Pacing do not cover runs of WRITEs. ``make -f tests/tests.mk pacing-write-burst`` keeps that case as a failing one of the old rule: a burst of 8 WRITEs from filled slots, then the same stream, whose first command is a WRITE, so 9 WRITEs follow each other. 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). With 6 WRITEs in the burst (7 in a row) every phase passed, and with 7 (8 in a row) 2 of 8 phases dropped a command at each floor, as the lag recurrence of Write issue timing predicts: the eighth WRITE in a row misses its acceptance cycle, and whether the lost cycle costs a command depends on the phase.
+
+The write rule is checked by a run with ``+write_run=6``. Every write slot is filled before the burst. The burst holds six WRITEs, a READ and a WRITE in 8 frames, and 128 commands follow one every 9 frames. The host sends runs of six WRITEs with a single READ between them, and it starts a run only when six filled slots wait. The 8 free frames after each command refill the slot whose previous burst ended at least 4 frames earlier, so the first two runs are parted by a single READ and the later ones by 5 and then 18 READs while slots refill (42 WRITEs and 94 READs in all, 7 full runs). The pacing trace of this run shows lags of 1, 6, 11, 16, 21 and 26 cycles in every run, each taken in the next acceptance cycle. With ``+accept=early`` the controller takes every WRITE in the first cycle it is presented and any command from the 32nd cycle after the previous acceptance on, which gives each WRITE the largest lag that the rule allows with such a controller. ``make -f tests/tests.mk pacing-write-rule`` runs both controllers in seven phases at each pair of periods, and ``pacing-write-rule-bad`` runs one WRITE beyond the rule: runs of seven in four phases where the second run's late pop costs a command, and runs of eight in seven phases at each floor. At commit 09cf16e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_frm / clk_mem
+     - WRITEs in a row
+     - controller
+     - runs
+     - outcome
+   * - 9 / 10.125, 9 / 10, 10 / 11.25, 10 / 11.111 ns
+     - 6
+     - one command in 32 cycles
+     - 7 each
+     - pass, at most 8 commands sent and not yet taken
+   * - 9 / 10.125, 9 / 10, 10 / 11.25, 10 / 11.111 ns
+     - 6
+     - early
+     - 7 each
+     - pass
+   * - 9 / 10.125, 10 / 11.25 ns
+     - 7
+     - one command in 32 cycles
+     - 2 each
+     - 1 command dropped in each, ``CMD_FULL`` 1
+   * - 9 / 10.125, 10 / 11.25 ns
+     - 8
+     - one command in 32 cycles
+     - 7 each
+     - 4 commands dropped in each, ``CMD_FULL`` 4
+
+Outside CI the same runs were swept over seeds 1 to 64 (every acceptance phase of the 32, with seven starts of clk_mem). Runs of six passed all 256 runs with either controller. Runs of seven dropped one command in 14 of 64 runs at 9 / 10.125 ns and at 10 / 11.25 ns, with no acceptance cycle lost. The seventh WRITE of the second run leaves ``cmd_fifo`` 30 cycles after the acceptance before it, and in those phases a push then meets a full FIFO. Runs of eight lose the acceptance cycle of every eighth WRITE and drop commands in every phase. The early controller passes runs of seven and eight in this stream, because the time that it gains on the READs and the first WRITE of a run more than covers the late WRITEs.
 
 The ``write_stream`` run keeps the south link busy. Each write slot in turn gets 32 WDATA frames and then its WRITE in the next frame, through all 16 slots three times (48 writes). The controller takes every command at once and holds ``mc_wd_ready`` high. Every beat on ``mc_wd`` is checked for its data, its order and ``mc_wd_last``, and the throughput is taken from the first beat of write 16 to that of write 47. A write takes 33 frames, which is 2,048 bits in 132 clk_frm cycles, so the stream carries 1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, as the bench measures. The south link sets this rate. ``mc_wd`` could carry 3.2 times as much at either grade, at 37 clk_mem cycles a burst.
 

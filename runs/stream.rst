@@ -72,7 +72,79 @@ The specification's arithmetic assumes that every waiting command can be taken, 
 
    FAIL pacing-write-burst: 11 of 28 runs dropped commands
 
-Over 8 seeds, bursts of up to 6 WRITEs passed at 9 / 10.125 ns, 9 / 10 ns and 10 / 11.25 ns, 7 WRITEs dropped a command in 2 of 8 at each floor, and 8 WRITEs in 3 or 4 of 8. The target is not in CI. The fix, a host limit on WRITEs a burst or a ``mem_port`` that can hold a WRITE on ``mc_cmd`` while another waits for its burst, was not decided here.
+Over 8 seeds, bursts of up to 6 WRITEs passed at 9 / 10.125 ns, 9 / 10 ns and 10 / 11.25 ns, 7 WRITEs dropped a command in 2 of 8 at each floor, and 8 WRITEs in 3 or 4 of 8. The target is not in CI. The stream's first command is a WRITE, so these bursts put one more WRITE in a row than they hold. The fix is the host rule of the next section.
+
+Write rule
+----------
+
+The specification now limits the host to six WRITEs in a row, besides one command in 9 frames and bursts of 8. Releases 1.0 to 1.2 were specified without that limit, and a host that keeps the old rules can lose a WRITE or READ to ``CMD_FULL``, counted and not silent. The block is unchanged (rtl/ as at a239d8c).
+
+The cause was measured with ``make -f tests/tests.mk pacing-trace``, a second build of the bench with a monitor bound into ``mem_port``. In the burst of 8 WRITEs at 9 / 10 ns the monitor printed, among others:
+
+::
+
+   TRACE write 5: pop 1484, first edge with mc_cmd_valid 1485 (+1), accepted 1494 (+9), burst start 1520 (+26), last beat 1556 (+36), ws_done 1557 (+1), start 1 after the previous last beat, 37 after the previous start, pop 1 after the previous start
+   TRACE write 6: pop 1521, first edge with mc_cmd_valid 1522 (+1), accepted 1526 (+4), burst start 1557 (+31), last beat 1593 (+36), ws_done 1594 (+1), start 1 after the previous last beat, 37 after the previous start, pop 1 after the previous start
+   TRACE lost slot at cycle 1558: a WRITE waits in cmd_fifo, mc_cmd_valid low, 32 cycles after the last acceptance
+   TRACE write 7: pop 1558, first edge with mc_cmd_valid 1559 (+1), accepted 1590 (+31), burst start 1594 (+4), last beat 1630 (+36), ws_done 1631 (+1), start 1 after the previous last beat, 37 after the previous start, pop 1 after the previous start
+
+The lags from acceptance to burst start ran 1, 6, 11, 16, 21, 26 and 31 cycles, and the eighth WRITE, which can be taken 2 cycles after the seventh burst starts, missed the acceptance cycle 32 cycles after the seventh. The specification derives the rule from this recurrence (Write issue timing).
+
+``pacing-write-rule`` fills every slot, sends a burst of six WRITEs, a READ and a WRITE, then runs of six with a READ between them while filled slots last, with a controller at one command in 32 cycles and with one that takes every WRITE as soon as it is presented. ``pacing-write-rule-bad`` runs one WRITE beyond the rule.
+
+::
+
+   $ make -f tests/tests.mk pacing-write-rule
+   pacing-write-rule: accept=slot clk_frm 9 ns, clk_mem 10.125 ns: 7 of 7 runs passed
+   ...
+   pacing-write-rule: accept=early clk_frm 10 ns, clk_mem 11.111 ns: 7 of 7 runs passed
+   56 passed, 0 failed
+   PASS pacing-write-rule: 56 runs
+
+   $ make -f tests/tests.mk pacing-write-rule-bad
+   runs of 7, seed 5: BENCH FAIL pacing: 1 of 136 commands dropped (CMD_FULL reads 1, 135 mc_cmd handshakes) at clk_frm 9.000 ns and clk_mem 10.125 ns
+   runs of 8, seed 1: BENCH FAIL pacing: 4 of 136 commands dropped (CMD_FULL reads 4, 132 mc_cmd handshakes) at clk_frm 9.000 ns and clk_mem 10.125 ns
+   PASS pacing-write-rule-bad: all 18 runs beyond the write rule report the dropped commands
+
+Both take 37 s together and run in CI. Seeds 1 to 64 were also run by hand at each pair of periods (commit 09cf16e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - WRITEs in a row
+     - controller
+     - 9 / 10.125 ns
+     - 9 / 10 ns
+     - 10 / 11.25 ns
+     - 10 / 11.111 ns
+   * - 6
+     - one in 32 cycles
+     - 64 of 64 pass
+     - 64 of 64 pass
+     - 64 of 64 pass
+     - 64 of 64 pass
+   * - 6
+     - early
+     - 64 of 64 pass
+     - 64 of 64 pass
+     - 64 of 64 pass
+     - 64 of 64 pass
+   * - 7
+     - one in 32 cycles
+     - 14 of 64 drop 1
+     - not run
+     - 14 of 64 drop 1
+     - not run
+   * - 8
+     - one in 32 cycles
+     - 7 of 7 drop 4
+     - 1 of 1 drops 3
+     - 7 of 7 drop 4
+     - not run
+
+Runs of seven lost no acceptance cycle. Their drop comes from the held word: the seventh WRITE of the second run left ``cmd_fifo`` 30 cycles after the acceptance before it (seed 5 at 9 / 10.125 ns, write 13 popped at 2560 against write 12 taken at 2530), while ``mc_cmd`` stood empty.
+
+Not checked: the margin of the held word is measured over these phases and not derived, and a controller that takes commands early but otherwise keeps to 32-cycle points, for which no rule on the command order holds, was worked only in ``tests/stream/write_lag.py`` and not run in the bench.
 
 Write stream
 ------------
@@ -165,5 +237,5 @@ Not run or not checked
 
 - The power figures rest on activity without cell delays, so glitch power is left out, as in every power figure of the project.
 - The pacing runs cover 7 phases of the clocks each. The floor itself is derived, and the runs sample it.
-- A controller that takes commands unevenly within its 32-cycle rate, stalls ``mc_wd_ready``, or returns reads at its 180-cycle bound was not modelled in these runs. The return order of a read's beats is fixed by the bench.
+- A controller that takes commands unevenly within its 32-cycle rate (other than the early controller of the write rule), stalls ``mc_wd_ready``, or returns reads at its 180-cycle bound was not modelled in these runs. The return order of a read's beats is fixed by the bench.
 - The stream bench runs at RTL in CI and on the final netlist only inside the power check. It is not part of the sign-off configurations of either grade, so coverage and mutants do not count it.
