@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-11, whose layout the release run full-12 repeats exactly: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main change documents, records and the gap report script (`scripts/gap_report.tcl`, which the release does not run) only. The figures below are those of full-12, which equal full-11's.
+**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream testbench with its targets and two measurement configurations, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the gap report script, records and documents. None of them changes what the release builds: `rtl/`, `tb/`, `flow/`, `views/`, the Makefile and the sign-off configurations of both grades are those of 9e798ad. The figures below are those of full-12, which equal full-11's.
 
 Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
@@ -61,7 +61,9 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make power-groups` sums sign-off's power of each instance on each grade's workload (`build/signoff/<name>/power/instances.tsv`) by class of cell and by gate group, one report a grade (`runs/signoff-6.rst` has the table of 1.1), and `power-groups-bad` drops some flops' lines from the 111 MHz workload's, which must fail.
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
-- `make ci` is the test command: the lock, design file and bench of both configurations and the coverage and mutants of `chain_router` in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on at both grades (`period-sweep` at clk_frm 10 ns, `period-sweep-g111` at 9 ns with clk_mem up to the pacing floor of 10.125 ns) and their negative targets, the flow through detailed placement and scan stitching (once, at the 111 MHz grade), the floorplan check, `signoff --early` of both configurations on that placed database and the gate enable cones. `.ci/run` calls it.
+- `make ci` is the test command: the lock, design file and bench of both configurations and the coverage and mutants of `chain_router` in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on at both grades (`period-sweep` at clk_frm 10 ns, `period-sweep-g111` at 9 ns with clk_mem up to the pacing floor of 10.125 ns) and their negative targets, the stream testbench's pacing and write-stream targets with their negative targets, the flow through detailed placement and scan stitching (once, at the 111 MHz grade), the floorplan check, `signoff --early` of both configurations on that placed database and the gate enable cones. `.ci/run` calls it.
+- `make -f tests/tests.mk pacing-floor` runs the stream testbench (`tests/stream/`, the project's own, written from the specification) with commands at the host's limit against a controller that takes one command in 32 clk_mem cycles, at clk_frm 9 ns with clk_mem 10.125 and 10 ns and at clk_frm 10 ns with 11.25 and 11.111 ns, seven clock phases each; `pacing-floor-bad` runs clk_mem 10.5 ns and must see the dropped commands. `pacing-write-rule` runs the same stream with runs of six WRITEs, the most the host's rule allows, with two controller models, and `pacing-write-rule-bad` runs of seven and eight, which must drop. `pacing-write-burst`, a burst of 8 WRITEs under the rule of releases 1.0 to 1.2, is kept as a failing target. `write-stream` checks a saturated write stream at both grades, and `write-stream-bad` plants a wrong word and a missing `mc_wd_last`.
+- `make power-write-stream` runs sign-off's power check alone at each grade with the stream testbench's `write_stream` run as the workload (`signoff/write_stream.toml`, `signoff/write_stream_g100.toml`) on the ECO database (`WRITE_STREAM_RUN` names another run folder), and the power by group of each.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
 - `python3 model/chain_router_model.py` runs the reference model's self test.
@@ -70,11 +72,11 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 - `rtl/`: one module per file. `chain_router.sv` is the top; kit cells and macros sit behind the wrappers `ram_2p_1024x32`, `ram_2p_512x32`, `clock_gate`, `clock_mux`, `sync_2ff` and `reset_sync`.
 - `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`. It is locked and unchanged since release 1.0.
-- `tests/`: the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
+- `tests/`: the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, the stream testbench (`tests/stream/`, with its trace of `mem_port`'s write timing and the lag model `write_lag.py`), and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
 - `flow/`: Yosys and OpenROAD stage scripts, `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface, whose periods come from the table of speed grades in `flow/sdc/grades.sdc` (the variable `GRADE` chooses `g100` or `g111`; the flow builds at `g111`).
-- `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check, the layout picture, and the setup paths by class (`gap_report.tcl` and `gap_paths.py`, used for runs/gap-111.rst).
-- `signoff/`: the sign-off configurations of the two speed grades, `chain_router.toml` (100 MHz, design file `design.json`) and `chain_router_g111.toml` (111 MHz, design file `design_g111.json`), with their shared settings in `chain_router.common.toml`, their goals and the locked limits of each.
+- `scripts/`: the floorplan check, the clock report, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check, the layout picture, the setup paths by class (`gap_report.tcl` and `gap_paths.py`, used for runs/gap-111.rst), and the tree-stage estimate of clock buffer power (`clock_power_estimate.tcl`, used for runs/clock-buffers.rst).
+- `signoff/`: the sign-off configurations of the two speed grades, `chain_router.toml` (100 MHz, design file `design.json`) and `chain_router_g111.toml` (111 MHz, design file `design_g111.json`), with their shared settings in `chain_router.common.toml`, their goals and the locked limits of each. `writes.toml`, `write_stream.toml` and `write_stream_g100.toml` are measurement configurations of the power check alone, with their own workloads (design files `design_write_stream.json` and `design_write_stream_g100.json` for the stream testbench).
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table (`design_review.rst`).
 - `views/`: the hand-off LEF, Liberty models (one set for both grades), constraints of each mode at each grade and pin order of the signed-off database, generated by `make views`.
 - `runs/`: the table of runs and a record of each run that decided something.
@@ -96,16 +98,22 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - Review row N4: the gate-level controller bench now also probes the latest register behind a functional gate in each domain, with the gate's enable forced open except in one capture that must show no pulse, and two more planted faults at the probed gate. It passed at both corners on full-10's database after the release (runs/signoff-7.rst); the release run itself ran the earlier bench.
 - Everything closed for release 1.0 still holds, except the items listed below.
 
+## Closed after release 1.2
+
+- The stream testbench (`tests/stream/`), written from the specification, checks the pacing floor at both grades (`pacing-floor`, 28 of 28 runs with no command dropped; at clk_mem 10.5 ns with clk_frm 9 ns `pacing-floor-bad` sees 4 dropped, as `CMD_FULL` counts), and the host's write rule (`pacing-write-rule`, 56 of 56 runs). runs/stream.rst has the runs.
+- Review row N6: a saturated write stream (1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, set by the south link) drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz in sign-off's power check on the release 1.2 layout (`make power-write-stream`), under the read workload's 36.22 and 32.62 mW.
+- The specification's Completion FIFO section states its bound on unseen pops at both grades.
+
 ## Open
 
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA. The release 1.2 RTL keeps the same five survivors (its run numbers them 1, 5, 9, 98 and 108).
-- The 111 MHz grade pairs only with a clk_mem of 98.8 to 100 MHz (pacing floor to the grade's own period), and the locked bench does not check the pacing floor: its pacing run passes at clk_frm 9 ns with clk_mem at 11.111, 12 and 13 ns. The grade's negative sweep target is the slot walk at clk_mem 16 ns, which is not specific to the grade.
+- The 111 MHz grade pairs only with a clk_mem of 98.8 to 100 MHz (pacing floor to the grade's own period). The locked bench does not check the floor (its pacing run sends only 24 commands at the limit and passes at clk_frm 9 ns with clk_mem at 11.111, 12 and 13 ns), and the grade's negative sweep target is the slot walk at clk_mem 16 ns, which is not specific to the grade. The floor is checked by the project's stream testbench (`pacing-floor`).
 - The read macros' DOUT path sets the grade: it has +0.527 ns at 111 MHz, and the plan's arithmetic leaves nothing at 120 MHz.
 - clk_frm skew is 0.540 ns against 0.6 ns (0.466 ns in 1.1), with the gated flops 0.2 to 0.3 ns after the ungated ones.
 - Repair at global route may lay delay cells as repeaters on long nets; in run g22 two of them in a row took 2.1 ns on the worst routed path. With the long-net drivers held (the release flow) one such cell remains, on no failing path. A bar on delay cells outside hold repair (run g24) routed to +0.53 / +1.53 ns and was not taken into the release, because it had not been judged after the ECO.
 - The locked limits now include the 111 MHz grade's file, so the `lock` check of a checkout of v1.1 or v1.0 reports that file as missing until the lock is copied into the checkout again; the builds themselves are unchanged.
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
-- The write side's gates open far more often in a write stream than on the read workload. Sign-off's power check with the bench's `writes` run as workload (`make power-writes`, g20 layout) read 29.4 mW, under the 32.6 mW of the reads, but that run is not a saturated write stream, and none was run (review row N6).
+- Host pacing of releases 1.0 to 1.2 (review row F6): the rule they shipped with, one READ or WRITE in 9 south frames on average and bursts of up to 8, lets a host send WRITEs in a row, and `mem_port` issues those at one in 37 clk_mem cycles, so a host that keeps it can lose a command to `CMD_FULL` (counted, not silent). The specification now adds that the host sends at most six WRITEs in a row. `pacing-write-burst` (a burst of 8 WRITEs) stays as a failing target of the old rule: it dropped a command in 11 of 28 runs, also at the grades' own clocks. The new rule rests on the controller counting its 32 cycles from its previous acceptance and taking a command presented later than that at once, which the interface now states and the controller's owners have not confirmed; a controller that takes early and then keeps 32-cycle points from there falls behind with runs of three WRITEs in the lag model (`tests/stream/write_lag.py`), and no rule on the order of commands alone protects the floor against it. A run of seven WRITEs also drops a command in 14 of 64 phases without losing an acceptance cycle, because the word waits longer in `cmd_fifo`; the margin of runs of six against that effect rests on the phase sweep, not on a derivation. Presenting the next WRITE while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles, would lift the rule; that RTL change was not made.
 - The `mem_port` output register's gate still takes `mc_wd_ready` from its port (review row N2). From 1.2 the skid gates do not, and the output gate's check has +1.652 ns at the 111 MHz grade.
 - The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones; the clock buffers, mostly `sg13g2_buf_16`, still draw the most power (18.6 mW), and smaller buffers were not tried.
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
@@ -114,7 +122,6 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The phase check of that bench allows 150 ps under half a period. The trees' own duty-cycle distortion gives the clk_frm leaf a low phase of 4.899 ns at the slow corner in plain func mode, so the requirement read literally (no phase under half a period) is not met at the leaf in any mode; at the controller outputs the shortest phase is 4.982 ns.
 - In the `scan_en` settling check the controllers are taken to see the fall at the tester's reference edge, which counts the 16 ns port budget against the window, and the mux's output NAND, which the clocks also reach, is judged by the gate-level bench only.
 - The drain bound on `mc_rd_ready` (plan, Completion FIFO) takes a metastable synchronizer stage to settle within one cycle, which simulation never shows, so the bench exercises only its nominal pointer lags. It is also loose: at clk_mem 7 ns a read saw at most 70 low cycles against the 94 allowed. At clk_frm 9 ns a read saw at most 48 low cycles against 66 at clk_mem 7 ns and 20 against 36 at 8 ns. The bound that `mc_rd_ready` stays high after the walk with clk_mem no faster than clk_frm rests on the derivation and on runs at 10 to 13 ns (clk_frm 10 ns) and 9 to 10.125 ns (clk_frm 9 ns). Reads whose beats a case holds back on purpose are exempt from it, as from the 180-cycle bound.
-- The pacing rule at the 111 MHz grade (clk_mem at 10.125 ns or faster) is not checked by the bench. Its pacing run sends only 24 commands at the limit, which at clk_mem 11.111 ns gain about two words on the controller, and it passes there and at 12 and 13 ns. The grade's negative target is therefore the slot walk at clk_mem 16 ns, which fails at either grade.
 - The bench's own checks have planted faults of their own since the release (a read answered late by the controller model, a command held in `cmd_fifo` during a write burst, a write burst paused for 40 cycles, `mc_rd_ready` held low after every beat), and `signoff`'s faults check passed all eight entries at 824ef3a on the full-9 build. Each of these commands rebuilds the bench, which took about 4 to 5 minutes, so they add about 10 minutes to the faults check. The command idle check now lets a WRITE wait at the head of `cmd_fifo` only while an accepted WRITE has not started its burst, as `mem_port` holds it; before that change it excused a WRITE through any burst, so that `command_held` went unseen on the `writes` run, which now fails it as well. The 180-cycle bound checks the controller model itself. The block can hold a beat back only by holding `mc_rd_ready` low, which the bound does not count, so a late last beat comes from the model, and that is where its planted fault is. The 32-cycle command bound is kept by the model's `mc_cmd_ready` and is not checked. Reads whose beats a case holds back on purpose are exempt from the 180-cycle bound. After the chain-end bit is cleared with no frames from below, nothing is kept live across the gap, because the specification gives no outcome for an entry whose frame passes without a north frame start.
 - The Liberty views carry neither the block's derates nor its uncertainty, model the resets', `mod_id`'s, the capture enables' and `scan_in`'s maximum-delay bounds as plain setup arcs, and model func mode only.
 - The written SDC counts port budgets from the register nearest the mean clock arrival at the slow corner. Sign-off picks another register at the fast corner, where the written files read hold up to 4.3 ps and setup up to 5 ps off sign-off's figures. The views check compares slack at the slow corner only, and its older items (LEF size, netlist ports, Liberty corners) have no planted fault.
