@@ -168,6 +168,8 @@ Registers
 
 Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR and CFG_RD. Unlisted bits read zero.
 
+``rst_frm_n`` clears ``CTRL``, ``NORTH_OFFSET``, ``STATUS``, ``WDROP`` and the counters, so after a reset the module is not the chain end and its north offset is zero. ``FRAME`` and ``WBUSY`` follow the frame counter and the write slots, which the reset sets as Resets in the plan describes.
+
 .. list-table::
    :header-rows: 1
 
