@@ -79,4 +79,12 @@ The leaf swap keeps the tree's topology and the buffers on the latest branches. 
 Outcome
 -------
 
-Neither attempt is taken into release 1.2, whose layout is signed off. The tree without ``sg13g2_buf_16`` fails the skew limit and leaves no insertion margin. The leaf swap is a candidate for the next layout: it passed timing, clocks, electrical, power and IR in sign-off and the project's clock report, and it costs 27 ps of the clk_frm skew margin (0.567 against 0.6 ns). Nothing in this record was run through DRC, LVS, the gate-level benches, the ECO's own checks in ``make signoff-checks`` or the views, and the margin of 0.10 ns was the only one tried.
+Neither attempt is taken into release 1.2, whose layout is signed off. The tree without ``sg13g2_buf_16`` fails the skew limit and leaves no insertion margin. The leaf swap is a candidate for the next layout: it passed timing, clocks, electrical, power and IR in sign-off and the project's clock report, and it costs 27 ps of the clk_frm skew margin (0.567 against 0.6 ns). Afterwards the leaf-swap database went through a whole ``signoff run signoff/chain_router_g111.toml`` (not ``--release``) and ``make signoff-checks NUM_THREADS=4``. The sign-off run ended with 30 checks passed, DRC (3 of 3), LVS, gatesim (24 of 24) and goals (cell area 679,920 um2) among them, and failed only ``record``, because its power moved from the recorded figure, as intended:
+
+::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 33.418, recorded as 36.216 (within 0.724)
+   SIGNOFF FAIL chain_router_g111 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Its ``rebuilt`` check compared the committed views with copies of them in the study's build folder, so it says nothing of this layout. Every project check of ``make signoff-checks`` passed, the gate-level controller bench at both grades and corners, the ``scan_en`` windows, the clock reports, the gate cones, the scan shift, the strict antenna check and the views checks among them. The 100 MHz configuration was run for timing and power only, and the margin of 0.10 ns was the only one tried.

@@ -413,3 +413,25 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed); every project check passed
      - 25,743 synthesized, 35,579 placed
      - 686,246 um2 cell area (sign-off)
+   * - cb-1
+     - 9e798ad + runs/clock-buffers.patch
+     - 48
+     - study from full-12's tree stage to the ECO, ``CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8"``; fails the clock report's clk_frm skew (0.642 ns); not used (runs/clock-buffers.rst)
+     - +0.416 at 111 MHz (sign-off timing only)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - not run
+     - 25,743 synthesized
+     -
+   * - cb-2
+     - 9e798ad + runs/clock-buffers.patch
+     - 48
+     - study from full-12's tree stage to the ECO, ``LEAF_MARGIN=0.10`` (308 leaf buffers to ``sg13g2_buf_8``); 33.42 mW at 111 MHz; a whole sign-off run of ``chain_router_g111`` failed only ``record`` (power moved from 36.216 mW), and ``make signoff-checks`` passed; not in the release (runs/clock-buffers.rst)
+     - +0.519 / +1.489 at 111 MHz and 100 MHz's clk_frm (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 (sign-off drc, 3 of 3)
+     - 25,743 synthesized
+     - 679,920 um2 cell area (sign-off)

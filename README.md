@@ -115,7 +115,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - Review row N3: the crossing resets assert asynchronously into the surviving domain, and a gate's latch can then take a falling enable between edges. The hazard was there through the enable muxes in 1.0; handing each crossing reset to the surviving domain through a flop was not done.
 - Host pacing of releases 1.0 to 1.2 (review row F6): the rule they shipped with, one READ or WRITE in 9 south frames on average and bursts of up to 8, lets a host send WRITEs in a row, and `mem_port` issues those at one in 37 clk_mem cycles, so a host that keeps it can lose a command to `CMD_FULL` (counted, not silent). The specification now adds that the host sends at most six WRITEs in a row. `pacing-write-burst` (a burst of 8 WRITEs) stays as a failing target of the old rule: it dropped a command in 11 of 28 runs, also at the grades' own clocks. The new rule rests on the controller counting its 32 cycles from its previous acceptance and taking a command presented later than that at once, which the interface now states and the controller's owners have not confirmed; a controller that takes early and then keeps 32-cycle points from there falls behind with runs of three WRITEs in the lag model (`tests/stream/write_lag.py`), and no rule on the order of commands alone protects the floor against it. A run of seven WRITEs also drops a command in 14 of 64 phases without losing an acceptance cycle, because the word waits longer in `cmd_fifo`; the margin of runs of six against that effect rests on the phase sweep, not on a derivation. Presenting the next WRITE while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles, would lift the rule; that RTL change was not made.
 - The `mem_port` output register's gate still takes `mc_wd_ready` from its port (review row N2). From 1.2 the skid gates do not, and the output gate's check has +1.652 ns at the 111 MHz grade.
-- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones. The clock buffers, nearly all `sg13g2_buf_16`, draw the most power (17.20 of 36.22 mW at 111 MHz). A study on a copy of the release's build (runs/clock-buffers.rst) swapped the leaf buffers off the latest branches to `sg13g2_buf_8` and read 33.42 mW at 111 MHz and 30.10 mW at 100 MHz in sign-off's power check, with clk_frm skew 0.567 ns and every timing, clock, electrical and IR check that it ran passing; it is not in the release layout, and DRC, LVS, the gate-level benches and the views were not run on it. A tree built without `sg13g2_buf_16` read 30.89 mW but failed the 0.6 ns skew limit (0.642 ns).
+- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones. The clock buffers, nearly all `sg13g2_buf_16`, draw the most power (17.20 of 36.22 mW at 111 MHz). A study on a copy of the release's build (runs/clock-buffers.rst) swapped the leaf buffers off the latest branches to `sg13g2_buf_8` and read 33.42 mW at 111 MHz and 30.10 mW at 100 MHz in sign-off's power check, with clk_frm skew 0.567 ns (run cb-2). A whole sign-off run of the 111 MHz configuration on it failed only `record`, since the power moved from the recorded figure, and every project check of `make signoff-checks` passed. It is not in the release layout, and the 100 MHz configuration was run on it for timing and power only. A tree built without `sg13g2_buf_16` read 30.89 mW but failed the 0.6 ns skew limit (0.642 ns).
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
 - The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
