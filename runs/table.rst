@@ -420,7 +420,7 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - +0.416 at 111 MHz (sign-off timing only)
      - 0
      - +0.031 (sign-off)
-     - 0
+     - not read
      - not run
      - 25,743 synthesized
      -
@@ -428,7 +428,7 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 9e798ad + runs/clock-buffers.patch
      - 48
      - study from full-12's tree stage to the ECO, ``LEAF_MARGIN=0.10`` (308 leaf buffers to ``sg13g2_buf_8``); 33.42 mW at 111 MHz; a whole sign-off run of ``chain_router_g111`` failed only ``record`` (power moved from 36.216 mW), and ``make signoff-checks`` passed; not in the release (runs/clock-buffers.rst)
-     - +0.519 / +1.489 at 111 MHz and 100 MHz's clk_frm (sign-off)
+     - +0.519 worst at 111 MHz, +1.489 worst at 100 MHz (sign-off)
      - 0
      - +0.030 (sign-off)
      - 0
