@@ -413,7 +413,7 @@ The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35
 
 A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The third rule follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
 
-Releases 1.0 to 1.2 were specified with the first two rules only. A host that keeps them but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent, and the host reissues the command. The block is unchanged. An RTL change would lift the third rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
+Releases 1.0 to 1.2 were specified with the first two rules only. A host that keeps them but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent. The block is unchanged. An RTL change would lift the third rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
 
 The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker. The beats return within 180 clk_mem cycles of the command when clk_mem is no faster than clk_frm (2 us at 90 MHz, 2.34 us at 13 ns), and within 192 clk_frm cycles (1.92 us) when it is faster, because the clk_frm side then sets the pace (see Completion FIFO).
 

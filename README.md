@@ -44,7 +44,7 @@ Figures of 1.2 are from the release run full-12 (commit 9e798ad), which equal th
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | | 24 of 24 |
 | clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; shortest phase 4.468 ns (clk_frm leaf low, slow; limit 4.350); all four planted faults fail | shortest 4.968 ns (limit 4.850) | shortest 4.927 ns |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8 in each configuration; one set of Liberty models for both grades | | 8 of 8 |
-| CI | near 20 minutes | pass in 23 minutes on 4 threads at 09e1912 and 9e798ad (clean clone, empty HOME) | | 15 minutes |
+| CI | near 20 minutes | pass in 23 minutes on 4 threads at 09e1912 and 9e798ad (clean clone, empty HOME); after the release, with the stream testbench's targets, 20 minutes at 8758029 | | 15 minutes |
 
 ## Using it
 
@@ -103,6 +103,8 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The stream testbench (`tests/stream/`), written from the specification, checks the pacing floor at both grades (`pacing-floor`, 28 of 28 runs with no command dropped; at clk_mem 10.5 ns with clk_frm 9 ns `pacing-floor-bad` sees 4 dropped, as `CMD_FULL` counts), and the host's write rule (`pacing-write-rule`, 56 of 56 runs). runs/stream.rst has the runs.
 - Review row N6: a saturated write stream (1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, set by the south link) drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz in sign-off's power check on the release 1.2 layout (`make power-write-stream`), under the read workload's 36.22 and 32.62 mW.
 - The specification's Completion FIFO section states its bound on unseen pops at both grades.
+- The interface gives the reset values of the writable registers (`CTRL`, `NORTH_OFFSET`, `STATUS`, `WDROP` and the counters, all cleared by `rst_frm_n`).
+- Review row F6 has its fix in the specification and the interface: the host sends at most six WRITEs in a row, besides one READ or WRITE in 9 south frames and bursts of 8 (what stays open is listed below).
 
 ## Open
 
