@@ -498,3 +498,110 @@ write-stream-bad: $(STREAM_BINARY)
 	  && grep -q "^BENCH FAIL write_stream: write 20 (slot 4) beat 31: mc_wd_last 0" $(STREAM_DIR)/write_bad/last.log || \
 	  { echo "FAIL write-stream-bad: the missing mc_wd_last of write 20 went unseen"; exit 1; }
 	@echo "PASS write-stream-bad: the flipped word and the missing mc_wd_last both fail the write stream"
+
+# RESET BENCH
+# A top-level bench of its own for resets of one domain alone, built as the stream bench is. Its
+# controller model sees the block's pins 2 ns late, through an input path inside the port budget.
+# Each run sets one fall of a reset against an edge that the bench finds from the ports. The
+# offsets keep clear of 2 ns before a clk_mem edge, where the delayed view and the edge coincide.
+RESET_DIR    := $(CHECKS_DIR)/reset
+RESET_BENCH  := tests/reset/chain_router_reset_tb.sv
+RESET_BINARY := $(RESET_DIR)/bench/bench
+RESET_SWEEP  := python3 tests/reset/reset_sweep.py --timeout $(CHECKS_TIMEOUT)
+RESET_SEEDS  ?= 1 2 3
+
+# rst_frm_n falls this many ns before a clk_mem edge, and rst_mem_n this many clk_frm cycles after
+# e7 or E3 of the event (before it when negative).
+RESET_FRM_OFFSETS   ?= 0.25 0.5 1 1.5 1.9 2.1 3 5 7 9
+RESET_RSP_OFFSETS   ?= -8.5 -2.5 0.05 0.5 0.95 1.05 1.5 1.95
+RESET_COUNT_OFFSETS ?= 0.02 0.25 0.5 0.75 0.98 1.02
+RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
+
+.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-tests-release-1.2
+
+$(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
+	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
+	@for file in $(SWEEP_MODELS); do \
+	  test -f $$file || { echo "FAIL reset bench: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@echo "verilator $(RESET_BENCH)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_reset_tb -o bench \
+	  $(SWEEP_MODELS) $(XSIM_RTL) $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL reset bench: $(RESET_BENCH) does not build"; exit 1; }
+
+reset-tests: reset-frm-handshake reset-rsp-drop reset-counts
+
+# rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
+# cycle where mem_port pops a command onto mc_cmd. Afterwards 64 READs must take the lowest free
+# slot each, with none dropped, and every command taken must be one that the block was given.
+reset-frm-handshake: $(RESET_BINARY)
+	@$(RESET_SWEEP) --bench $< --name reset-frm-handshake --out $(RESET_DIR)/frm_handshake \
+	  --run "+test=frm_handshake +case=burst" "+test=frm_handshake +case=pop" \
+	  --sweep offset_ns $(RESET_FRM_OFFSETS) --seeds $(RESET_SEEDS)
+
+# A CFG_RD held 1500 frames ahead when every tag is retired during a reset of clk_mem alone, by an
+# offset write, a SYNC that moves the counter or a relock of the north phase.
+reset-rsp-drop: $(RESET_BINARY)
+	@$(RESET_SWEEP) --bench $< --name reset-rsp-drop --out $(RESET_DIR)/rsp_drop \
+	  --run "+test=rsp_drop +case=offset" "+test=rsp_drop +case=sync" "+test=rsp_drop +case=relock" \
+	  --sweep offset_cycles $(RESET_RSP_OFFSETS) --seeds $(RESET_SEEDS)
+
+# TAG_BAD, LATE and NO_SLOT decided in the cycle before rst_mem_n falls, and RETIRE_ALL for a SYNC
+# that moves the counter while clk_mem is in reset.
+reset-counts: $(RESET_BINARY)
+	@status=0; \
+	$(RESET_SWEEP) --bench $< --name reset-counts --out $(RESET_DIR)/counts \
+	  --run "+test=counts +case=tag_bad" "+test=counts +case=late" "+test=counts +case=no_slot" \
+	  --sweep offset_cycles $(RESET_COUNT_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
+	$(RESET_SWEEP) --bench $< --name reset-counts-sync --out $(RESET_DIR)/counts \
+	  --run "+test=counts +case=retire_all" \
+	  --sweep offset_cycles $(RESET_SYNC_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
+	exit $$status
+
+# The same bench on release 1.2's RTL, which tests/reset/release_1_2.patch makes from rtl/ in a copy.
+# Each test must fail there, with its own message, in the runs where the issue's mechanism acts:
+# the burst with rst_frm_n less than 2 ns before the edge, every retirement but the SYNC whose
+# drop reached the response register a cycle before the reset, and every count decided in the
+# cycle before it. A command corrupted in the controller model must fail the command check.
+RESET_OLD_DIR    := $(RESET_DIR)/release_1_2
+RESET_OLD_PATCH  ?= tests/reset/release_1_2.patch
+RESET_OLD_BINARY := $(RESET_OLD_DIR)/bench/bench
+RESET_OLD_SWEEP   = $(RESET_SWEEP) --bench $(RESET_OLD_BINARY) --seeds $(RESET_SEEDS)
+
+$(RESET_OLD_BINARY): $(RESET_BENCH) $(XSIM_RTL) $(RESET_OLD_PATCH)
+	@rm -rf $(RESET_OLD_DIR)/rtl
+	@mkdir -p $(@D)
+	@cp -r rtl $(RESET_OLD_DIR)/rtl
+	@patch -p1 -s -d $(RESET_OLD_DIR) < $(RESET_OLD_PATCH) || \
+	  { echo "FAIL reset-tests-release-1.2: $(RESET_OLD_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "verilator $(RESET_BENCH) on release 1.2's RTL"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_reset_tb -o bench \
+	  $(SWEEP_MODELS) $(RESET_OLD_DIR)/rtl/*.sv $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL reset-tests-release-1.2: $(RESET_BENCH) does not build on release 1.2"; exit 1; }
+
+reset-tests-release-1.2: $(RESET_OLD_BINARY) $(RESET_BINARY)
+	@rm -rf $(RESET_OLD_DIR)/runs
+	@status=0; \
+	$(RESET_OLD_SWEEP) --name reset-frm-handshake-1.2 --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=frm_handshake +case=burst" --sweep offset_ns 0.25 0.5 1 1.5 1.9 \
+	  --expect "^BENCH FAIL frm_handshake: NO_SLOT reads 1 after 64 READs, expected 0" || status=1; \
+	$(RESET_OLD_SWEEP) --name reset-rsp-drop-1.2 --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=rsp_drop +case=offset" "+test=rsp_drop +case=relock" --sweep offset_cycles $(RESET_RSP_OFFSETS) \
+	  --expect "^BENCH FAIL rsp_drop: north frame [0-9]+ \(S in the new count\) carries a frame of this module" || status=1; \
+	$(RESET_OLD_SWEEP) --name reset-rsp-drop-sync-1.2 --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=rsp_drop +case=sync" --sweep offset_cycles -8.5 -2.5 0.05 0.5 0.95 \
+	  --expect "^BENCH FAIL rsp_drop: north frame [0-9]+ \(S in the new count\) carries a frame of this module" || status=1; \
+	for count in tag_bad:TAG_BAD late:LATE no_slot:NO_SLOT; do \
+	  $(RESET_OLD_SWEEP) --name reset-counts-$${count%%:*}-1.2 --out $(RESET_OLD_DIR)/runs \
+	    --run "+test=counts +case=$${count%%:*}" --sweep offset_cycles 0.02 0.25 0.5 0.75 0.98 \
+	    --expect "^BENCH FAIL counts: $${count##*:} reads 0 after the walk, expected 1" || status=1; \
+	done; \
+	$(RESET_OLD_SWEEP) --name reset-counts-sync-1.2 --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=counts +case=retire_all" --sweep offset_cycles $(RESET_SYNC_OFFSETS) \
+	  --expect "^BENCH FAIL counts: RETIRE_ALL reads [01] after the walk, expected 2" || status=1; \
+	$(RESET_SWEEP) --bench $(RESET_BINARY) --name reset-command-bad --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=frm_handshake +case=pop +fault=command" --sweep offset_ns -0.5 1 --seeds 1 \
+	  --expect "^BENCH FAIL frm_handshake: mc_cmd_data [0-9a-f]+ taken at [0-9.]+ ns is no command that the block was given" || status=1; \
+	test $$status -eq 0 || { echo "FAIL reset-tests-release-1.2: a run on release 1.2 passed or failed without its message"; exit 1; }; \
+	echo "PASS reset-tests-release-1.2: every reset test fails on release 1.2 with its own message"
