@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the ECO database of release 1.1 (tag ``v1.1``, commit c18f5a1, with the functional clock gates), signed off by run full-10 from a clean checkout. The views of release 1.0 are those at tag ``v1.0``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the ECO database of the current release layout. The current release is 1.2 (tag ``v1.2``, commit 9e798ad), signed off at both grades by run full-12 from a clean checkout. The views of releases 1.0 and 1.1 are those at tags ``v1.0`` and ``v1.1``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
