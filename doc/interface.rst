@@ -196,7 +196,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
    * - 0x04
      - ``STATUS``
      - read, write 1 to clear
-     - bit i is set whenever counter i counts
+     - bit i is set by every event of counter i, saturated or not
    * - 0x05
      - ``WBUSY``
      - read
@@ -221,7 +221,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
      - south frames with a bad CRC
    * - 1
      - ``UNKNOWN_TYPE``
-     - good frames of types 7 to 15
+     - good frames of types 7 to 15 addressed to this module
    * - 2
      - ``UNSYNCED``
      - READ and CFG_RD before SYNC
