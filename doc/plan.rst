@@ -710,7 +710,7 @@ Left ungated:
 - the tracker's due bits, head and release pipeline, which the every-cycle compare loads, and its live, free, owned, sending and done bits (one flop each);
 - registers under five flops (``walk_busy``, ``queue_*``, ``burst_*``, the skid pointers, ``rb_rd_addr[3:0]`` and the like);
 - the synchronizers, reset synchronizers, Gray pointers and the two clock controllers;
-- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (10 words of 5 bits), under five flops a word.
+- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (16 words of 5 bits), under five flops a word.
 
 Enable budget
 ~~~~~~~~~~~~~
@@ -929,7 +929,7 @@ The completion side adds no floor. clk_mem stays slower than clk_frm (10 against
 Crossings, resets and test timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 100 against 111.1 MHz), so every rule of the crossings that counts cycles keeps its derivation. The FIFO depths and thresholds are in words and do not change: ``cmd_fifo`` has 8 words, the completion FIFO 16 with ``mc_rd_ready`` falling at a count of 13, and the write-free FIFO 10. The table gives each figure that this document states in ns, at both grades. Tf and Tm are the clk_frm and clk_mem periods.
+clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 100 against 111.1 MHz), so every rule of the crossings that counts cycles keeps its derivation. The FIFO depths and thresholds are in words and do not change: ``cmd_fifo`` has 8 words, the completion FIFO 16 with ``mc_rd_ready`` falling at a count of 13, and the write-free FIFO 16. The table gives each figure that this document states in ns, at both grades. Tf and Tm are the clk_frm and clk_mem periods.
 
 .. list-table::
    :header-rows: 1
