@@ -274,8 +274,8 @@ Where requests meet
      - READ for a live tag
      - dropped, ``TAG_BAD``; the live entry is untouched
    * - a tag
-     - READ for a tag released or retired in an earlier frame
-     - taken as a new read
+     - READ for a tag that is released or retired
+     - taken as a new read if its e7 comes after the edge that released or retired the tag (its E3, or the edge at which every tag is retired, see Release in :doc:`plan`). If its e7 is at that edge or earlier, the tag is still live and the READ is dropped (``TAG_BAD``).
    * - a read slot
      - free slots
      - the lowest-numbered free slot is taken
