@@ -251,7 +251,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
      - decisions that retired a tag late or released one incomplete
    * - 11
      - ``RETIRE_ALL``
-     - retirements of every live tag (SYNC moved the counter, north numbering jumped)
+     - each SYNC that moves the counter of a synced module, and each north frame start whose number is not the last one plus one (an offset write of a new value, a relock), with or without live tags, also while clk_mem is in reset. A SYNC that moves the counter therefore counts twice when north frames are numbered.
    * - 12
      - ``BEAT_DROP``
      - beats for a read slot that was not pending
