@@ -216,7 +216,7 @@ Clocks
      - 100 MHz, 10.000 ns
      - 25 MHz, 40 ns
 
-A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host sends at most one READ or WRITE in 9 south frames, 324 ns at this grade, at most 8 in a burst and at most six WRITEs in a row (interface, Host pacing). Releases 1.0 to 1.2 gave no limit on WRITEs in a row, and a host that sends seven or more at the pacing limit can lose a command to ``CMD_FULL``. The pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
+A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host paces its READs and WRITEs by the rules of Host pacing in :doc:`interface`, which over a long run allow one in 9 south frames, 324 ns at this grade. Releases 1.0 to 1.2 gave no limit on WRITEs in a row, and a host that sends seven or more at the pacing limit can lose a command to ``CMD_FULL``. The pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
 
 The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-10 (release 1.1). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 

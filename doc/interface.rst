@@ -157,11 +157,10 @@ Host pacing
 
 The host keeps these rules for each module, so that no READ or WRITE meets a full ``cmd_fifo``:
 
-- at most one READ or WRITE in 9 south frames on average;
-- at most 8 READs and WRITEs in a burst;
+- over any n consecutive south frames, at most 8 + floor((n - 1) / 9) READs and WRITEs;
 - at most six WRITEs in a row, so that any seven READs and WRITEs in the order sent hold at least one READ.
 
-The rules rest on the controller's rate above, counted from its previous acceptance, and on its taking a command in the cycle it is presented when ``mc_cmd_valid`` rises more than 32 cycles after that acceptance. With these rules that happens only after the controller took the previous command early. The plan derives the rules (Pacing, Write issue timing). Releases 1.0 to 1.2 gave the first two rules only. A host that sends more than six WRITEs in a row can lose a WRITE or a READ, which is dropped and counted in ``CMD_FULL``.
+The rules rest on the controller's rate above, counted from its previous acceptance, and on its taking a command in the cycle it is presented when ``mc_cmd_valid`` rises more than 32 cycles after that acceptance. With these rules that happens only after the controller took the previous command early. The plan derives the rules (Pacing, Write issue timing). Releases 1.0 to 1.2 gave no limit on WRITEs in a row. A host that sends more than six WRITEs in a row can lose a WRITE or a READ, which is dropped and counted in ``CMD_FULL``.
 
 Registers
 ---------

@@ -405,15 +405,11 @@ The room check at dispatch reads a room flag that clk_frm registers from the rea
 Pacing
 ~~~~~~
 
-The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles), counted from its previous acceptance. A command that ``mem_port`` presents later than that is taken in the cycle it is presented. With the rule below this happens only after the controller took the previous command early. The host keeps three rules:
+The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles), counted from its previous acceptance. A command that ``mem_port`` presents later than that is taken in the cycle it is presented. With the host's two rules (:doc:`interface`, Host pacing) this happens only after the controller took the previous command early. Over a long run the first rule allows one READ or WRITE in 9 south frames (36 cycles), and in any window at most 8 more than that, which the 8 words absorb.
 
-- at most one READ or WRITE in 9 south frames (36 cycles) on average;
-- at most 8 commands in a burst, which the 8 words absorb;
-- at most six WRITEs in a row, so that any seven READs and WRITEs in the order sent hold at least one READ.
+A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The second rule, at most six WRITEs in a row, follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
 
-A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The third rule follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
-
-Releases 1.0 to 1.2 were specified with the first two rules only. A host that keeps them but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent. The block is unchanged. An RTL change would lift the third rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
+Releases 1.0 to 1.2 were specified without the second rule. A host that keeps their rules but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent. The block is unchanged. An RTL change would lift the second rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
 
 The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker. The beats return within 180 clk_mem cycles of the command when clk_mem is no faster than clk_frm (2 us at 90 MHz, 2.34 us at 13 ns), and within 192 clk_frm cycles (1.92 us) when it is faster, because the clk_frm side then sets the pace (see Completion FIFO).
 
@@ -1076,7 +1072,7 @@ Seeds move clk_mem's start and the controller's acceptance cycle. ``make -f test
      - 7
      - 4 commands dropped in every run, ``CMD_FULL`` 4
 
-The first version of the run put WRITEs in the burst, and it showed that the first two rules of Pacing do not cover runs of WRITEs. ``make -f tests/tests.mk pacing-write-burst`` keeps that case as a failing one of the old rule: a burst of 8 WRITEs from filled slots, then the same stream, whose first command is a WRITE, so 9 WRITEs follow each other. 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). With 6 WRITEs in the burst (7 in a row) every phase passed, and with 7 (8 in a row) 2 of 8 phases dropped a command at each floor, as the lag recurrence of Write issue timing predicts: the eighth WRITE in a row misses its acceptance cycle, and whether the lost cycle costs a command depends on the phase.
+The first version of the run put WRITEs in the burst, and it showed that the first rule of Host pacing alone does not cover runs of WRITEs. ``make -f tests/tests.mk pacing-write-burst`` keeps that case as a failing one of the old rule: a burst of 8 WRITEs from filled slots, then the same stream, whose first command is a WRITE, so 9 WRITEs follow each other. 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). With 6 WRITEs in the burst (7 in a row) every phase passed, and with 7 (8 in a row) 2 of 8 phases dropped a command at each floor, as the lag recurrence of Write issue timing predicts: the eighth WRITE in a row misses its acceptance cycle, and whether the lost cycle costs a command depends on the phase.
 
 The write rule is checked by a run with ``+write_run=6``. Every write slot is filled before the burst. The burst holds six WRITEs, a READ and a WRITE in 8 frames, and 128 commands follow one every 9 frames. The host sends runs of six WRITEs with a single READ between them, and it starts a run only when six filled slots wait. The 8 free frames after each command refill the slot whose previous burst ended at least 4 frames earlier, so the first two runs are parted by a single READ and the later ones by 5 and then 18 READs while slots refill (42 WRITEs and 94 READs in all, 7 full runs). The pacing trace of this run shows lags of 1, 6, 11, 16, 21 and 26 cycles in every run, each taken in the next acceptance cycle. With ``+accept=early`` the controller takes every WRITE in the first cycle it is presented and any command from the 32nd cycle after the previous acceptance on, which gives each WRITE the largest lag that the rule allows with such a controller. ``make -f tests/tests.mk pacing-write-rule`` runs both controllers in seven phases at each pair of periods, and ``pacing-write-rule-bad`` runs one WRITE beyond the rule: runs of seven in four phases where the second run's late pop costs a command, and runs of eight in seven phases at each floor. At commit 09cf16e:
 

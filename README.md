@@ -104,7 +104,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - Review row N6: a saturated write stream (1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, set by the south link) drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz in sign-off's power check on the release 1.2 layout (`make power-write-stream`), under the read workload's 36.22 and 32.62 mW.
 - The specification's Completion FIFO section states its bound on unseen pops at both grades.
 - The interface gives the reset values of the writable registers (`CTRL`, `NORTH_OFFSET`, `STATUS`, `WDROP` and the counters, all cleared by `rst_frm_n`).
-- Review row F6 has its fix in the specification and the interface: the host sends at most six WRITEs in a row, besides one READ or WRITE in 9 south frames and bursts of 8 (what stays open is listed below).
+- Review row F6 has its fix in the specification and the interface: the host sends at most six WRITEs in a row, besides its limit on READs and WRITEs in any run of south frames (interface, Host pacing; what stays open is listed below).
 
 ## Open
 
