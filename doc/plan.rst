@@ -257,7 +257,7 @@ North unit
 
 - Pass. ``nbi_*`` is registered at the east pins, passes two transfer registers, and leaves from the ``nbo_*`` register at the west pins through a 2:1 merge mux. A word on ``nbi`` in cycle t is on ``nbo`` in cycle t + 4.
 - Phase. A phase counter follows ``nbi_sof`` in the input register, so the unit knows each north frame start in advance. Slot cycle 0 of a frame is the cycle in which its word 0 passes the merge mux. A chain end takes its frame starts from ``sbi_sof`` instead, with the same four-cycle delay, and builds idle frames in place of the pass data.
-- Numbering. In slot cycle 0 the unit presents the frame number N and the target N + 3 to the tracker. It does so only after the first start marker since reset has locked the phase. A later start marker out of phase relocks it, and that counts as a numbering jump.
+- Numbering. In slot cycle 0 the unit presents the frame number N and the target N + 3 to the tracker. It does so only after the first start marker since reset has locked the phase. A later start marker out of phase relocks it, and that counts as a numbering jump. The phase runs on through a gap in the start markers, and an entry or a held response whose frame falls in a gap of the north frame starts has no specified outcome. At a chain end such a gap is one of the south link, which also stops the frame counter, so every four cycles of the gap may count in ``RETIRE_ALL``.
 - Merge. The merge select is a register loaded at least one frame ahead. In an own slot the output shift register feeds the merge mux, 36 bits a cycle, and the pass word is dropped.
 - Own frame. The frame, CRC included, is built in the 144-bit hold register and copied into the output shift register in slot cycle 0 (at E12 + 4r), so one frame goes out while the next is built. The CRC is computed ahead of the hold register over 64 bits a cycle.
 
