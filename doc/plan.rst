@@ -212,7 +212,7 @@ The tracker decides three frames ahead. At each north frame start (slot cycle 0 
 - With no candidate tag, a candidate response is released in frame T alone.
 - The winner's entry and slot-to-tag entry are cleared at the decision, and its slot becomes sending. If its beat count is below 32 the release is marked bad and ``LATE`` counts.
 
-Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag also clears a decision in flight (its due bits, group winners and the pending reduction), so no retired entry is released. A release already sending goes on.
+Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag acts at the e7 of the SYNC that causes it, or at E1 of the north frame start whose number jumps. It also clears every decision in flight whose E3 is at that edge or later (its due bits, group winners and the pending reduction), so no retired entry is released. A decision registered at an earlier E3 goes out in full, a response included.
 
 The response register is held to the same rules, so that it never leaves in a frame that the host has given to another module. A retirement of every tag also drops a held response, since its frame was numbered in the old count. A response whose frame has passed without a decision, which can happen only while the crossing was in reset, is dropped at the next north frame start. Both count in ``CFG_RSP_DROP``, as every dropped response does, and free the register for the next CFG_RD.
 
