@@ -78,37 +78,56 @@ module chain_router #(
   logic mem_rst_n;
   logic xfrm_rst_n;
   logic xmem_rst_n;
+
+  reset_sync u_rst_frm (
+    .clk        (clk_frm_g),
+    .rst_in_n   (rst_frm_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (frm_rst_n)
+  );
+
+  reset_sync u_rst_mem (
+    .clk        (clk_mem_g),
+    .rst_in_n   (rst_mem_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (mem_rst_n)
+  );
+
+  // Crossing structures and the state that they feed are held in reset while either domain is.
+  // Both pins reach them only through the synchronizers, so that this reset asserts and releases
+  // at an edge of its own clock and never clears state mid-cycle that the other domain keeps.
   logic both_rst_n;
 
   assign both_rst_n = rst_frm_n & rst_mem_n;
 
-  reset_sync u_rst_frm (
-    .clk       (clk_frm_g),
-    .rst_in_n  (rst_frm_n),
-    .test_mode (test_mode),
-    .rst_out_n (frm_rst_n)
-  );
-
-  reset_sync u_rst_mem (
-    .clk       (clk_mem_g),
-    .rst_in_n  (rst_mem_n),
-    .test_mode (test_mode),
-    .rst_out_n (mem_rst_n)
-  );
-
-  // Crossing structures and the state that they feed are held in reset while either domain is.
   reset_sync u_rst_xfrm (
-    .clk       (clk_frm_g),
-    .rst_in_n  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (xfrm_rst_n)
+    .clk        (clk_frm_g),
+    .rst_in_n   (1'b1),
+    .rst_sync_n (both_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (xfrm_rst_n)
   );
 
   reset_sync u_rst_xmem (
-    .clk       (clk_mem_g),
-    .rst_in_n  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (xmem_rst_n)
+    .clk        (clk_mem_g),
+    .rst_in_n   (1'b1),
+    .rst_sync_n (both_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (xmem_rst_n)
+  );
+
+  // mc_rd_ready alone falls at once with either pin, so that the port takes nothing while a
+  // domain is in reset.
+  logic ready_rst_n;
+
+  reset_sync u_rst_ready (
+    .clk        (clk_mem_g),
+    .rst_in_n   (both_rst_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (ready_rst_n)
   );
 
   // DISPATCH FROM THE SOUTH UNIT
@@ -298,6 +317,7 @@ module chain_router #(
   ) u_tracker (
     .clk            (clk_frm_g),
     .rst_n          (xfrm_rst_n),
+    .frm_rst_n      (frm_rst_n),
     .dsp_read       (dsp_read),
     .dsp_tag        (dsp_tag),
     .dsp_sched      (dsp_sched),
@@ -445,6 +465,7 @@ module chain_router #(
     .clk_mem       (clk_mem_g),
     .mem_rst_n     (mem_rst_n),
     .xmem_rst_n    (xmem_rst_n),
+    .ready_rst_n   (ready_rst_n),
     .clk_frm       (clk_frm_g),
     .xfrm_rst_n    (xfrm_rst_n),
     .mc_rd_valid   (mc_rd_valid),

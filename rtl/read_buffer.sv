@@ -3,6 +3,7 @@ module read_buffer (
   input  logic        clk_mem,
   input  logic        mem_rst_n,
   input  logic        xmem_rst_n,
+  input  logic        ready_rst_n,
   input  logic        clk_frm,
   input  logic        xfrm_rst_n,
 
@@ -46,11 +47,42 @@ module read_buffer (
   logic [4:0]  in_beat;
   logic [63:0] in_data;
 
+  // Beat acceptance
+  // mc_rd_ready falls at once with either reset pin, so after a fall of rst_frm_n late in a
+  // cycle the controller may count the next edge's beat as taken or not, by its input delay.
+  // The block takes beats on ready_taken, the value that the ready flop was given, which falls
+  // an edge after the crossing reset. A beat taken while mc_rd_ready is low is claimed, and a
+  // controller that did not count it holds it and presents it again, which is then ignored.
+  // The claim ends with the first beat that passes with mc_rd_ready high.
+  logic        ready_taken;
+  logic        claim_valid;
+  logic [5:0]  claim_slot;
+  logic [4:0]  claim_beat;
+  logic        repeat_beat;
+  logic        take_beat;
+
+  assign repeat_beat = claim_valid && mc_rd_id == claim_slot && mc_rd_beat == claim_beat;
+  assign take_beat   = mc_rd_valid && ready_taken && !repeat_beat;
+
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= mc_rd_valid && mc_rd_ready;
+      in_valid <= take_beat;
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      claim_valid <= 1'b0;
+      claim_slot  <= '0;
+      claim_beat  <= '0;
+    end else if (take_beat && !mc_rd_ready) begin
+      claim_valid <= 1'b1;
+      claim_slot  <= mc_rd_id;
+      claim_beat  <= mc_rd_beat;
+    end else if (mc_rd_valid && mc_rd_ready) begin
+      claim_valid <= 1'b0;
     end
   end
 
@@ -171,17 +203,32 @@ module read_buffer (
   logic [8:0] cpl_word;
   logic [8:0] cpl_head;
 
-  // The ready flop takes only the crossing reset. That reset is asserted whenever
-  // mem_rst_n is, and the walk outlasts any skew between their releases.
   always_ff @(posedge clk_mem or negedge xmem_rst_n) begin
     if (!xmem_rst_n) begin
-      cpl_push    <= 1'b0;
-      mc_rd_ready <= 1'b0;
+      cpl_push <= 1'b0;
     end else begin
       assert (!(in_valid && !walk_done));
 
-      cpl_push    <= in_valid || (walk_step && walk_report);
+      cpl_push <= in_valid || (walk_step && walk_report);
+    end
+  end
+
+  // READY
+  // The port flop is cleared at once by either pin (ready_rst_n), the copy that takes beats only
+  // by mem_rst_n. Outside the cycles after a fall of rst_frm_n the two are equal.
+  always_ff @(posedge clk_mem or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      mc_rd_ready <= 1'b0;
+    end else begin
       mc_rd_ready <= walk_done && cpl_room;
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      ready_taken <= 1'b0;
+    end else begin
+      ready_taken <= walk_done && cpl_room;
     end
   end
 

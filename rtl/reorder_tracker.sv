@@ -5,6 +5,7 @@ module reorder_tracker #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                frm_rst_n,                        // event registers
 
   // SOUTH DISPATCH
   input  logic                dsp_read,
@@ -164,11 +165,13 @@ module reorder_tracker #(
   end
 
   // Dispatch drop events
-  // Not registered, so that a READ is still counted while the crossing is in reset.
+  // Not registered, so that a READ is still counted while the crossing is in reset. The event
+  // registers take the clk_frm reset alone, so that a count decided before a reset of clk_mem
+  // still reaches its counter.
   assign ev_rd_notready = dsp_read && !rd_slots_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge frm_rst_n) begin
+    if (!frm_rst_n) begin
       ev_tag         <= 1'b0;
       ev_noslot      <= 1'b0;
       ev_rd_full     <= 1'b0;
@@ -211,12 +214,17 @@ module reorder_tracker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_slots_ready <= 1'b0;
-      ev_beat_drop   <= 1'b0;
-      ev_retire_all  <= 1'b0;
+    end else if (cpl_valid && cpl_kind == CPL_WALK_END) begin
+      rd_slots_ready <= 1'b1;
+    end
+  end
+
+  // A retirement while the crossing is in reset is counted as well.
+  always_ff @(posedge clk or negedge frm_rst_n) begin
+    if (!frm_rst_n) begin
+      ev_beat_drop  <= 1'b0;
+      ev_retire_all <= 1'b0;
     end else begin
-      if (cpl_valid && cpl_kind == CPL_WALK_END) begin
-        rd_slots_ready <= 1'b1;
-      end
       ev_beat_drop  <= cpl_valid && cpl_kind == CPL_DROP;
       ev_retire_all <= retire_all;
     end
@@ -392,8 +400,6 @@ module reorder_tracker #(
       rel_bad    <= 1'b0;
       rel_slot   <= '0;
       rsp_taken  <= 1'b0;
-      rsp_late   <= 1'b0;
-      ev_late    <= 1'b0;
     end else begin
       if (win) begin
         head       <= head_next;
@@ -406,8 +412,19 @@ module reorder_tracker #(
       rel_cfg   <= rsp_release;
       rel_bad   <= win && !win_complete;
       rsp_taken <= rsp_release;
-      rsp_late  <= (rsp_candidate && !rsp_release) || stage1_rsp_stale || (retire_all && rsp_held);
-      ev_late   <= decide && ((tags_due && (covered || due_multiple)) || (win && !win_complete));
+    end
+  end
+
+  // Response drops and late releases
+  // The response register lives in the clk_frm reset alone, so its drop does too. A retirement
+  // while the crossing is in reset drops a held response as any other retirement does.
+  always_ff @(posedge clk or negedge frm_rst_n) begin
+    if (!frm_rst_n) begin
+      rsp_late <= 1'b0;
+      ev_late  <= 1'b0;
+    end else begin
+      rsp_late <= (rsp_candidate && !rsp_release) || stage1_rsp_stale || (retire_all && rsp_held);
+      ev_late  <= decide && ((tags_due && (covered || due_multiple)) || (win && !win_complete));
     end
   end
 
