@@ -96,15 +96,18 @@ module chain_router #(
   );
 
   // Crossing structures and the state that they feed are held in reset while either domain is.
-  // Both pins reach them only through the synchronizers, so that this reset asserts and releases
-  // at an edge of its own clock and never clears state mid-cycle that the other domain keeps.
+  // A pin that falls alone reaches them only through the synchronizer, so that the reset asserts
+  // at an edge of their own clock and never clears state mid-cycle that the other domain keeps.
+  // With both pins low no domain keeps state, and the reset asserts at once.
   logic both_rst_n;
+  logic either_rst_n;
 
-  assign both_rst_n = rst_frm_n & rst_mem_n;
+  assign both_rst_n   = rst_frm_n & rst_mem_n;
+  assign either_rst_n = rst_frm_n | rst_mem_n;
 
   reset_sync u_rst_xfrm (
     .clk        (clk_frm_g),
-    .rst_in_n   (1'b1),
+    .rst_in_n   (either_rst_n),
     .rst_sync_n (both_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (xfrm_rst_n)
@@ -112,7 +115,7 @@ module chain_router #(
 
   reset_sync u_rst_xmem (
     .clk        (clk_mem_g),
-    .rst_in_n   (1'b1),
+    .rst_in_n   (either_rst_n),
     .rst_sync_n (both_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (xmem_rst_n)
