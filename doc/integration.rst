@@ -283,7 +283,7 @@ Resets
      - on the second rising edge of clk_mem after the pin rises
      - 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade)
 
-- Either reset may be asserted alone at any time. Each is also synchronized into the other domain, so the crossing structures stay in reset while either pin is low.
+- Either reset may be asserted alone at any time. Each is also synchronized into the other domain, where it resets the crossing structures at the second or third clock edge after the fall, so they stay in reset while either pin is low.
 - While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low.
 - The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes while it is asserted.
 - After either reset the host waits 1 us before it sends a command, which covers the read-slot walk (at most 975 ns with clk_mem at 13 ns).

@@ -270,7 +270,8 @@ The read-return buffer is four 1024x32 macros organized as two 64-bit banks: eve
 - clk_mem keeps a pending bit and a beat counter for each read slot. The pending bit is set when ``mem_port`` takes the slot's READ command from ``cmd_fifo``, and cleared by the 32nd beat. Setting it at the pop rather than at the controller's acceptance matters after a reset of clk_frm alone: a READ still waiting on ``mc_cmd`` keeps its slot out of the walk, so the slot cannot be reported free and taken again before its beats return. Neither is cleared by ``rst_frm_n``.
 - A beat for a pending slot is written into its bank one cycle after the input register, and its completion word (beat, or last beat for the 32nd) is pushed into the completion FIFO in the same cycle. The SRAM write is therefore done before the completion can pass the synchronizer, so the north reader never reads a row early.
 - A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
-- ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries.
+- ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries. Its own ``reset_sync`` (``u_rst_ready``) takes the AND of both pins as its clear, so it falls as soon as either pin does.
+- Beats are taken on a copy of that register which only ``rst_mem_n`` clears (``ready_taken``). After a fall of ``rst_frm_n`` the copy falls an edge after the crossing reset has cleared the walk, at the third or fourth clk_mem edge after the fall. A controller whose input path still sees ``mc_rd_ready`` high at the first edge after a late fall counts that beat as taken, and the block has taken it. A controller that sees it low holds the beat and presents it again once ``mc_rd_ready`` rises. A beat that the block takes while ``mc_rd_ready`` is low is claimed, and a repeat of the claimed beat is ignored, until the first beat that passes with ``mc_rd_ready`` high ends the claim. Either way the slot gets each of its 32 beats once.
 
 Completion FIFO
 ~~~~~~~~~~~~~~~
@@ -486,7 +487,9 @@ Resets
 
 ``rst_frm_n`` and ``rst_mem_n`` are asynchronous, active low, and asserted asynchronously. Each is released through a ``reset_sync`` of two flops in its own domain, so a domain leaves reset on the second rising edge of its clock after the pin rises. In test mode the synchronizers are bypassed.
 
-A third and fourth ``reset_sync`` in each domain take the AND of both pins and reset the crossing structures: both halves of the three FIFOs, and the clk_frm state that depends on clk_mem (the tracker, the write-buffer busy map and masks, and the release pipeline of the north unit). The clk_mem walker is reset the same way.
+A third ``reset_sync`` in each domain resets the crossing structures: both halves of the three FIFOs, and the clk_frm state that depends on clk_mem (the tracker, the write-buffer busy map and masks, and the release pipeline of the north unit). The clk_mem walkers are reset the same way. Its two flops take the AND of both pins as data, so a pin that falls alone asserts the crossing reset at the second or third edge of each domain's clock, as it releases it. State that one domain keeps over the other's reset therefore sees that reset at one of its own edges, together with everything it reads. With both pins low no domain keeps state, and the OR of the pins clears both synchronizers at once. A FIFO half whose own pin has fallen changes its pointers no sooner than a period of its clock after the fall, and the other half takes them through two synchronizer stages, so that half is already in reset when the change arrives.
+
+The event registers between the tracker and the counters, and the register that drops a held response (``rsp_late``), take the clk_frm reset alone, as the counters and the response register do. A count decided before ``rst_mem_n`` falls therefore reaches its counter. A retirement of every tag while the crossing is in reset counts in ``RETIRE_ALL`` and drops a held response, which counts in ``CFG_RSP_DROP``.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +508,7 @@ After either reset, clk_frm holds every read slot waiting and every write slot b
 
 While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
 
-The minimum reset length is 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
+The minimum reset length is 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade), the same for both pins. The logic needs only the edges of the synchronizers. The length is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
 
 Scan
 ----
