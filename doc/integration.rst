@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the ECO database of release 1.1 (tag ``v1.1``, commit c18f5a1, with the functional clock gates), signed off by run full-10 from a clean checkout. The views of release 1.0 are those at tag ``v1.0``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the ECO database of the current release layout. The current release is 1.2 (tag ``v1.2``, commit 9e798ad), signed off at both grades by run full-12 from a clean checkout. The views of releases 1.0 and 1.1 are those at tags ``v1.0`` and ``v1.1``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ Clocks
      - 100 MHz, 10.000 ns
      - 25 MHz, 40 ns
 
-A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host sends at most one READ or WRITE in 9 south frames, 324 ns at this grade, at most 8 in a burst and at most six WRITEs in a row (interface, Host pacing). Releases 1.0 to 1.2 gave no limit on WRITEs in a row, and a host that sends seven or more at the pacing limit can lose a command to ``CMD_FULL``. The pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
+A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host paces its READs and WRITEs by the rules of Host pacing in :doc:`interface`, which over a long run allow one in 9 south frames, 324 ns at this grade. Releases 1.0 to 1.2 gave no limit on WRITEs in a row, and a host that sends seven or more at the pacing limit can lose a command to ``CMD_FULL``. The pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
 
 The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-10 (release 1.1). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 
@@ -283,7 +283,7 @@ Resets
      - on the second rising edge of clk_mem after the pin rises
      - 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade)
 
-- Either reset may be asserted alone at any time. Each is also synchronized into the other domain, so the crossing structures stay in reset while either pin is low.
+- Either reset may be asserted alone at any time. Each is also synchronized into the other domain, where it resets the crossing structures at the second or third clock edge after the fall, so they stay in reset while either pin is low.
 - While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low.
 - The SDRAM controller must share ``rst_mem_n`` and drop its outstanding reads and writes while it is asserted.
 - After either reset the host waits 1 us before it sends a command, which covers the read-slot walk (at most 975 ns with clk_mem at 13 ns).

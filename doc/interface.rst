@@ -128,6 +128,7 @@ Each of ``mc_cmd``, ``mc_wd`` and ``mc_rd`` transfers at a rising edge of clk_me
 - A write takes 32 beats on ``mc_wd`` in beat order, ``mc_wd_last`` on beat 31. The beats of a write follow the acceptance of its command, and writes stream in command order. Commands are issued in the order they were taken from the south link.
 - The controller accepts at least one command in 32 clk_mem cycles and returns a read's last beat within 180 clk_mem cycles of taking its command. Neither count includes cycles in which ``mc_rd_ready`` is low, since the block then holds the beats back. That happens in a reset, in the slot walk after it, and when clk_mem runs faster than clk_frm.
 - The controller shares ``rst_mem_n``, and drops its outstanding reads and writes when it is asserted.
+- ``mc_rd_ready`` falls as soon as either reset pin falls. After a fall of ``rst_frm_n`` alone, the controller may count a beat at the first rising edge of clk_mem as taken or not, as its input path sees the fall. The block keeps the slot whole either way, since it takes that beat and ignores the same beat when the controller presents it again. From the second edge on, no beat is taken until the slot walk after the reset has ended. A command on ``mc_cmd`` and a write burst go on through a reset of clk_frm alone.
 
 The block bounds those cycles. After a reset, ``mc_rd_ready`` first rises when the slot walk has ended. From then on it is low in at most N clk_mem cycles between a read's command (or that first rise, if later) and its last beat. With Tf and Tm the clk_frm and clk_mem periods, N = floor(192 Tf / Tm) - 180 when clk_mem is faster than clk_frm, and N = 0 when it is not (Tm up to 13 ns). The last beat is therefore taken within 180 + N clk_mem cycles of the command, which is at most 192 Tf when clk_mem is faster and 180 Tm when it is not. The host's drain time for a late read rests on this bound. The plan derives N (Read buffer, Completion FIFO).
 
@@ -157,11 +158,10 @@ Host pacing
 
 The host keeps these rules for each module, so that no READ or WRITE meets a full ``cmd_fifo``:
 
-- at most one READ or WRITE in 9 south frames on average;
-- at most 8 READs and WRITEs in a burst;
+- over any n consecutive south frames, at most 8 + floor((n - 1) / 9) READs and WRITEs;
 - at most six WRITEs in a row, so that any seven READs and WRITEs in the order sent hold at least one READ.
 
-The rules rest on the controller's rate above, counted from its previous acceptance, and on its taking a command in the cycle it is presented when ``mc_cmd_valid`` rises more than 32 cycles after that acceptance. With these rules that happens only after the controller took the previous command early. The plan derives the rules (Pacing, Write issue timing). Releases 1.0 to 1.2 gave the first two rules only. A host that sends more than six WRITEs in a row can lose a WRITE or a READ, which is dropped and counted in ``CMD_FULL``.
+The rules rest on the controller's rate above, counted from its previous acceptance, and on its taking a command in the cycle it is presented when ``mc_cmd_valid`` rises more than 32 cycles after that acceptance. With these rules that happens only after the controller took the previous command early. The plan derives the rules (Pacing, Write issue timing). Releases 1.0 to 1.2 gave no limit on WRITEs in a row. A host that sends more than six WRITEs in a row can lose a WRITE or a READ, which is dropped and counted in ``CMD_FULL``.
 
 Registers
 ---------
@@ -196,7 +196,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
    * - 0x04
      - ``STATUS``
      - read, write 1 to clear
-     - bit i is set whenever counter i counts
+     - bit i is set by every event of counter i, saturated or not
    * - 0x05
      - ``WBUSY``
      - read
@@ -221,7 +221,7 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
      - south frames with a bad CRC
    * - 1
      - ``UNKNOWN_TYPE``
-     - good frames of types 7 to 15
+     - good frames of types 7 to 15 addressed to this module
    * - 2
      - ``UNSYNCED``
      - READ and CFG_RD before SYNC
@@ -251,13 +251,13 @@ Registers are 32 bits wide and addressed by the 8-bit register field of CFG_WR a
      - decisions that retired a tag late or released one incomplete
    * - 11
      - ``RETIRE_ALL``
-     - retirements of every live tag (SYNC moved the counter, north numbering jumped)
+     - each SYNC that moves the counter of a synced module, and each north frame start whose number is not the last one plus one (an offset write of a new value, a relock), with or without live tags, also while clk_mem is in reset. A SYNC that moves the counter therefore counts twice when north frames are numbered.
    * - 12
      - ``BEAT_DROP``
      - beats for a read slot that was not pending
    * - 13
      - ``CFG_RSP_DROP``
-     - CFG_RD with the response register in use, and responses dropped at their decision, by a retirement of every tag or after their frame passed
+     - CFG_RD with the response register in use, and responses dropped at their decision, by a retirement of every tag (also while clk_mem is in reset) or after their frame passed
 
 A counter that counts in the cycle it is written keeps the write's result. A ``STATUS`` bit set in the cycle it is cleared stays set.
 
@@ -274,8 +274,8 @@ Where requests meet
      - READ for a live tag
      - dropped, ``TAG_BAD``; the live entry is untouched
    * - a tag
-     - READ for a tag released or retired in an earlier frame
-     - taken as a new read
+     - READ for a tag that is released or retired
+     - taken as a new read if its e7 comes after the edge that released or retired the tag (its E3, or the edge at which every tag is retired, see Release in :doc:`plan`). If its e7 is at that edge or earlier, the tag is still live and the READ is dropped (``TAG_BAD``).
    * - a read slot
      - free slots
      - the lowest-numbered free slot is taken

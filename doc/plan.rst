@@ -212,7 +212,7 @@ The tracker decides three frames ahead. At each north frame start (slot cycle 0 
 - With no candidate tag, a candidate response is released in frame T alone.
 - The winner's entry and slot-to-tag entry are cleared at the decision, and its slot becomes sending. If its beat count is below 32 the release is marked bad and ``LATE`` counts.
 
-Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag also clears a decision in flight (its due bits, group winners and the pending reduction), so no retired entry is released. A release already sending goes on.
+Retired tags count in ``LATE``, once per decision that retires any, and a dropped response counts in ``CFG_RSP_DROP``. Because every entry is decided in the frame it names, an entry whose frame passes is retired then. The north frame number advances by exactly one per frame; when it does not (an offset write, a relock of the north phase), and when SYNC moves the counter, every live tag is retired at once and ``RETIRE_ALL`` counts. A retirement of every tag acts at the e7 of the SYNC that causes it, or at E1 of the north frame start whose number jumps. It also clears every decision in flight whose E3 is at that edge or later (its due bits, group winners and the pending reduction), so no retired entry is released. A decision registered at an earlier E3 goes out in full, a response included.
 
 The response register is held to the same rules, so that it never leaves in a frame that the host has given to another module. A retirement of every tag also drops a held response, since its frame was numbered in the old count. A response whose frame has passed without a decision, which can happen only while the crossing was in reset, is dropped at the next north frame start. Both count in ``CFG_RSP_DROP``, as every dropped response does, and free the register for the next CFG_RD.
 
@@ -257,7 +257,7 @@ North unit
 
 - Pass. ``nbi_*`` is registered at the east pins, passes two transfer registers, and leaves from the ``nbo_*`` register at the west pins through a 2:1 merge mux. A word on ``nbi`` in cycle t is on ``nbo`` in cycle t + 4.
 - Phase. A phase counter follows ``nbi_sof`` in the input register, so the unit knows each north frame start in advance. Slot cycle 0 of a frame is the cycle in which its word 0 passes the merge mux. A chain end takes its frame starts from ``sbi_sof`` instead, with the same four-cycle delay, and builds idle frames in place of the pass data.
-- Numbering. In slot cycle 0 the unit presents the frame number N and the target N + 3 to the tracker. It does so only after the first start marker since reset has locked the phase. A later start marker out of phase relocks it, and that counts as a numbering jump.
+- Numbering. In slot cycle 0 the unit presents the frame number N and the target N + 3 to the tracker. It does so only after the first start marker since reset has locked the phase. A later start marker out of phase relocks it, and that counts as a numbering jump. The phase runs on through a gap in the start markers, and an entry or a held response whose frame falls in a gap of the north frame starts has no specified outcome. At a chain end such a gap is one of the south link, which also stops the frame counter, so every four cycles of the gap may count in ``RETIRE_ALL``.
 - Merge. The merge select is a register loaded at least one frame ahead. In an own slot the output shift register feeds the merge mux, 36 bits a cycle, and the pass word is dropped.
 - Own frame. The frame, CRC included, is built in the 144-bit hold register and copied into the output shift register in slot cycle 0 (at E12 + 4r), so one frame goes out while the next is built. The CRC is computed ahead of the hold register over 64 bits a cycle.
 
@@ -270,7 +270,8 @@ The read-return buffer is four 1024x32 macros organized as two 64-bit banks: eve
 - clk_mem keeps a pending bit and a beat counter for each read slot. The pending bit is set when ``mem_port`` takes the slot's READ command from ``cmd_fifo``, and cleared by the 32nd beat. Setting it at the pop rather than at the controller's acceptance matters after a reset of clk_frm alone: a READ still waiting on ``mc_cmd`` keeps its slot out of the walk, so the slot cannot be reported free and taken again before its beats return. Neither is cleared by ``rst_frm_n``.
 - A beat for a pending slot is written into its bank one cycle after the input register, and its completion word (beat, or last beat for the 32nd) is pushed into the completion FIFO in the same cycle. The SRAM write is therefore done before the completion can pass the synchronizer, so the north reader never reads a row early.
 - A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
-- ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries.
+- ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries. Its own ``reset_sync`` (``u_rst_ready``) takes the AND of both pins as its clear, so it falls as soon as either pin does.
+- Beats are taken on a copy of that register which only ``rst_mem_n`` clears (``ready_taken``). After a fall of ``rst_frm_n`` the copy falls an edge after the crossing reset has cleared the walk, at the third or fourth clk_mem edge after the fall. A controller whose input path still sees ``mc_rd_ready`` high at the first edge after a late fall counts that beat as taken, and the block has taken it. A controller that sees it low holds the beat and presents it again once ``mc_rd_ready`` rises. A beat that the block takes while ``mc_rd_ready`` is low is claimed, and a repeat of the claimed beat is ignored, until the first beat that passes with ``mc_rd_ready`` high ends the claim. Either way the slot gets each of its 32 beats once.
 
 Completion FIFO
 ~~~~~~~~~~~~~~~
@@ -405,15 +406,11 @@ The room check at dispatch reads a room flag that clk_frm registers from the rea
 Pacing
 ~~~~~~
 
-The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles), counted from its previous acceptance. A command that ``mem_port`` presents later than that is taken in the cycle it is presented. With the rule below this happens only after the controller took the previous command early. The host keeps three rules:
+The controller must accept at least one command in 32 clk_mem cycles (356 ns, 35.6 frame cycles), counted from its previous acceptance. A command that ``mem_port`` presents later than that is taken in the cycle it is presented. With the host's two rules (:doc:`interface`, Host pacing) this happens only after the controller took the previous command early. Over a long run the first rule allows one READ or WRITE in 9 south frames (36 cycles), and in any window at most 8 more than that, which the 8 words absorb.
 
-- at most one READ or WRITE in 9 south frames (36 cycles) on average;
-- at most 8 commands in a burst, which the 8 words absorb;
-- at most six WRITEs in a row, so that any seven READs and WRITEs in the order sent hold at least one READ.
+A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The second rule, at most six WRITEs in a row, follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
 
-A full-rate read stream needs one READ in 16 frames, well within the first rule. The link itself limits WRITEs at the pacing limit, because a WRITE needs 32 WDATA frames and 8 frames are free between two commands, so long runs of WRITEs come only from slots filled beforehand. The third rule follows from the lag of a WRITE behind a burst (Write issue timing): a seventh WRITE in a row keeps its acceptance cycle, but runs of seven lose cycles that add up, and they also hold a word in ``cmd_fifo`` long enough to lose a command in some phases. A command that meets a full FIFO is dropped and counted in ``CMD_FULL`` before it takes a tag, slot or busy bit.
-
-Releases 1.0 to 1.2 were specified with the first two rules only. A host that keeps them but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent. The block is unchanged. An RTL change would lift the third rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
+Releases 1.0 to 1.2 were specified without the second rule. A host that keeps their rules but sends more than six WRITEs in a row can lose a WRITE or a READ to ``CMD_FULL`` at the pacing floor, and at the grades' own clocks too. The loss is counted, not silent. The block is unchanged. An RTL change would lift the second rule in a later release, for example presenting the next WRITE on ``mc_cmd`` while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles. Neither was made.
 
 The host keeps at most N_TAGS reads live per module, each with its own read slot. A read that went out late or bad counts as live for its drain time: until its 32 beats have returned, plus 64 clk_frm cycles (640 ns) for the completion to reach the tracker. The beats return within 180 clk_mem cycles of the command when clk_mem is no faster than clk_frm (2 us at 90 MHz, 2.34 us at 13 ns), and within 192 clk_frm cycles (1.92 us) when it is faster, because the clk_frm side then sets the pace (see Completion FIFO).
 
@@ -490,7 +487,9 @@ Resets
 
 ``rst_frm_n`` and ``rst_mem_n`` are asynchronous, active low, and asserted asynchronously. Each is released through a ``reset_sync`` of two flops in its own domain, so a domain leaves reset on the second rising edge of its clock after the pin rises. In test mode the synchronizers are bypassed.
 
-A third and fourth ``reset_sync`` in each domain take the AND of both pins and reset the crossing structures: both halves of the three FIFOs, and the clk_frm state that depends on clk_mem (the tracker, the write-buffer busy map and masks, and the release pipeline of the north unit). The clk_mem walker is reset the same way.
+A third ``reset_sync`` in each domain resets the crossing structures: both halves of the three FIFOs, and the clk_frm state that depends on clk_mem (the tracker, the write-buffer busy map and masks, and the release pipeline of the north unit). The clk_mem walkers are reset the same way. Its two flops take the AND of both pins as data, so a pin that falls alone asserts the crossing reset at the second or third edge of each domain's clock, as it releases it. State that one domain keeps over the other's reset therefore sees that reset at one of its own edges, together with everything it reads. With both pins low no domain keeps state, and the OR of the pins clears both synchronizers at once. A FIFO half whose own pin has fallen changes its pointers no sooner than a period of its clock after the fall, and the other half takes them through two synchronizer stages, so that half is already in reset when the change arrives.
+
+The event registers between the tracker and the counters, and the register that drops a held response (``rsp_late``), take the clk_frm reset alone, as the counters and the response register do. A count decided before ``rst_mem_n`` falls therefore reaches its counter. A retirement of every tag while the crossing is in reset counts in ``RETIRE_ALL`` and drops a held response, which counts in ``CFG_RSP_DROP``.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +508,7 @@ After either reset, clk_frm holds every read slot waiting and every write slot b
 
 While a domain is in reset its ports take nothing. The links send zeros with the start markers low, ``mc_rd_ready`` is low, and ``mc_cmd_valid`` and ``mc_wd_valid`` are low. A south frame is terminated only if its word 0 reaches the input register after the domain has left reset.
 
-The minimum reset length is 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade), the same for both pins. Every control flop is cleared asynchronously, so the length is not set by the logic. It is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
+The minimum reset length is 16 cycles of the slower clock (178 ns at the 100 MHz grade, 160 ns at the 111 MHz grade), the same for both pins. The logic needs only the edges of the synchronizers. The length is set by the chain that must see the reset in the other domain: the crossing ``reset_sync`` there must hold its output low across the release of both pins, and the clock controller's two-stage ``scan_en`` synchronizer, which runs on the ungated clock, must not be in transit. With two edges of synchronizer in each domain and a margin of eight for filtering at the pad, 16 cycles of the slower clock cover both domains.
 
 Scan
 ----
@@ -710,7 +709,7 @@ Left ungated:
 - the tracker's due bits, head and release pipeline, which the every-cycle compare loads, and its live, free, owned, sending and done bits (one flop each);
 - registers under five flops (``walk_busy``, ``queue_*``, ``burst_*``, the skid pointers, ``rb_rd_addr[3:0]`` and the like);
 - the synchronizers, reset synchronizers, Gray pointers and the two clock controllers;
-- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (10 words of 5 bits), under five flops a word.
+- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (16 words of 5 bits), under five flops a word.
 
 Enable budget
 ~~~~~~~~~~~~~
@@ -929,7 +928,7 @@ The completion side adds no floor. clk_mem stays slower than clk_frm (10 against
 Crossings, resets and test timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 100 against 111.1 MHz), so every rule of the crossings that counts cycles keeps its derivation. The FIFO depths and thresholds are in words and do not change: ``cmd_fifo`` has 8 words, the completion FIFO 16 with ``mc_rd_ready`` falling at a count of 13, and the write-free FIFO 10. The table gives each figure that this document states in ns, at both grades. Tf and Tm are the clk_frm and clk_mem periods.
+clk_mem runs at 0.9 of clk_frm's frequency at both grades (90 against 100 MHz, 100 against 111.1 MHz), so every rule of the crossings that counts cycles keeps its derivation. The FIFO depths and thresholds are in words and do not change: ``cmd_fifo`` has 8 words, the completion FIFO 16 with ``mc_rd_ready`` falling at a count of 13, and the write-free FIFO 16. The table gives each figure that this document states in ns, at both grades. Tf and Tm are the clk_frm and clk_mem periods.
 
 .. list-table::
    :header-rows: 1
@@ -1076,7 +1075,7 @@ Seeds move clk_mem's start and the controller's acceptance cycle. ``make -f test
      - 7
      - 4 commands dropped in every run, ``CMD_FULL`` 4
 
-The first version of the run put WRITEs in the burst, and it showed that the first two rules of Pacing do not cover runs of WRITEs. ``make -f tests/tests.mk pacing-write-burst`` keeps that case as a failing one of the old rule: a burst of 8 WRITEs from filled slots, then the same stream, whose first command is a WRITE, so 9 WRITEs follow each other. 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). With 6 WRITEs in the burst (7 in a row) every phase passed, and with 7 (8 in a row) 2 of 8 phases dropped a command at each floor, as the lag recurrence of Write issue timing predicts: the eighth WRITE in a row misses its acceptance cycle, and whether the lost cycle costs a command depends on the phase.
+The first version of the run put WRITEs in the burst, and it showed that the first rule of Host pacing alone does not cover runs of WRITEs. ``make -f tests/tests.mk pacing-write-burst`` keeps that case as a failing one of the old rule: a burst of 8 WRITEs from filled slots, then the same stream, whose first command is a WRITE, so 9 WRITEs follow each other. 11 of its 28 runs dropped one command, at the grades' own clocks too (3 of 7 at 9 and 10 ns, 2 of 7 at 10 and 11.111 ns). With 6 WRITEs in the burst (7 in a row) every phase passed, and with 7 (8 in a row) 2 of 8 phases dropped a command at each floor, as the lag recurrence of Write issue timing predicts: the eighth WRITE in a row misses its acceptance cycle, and whether the lost cycle costs a command depends on the phase.
 
 The write rule is checked by a run with ``+write_run=6``. Every write slot is filled before the burst. The burst holds six WRITEs, a READ and a WRITE in 8 frames, and 128 commands follow one every 9 frames. The host sends runs of six WRITEs with a single READ between them, and it starts a run only when six filled slots wait. The 8 free frames after each command refill the slot whose previous burst ended at least 4 frames earlier, so the first two runs are parted by a single READ and the later ones by 5 and then 18 READs while slots refill (42 WRITEs and 94 READs in all, 7 full runs). The pacing trace of this run shows lags of 1, 6, 11, 16, 21 and 26 cycles in every run, each taken in the next acceptance cycle. With ``+accept=early`` the controller takes every WRITE in the first cycle it is presented and any command from the 32nd cycle after the previous acceptance on, which gives each WRITE the largest lag that the rule allows with such a controller. ``make -f tests/tests.mk pacing-write-rule`` runs both controllers in seven phases at each pair of periods, and ``pacing-write-rule-bad`` runs one WRITE beyond the rule: runs of seven in four phases where the second run's late pop costs a command, and runs of eight in seven phases at each floor. At commit 09cf16e:
 
