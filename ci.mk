@@ -20,7 +20,8 @@ ci-function:
 ci-checks:
 	python3 model/chain_router_model.py
 	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad period-sweep-g111 period-sweep-g111-bad
-	$(MAKE) -f tests/tests.mk pacing-floor pacing-floor-bad pacing-write-rule pacing-write-rule-bad write-stream write-stream-bad
+	$(MAKE) -f tests/tests.mk pacing-floor pacing-floor-bad pacing-write-rule pacing-write-rule-bad write-stream write-stream-bad \
+	  reset-tests reset-tests-release-1.2
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

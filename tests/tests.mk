@@ -517,7 +517,7 @@ RESET_RSP_OFFSETS   ?= -8.5 -2.5 0.05 0.5 0.95 1.05 1.5 1.95
 RESET_COUNT_OFFSETS ?= 0.02 0.25 0.5 0.75 0.98 1.02
 RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
 
-.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-tests-release-1.2
+.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-tests-release-1.2 FORCE
 
 $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
@@ -535,9 +535,13 @@ reset-tests: reset-frm-handshake reset-rsp-drop reset-counts
 # rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
 # cycle where mem_port pops a command onto mc_cmd. Afterwards 64 READs must take the lowest free
 # slot each, with none dropped, and every command taken must be one that the block was given.
+# The controller's input path is 2 ns, and also 0 and 4.5 ns, since the block must keep the slot
+# whole whichever way the controller sees the fall.
 reset-frm-handshake: $(RESET_BINARY)
 	@$(RESET_SWEEP) --bench $< --name reset-frm-handshake --out $(RESET_DIR)/frm_handshake \
 	  --run "+test=frm_handshake +case=burst" "+test=frm_handshake +case=pop" \
+	        "+test=frm_handshake +case=burst +seen_ns=0" "+test=frm_handshake +case=burst +seen_ns=4.5" \
+	        "+test=frm_handshake +case=pop +seen_ns=4.5" \
 	  --sweep offset_ns $(RESET_FRM_OFFSETS) --seeds $(RESET_SEEDS)
 
 # A CFG_RD held 1500 frames ahead when every tag is retired during a reset of clk_mem alone, by an
@@ -569,12 +573,25 @@ RESET_OLD_PATCH  ?= tests/reset/release_1_2.patch
 RESET_OLD_BINARY := $(RESET_OLD_DIR)/bench/bench
 RESET_OLD_SWEEP   = $(RESET_SWEEP) --bench $(RESET_OLD_BINARY) --seeds $(RESET_SEEDS)
 
-$(RESET_OLD_BINARY): $(RESET_BENCH) $(XSIM_RTL) $(RESET_OLD_PATCH)
-	@rm -rf $(RESET_OLD_DIR)/rtl
-	@mkdir -p $(@D)
-	@cp -r rtl $(RESET_OLD_DIR)/rtl
-	@patch -p1 -s -d $(RESET_OLD_DIR) < $(RESET_OLD_PATCH) || \
+# The copy is made afresh on every run and replaces the last one only when it differs, so the
+# binary follows both rtl/ and the patch that is given.
+FORCE:
+
+$(RESET_OLD_DIR)/rtl.stamp: FORCE
+	@rm -rf $(RESET_OLD_DIR)/next
+	@mkdir -p $(RESET_OLD_DIR)/next
+	@cp -r rtl $(RESET_OLD_DIR)/next/rtl
+	@patch -p1 -s -d $(RESET_OLD_DIR)/next < $(RESET_OLD_PATCH) || \
 	  { echo "FAIL reset-tests-release-1.2: $(RESET_OLD_PATCH) does not apply to rtl/"; exit 1; }
+	@if test -f $@ && diff -r -q $(RESET_OLD_DIR)/next/rtl $(RESET_OLD_DIR)/rtl > /dev/null 2>&1; then \
+	  rm -rf $(RESET_OLD_DIR)/next; \
+	else \
+	  rm -rf $(RESET_OLD_DIR)/rtl; mv $(RESET_OLD_DIR)/next/rtl $(RESET_OLD_DIR)/rtl; \
+	  rm -rf $(RESET_OLD_DIR)/next; touch $@; \
+	fi
+
+$(RESET_OLD_BINARY): $(RESET_BENCH) $(RESET_OLD_DIR)/rtl.stamp
+	@mkdir -p $(@D)
 	@echo "verilator $(RESET_BENCH) on release 1.2's RTL"
 	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_reset_tb -o bench \
 	  $(SWEEP_MODELS) $(RESET_OLD_DIR)/rtl/*.sv $(RESET_BENCH) > $(@D)/build.log 2>&1 || \

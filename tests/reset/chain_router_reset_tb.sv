@@ -10,9 +10,8 @@ module chain_router_reset_tb;
   localparam int         BURST        = 8;
 
   // The controller takes its inputs through an input path inside the 5.5 ns port budget, so at
-  // each clk_mem edge it sees what the block's pins held SEEN_NS earlier. Its own outputs change
-  // DRIVE_NS after the edge.
-  localparam real SEEN_NS  = 2.0;
+  // each clk_mem edge it sees what the block's pins held seen_ns earlier (2 ns unless +seen_ns
+  // gives another). Its own outputs change DRIVE_NS after the edge.
   localparam real DRIVE_NS = 1.0;
   localparam int  RETURN_CYCLES = 8;            // from a READ taken to its first beat
 
@@ -66,6 +65,7 @@ module chain_router_reset_tb;
   real   offset_ns;                             // handshake test: rst_frm_n before the clk_mem edge
   real   offset_cycles;                         // other tests: rst_mem_n after the edge, in clk_frm cycles
   real   mem_hold_ns;
+  real   seen_ns;
 
   // CLOCKS
   // Edges are placed from absolute times, so that a period such as 11.111 ns is kept exactly.
@@ -101,6 +101,7 @@ module chain_router_reset_tb;
     if (!$value$plusargs("mem_period_ns=%f", mem_period)) mem_period = 11.111;
     if (!$value$plusargs("offset_ns=%f", offset_ns)) offset_ns = 1.0;
     if (!$value$plusargs("offset_cycles=%f", offset_cycles)) offset_cycles = 0.5;
+    if (!$value$plusargs("seen_ns=%f", seen_ns)) seen_ns = 2.0;
     mem_hold_ns = 16.0 * (frm_period > mem_period ? frm_period : mem_period);
     fork
       run_clock_frm();
@@ -599,7 +600,7 @@ module chain_router_reset_tb;
   endtask
 
   // CONTROLLER MODEL
-  // The pins of the block as the controller sees them, SEEN_NS after they change.
+  // The pins of the block as the controller sees them, seen_ns after they change.
   typedef struct {
     realtime     time_ns;
     logic        cmd_valid;
@@ -720,7 +721,7 @@ module chain_router_reset_tb;
 
   always @(posedge clk_mem) begin
     pins_t seen;
-    seen = pins_seen($realtime - SEEN_NS);
+    seen = pins_seen($realtime - seen_ns);
     mem_cycle++;
 
     if (!rst_mem_n) begin
@@ -1043,8 +1044,8 @@ module chain_router_reset_tb;
   initial begin
     clear_plan();
     #1;
-    $display("%s %s at clk_frm %0.3f ns, clk_mem %0.3f ns, offset %0.3f ns or %0.3f cycles, seed %0d",
-             test, variant, frm_period, mem_period, offset_ns, offset_cycles, seed);
+    $display("%s %s at clk_frm %0.3f ns, clk_mem %0.3f ns, offset %0.3f ns or %0.3f cycles, controller input path %0.3f ns, seed %0d",
+             test, variant, frm_period, mem_period, offset_ns, offset_cycles, seen_ns, seed);
     if (test == "frm_handshake") run_frm_handshake();
     else if (test == "rsp_drop") run_rsp_drop();
     else if (test == "counts") run_counts();
