@@ -563,11 +563,12 @@ reset-counts: $(RESET_BINARY)
 	  --sweep offset_cycles $(RESET_SYNC_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
 	exit $$status
 
-# The same bench on release 1.2's RTL, which tests/reset/release_1_2.patch makes from rtl/ in a copy.
-# Each test must fail there, with its own message, in the runs where the issue's mechanism acts:
-# the burst with rst_frm_n less than 2 ns before the edge, every retirement but the SYNC whose
-# drop reached the response register a cycle before the reset, and every count decided in the
-# cycle before it. A command corrupted in the controller model must fail the command check.
+# The same bench on release 1.2's RTL, which tests/reset/release_1_2.patch makes from rtl/ in a
+# copy. Each test must fail there, with its own message, in the runs where the crossing resets
+# act in mid cycle: the burst with rst_frm_n closer to the edge than the controller's input path,
+# every retirement but the SYNC whose drop reached the response register a cycle before the reset,
+# and every count decided in the cycle before the fall. A command corrupted in the controller
+# model must fail the command check.
 RESET_OLD_DIR    := $(RESET_DIR)/release_1_2
 RESET_OLD_PATCH  ?= tests/reset/release_1_2.patch
 RESET_OLD_BINARY := $(RESET_OLD_DIR)/bench/bench
@@ -602,6 +603,9 @@ reset-tests-release-1.2: $(RESET_OLD_BINARY) $(RESET_BINARY)
 	@status=0; \
 	$(RESET_OLD_SWEEP) --name reset-frm-handshake-1.2 --out $(RESET_OLD_DIR)/runs \
 	  --run "+test=frm_handshake +case=burst" --sweep offset_ns 0.25 0.5 1 1.5 1.9 \
+	  --expect "^BENCH FAIL frm_handshake: NO_SLOT reads 1 after 64 READs, expected 0" || status=1; \
+	$(RESET_OLD_SWEEP) --name reset-frm-handshake-4.5-1.2 --out $(RESET_OLD_DIR)/runs \
+	  --run "+test=frm_handshake +case=burst +seen_ns=4.5" --sweep offset_ns 0.25 0.5 1 1.5 1.9 2.1 3 \
 	  --expect "^BENCH FAIL frm_handshake: NO_SLOT reads 1 after 64 READs, expected 0" || status=1; \
 	$(RESET_OLD_SWEEP) --name reset-rsp-drop-1.2 --out $(RESET_OLD_DIR)/runs \
 	  --run "+test=rsp_drop +case=offset" "+test=rsp_drop +case=relock" --sweep offset_cycles $(RESET_RSP_OFFSETS) \
