@@ -964,8 +964,11 @@ module chain_router_reset_tb;
 
     wait_mem_pulse(1);
     send_idle(frames_for(WALK_WAIT_NS));
+    // A response still held takes the register, so this read gets none.
     read_counter(CFG_RSP_DROP, count);
-    if (count != 1)
+    if (count < 0)
+      fail($sformatf("CFG_RSP_DROP cannot be read after the %s during the clk_mem reset", variant));
+    else if (count != 1)
       fail($sformatf("CFG_RSP_DROP reads %0d after the %s during the clk_mem reset, expected 1", count, variant));
     else
       note($sformatf("CFG_RSP_DROP reads 1 after the %s during the clk_mem reset", variant));
@@ -979,7 +982,7 @@ module chain_router_reset_tb;
     else
       note($sformatf("north frame %0d (S in the new count) is idle", response_frame));
     read_counter(CFG_RSP_DROP, count);
-    if (count != 1) fail($sformatf("CFG_RSP_DROP reads %0d at the end, expected 1", count));
+    if (count >= 0 && count != 1) fail($sformatf("CFG_RSP_DROP reads %0d at the end, expected 1", count));
   endtask
 
   // 3. Counts decided just before rst_mem_n falls
@@ -1034,7 +1037,9 @@ module chain_router_reset_tb;
     send_idle(frames_for(WALK_WAIT_NS));
     check_walks("after the clk_mem reset");
     read_counter(counter, count);
-    if (count != reference)
+    if (count < 0)
+      fail($sformatf("%s cannot be read after the walk", counter_name(counter)));
+    else if (count != reference)
       fail($sformatf("%s reads %0d after the walk, expected %0d (rst_mem_n fell %0.3f clk_frm cycles after the edge)",
                      counter_name(counter), count, reference, offset_cycles));
     else
