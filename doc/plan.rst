@@ -1164,3 +1164,41 @@ Sign-off's power check with this run as the workload (``make power-write-stream`
      - 32.62
 
 The write side's gates open as Gated groups expects (``mem_port`` skid, capture and output 0.55 mW together at 111 MHz against nearly nothing on reads), but the north merge and read path stay quiet, so a saturated write stream draws less than the read workload at both grades.
+
+Reset testbench
+~~~~~~~~~~~~~~~
+
+A third top-level testbench (``tests/reset/``) resets one domain alone in mid-traffic and judges the outcome at the ports and in the registers. Its host and north monitor work as in the stream testbench. Its controller model sees the block's pins through an input path of 2 ns, inside the port budget, and changes its own outputs 1 ns after its clock edge. Each run places one fall of a reset against an edge that the bench finds from the ports: a clk_mem edge, the e7 of a frame from its word 0 on ``sbi``, or E3 of a decision from the start marker of north frame T - 3 on ``nbo_sof`` (E1).
+
+- ``frm_handshake``. ``rst_frm_n`` falls 0.25 to 9 ns before the clk_mem edge of a read's eleventh beat, or before the edge at which ``mem_port`` pops a second command onto ``mc_cmd``, and stays low 200 ns. After the walk and a new SYNC, 16 READs whose beats the controller holds and 48 scheduled past them must each take the lowest free slot, so that every slot is in use at once. None may be dropped, ``NO_SLOT`` must read 0, and the 48 releases must carry their data. Every command taken on ``mc_cmd`` must be one that the host sent, whole. The burst also runs with input paths of 0 and 4.5 ns.
+- ``rsp_drop``. A CFG_RD of ``ID`` is held 1500 frames ahead. 12 frames later an offset write adds 200, a SYNC moves the counter by 200, or a change of the chain-end bit relocks the north phase, and ``rst_mem_n`` falls 8.5 cycles before to 1.95 cycles after its e7, for 16 cycles of the slower clock. After 1 us ``CFG_RSP_DROP`` must read 1, and every north frame must be idle up to frame S of the old count, frame S of the new count included.
+- ``counts``. ``rst_mem_n`` falls 0.02 to 1.02 cycles after the edge that decides a second READ for a live tag (e7, ``TAG_BAD``), the release of a READ whose beats are held (E3, ``LATE``), or a READ with every slot in use (e7, ``NO_SLOT``), and each must count 1. A SYNC that moves the counter while ``rst_mem_n`` is low, or in the two cycles after it rises, must count in ``RETIRE_ALL`` as the same SYNC does outside a reset.
+
+``make -f tests/tests.mk reset-tests`` runs each at both grades and three phases of clk_mem (594 runs). ``reset-tests-release-1.2`` builds the bench on release 1.2's RTL, which ``tests/reset/release_1_2.patch`` makes from ``rtl/`` in a copy, and passes only when every run that release 1.2 must fail fails with its own message. At commit b18c560 every run passed on the RTL of this release. Release 1.2 failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failed on release 1.2
+     - message
+   * - ``frm_handshake``, burst
+     - every fall closer to the edge than the input path (30 of 60 runs at 2 ns, 42 of 60 at 4.5 ns, none at 0 ns)
+     - slot 0 stays pending, so the 64th READ is dropped and ``NO_SLOT`` reads 1
+   * - ``frm_handshake``, pop
+     - none of 120
+     -
+   * - ``rsp_drop``, offset write and relock
+     - 96 of 96
+     - the response leaves in frame S of the new count, and until then it takes the response register, so the CFG_RD of ``CFG_RSP_DROP`` gets no response
+   * - ``rsp_drop``, SYNC
+     - 30 of 48, those with the fall at most 0.95 cycles after e7
+     - as above
+   * - ``counts``, ``TAG_BAD``, ``LATE``, ``NO_SLOT``
+     - 90 of 108, all but the falls 1.02 cycles after the edge
+     - the counter reads 0
+   * - ``counts``, ``RETIRE_ALL``
+     - 42 of 42
+     - 0 or 1 where 2 is due
+
+A zero-delay simulation cannot tear a command on ``mc_cmd``, so the pop runs pass on release 1.2 as well. The command check was seen to fail on a command that the controller model corrupts (``+fault=command``).
