@@ -427,6 +427,7 @@ module chain_router_reset_tb;
   int           watch_frame = -1;
   bit           watch_seen = 1'b0;
   bit           watch_idle = 1'b0;
+  realtime      watch_time = 0;
   int           decision_frame = -1;
   realtime      offset_change_at = -1;
   int           offset_change_to = 0;
@@ -457,6 +458,7 @@ module chain_router_reset_tb;
     if (number == watch_frame) begin
       watch_seen = 1'b1;
       watch_idle = idle;
+      watch_time = $realtime;
     end
     case (plan_kind[number])
       PLAN_ROW: begin
@@ -831,14 +833,13 @@ module chain_router_reset_tb;
     clear_counters();
   endtask
 
-  // Every read slot in use at once. The first reads hold their beats, so that their slots wait
-  // after their tags are decided, and the later ones are scheduled past the last of them. Each
-  // READ takes the lowest free slot. held READs first, then enough live ones to use every slot.
+  // Every read slot in use at once. The controller holds the beats of the first READs, so their
+  // slots wait once their tags are decided, and the live READs that follow are scheduled past the
+  // last of them. Each READ must take the lowest free slot.
   task automatic use_every_slot(input int held, input int live, input int plan, output int last_frame);
     int index;
     int first;
     int count;
-    int slot_count;
 
     hold_new_reads = 1'b1;
     for (int read = 0; read < held; read++) begin
@@ -857,7 +858,6 @@ module chain_router_reset_tb;
     last_frame = (first + RELEASE * (live - 1)) % 4096;
 
     count = 0;
-    slot_count = 0;
     for (int command = command_count - held - live; command < command_count; command++) begin
       if (command_state[command] == TAKEN) begin
         count++;
@@ -927,7 +927,6 @@ module chain_router_reset_tb;
 
   // 2. A held response at a retirement of every tag during a reset of clk_mem alone
   task automatic run_rsp_drop();
-    logic [31:0] value;
     int          response_frame;
     int          response_sent;
     int          count;
@@ -980,7 +979,7 @@ module chain_router_reset_tb;
     else if (!watch_idle)
       fail($sformatf("north frame %0d (S in the new count) carries a frame of this module, not an idle one", response_frame));
     else
-      note($sformatf("north frame %0d (S in the new count) is idle", response_frame));
+      note($sformatf("north frame %0d (S in the new count), which ended at %0.3f ns, is idle", response_frame, watch_time));
     read_counter(CFG_RSP_DROP, count);
     if (count >= 0 && count != 1) fail($sformatf("CFG_RSP_DROP reads %0d at the end, expected 1", count));
   endtask
