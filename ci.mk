@@ -42,6 +42,7 @@ signoff-checks: eco
 	$(MAKE) -f tests/tests.mk ctl-gls ctl-gls-bad GLS_DB=$(BUILD)/eco/final.odb GLS_PARASITICS=$(BUILD)/signoff_views/parasitics
 	$(MAKE) clock_report CLOCK_REPORT_DB=$(BUILD)/eco/final.odb
 	$(MAKE) scan-en-window scan-en-window-bad
+	$(MAKE) reset-assert-timing reset-assert-timing-bad
 	$(MAKE) gate-cones gate-cones-bad
 	$(MAKE) -f tests/tests.mk gate-activity SYNTH=$(BUILD)/synth.v
 	$(MAKE) -f tests/tests.mk scan-shift scan-shift-bad SCAN_DB=$(BUILD)/eco/final.odb SCAN_REPORTS=$(REPORTS)
@@ -154,6 +155,34 @@ scan-en-window-bad: $(SCAN_EN_SPEF)
 	test $$status -ne 0 && grep -q "^FAIL .*SCE: slack -" $(REPORTS)/scan_en_window_bad.txt || \
 	  { tail -20 $(LOGS)/13_scan_en_window_bad.log; echo "FAIL scan-en-window-bad: a fall window of one cycle went unseen"; exit 1; }
 	@grep -c "^FAIL" $(REPORTS)/scan_en_window_bad.txt | xargs echo "PASS scan-en-window-bad: failure lines:"
+
+# RESET ASSERTION TIMING
+# The crossing resets assert from a flop at an edge of their own clock, and the clear must pass
+# each cleared flop's Q to the registers behind it within the cycle. Timed at each grade with the
+# clear arcs enabled, setup at the slow corner and hold at the fast one. The bad target asks for
+# 9 ns of slack, more than a clk_frm cycle at 111 MHz leaves, which must fail.
+RESET_TIMING_RUN := RESET_TIMING_DB=$(BUILD)/eco/final.odb RESET_TIMING_PARASITICS=$(BUILD)/signoff_views/parasitics \
+                    $(OPENROAD) scripts/reset_assert_timing.tcl
+
+.PHONY: reset-assert-timing reset-assert-timing-bad
+reset-assert-timing: $(SCAN_EN_SPEF)
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  GRADE=$$grade RESET_TIMING_REPORT=$(REPORTS)/reset_assert_timing_$$grade.txt $(RESET_TIMING_RUN) \
+	    > $(LOGS)/13_reset_assert_timing_$$grade.log 2>&1 || { tail -40 $(LOGS)/13_reset_assert_timing_$$grade.log; status=1; continue; }; \
+	  cat $(REPORTS)/reset_assert_timing_$$grade.txt; \
+	done; \
+	exit $$status
+
+reset-assert-timing-bad: $(SCAN_EN_SPEF)
+	@mkdir -p $(LOGS)
+	GRADE=g111 RESET_TIMING_MARGIN_NS=9 RESET_TIMING_REPORT=$(REPORTS)/reset_assert_timing_bad.txt $(RESET_TIMING_RUN) \
+	  > $(LOGS)/13_reset_assert_timing_bad.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "^FAIL u_rst_xfrm.*: max slack .* under 9.000 ns" $(REPORTS)/reset_assert_timing_bad.txt || \
+	  { tail -20 $(LOGS)/13_reset_assert_timing_bad.log; echo "FAIL reset-assert-timing-bad: a 9 ns margin went unseen"; exit 1; }
+	@grep -c "^FAIL" $(REPORTS)/reset_assert_timing_bad.txt | xargs echo "PASS reset-assert-timing-bad: failure lines:"
 
 # The sign-off runs start once the views that they compare are built, and
 # the project's own checks run beside them. Each configuration's output goes

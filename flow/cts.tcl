@@ -115,6 +115,7 @@ foreach domain {frm mem} {
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
+time_reset_assertion
 
 detailed_placement
 estimate_parasitics -placement

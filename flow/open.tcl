@@ -46,6 +46,48 @@ proc check_constraints {} {
   }
 }
 
+# RESET ASSERTION
+# A pin that falls alone clears the other domain's crossing state from the second flop of that
+# domain's crossing synchronizer, at a clock edge, and the clear must pass from each cleared
+# flop's Q to the registers that survive within the cycle. STA leaves out the arcs from a clear
+# pin to Q, so they are enabled for repair. The pins' own asynchronous clears stay out of it,
+# and a register that the same reset clears is held for the whole pulse, so its data pins end
+# no such path. Called after the constraints are read, with the clocks as the stage has them.
+proc time_reset_assertion {} {
+  foreach sync {u_rst_xfrm u_rst_xmem} {
+    set clock_pin [get_pins $sync.stage2*/CLK]
+    if {[llength $clock_pin] != 1} {
+      error "time_reset_assertion: no single second flop in $sync"
+    }
+    set held {}
+    foreach path [find_timing_paths -from $clock_pin -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {[regexp {^(.*)/RESET_B$} $name -> inst]} {
+        foreach port {D SCD SCE} {
+          set pin [sta::find_pin $inst/$port]
+          if {$pin ne "NULL" && $pin ne ""} {
+            lappend held $pin
+          }
+        }
+      }
+    }
+    if {[llength $held] == 0} {
+      error "time_reset_assertion: $sync clears no register"
+    }
+    set_false_path -from $clock_pin -to $held
+  }
+  sta::set_preset_clr_arcs_enabled 1
+  foreach sync {u_rst_frm u_rst_mem u_rst_ready u_rst_xfrm u_rst_xmem} {
+    foreach cell [get_cells $sync.stage*] {
+      set clear [sta::find_pin [get_full_name $cell]/RESET_B]
+      if {$clear ne "NULL" && $clear ne ""} {
+        set_disable_timing -from RESET_B -to Q $cell
+      }
+    }
+  }
+}
+
 proc open_checkpoint {name} {
   global results platform_dir dont_use_cells min_signal_layer max_signal_layer
   read_db [file join $results $name]

@@ -64,6 +64,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
+time_reset_assertion
 repair_timing -setup -setup_margin 0.05
 
 # DETAILED PLACEMENT

@@ -17,6 +17,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
+time_reset_assertion
 set_corner_rc {slow fast}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
