@@ -517,7 +517,8 @@ RESET_RSP_OFFSETS   ?= -8.5 -2.5 0.05 0.5 0.95 1.05 1.5 1.95
 RESET_COUNT_OFFSETS ?= 0.02 0.25 0.5 0.75 0.98 1.02
 RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
 
-.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-tests-release-1.2 FORCE
+.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-tests-release-1.2 \
+        reset-stray-repeat-mutant FORCE
 
 $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
@@ -530,7 +531,7 @@ $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	  $(SWEEP_MODELS) $(XSIM_RTL) $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
 	  { tail -20 $(@D)/build.log; echo "FAIL reset bench: $(RESET_BENCH) does not build"; exit 1; }
 
-reset-tests: reset-frm-handshake reset-rsp-drop reset-counts
+reset-tests: reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat
 
 # rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
 # cycle where mem_port pops a command onto mc_cmd. Afterwards 64 READs must take the lowest free
@@ -563,6 +564,52 @@ reset-counts: $(RESET_BINARY)
 	  --sweep offset_cycles $(RESET_SYNC_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
 	exit $$status
 
+# A stray beat that repeats one already taken, for a slot that is no longer pending, must be
+# dropped and counted in BEAT_DROP, and the next READ must take that slot and be released whole.
+# In normal operation the stray repeats the last beat of a read, 0 to 4 clk_mem cycles after it.
+# After a fall of rst_frm_n during a read, it repeats each beat that the block may have claimed,
+# once the read is complete and the claim has ended.
+RESET_STRAY_GAPS ?= 0 1 4
+
+reset-stray-repeat: $(RESET_BINARY)
+	@status=0; \
+	$(RESET_SWEEP) --bench $< --name reset-stray-repeat --out $(RESET_DIR)/stray \
+	  --run "+test=stray +case=last" --sweep stray_gap $(RESET_STRAY_GAPS) --seeds $(RESET_SEEDS) || status=1; \
+	$(RESET_SWEEP) --bench $< --name reset-stray-repeat-claim --out $(RESET_DIR)/stray \
+	  --run "+test=stray +case=claim" "+test=stray +case=claim +seen_ns=4.5" \
+	  --sweep offset_ns $(RESET_FRM_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
+	exit $$status
+
+# BENCH ON PATCHED RTL
+# The bench is built on a copy of rtl/ in $(RESET_DIR)/NAME, with the patch RESET_PATCH_NAME
+# applied. The copy is made afresh on every run and replaces the last one only when it differs,
+# so the binary follows both rtl/ and the patch that is given.
+RESET_PATCHED            := release_1_2 mutant_claim
+RESET_PATCH_release_1_2   = $(RESET_OLD_PATCH)
+RESET_PATCH_mutant_claim ?= tests/reset/mutant_claim.patch
+
+FORCE:
+
+$(RESET_PATCHED:%=$(RESET_DIR)/%/rtl.stamp): $(RESET_DIR)/%/rtl.stamp: FORCE
+	@rm -rf $(@D)/next
+	@mkdir -p $(@D)/next
+	@cp -r rtl $(@D)/next/rtl
+	@patch -p1 -s -d $(@D)/next < $(RESET_PATCH_$*) || \
+	  { echo "FAIL reset bench: $(RESET_PATCH_$*) does not apply to rtl/"; exit 1; }
+	@if test -f $@ && diff -r -q $(@D)/next/rtl $(@D)/rtl > /dev/null 2>&1; then \
+	  rm -rf $(@D)/next; \
+	else \
+	  rm -rf $(@D)/rtl; mv $(@D)/next/rtl $(@D)/rtl; \
+	  rm -rf $(@D)/next; touch $@; \
+	fi
+
+$(RESET_PATCHED:%=$(RESET_DIR)/%/bench/bench): $(RESET_DIR)/%/bench/bench: $(RESET_BENCH) $(RESET_DIR)/%/rtl.stamp
+	@mkdir -p $(@D)
+	@echo "verilator $(RESET_BENCH) on rtl/ with $(RESET_PATCH_$*)"
+	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_reset_tb -o bench \
+	  $(SWEEP_MODELS) $(RESET_DIR)/$*/rtl/*.sv $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
+	  { tail -20 $(@D)/build.log; echo "FAIL reset bench: $(RESET_BENCH) does not build with $(RESET_PATCH_$*)"; exit 1; }
+
 # The same bench on release 1.2's RTL, which tests/reset/release_1_2.patch makes from rtl/ in a
 # copy. Each test must fail there, with its own message, in the runs where the crossing resets
 # act in mid cycle: the burst with rst_frm_n closer to the edge than the controller's input path,
@@ -573,30 +620,6 @@ RESET_OLD_DIR    := $(RESET_DIR)/release_1_2
 RESET_OLD_PATCH  ?= tests/reset/release_1_2.patch
 RESET_OLD_BINARY := $(RESET_OLD_DIR)/bench/bench
 RESET_OLD_SWEEP   = $(RESET_SWEEP) --bench $(RESET_OLD_BINARY) --seeds $(RESET_SEEDS)
-
-# The copy is made afresh on every run and replaces the last one only when it differs, so the
-# binary follows both rtl/ and the patch that is given.
-FORCE:
-
-$(RESET_OLD_DIR)/rtl.stamp: FORCE
-	@rm -rf $(RESET_OLD_DIR)/next
-	@mkdir -p $(RESET_OLD_DIR)/next
-	@cp -r rtl $(RESET_OLD_DIR)/next/rtl
-	@patch -p1 -s -d $(RESET_OLD_DIR)/next < $(RESET_OLD_PATCH) || \
-	  { echo "FAIL reset-tests-release-1.2: $(RESET_OLD_PATCH) does not apply to rtl/"; exit 1; }
-	@if test -f $@ && diff -r -q $(RESET_OLD_DIR)/next/rtl $(RESET_OLD_DIR)/rtl > /dev/null 2>&1; then \
-	  rm -rf $(RESET_OLD_DIR)/next; \
-	else \
-	  rm -rf $(RESET_OLD_DIR)/rtl; mv $(RESET_OLD_DIR)/next/rtl $(RESET_OLD_DIR)/rtl; \
-	  rm -rf $(RESET_OLD_DIR)/next; touch $@; \
-	fi
-
-$(RESET_OLD_BINARY): $(RESET_BENCH) $(RESET_OLD_DIR)/rtl.stamp
-	@mkdir -p $(@D)
-	@echo "verilator $(RESET_BENCH) on release 1.2's RTL"
-	@$(SWEEP_VERILATOR) --Mdir $(@D) --top-module chain_router_reset_tb -o bench \
-	  $(SWEEP_MODELS) $(RESET_OLD_DIR)/rtl/*.sv $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
-	  { tail -20 $(@D)/build.log; echo "FAIL reset-tests-release-1.2: $(RESET_BENCH) does not build on release 1.2"; exit 1; }
 
 reset-tests-release-1.2: $(RESET_OLD_BINARY) $(RESET_BINARY)
 	@rm -rf $(RESET_OLD_DIR)/runs
@@ -626,3 +649,17 @@ reset-tests-release-1.2: $(RESET_OLD_BINARY) $(RESET_BINARY)
 	  --expect "^BENCH FAIL frm_handshake: mc_cmd_data [0-9a-f]+ taken at [0-9.]+ ns is no command that the block was given" || status=1; \
 	test $$status -eq 0 || { echo "FAIL reset-tests-release-1.2: a run on release 1.2 passed or failed without its message"; exit 1; }; \
 	echo "PASS reset-tests-release-1.2: every reset test fails on release 1.2 with its own message"
+
+# The stray test on mutant 93 of the sign-off mutant check, which claims every beat taken
+# (tests/reset/mutant_claim.patch), so that a stray repeat of a read's last beat is ignored.
+# Every run of that case must fail with its message.
+RESET_MUTANT_DIR    := $(RESET_DIR)/mutant_claim
+RESET_MUTANT_BINARY := $(RESET_MUTANT_DIR)/bench/bench
+
+reset-stray-repeat-mutant: $(RESET_MUTANT_BINARY)
+	@rm -rf $(RESET_MUTANT_DIR)/runs
+	@$(RESET_SWEEP) --bench $< --name reset-stray-repeat-mutant --out $(RESET_MUTANT_DIR)/runs \
+	  --run "+test=stray +case=last" --sweep stray_gap $(RESET_STRAY_GAPS) --seeds $(RESET_SEEDS) \
+	  --expect "^BENCH FAIL stray: BEAT_DROP reads 0 after stray repeats of slot 0 beat [0-9]+, expected 1$$" || \
+	  { echo "FAIL reset-stray-repeat-mutant: a run on the mutant passed or failed without its message"; exit 1; }; \
+	echo "PASS reset-stray-repeat-mutant: every stray repeat of a last beat goes uncounted on the mutant, and the test fails"

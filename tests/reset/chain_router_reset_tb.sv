@@ -24,6 +24,7 @@ module chain_router_reset_tb;
   localparam int  HELD_AHEAD    = 12;           // frames ahead of a READ whose beats are held
   localparam int  SLOT_LEAD     = 440;          // first release after 48 READs at the pacing gap
   localparam int  NBI_PHASE     = 2;            // cycles from a south start to a north input start
+  localparam int  STRAY_AHEAD   = 64;           // frames ahead of a READ in the stray test
 
   // Registers
   localparam logic [7:0] REG_ID           = 8'h00;
@@ -38,6 +39,7 @@ module chain_router_reset_tb;
   localparam int NO_SLOT      = 5;
   localparam int LATE         = 10;
   localparam int RETIRE_ALL   = 11;
+  localparam int BEAT_DROP    = 12;
   localparam int CFG_RSP_DROP = 13;
 
   // Frame types
@@ -66,6 +68,7 @@ module chain_router_reset_tb;
   real   offset_cycles;                         // other tests: rst_mem_n after the edge, in clk_frm cycles
   real   mem_hold_ns;
   real   seen_ns;
+  int    stray_gap;                             // stray test: clk_mem cycles from the last beat to the stray
 
   // CLOCKS
   // Edges are placed from absolute times, so that a period such as 11.111 ns is kept exactly.
@@ -102,6 +105,7 @@ module chain_router_reset_tb;
     if (!$value$plusargs("offset_ns=%f", offset_ns)) offset_ns = 1.0;
     if (!$value$plusargs("offset_cycles=%f", offset_cycles)) offset_cycles = 0.5;
     if (!$value$plusargs("seen_ns=%f", seen_ns)) seen_ns = 2.0;
+    if (!$value$plusargs("stray_gap=%d", stray_gap)) stray_gap = 0;
     mem_hold_ns = 16.0 * (frm_period > mem_period ? frm_period : mem_period);
     fork
       run_clock_frm();
@@ -371,6 +375,7 @@ module chain_router_reset_tb;
       NO_SLOT:      return "NO_SLOT";
       LATE:         return "LATE";
       RETIRE_ALL:   return "RETIRE_ALL";
+      BEAT_DROP:    return "BEAT_DROP";
       CFG_RSP_DROP: return "CFG_RSP_DROP";
       default:      return $sformatf("counter %0d", counter);
     endcase
@@ -666,6 +671,25 @@ module chain_router_reset_tb;
   int          burst_read = -1;
   bit          pop_armed = 1'b0;
 
+  // Stray beats repeat beats already delivered, with their data, once the command named here has
+  // all 32 of its beats taken and the test lets them go. After a fall of rst_frm_n, every beat on
+  // mc_rd at an edge where mc_rd_ready is low, up to the first beat that passes with it high, may
+  // be the claimed one, and each of them is repeated.
+  typedef struct {
+    logic [5:0]  id;
+    logic [4:0]  beat;
+    logic [63:0] data;
+  } beat_t;
+
+  int          stray_command = -1;
+  bit          strays_go = 1'b0;
+  int          stray_start = 0;                 // clk_mem cycle from which a stray may go
+  beat_t       stray_queue [$];
+  beat_t       stray_beats [$];                 // every stray queued, for the messages
+  bit          stray_on = 1'b0;
+  bit          claim_watch = 1'b0;
+  beat_t       claim_beats [$];
+
   function automatic int reads_outstanding();
     int count = 0;
     for (int read = 0; read < read_count; read++) if (read_live[read]) count++;
@@ -721,10 +745,39 @@ module chain_router_reset_tb;
     return -1;
   endfunction
 
+  function automatic void queue_strays(input int read);
+    beat_t stray;
+    if (variant == "last") begin
+      stray.id   = 6'(read_slot[read]);
+      stray.beat = 5'(beat_order(31));
+      stray.data = read_word(command_addr[read_command[read]], beat_order(31));
+      stray_queue.push_back(stray);
+    end else begin
+      foreach (claim_beats[i]) stray_queue.push_back(claim_beats[i]);
+    end
+    foreach (stray_queue[i]) stray_beats.push_back(stray_queue[i]);
+    stray_start = mem_cycle + stray_gap;
+  endfunction
+
   always @(posedge clk_mem) begin
     pins_t seen;
+    pins_t held;
+    beat_t beat;
     seen = pins_seen($realtime - seen_ns);
+    held = pins_seen($realtime - 0.01);
     mem_cycle++;
+
+    if (claim_watch && frm_fell >= 0 && mc_rd_valid) begin
+      if (held.rd_ready) begin
+        claim_watch = 1'b0;
+      end else begin
+        beat.id   = mc_rd_id;
+        beat.beat = mc_rd_beat;
+        beat.data = mc_rd_data;
+        if (claim_beats.size() == 0 || claim_beats[$].id != beat.id || claim_beats[$].beat != beat.beat)
+          claim_beats.push_back(beat);
+      end
+    end
 
     if (!rst_mem_n) begin
       // Outstanding reads are dropped with the shared reset.
@@ -734,6 +787,7 @@ module chain_router_reset_tb;
       cmd_ready_next = 1'b0;
       rd_valid_next = 1'b0;
       command_held = 1'b0;
+      stray_on = 1'b0;
     end else begin
       // Commands
       if (command_held && (!seen.cmd_valid || seen.cmd_data != held_data))
@@ -753,11 +807,16 @@ module chain_router_reset_tb;
       cmd_ready_next = !cmd_stall;
 
       // Read beats
-      if (mc_rd_valid && seen.rd_ready && presenting >= 0) begin
+      if (mc_rd_valid && seen.rd_ready && stray_on) begin
+        stray_on = 1'b0;
+        note($sformatf("stray beat %0d of read slot %0d taken", mc_rd_beat, mc_rd_id));
+        rd_valid_next = 1'b0;
+      end else if (mc_rd_valid && seen.rd_ready && presenting >= 0) begin
         read_beats[presenting]++;
         if (read_beats[presenting] == 32) begin
           read_live[presenting] = 1'b0;
           slot_pending[read_slot[presenting]] = 1'b0;
+          if (read_command[presenting] == stray_command) queue_strays(presenting);
         end
         if (presenting == burst_read && read_beats[presenting] == 10) begin
           burst_read = -1;
@@ -767,7 +826,16 @@ module chain_router_reset_tb;
         end
         rd_valid_next = 1'b0;
       end
-      if (!rd_valid_next || presenting < 0 || !read_live[presenting]) begin
+      if (stray_on) begin
+        // held until taken
+      end else if (!rd_valid_next && strays_go && stray_queue.size() > 0 && mem_cycle >= stray_start) begin
+        beat = stray_queue.pop_front();
+        stray_on      = 1'b1;
+        rd_valid_next = 1'b1;
+        rd_id_next    = beat.id;
+        rd_beat_next  = beat.beat;
+        rd_data_next  = beat.data;
+      end else if (!rd_valid_next || presenting < 0 || !read_live[presenting]) begin
         if (presenting < 0 || !read_live[presenting]) presenting = next_read();
         if (presenting >= 0) begin
           rd_valid_next = 1'b1;
@@ -1045,6 +1113,90 @@ module chain_router_reset_tb;
       note($sformatf("%s reads %0d after the walk", counter_name(counter), count));
   endtask
 
+  // 4. Stray repeats of a beat already taken
+  task automatic wait_release(input int frame);
+    while ((frame + RELEASE + 2 - next_frame + 4096) % 4096 < 2048) send_idle(1);
+    send_idle(8);
+  endtask
+
+  function automatic string stray_list();
+    string text = "";
+    foreach (stray_beats[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("slot %0d beat %0d", stray_beats[i].id, stray_beats[i].beat)};
+    return text;
+  endfunction
+
+  task automatic run_stray();
+    int index;
+    int first;
+    int count;
+    int rows_before;
+
+    start_up(1'b1, 1'b1);
+    stray_command = command_count;
+    rows_before = rows_checked;
+    if (variant == "last") begin
+      strays_go = 1'b1;
+      first = ahead(STRAY_AHEAD);
+      send_read(0, first, 0, PLAN_ROW, index);
+    end else if (variant == "claim") begin
+      claim_watch = 1'b1;
+      burst_read = 0;
+      send_read(0, ahead(300), 0, PLAN_ROW, index);
+      wait_frm_pulse(1);
+      clear_plan();
+      start_up(1'b0, 1'b1);
+    end else begin
+      fail($sformatf("unknown case %s", variant));
+      return;
+    end
+    wait_reads_returned();
+    if (variant == "claim") begin
+      if (claim_beats.size() == 0) begin
+        fail("no beat was on mc_rd while mc_rd_ready was low after the fall of rst_frm_n");
+        return;
+      end
+      read_counter(BEAT_DROP, count);
+      if (count != 0) fail($sformatf("BEAT_DROP reads %0d after the reset, before any stray beat", count));
+      strays_go = 1'b1;
+    end
+
+    while (stray_beats.size() == 0 || stray_queue.size() > 0 || stray_on) send_idle(1);
+    send_idle(frames_for(DRAIN_NS));
+    note($sformatf("stray beats taken: %s", stray_list()));
+    read_counter(BEAT_DROP, count);
+    if (count != stray_beats.size())
+      fail($sformatf("BEAT_DROP reads %0d after stray repeats of %s, expected %0d", count, stray_list(), stray_beats.size()));
+    else
+      note($sformatf("BEAT_DROP reads %0d after stray repeats of %s", count, stray_list()));
+    check_status(BEAT_DROP, "after the stray beats");
+    if (variant == "last") begin
+      wait_release(first);
+      if (rows_checked - rows_before != RELEASE)
+        fail($sformatf("%0d release rows of the first READ checked, expected %0d", rows_checked - rows_before, RELEASE));
+    end
+
+    // The next READ takes the same slot and is released whole.
+    rows_before = rows_checked;
+    first = ahead(STRAY_AHEAD);
+    send_read(1, first, 0, PLAN_ROW, index);
+    wait_reads_returned();
+    wait_release(first);
+    if (command_state[index] != TAKEN)
+      fail($sformatf("READ %0d after the stray beats never reached mc_cmd", index));
+    else if (command_slot[index] != 0)
+      fail($sformatf("READ %0d after the stray beats took read slot %0d, expected slot 0", index, command_slot[index]));
+    if (rows_checked - rows_before != RELEASE)
+      fail($sformatf("%0d release rows of the READ after the stray beats checked, expected %0d",
+                     rows_checked - rows_before, RELEASE));
+    else
+      note($sformatf("READ %0d after the stray beats: slot 0, %0d release rows with their data", index, RELEASE));
+    read_counter(BEAT_DROP, count);
+    if (count != stray_beats.size())
+      fail($sformatf("BEAT_DROP reads %0d at the end, expected %0d", count, stray_beats.size()));
+    check_status(BEAT_DROP, "at the end");
+  endtask
+
   initial begin
     clear_plan();
     #1;
@@ -1053,6 +1205,7 @@ module chain_router_reset_tb;
     if (test == "frm_handshake") run_frm_handshake();
     else if (test == "rsp_drop") run_rsp_drop();
     else if (test == "counts") run_counts();
+    else if (test == "stray") run_stray();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test, errors);
