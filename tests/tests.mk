@@ -500,7 +500,7 @@ write-stream-bad: $(STREAM_BINARY)
 	@echo "PASS write-stream-bad: the flipped word and the missing mc_wd_last both fail the write stream"
 
 # RESET BENCH
-# A top-level bench of its own for resets of one domain alone, built as the stream bench is. Its
+# A top-level bench of its own for resets of one domain alone or of both, built as the stream bench is. Its
 # controller model sees the block's pins 2 ns late, through an input path inside the port budget.
 # Each run sets one fall of a reset against an edge that the bench finds from the ports. The
 # offsets keep clear of 2 ns before a clk_mem edge, where the delayed view and the edge coincide.
@@ -516,9 +516,10 @@ RESET_FRM_OFFSETS   ?= 0.25 0.5 1 1.5 1.9 2.1 3 5 7 9
 RESET_RSP_OFFSETS   ?= -8.5 -2.5 0.05 0.5 0.95 1.05 1.5 1.95
 RESET_COUNT_OFFSETS ?= 0.02 0.25 0.5 0.75 0.98 1.02
 RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
+RESET_PIN_OFFSETS   ?= 0.25 1 3 5
 
-.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-tests-release-1.2 \
-        reset-stray-repeat-mutant FORCE
+.PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-read-stream reset-both-pins \
+        reset-write-burst reset-tests-release-1.2 reset-stray-repeat-mutant FORCE
 
 $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
@@ -531,7 +532,8 @@ $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	  $(SWEEP_MODELS) $(XSIM_RTL) $(RESET_BENCH) > $(@D)/build.log 2>&1 || \
 	  { tail -20 $(@D)/build.log; echo "FAIL reset bench: $(RESET_BENCH) does not build"; exit 1; }
 
-reset-tests: reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat
+reset-tests: reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-read-stream reset-both-pins \
+  reset-write-burst
 
 # rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
 # cycle where mem_port pops a command onto mc_cmd. Afterwards 64 READs must take the lowest free
@@ -578,6 +580,40 @@ reset-stray-repeat: $(RESET_BINARY)
 	$(RESET_SWEEP) --bench $< --name reset-stray-repeat-claim --out $(RESET_DIR)/stray \
 	  --run "+test=stray +case=claim" "+test=stray +case=claim +seen_ns=4.5" \
 	  --sweep offset_ns $(RESET_FRM_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
+	exit $$status
+
+# A reset while four READs are outstanding, after 10 beats of the first: rst_frm_n alone, whose
+# reads go on after the walk, and rst_mem_n alone, whose reads the controller drops. rst_mem_n
+# alone also in a pop cycle. Afterwards every read slot must take a READ, as in the handshake test.
+reset-read-stream: $(RESET_BINARY)
+	@$(RESET_SWEEP) --bench $< --name reset-read-stream --out $(RESET_DIR)/read_stream \
+	  --run "+test=frm_handshake +case=stream" "+test=mem_handshake +case=stream" "+test=mem_handshake +case=pop" \
+	  --sweep offset_ns $(RESET_PIN_OFFSETS) --seeds $(RESET_SEEDS)
+
+# Both pins during a read burst and in a pop cycle, together and with rst_mem_n 3 ns after or
+# before rst_frm_n.
+reset-both-pins: $(RESET_BINARY)
+	@$(RESET_SWEEP) --bench $< --name reset-both-pins --out $(RESET_DIR)/both_pins \
+	  --run "+test=both_handshake +case=burst" "+test=both_handshake +case=burst +apart_ns=3" \
+	        "+test=both_handshake +case=burst +apart_ns=-3" "+test=both_handshake +case=pop" \
+	        "+test=both_handshake +case=pop +apart_ns=3" "+test=both_handshake +case=pop +apart_ns=-3" \
+	  --sweep offset_ns $(RESET_PIN_OFFSETS) --seeds $(RESET_SEEDS)
+
+# rst_frm_n alone after 10 beats of a write burst. The burst must complete whole on mc_wd and its
+# slot must take a new WRITE. With mc_wd_ready held low for 5 us from the fall, the burst outlasts
+# the walk, and a WDATA to its slot after the walk must count in WSLOT_BUSY. A beat corrupted in
+# the controller model must fail the beat check, and a WDATA sent to another slot the busy check.
+reset-write-burst: $(RESET_BINARY)
+	@status=0; \
+	$(RESET_SWEEP) --bench $< --name reset-write-burst --out $(RESET_DIR)/write_burst \
+	  --run "+test=frm_handshake +case=write" "+test=frm_handshake +case=write +wd_hold_ns=5000" \
+	  --sweep offset_ns $(RESET_PIN_OFFSETS) --seeds $(RESET_SEEDS) || status=1; \
+	$(RESET_SWEEP) --bench $< --name reset-write-burst-bad --out $(RESET_DIR)/write_burst \
+	  --run "+test=frm_handshake +case=write +fault=write" --sweep offset_ns 1 --seeds 1 \
+	  --expect "^BENCH FAIL frm_handshake: WRITE 0 \(write slot 5\) beat 20: mc_wd_data [0-9a-f]+ taken at" || status=1; \
+	$(RESET_SWEEP) --bench $< --name reset-write-busy-bad --out $(RESET_DIR)/write_burst \
+	  --run "+test=frm_handshake +case=write +wd_hold_ns=5000 +fault=busy" --sweep offset_ns 1 --seeds 1 \
+	  --expect "^BENCH FAIL frm_handshake: WSLOT_BUSY reads 0 after a WDATA to write slot 5 while its burst is held" || status=1; \
 	exit $$status
 
 # BENCH ON PATCHED RTL

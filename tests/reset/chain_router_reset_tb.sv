@@ -25,6 +25,9 @@ module chain_router_reset_tb;
   localparam int  SLOT_LEAD     = 440;          // first release after 48 READs at the pacing gap
   localparam int  NBI_PHASE     = 2;            // cycles from a south start to a north input start
   localparam int  STRAY_AHEAD   = 64;           // frames ahead of a READ in the stray test
+  localparam int  STREAM_READS  = 4;            // READs outstanding in the stream case
+  localparam int  WRITE_SLOT    = 5;            // write slot of the write case
+  localparam int  SLOT_FREE_FRAMES = 4;         // from the last beat at mc_wd to a WDATA for that slot
 
   // Registers
   localparam logic [7:0] REG_ID           = 8'h00;
@@ -37,6 +40,7 @@ module chain_router_reset_tb;
 
   localparam int TAG_BAD      = 4;
   localparam int NO_SLOT      = 5;
+  localparam int WSLOT_BUSY   = 8;
   localparam int LATE         = 10;
   localparam int RETIRE_ALL   = 11;
   localparam int BEAT_DROP    = 12;
@@ -45,6 +49,8 @@ module chain_router_reset_tb;
   // Frame types
   localparam logic [3:0] TYPE_SYNC   = 4'd1;
   localparam logic [3:0] TYPE_READ   = 4'd2;
+  localparam logic [3:0] TYPE_WRITE  = 4'd3;
+  localparam logic [3:0] TYPE_WDATA  = 4'd4;
   localparam logic [3:0] TYPE_CFG_WR = 4'd5;
   localparam logic [3:0] TYPE_CFG_RD = 4'd6;
 
@@ -56,6 +62,9 @@ module chain_router_reset_tb;
 
   localparam int SENT  = 0;
   localparam int TAKEN = 1;
+
+  localparam int KIND_READ  = 0;
+  localparam int KIND_WRITE = 1;
 
   // PLUSARGS
   string test;
@@ -69,6 +78,8 @@ module chain_router_reset_tb;
   real   mem_hold_ns;
   real   seen_ns;
   int    stray_gap;                             // stray test: clk_mem cycles from the last beat to the stray
+  real   apart_ns;                              // both pins: rst_mem_n after rst_frm_n
+  real   wd_hold_ns;                            // write case: mc_wd_ready low this long from the fall
 
   // CLOCKS
   // Edges are placed from absolute times, so that a period such as 11.111 ns is kept exactly.
@@ -106,6 +117,8 @@ module chain_router_reset_tb;
     if (!$value$plusargs("offset_cycles=%f", offset_cycles)) offset_cycles = 0.5;
     if (!$value$plusargs("seen_ns=%f", seen_ns)) seen_ns = 2.0;
     if (!$value$plusargs("stray_gap=%d", stray_gap)) stray_gap = 0;
+    if (!$value$plusargs("apart_ns=%f", apart_ns)) apart_ns = 0.0;
+    if (!$value$plusargs("wd_hold_ns=%f", wd_hold_ns)) wd_hold_ns = 0.0;
     mem_hold_ns = 16.0 * (frm_period > mem_period ? frm_period : mem_period);
     fork
       run_clock_frm();
@@ -207,6 +220,10 @@ module chain_router_reset_tb;
     return {address ^ (32'(beat) * 32'h0100_0193), (address * 32'd33 + 32'(beat)) ^ 32'hA5A5_5A5A};
   endfunction
 
+  function automatic logic [63:0] write_word(input logic [31:0] address, input int beat);
+    return {~address + 32'(beat), (address ^ 32'h3C3C_C3C3) * 32'd7 + 32'(beat)};
+  endfunction
+
   // The controller returns the beats of a read in this order.
   function automatic int beat_order(input int index);
     return (index * 13 + 5) % 32;
@@ -228,6 +245,26 @@ module chain_router_reset_tb;
     payload[72:66] = tag;
     payload[65:54] = frame;
     payload[53:22] = address;
+    return payload;
+  endfunction
+
+  function automatic logic [79:0] payload_write(input logic [3:0] slot, input logic [31:0] address);
+    logic [79:0] payload = '0;
+    payload[79:76] = TYPE_WRITE;
+    payload[75:73] = MODULE_ID;
+    payload[72:69] = slot;
+    payload[68:37] = address;
+    return payload;
+  endfunction
+
+  function automatic logic [79:0] payload_wdata(input logic [3:0] slot, input logic [4:0] beat,
+                                                input logic [63:0] data);
+    logic [79:0] payload = '0;
+    payload[79:76] = TYPE_WDATA;
+    payload[75:73] = MODULE_ID;
+    payload[72:69] = slot;
+    payload[68:64] = beat;
+    payload[63:0]  = data;
     return payload;
   endfunction
 
@@ -267,6 +304,7 @@ module chain_router_reset_tb;
 
   // Commands sent, in order. A READ's slot is checked when the host knows the free list.
   int          command_count = 0;
+  int          command_kind       [MAX_COMMANDS];
   int          command_tag        [MAX_COMMANDS];
   int          command_frame      [MAX_COMMANDS];
   logic [31:0] command_addr       [MAX_COMMANDS];
@@ -331,6 +369,7 @@ module chain_router_reset_tb;
   task automatic send_read(input int tag, input int frame, input int expect_slot, input int plan,
                            output int index);
     index = command_count;
+    command_kind[index]   = KIND_READ;
     command_tag[index]    = tag;
     command_frame[index]  = frame;
     command_addr[index]   = command_address(index);
@@ -345,6 +384,23 @@ module chain_router_reset_tb;
       plan_row[(frame + row) % 4096]  = row;
     end
     send_frame(payload_read(7'(tag), 12'(frame), command_addr[index]));
+  endtask
+
+  // 32 WDATA frames, then the WRITE
+  task automatic send_write(input int slot, output int index);
+    index = command_count;
+    command_kind[index]   = KIND_WRITE;
+    command_tag[index]    = -1;
+    command_frame[index]  = -1;
+    command_addr[index]   = command_address(index);
+    command_state[index]  = SENT;
+    command_slot[index]   = slot;
+    command_expect[index] = -1;
+    command_hold[index]   = 1'b0;
+    command_count++;
+    for (int beat = 0; beat < 32; beat++)
+      send_frame(payload_wdata(4'(slot), 5'(beat), write_word(command_addr[index], beat)));
+    send_frame(payload_write(4'(slot), command_addr[index]));
   endtask
 
   task automatic write_register(input logic [7:0] register, input logic [31:0] value);
@@ -373,6 +429,7 @@ module chain_router_reset_tb;
     case (counter)
       TAG_BAD:      return "TAG_BAD";
       NO_SLOT:      return "NO_SLOT";
+      WSLOT_BUSY:   return "WSLOT_BUSY";
       LATE:         return "LATE";
       RETIRE_ALL:   return "RETIRE_ALL";
       BEAT_DROP:    return "BEAT_DROP";
@@ -606,6 +663,26 @@ module chain_router_reset_tb;
     while (mem_pulses < count) send_idle(1);
   endtask
 
+  // The handshake tests differ in the pins that fall. With both, rst_mem_n falls apart_ns after
+  // rst_frm_n, or before it when negative.
+  function automatic string reset_fall();
+    if (test == "mem_handshake") return "rst_mem_n falls";
+    if (test == "both_handshake" && apart_ns == 0.0) return "both pins fall";
+    if (test == "both_handshake") return $sformatf("both pins fall (rst_mem_n %0.3f ns later)", apart_ns);
+    return "rst_frm_n falls";
+  endfunction
+
+  function automatic void request_reset(input realtime at);
+    if (test != "mem_handshake") request_frm(at, FRM_HOLD_NS);
+    if (test == "mem_handshake") request_mem(at);
+    if (test == "both_handshake") request_mem(at + apart_ns);
+  endfunction
+
+  task automatic wait_reset_pulses();
+    if (test != "mem_handshake") wait_frm_pulse(1);
+    if (test != "frm_handshake") wait_mem_pulse(1);
+  endtask
+
   // CONTROLLER MODEL
   // The pins of the block as the controller sees them, seen_ns after they change.
   typedef struct {
@@ -614,17 +691,21 @@ module chain_router_reset_tb;
     logic [63:0] cmd_data;
     logic        rd_ready;
     logic        wd_valid;
+    logic [63:0] wd_data;
+    logic        wd_last;
   } pins_t;
 
   pins_t pin_history [$];
 
-  always @(mc_cmd_valid or mc_cmd_data or mc_rd_ready or mc_wd_valid) begin
+  always @(mc_cmd_valid or mc_cmd_data or mc_rd_ready or mc_wd_valid or mc_wd_data or mc_wd_last) begin
     pins_t entry;
     entry.time_ns   = $realtime;
     entry.cmd_valid = mc_cmd_valid;
     entry.cmd_data  = mc_cmd_data;
     entry.rd_ready  = mc_rd_ready;
     entry.wd_valid  = mc_wd_valid;
+    entry.wd_data   = mc_wd_data;
+    entry.wd_last   = mc_wd_last;
     pin_history.push_back(entry);
     while (pin_history.size() > 1 && pin_history[1].time_ns < $realtime - 50.0) void'(pin_history.pop_front());
   end
@@ -636,6 +717,8 @@ module chain_router_reset_tb;
     value.cmd_data  = '0;
     value.rd_ready  = 1'b0;
     value.wd_valid  = 1'b0;
+    value.wd_data   = '0;
+    value.wd_last   = 1'b0;
     foreach (pin_history[i]) if (pin_history[i].time_ns <= at) value = pin_history[i];
     return value;
   endfunction
@@ -711,6 +794,14 @@ module chain_router_reset_tb;
                      data, $realtime));
       return;
     end
+    if (command_kind[found] == KIND_WRITE) begin
+      command_state[found] = TAKEN;
+      if (data != {2'b10, 2'b00, 4'(command_slot[found]), 24'd0, command_addr[found]})
+        fail($sformatf("mc_cmd_data %h taken at %0.3f ns: WRITE %0d to write slot %0d, expected %h", data, $realtime,
+                       found, command_slot[found], {2'b10, 2'b00, 4'(command_slot[found]), 24'd0, command_addr[found]}));
+      write_queue.push_back(found);
+      return;
+    end
     slot = int'(data[61:56]);
     command_state[found] = TAKEN;
     command_slot[found]  = slot;
@@ -743,6 +834,43 @@ module chain_router_reset_tb;
       if (read_live[read] && (!read_hold[read] || holds_lifted) && mem_cycle >= read_start[read])
         return read;
     return -1;
+  endfunction
+
+  // Write bursts, in the order of their WRITEs on mc_cmd. The write case arms the reset after the
+  // 10th beat of its WRITE.
+  int          write_queue [$];
+  int          write_beat = 0;
+  int          writes_done = 0;
+  int          reset_write = -1;
+
+  function automatic void take_write_beat(input logic [63:0] data, input logic last);
+    int          command;
+    logic [63:0] expected;
+    if (write_queue.size() == 0) begin
+      fail($sformatf("mc_wd beat %h taken at %0.3f ns with no WRITE taken on mc_cmd", data, $realtime));
+      return;
+    end
+    command = write_queue[0];
+    expected = write_word(command_addr[command], write_beat);
+    if (fault == "write" && command == reset_write && write_beat == 20) data[0] = ~data[0];
+    if (data != expected)
+      fail($sformatf("WRITE %0d (write slot %0d) beat %0d: mc_wd_data %h taken at %0.3f ns, expected %h",
+                     command, command_slot[command], write_beat, data, $realtime, expected));
+    if (last != (write_beat == 31))
+      fail($sformatf("WRITE %0d (write slot %0d) beat %0d: mc_wd_last %b taken at %0.3f ns",
+                     command, command_slot[command], write_beat, last, $realtime));
+    write_beat++;
+    if (command == reset_write && write_beat == 10) begin
+      request_reset($realtime + mem_period - offset_ns);
+      note($sformatf("10 beats of WRITE %0d taken, %s %0.3f ns before the clk_mem edge at %0.3f ns",
+                     command, reset_fall(), offset_ns, $realtime + mem_period));
+    end
+    if (write_beat == 32) begin
+      note($sformatf("the 32 beats of WRITE %0d (write slot %0d) taken on mc_wd", command, command_slot[command]));
+      void'(write_queue.pop_front());
+      write_beat = 0;
+      writes_done++;
+    end
   endfunction
 
   function automatic void queue_strays(input int read);
@@ -788,6 +916,8 @@ module chain_router_reset_tb;
       rd_valid_next = 1'b0;
       command_held = 1'b0;
       stray_on = 1'b0;
+      write_queue.delete();
+      write_beat = 0;
     end else begin
       // Commands
       if (command_held && (!seen.cmd_valid || seen.cmd_data != held_data))
@@ -800,11 +930,13 @@ module chain_router_reset_tb;
         // mc_cmd_ready is high at the next edge A, so mem_port pops at A + 1.
         pop_armed = 1'b0;
         cmd_stall = 1'b0;
-        request_frm($realtime + 2.0 * mem_period - offset_ns, FRM_HOLD_NS);
-        note($sformatf("command taken at the next clk_mem edge, rst_frm_n falls %0.3f ns before the pop edge at %0.3f ns",
-                       offset_ns, $realtime + 2.0 * mem_period));
+        request_reset($realtime + 2.0 * mem_period - offset_ns);
+        note($sformatf("command taken at the next clk_mem edge, %s %0.3f ns before the pop edge at %0.3f ns",
+                       reset_fall(), offset_ns, $realtime + 2.0 * mem_period));
       end
       cmd_ready_next = !cmd_stall;
+
+      if (seen.wd_valid && mc_wd_ready) take_write_beat(seen.wd_data, seen.wd_last);
 
       // Read beats
       if (mc_rd_valid && seen.rd_ready && stray_on) begin
@@ -820,9 +952,9 @@ module chain_router_reset_tb;
         end
         if (presenting == burst_read && read_beats[presenting] == 10) begin
           burst_read = -1;
-          request_frm($realtime + mem_period - offset_ns, FRM_HOLD_NS);
-          note($sformatf("10 beats of read slot %0d taken, rst_frm_n falls %0.3f ns before the clk_mem edge at %0.3f ns",
-                         read_slot[presenting], offset_ns, $realtime + mem_period));
+          request_reset($realtime + mem_period - offset_ns);
+          note($sformatf("10 beats of read slot %0d taken, %s %0.3f ns before the clk_mem edge at %0.3f ns",
+                         read_slot[presenting], reset_fall(), offset_ns, $realtime + mem_period));
         end
         rd_valid_next = 1'b0;
       end
@@ -848,13 +980,12 @@ module chain_router_reset_tb;
       end
     end
 
-    if (seen.wd_valid) fail($sformatf("mc_wd_valid high at %0.3f ns with no WRITE sent", $realtime));
   end
 
   always @(posedge clk_mem) begin
     #(DRIVE_NS);
     mc_cmd_ready = cmd_ready_next;
-    mc_wd_ready  = rst_mem_n;
+    mc_wd_ready  = rst_mem_n && !(frm_fell >= 0 && $realtime < frm_fell + wd_hold_ns);
     mc_rd_valid  = rd_valid_next;
     mc_rd_id     = rd_id_next;
     mc_rd_beat   = rd_beat_next;
@@ -963,33 +1094,92 @@ module chain_router_reset_tb;
     check_status(-1, "at the end");
   endtask
 
-  // 1. rst_frm_n alone during a read burst or in a pop cycle on mc_cmd
-  task automatic run_frm_handshake();
+  // 1. A reset during a read burst or stream, in a pop cycle on mc_cmd, or during a write burst
+  // After the walk the write slot of the burst must take a new WRITE, and every read slot a READ.
+  task automatic check_write_slot(input int first);
     int index;
+    int count;
+    int frames;
+
+    // With the burst still held after the walk, its slot must still be busy.
+    if (wd_hold_ns > 0.0) begin
+      if (writes_done > 0) begin
+        fail($sformatf("the burst of WRITE %0d ended before its slot could be checked busy", first));
+      end else begin
+        send_frame(payload_wdata(4'(fault == "busy" ? WRITE_SLOT + 1 : WRITE_SLOT), 5'd31, '1));
+        send_idle(8);
+        read_counter(WSLOT_BUSY, count);
+        if (count != 1)
+          fail($sformatf("WSLOT_BUSY reads %0d after a WDATA to write slot %0d while its burst is held, expected 1",
+                         count, WRITE_SLOT));
+        else
+          note($sformatf("WSLOT_BUSY reads 1 after a WDATA to write slot %0d while its burst is held", WRITE_SLOT));
+        clear_counters();
+      end
+    end
+
+    frames = 0;
+    while (writes_done < 1 && frames < frames_for(wd_hold_ns + 2000.0)) begin
+      send_idle(1);
+      frames++;
+    end
+    if (writes_done < 1) begin
+      fail($sformatf("the burst of WRITE %0d never completed on mc_wd, %0d of its beats taken", first, write_beat));
+      return;
+    end
+
+    send_idle(SLOT_FREE_FRAMES);
+    send_write(WRITE_SLOT, index);
+    frames = 0;
+    while (writes_done < 2 && frames < frames_for(3000.0)) begin
+      send_idle(1);
+      frames++;
+    end
+    if (writes_done < 2)
+      fail($sformatf("WRITE %0d to write slot %0d after the reset never completed on mc_wd", index, WRITE_SLOT));
+    else
+      note($sformatf("WRITE %0d to write slot %0d after the reset taken whole on mc_wd", index, WRITE_SLOT));
+    check_status(-1, "after the WRITE that follows the reset");
+  endtask
+
+  task automatic run_handshake();
+    int index;
+    int first;
     start_up(1'b1, 1'b1);
 
     if (variant == "burst") begin
       burst_read = 0;
       send_read(0, ahead(300), 0, PLAN_ROW, index);
+    end else if (variant == "stream") begin
+      burst_read = 0;
+      for (int read = 0; read < STREAM_READS; read++) send_read(read, ahead(300 + RELEASE * read), read, PLAN_ROW, index);
     end else if (variant == "pop") begin
       cmd_stall = 1'b1;
       send_read(0, ahead(300), 0, PLAN_ROW, index);
       send_read(1, ahead(316), 1, PLAN_ROW, index);
       send_idle(8);
       pop_armed = 1'b1;
+    end else if (variant == "write" && test == "frm_handshake") begin
+      reset_write = command_count;
+      send_write(WRITE_SLOT, first);
     end else begin
       fail($sformatf("unknown case %s", variant));
       return;
     end
-    wait_frm_pulse(1);
+    wait_reset_pulses();
     clear_plan();
     start_up(1'b0, 1'b1);
     wait_reads_returned();
     for (int command = 0; command < command_count; command++)
-      if (command_state[command] == TAKEN)
+      if (command_kind[command] == KIND_WRITE && command_state[command] == TAKEN)
+        note($sformatf("WRITE %0d before the reset: taken", command));
+      else if (command_kind[command] == KIND_WRITE)
+        note($sformatf("WRITE %0d before the reset: never taken", command));
+      else if (command_state[command] == TAKEN)
         note($sformatf("READ %0d before the reset: taken in read slot %0d", command, command_slot[command]));
       else
         note($sformatf("READ %0d before the reset: never taken", command));
+    if (variant == "write") check_write_slot(first);
     check_every_slot();
   endtask
 
@@ -1202,7 +1392,7 @@ module chain_router_reset_tb;
     #1;
     $display("%s %s at clk_frm %0.3f ns, clk_mem %0.3f ns, offset %0.3f ns or %0.3f cycles, controller input path %0.3f ns, seed %0d",
              test, variant, frm_period, mem_period, offset_ns, offset_cycles, seen_ns, seed);
-    if (test == "frm_handshake") run_frm_handshake();
+    if (test == "frm_handshake" || test == "mem_handshake" || test == "both_handshake") run_handshake();
     else if (test == "rsp_drop") run_rsp_drop();
     else if (test == "counts") run_counts();
     else if (test == "stray") run_stray();
