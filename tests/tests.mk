@@ -500,10 +500,11 @@ write-stream-bad: $(STREAM_BINARY)
 	@echo "PASS write-stream-bad: the flipped word and the missing mc_wd_last both fail the write stream"
 
 # RESET BENCH
-# A top-level bench of its own for resets of one domain alone or of both, built as the stream bench is. Its
-# controller model sees the block's pins 2 ns late, through an input path inside the port budget.
-# Each run sets one fall of a reset against an edge that the bench finds from the ports. The
-# offsets keep clear of 2 ns before a clk_mem edge, where the delayed view and the edge coincide.
+# A top-level bench of its own for resets of one domain alone or of both, built as the stream
+# bench is. Its controller model sees the block's pins 2 ns late, through an input path inside the
+# port budget. Each run sets one fall of a reset against an edge that the bench finds from the
+# ports. The offsets keep clear of 2 ns before a clk_mem edge, where the delayed view and the edge
+# coincide.
 RESET_DIR    := $(CHECKS_DIR)/reset
 RESET_BENCH  := tests/reset/chain_router_reset_tb.sv
 RESET_BINARY := $(RESET_DIR)/bench/bench
