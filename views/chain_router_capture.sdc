@@ -14,27 +14,26 @@ set_clock_uncertainty -hold 0.050000 clk_mem
 set_propagated_clock [get_clocks {clk_mem}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5243}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -42,10 +41,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP__5261}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
@@ -61,12 +60,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -74,12 +75,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP__5293}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
@@ -87,7 +90,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP__5300}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -97,56 +99,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP__5313}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP__5314}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
@@ -154,12 +155,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP__3058}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP__3061}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -170,32 +171,34 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP__3091}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -204,12 +207,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP__3102}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
@@ -218,10 +221,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -233,24 +238,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP__3141}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -258,22 +265,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP__3158}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP__3161}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP__3163}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
@@ -286,29 +290,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P__1238}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
@@ -319,24 +325,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
@@ -346,13 +351,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P__1278}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -370,15 +376,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -400,13 +409,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P__1329}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P__1332}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P__1333}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
@@ -423,6 +429,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
@@ -442,6 +449,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
@@ -452,7 +460,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P__1378}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[4]$_DFF_P_}]\
@@ -460,7 +467,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -468,8 +474,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P__1392}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
@@ -479,15 +485,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P__1410}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[26]$_DFF_P_}]\
@@ -495,85 +503,78 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P__1424}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P__1429}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P__1445}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P__1447}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P__1451}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P__1456}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P__1460}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P__1462}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P__1467}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P__1470}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P__1474}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P__1476}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
@@ -582,22 +583,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P__1486}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P__1490}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
@@ -608,6 +608,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
@@ -628,6 +629,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
@@ -639,14 +641,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
@@ -1052,41 +1056,40 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP__3029}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP__3034}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP__3043}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
@@ -1094,12 +1097,12 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP__3058}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP__3061}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -1110,32 +1113,34 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][3]$_DFFE_PP__3089}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[1][5]$_DFFE_PP__3091}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
@@ -1144,12 +1149,12 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][7]$_DFFE_PP__3102}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
@@ -1158,10 +1163,12 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -1173,24 +1180,26 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP__3141}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP__3142}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -1198,45 +1207,41 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[8][4]$_DFFE_PP__3153}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP__3158}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP__3161}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP__3163}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5236}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5237}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5241}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5243}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5246}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -1244,10 +1249,10 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP__5261}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
@@ -1263,12 +1268,14 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -1276,12 +1283,14 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP__5293}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][0]$_DFFE_PP_}]\
@@ -1289,7 +1298,6 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[6][4]$_DFFE_PP__5300}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -1299,15 +1307,15 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP__5313}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP__5314}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
     -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
@@ -1319,29 +1327,31 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[12]$_DFF_P__1238}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
@@ -1352,24 +1362,23 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P__1260}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P__1271}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
@@ -1379,13 +1388,14 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P__1278}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1403,15 +1413,18 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -1433,13 +1446,10 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[22]$_DFF_P__1329}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[25]$_DFF_P__1332}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[26]$_DFF_P__1333}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
@@ -1456,6 +1466,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
@@ -1475,6 +1486,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
@@ -1485,7 +1497,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[30]$_DFF_P__1378}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[4]$_DFF_P_}]\
@@ -1493,7 +1504,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -1501,8 +1511,8 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P__1392}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
@@ -1512,15 +1522,17 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P__1410}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[26]$_DFF_P_}]\
@@ -1528,85 +1540,78 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[2]$_DFF_P__1417}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P__1423}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P__1424}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P__1429}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P__1444}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P__1445}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[20]$_DFF_P__1447}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[24]$_DFF_P__1451}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P__1453}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P__1456}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P__1460}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P__1462}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P__1467}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P__1470}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P__1474}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P__1476}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P__1478}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
@@ -1615,22 +1620,21 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P__1486}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P__1490}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P__1495}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
@@ -1641,6 +1645,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
@@ -1661,6 +1666,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
@@ -1672,14 +1678,16 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
