@@ -520,7 +520,7 @@ RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
 RESET_PIN_OFFSETS   ?= 0.25 1 3 5
 
 .PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-read-stream reset-both-pins \
-        reset-write-burst reset-tests-release-1.2 reset-stray-repeat-mutant FORCE
+        reset-write-burst reset-tests-release-1.2 reset-stray-repeat-mutant reset-claim-mutant FORCE
 
 $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
@@ -537,10 +537,12 @@ reset-tests: reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat 
   reset-write-burst
 
 # rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
-# cycle where mem_port pops a command onto mc_cmd. Afterwards 64 READs must take the lowest free
-# slot each, with none dropped, and every command taken must be one that the block was given.
-# The controller's input path is 2 ns, and also 0 and 4.5 ns, since the block must keep the slot
-# whole whichever way the controller sees the fall.
+# cycle where mem_port pops a command onto mc_cmd. The controller holds back the last beat of each
+# read taken by the fall, and after the walk a READ must take the lowest slot not held, its release
+# must carry its data, and BEAT_DROP must read 0 once the held beats are in. Then 64 READs must take
+# the lowest free slot each, with none dropped, and every command taken must be one that the block
+# was given. The controller's input path is 2 ns, and also 0 and 4.5 ns, since the block must keep
+# the slot whole whichever way the controller sees the fall.
 reset-frm-handshake: $(RESET_BINARY)
 	@$(RESET_SWEEP) --bench $< --name reset-frm-handshake --out $(RESET_DIR)/frm_handshake \
 	  --run "+test=frm_handshake +case=burst" "+test=frm_handshake +case=pop" \
@@ -585,7 +587,7 @@ reset-stray-repeat: $(RESET_BINARY)
 
 # A reset while four READs are outstanding, after 10 beats of the first: rst_frm_n alone, whose
 # reads go on after the walk, and rst_mem_n alone, whose reads the controller drops. rst_mem_n
-# alone also in a pop cycle. Afterwards every read slot must take a READ, as in the handshake test.
+# alone also in a pop cycle. Afterwards the same checks as in the handshake test.
 reset-read-stream: $(RESET_BINARY)
 	@$(RESET_SWEEP) --bench $< --name reset-read-stream --out $(RESET_DIR)/read_stream \
 	  --run "+test=frm_handshake +case=stream" "+test=mem_handshake +case=stream" "+test=mem_handshake +case=pop" \
@@ -621,9 +623,10 @@ reset-write-burst: $(RESET_BINARY)
 # The bench is built on a copy of rtl/ in $(RESET_DIR)/NAME, with the patch RESET_PATCH_NAME
 # applied. The copy is made afresh on every run and replaces the last one only when it differs,
 # so the binary follows both rtl/ and the patch that is given.
-RESET_PATCHED            := release_1_2 mutant_claim
-RESET_PATCH_release_1_2   = $(RESET_OLD_PATCH)
-RESET_PATCH_mutant_claim ?= tests/reset/mutant_claim.patch
+RESET_PATCHED               := release_1_2 mutant_claim mutant_no_claim
+RESET_PATCH_release_1_2      = $(RESET_OLD_PATCH)
+RESET_PATCH_mutant_claim    ?= tests/reset/mutant_claim.patch
+RESET_PATCH_mutant_no_claim ?= tests/reset/mutant_no_claim.patch
 
 FORCE:
 
@@ -700,3 +703,22 @@ reset-stray-repeat-mutant: $(RESET_MUTANT_BINARY)
 	  --expect "^BENCH FAIL stray: BEAT_DROP reads 0 after stray repeats of slot 0 beat [0-9]+, expected 1$$" || \
 	  { echo "FAIL reset-stray-repeat-mutant: a run on the mutant passed or failed without its message"; exit 1; }; \
 	echo "PASS reset-stray-repeat-mutant: every stray repeat of a last beat goes uncounted on the mutant, and the test fails"
+
+# The handshake test on the claim never set (tests/reset/mutant_no_claim.patch). ready_taken stays
+# high up to the third clk_mem edge after the fall, so the beat that the controller holds is taken
+# again at the edges after the first, and after the walk, whether or not the controller counted
+# the first edge's beat. The slot then ends early and a READ takes it while its last beat is still
+# held. Every run of the burst and of the stream must fail with both messages.
+RESET_NO_CLAIM_DIR    := $(RESET_DIR)/mutant_no_claim
+RESET_NO_CLAIM_BINARY := $(RESET_NO_CLAIM_DIR)/bench/bench
+
+reset-claim-mutant: $(RESET_NO_CLAIM_BINARY)
+	@rm -rf $(RESET_NO_CLAIM_DIR)/runs
+	@$(RESET_SWEEP) --bench $< --name reset-claim-mutant --out $(RESET_NO_CLAIM_DIR)/runs \
+	  --run "+test=frm_handshake +case=burst" "+test=frm_handshake +case=burst +seen_ns=0" \
+	        "+test=frm_handshake +case=burst +seen_ns=4.5" "+test=frm_handshake +case=stream" \
+	  --sweep offset_ns $(RESET_FRM_OFFSETS) --seeds $(RESET_SEEDS) \
+	  --expect "^BENCH FAIL frm_handshake: READ [0-9]+ after the reset took read slot 0, expected slot [0-9]+, with the last beat of [0-9]+ reads held back$$" \
+	           "^BENCH FAIL frm_handshake: BEAT_DROP reads [1-9][0-9]* once the reads outstanding at the reset are complete, expected 0$$" || \
+	  { echo "FAIL reset-claim-mutant: a run on the mutant passed or failed without both messages"; exit 1; }; \
+	echo "PASS reset-claim-mutant: with the claim never set, every burst and stream across rst_frm_n takes a beat twice, and the test fails"

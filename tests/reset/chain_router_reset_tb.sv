@@ -444,9 +444,13 @@ module chain_router_reset_tb;
     count = read_ok ? int'(value[15:0]) : -1;
   endtask
 
-  task automatic clear_counters();
-    write_register(REG_STATUS, 32'hFFFF_FFFF);
-    for (int counter = 0; counter < COUNTERS; counter++) write_register(REG_COUNTER + 8'(counter), 32'd0);
+  // Every counter but the one named is cleared, with its STATUS bit.
+  task automatic clear_counters(input int keep = -1);
+    logic [31:0] bits = 32'hFFFF_FFFF;
+    if (keep >= 0) bits[keep] = 1'b0;
+    write_register(REG_STATUS, bits);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (counter != keep) write_register(REG_COUNTER + 8'(counter), 32'd0);
   endtask
 
   // Every counter but the one named reads zero.
@@ -734,6 +738,14 @@ module chain_router_reset_tb;
   bit          slot_pending [SLOTS];
   bit          holds_lifted = 1'b0;
 
+  // In the handshake tests the controller holds back the last beat of every read that it has
+  // taken by the first clk_mem edge after a fall of rst_frm_n, until the bench lets them go. The
+  // reset retired their tags, so the wait delays no release.
+  bit          last_hold_armed = 1'b0;
+  bit          last_hold_marked = 1'b0;
+  bit          last_beats_go = 1'b0;
+  bit          read_last_hold [MAX_COMMANDS];
+
   int          mem_cycle = 0;
   int          presenting = -1;                 // read whose beat is on mc_rd
   bit          cmd_ready_next = 1'b0;
@@ -826,13 +838,21 @@ module chain_router_reset_tb;
     read_beats[read_count]   = 0;
     read_live[read_count]    = 1'b1;
     read_hold[read_count]    = command_hold[found];
+    read_last_hold[read_count] = 1'b0;
     read_count++;
   endfunction
 
+  function automatic bit last_beat_held(input int read);
+    return read_live[read] && read_last_hold[read] && !last_beats_go && read_beats[read] == 31;
+  endfunction
+
+  function automatic bit may_present(input int read);
+    return read_live[read] && (!read_hold[read] || holds_lifted) && mem_cycle >= read_start[read] &&
+           !last_beat_held(read);
+  endfunction
+
   function automatic int next_read();
-    for (int read = 0; read < read_count; read++)
-      if (read_live[read] && (!read_hold[read] || holds_lifted) && mem_cycle >= read_start[read])
-        return read;
+    for (int read = 0; read < read_count; read++) if (may_present(read)) return read;
     return -1;
   endfunction
 
@@ -968,7 +988,7 @@ module chain_router_reset_tb;
         rd_beat_next  = beat.beat;
         rd_data_next  = beat.data;
       end else if (!rd_valid_next || presenting < 0 || !read_live[presenting]) begin
-        if (presenting < 0 || !read_live[presenting]) presenting = next_read();
+        if (presenting < 0 || !may_present(presenting)) presenting = next_read();
         if (presenting >= 0) begin
           rd_valid_next = 1'b1;
           rd_id_next    = 6'(read_slot[presenting]);
@@ -977,6 +997,11 @@ module chain_router_reset_tb;
         end else begin
           rd_valid_next = 1'b0;
         end
+      end
+
+      if (last_hold_armed && !last_hold_marked && frm_fell >= 0) begin
+        last_hold_marked = 1'b1;
+        for (int read = 0; read < read_count; read++) read_last_hold[read] = read_live[read];
       end
     end
 
@@ -994,6 +1019,17 @@ module chain_router_reset_tb;
 
   task automatic wait_reads_returned();
     while (reads_outstanding() > 0) send_idle(1);
+    send_idle(frames_for(DRAIN_NS));
+  endtask
+
+  function automatic int reads_unheld();
+    int count = 0;
+    for (int read = 0; read < read_count; read++) if (read_live[read] && !last_beat_held(read)) count++;
+    return count;
+  endfunction
+
+  task automatic wait_reads_held();
+    while (reads_unheld() > 0) send_idle(1);
     send_idle(frames_for(DRAIN_NS));
   endtask
 
@@ -1028,8 +1064,9 @@ module chain_router_reset_tb;
       n_tags = 48;
     end
 
-    // The SYNC numbered the north frames anew, which RETIRE_ALL counts.
-    clear_counters();
+    // The SYNC numbered the north frames anew, which RETIRE_ALL counts. After a reset BEAT_DROP is
+    // kept, since the beats of reads outstanding at the reset may already have come.
+    clear_counters(pins ? -1 : BEAT_DROP);
   endtask
 
   // Every read slot in use at once. The controller holds the beats of the first READs, so their
@@ -1142,9 +1179,57 @@ module chain_router_reset_tb;
     check_status(-1, "after the WRITE that follows the reset");
   endtask
 
+  // The reads outstanding at the fall of rst_frm_n now wait on their last beat, so their slots
+  // must stay out of the free list, and a READ must take the lowest other slot. A slot that the
+  // block completed early, on a beat taken twice, is taken here, and the held beat then lands in
+  // the new read. Once the last beats go, the READ's release must carry its own data and
+  // BEAT_DROP must read 0, since the controller delivers each beat exactly once.
+  task automatic check_held_slots();
+    int expect_slot = 0;
+    int held = 0;
+    int index;
+    int first;
+    int count;
+    int frames;
+    int rows_before;
+
+    for (int read = 0; read < read_count; read++) if (last_beat_held(read)) held++;
+    while (expect_slot < SLOTS - 1 && slot_pending[expect_slot]) expect_slot++;
+    note($sformatf("last beat held back for %0d reads, so the next READ must take read slot %0d", held, expect_slot));
+
+    rows_before = rows_checked;
+    first = ahead(STRAY_AHEAD);
+    send_read(0, first, -1, PLAN_ROW, index);
+    frames = 0;
+    while (command_state[index] != TAKEN && frames < 32) begin
+      send_idle(1);
+      frames++;
+    end
+    last_beats_go = 1'b1;
+    if (command_state[index] != TAKEN) begin
+      fail($sformatf("READ %0d after the reset never reached mc_cmd", index));
+      for (int row = 0; row < RELEASE; row++) plan_kind[(first + row) % 4096] = PLAN_NONE;
+    end else if (command_slot[index] != expect_slot) begin
+      fail($sformatf("READ %0d after the reset took read slot %0d, expected slot %0d, with the last beat of %0d reads held back",
+                     index, command_slot[index], expect_slot, held));
+    end
+
+    wait_reads_returned();
+    wait_release(first);
+    if (command_state[index] == TAKEN && rows_checked - rows_before != RELEASE)
+      fail($sformatf("%0d release rows of READ %0d after the reset checked, expected %0d",
+                     rows_checked - rows_before, index, RELEASE));
+    read_counter(BEAT_DROP, count);
+    if (count != 0)
+      fail($sformatf("BEAT_DROP reads %0d once the reads outstanding at the reset are complete, expected 0", count));
+    else
+      note("BEAT_DROP reads 0 once the reads outstanding at the reset are complete");
+  endtask
+
   task automatic run_handshake();
     int index;
     int first;
+    last_hold_armed = 1'b1;
     start_up(1'b1, 1'b1);
 
     if (variant == "burst") begin
@@ -1169,7 +1254,7 @@ module chain_router_reset_tb;
     wait_reset_pulses();
     clear_plan();
     start_up(1'b0, 1'b1);
-    wait_reads_returned();
+    wait_reads_held();
     for (int command = 0; command < command_count; command++)
       if (command_kind[command] == KIND_WRITE && command_state[command] == TAKEN)
         note($sformatf("WRITE %0d before the reset: taken", command));
@@ -1180,6 +1265,7 @@ module chain_router_reset_tb;
       else
         note($sformatf("READ %0d before the reset: never taken", command));
     if (variant == "write") check_write_slot(first);
+    check_held_slots();
     check_every_slot();
   endtask
 

@@ -18,18 +18,22 @@ def runs_of(args):
         yield f"{case} +{sweep_name}={value} +seed={seed} +period_ns={frm} +mem_period_ns={mem}"
 
 
-# With --expect every run must fail, and with a line that matches the expected message, which
-# is returned in place of the first failure.
+# With --expect every run must fail, with a line that matches each expected message. The lines
+# found are returned in place of the first failure.
 def verdict(reason, log, expect):
     if expect is None:
         return reason, reason
     if not reason:
         return "passed, where it must fail", ""
     with open(log) as handle:
-        for line in handle:
-            if expect.search(line):
-                return "", line.strip()
-    return f"failed without the expected message: {reason}", reason
+        lines = [line.strip() for line in handle]
+    found = []
+    for pattern in expect:
+        match = next((line for line in lines if pattern.search(line)), None)
+        if match is None:
+            return f"failed without the expected message {pattern.pattern!r}: {reason}", reason
+        found.append(match)
+    return "", " | ".join(found)
 
 
 def main():
@@ -42,7 +46,7 @@ def main():
     parser.add_argument("--seeds", nargs="+", default=["1"])
     parser.add_argument("--clocks", nargs="+", default=["10:11.111", "9:10"],
                         help="clk_frm:clk_mem periods in ns")
-    parser.add_argument("--expect", help="message that every run must fail with")
+    parser.add_argument("--expect", nargs="+", help="messages that every run must fail with")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
@@ -53,7 +57,7 @@ def main():
     if len(args.sweep) < 2:
         print(f"FAIL {args.name}: --sweep needs a plusarg name and at least one value")
         return 1
-    expect = re.compile(args.expect) if args.expect else None
+    expect = [re.compile(pattern) for pattern in args.expect] if args.expect else None
     os.makedirs(args.out, exist_ok=True)
 
     def one(plusargs):
