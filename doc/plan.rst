@@ -1170,14 +1170,14 @@ Reset testbench
 
 A third top-level testbench (``tests/reset/``) resets one domain or both in mid-traffic and judges the outcome at the ports and in the registers. Its host and north monitor work as in the stream testbench. Its controller model sees the block's pins through an input path of 2 ns, inside the port budget, and changes its own outputs 1 ns after its clock edge. Each run places one fall of a reset against an edge that the bench finds from the ports: a clk_mem edge, the e7 of a frame from its word 0 on ``sbi``, or E3 of a decision from the start marker of north frame T - 3 on ``nbo_sof`` (E1).
 
-- ``frm_handshake``. ``rst_frm_n`` falls 0.25 to 9 ns before the clk_mem edge of a read's eleventh beat, or before the edge at which ``mem_port`` pops a second command onto ``mc_cmd``, and stays low 200 ns. After the walk and a new SYNC, 16 READs whose beats the controller holds and 48 scheduled past them must each take the lowest free slot, so that every slot is in use at once. None may be dropped, ``NO_SLOT`` must read 0, and the 48 releases must carry their data. Every command taken on ``mc_cmd`` must be one that the host sent, whole. The burst also runs with input paths of 0 and 4.5 ns, and a stream case has four READs outstanding at the fall.
-- ``mem_handshake`` and ``both_handshake``. The same checks after ``rst_mem_n`` alone, whose reads the controller drops, during the stream and in the pop cycle, and after both pins during the burst and in the pop cycle. Both pins fall together, or ``rst_mem_n`` falls 3 ns after or before ``rst_frm_n``.
+- ``frm_handshake``. ``rst_frm_n`` falls 0.25 to 9 ns before the clk_mem edge of a read's eleventh beat, or before the edge at which ``mem_port`` pops a second command onto ``mc_cmd``, and stays low 200 ns. The controller holds back the last beat of every read that it has taken by the first edge after the fall. After the walk and a new SYNC, a READ must take the lowest slot that is not held and its release must carry its data, and once the held beats are in, ``BEAT_DROP`` must read 0. A beat taken twice ends its slot early, so that READ takes the slot and gets the held beat. Then 16 READs whose beats the controller holds and 48 scheduled past them must each take the lowest free slot, so that every slot is in use at once. None may be dropped, ``NO_SLOT`` must read 0, and the 48 releases must carry their data. Every command taken on ``mc_cmd`` must be one that the host sent, whole. The burst also runs with input paths of 0 and 4.5 ns, and a stream case has four READs outstanding at the fall.
+- ``mem_handshake`` and ``both_handshake``. The same checks, with no beat held, after ``rst_mem_n`` alone, whose reads the controller drops, during the stream and in the pop cycle, and after both pins during the burst and in the pop cycle. Both pins fall together, or ``rst_mem_n`` falls 3 ns after or before ``rst_frm_n``.
 - Write burst. ``rst_frm_n`` falls after 10 beats of a write burst. The burst must complete whole and in order on ``mc_wd``, and its slot must then take a new WRITE with every counter at 0. With ``mc_wd_ready`` held low for 5 us from the fall, the burst outlasts the walk, and a WDATA to its slot after the walk must count 1 in ``WSLOT_BUSY``.
-- ``stray``. In normal operation, once a read has its 32 beats taken, the controller presents its last beat again, 0 to 4 cycles later. After a fall of ``rst_frm_n`` during a read, it presents again each beat that was on ``mc_rd`` at an edge with ``mc_rd_ready`` low, once the read is complete and a beat has passed with ``mc_rd_ready`` high. ``BEAT_DROP`` must count each stray beat, no other counter may move, and the next READ must take the same slot and be released whole.
+- ``stray``. In normal operation, once a read has its 32 beats taken, the controller presents its last beat again, 0 to 4 cycles later. After a fall of ``rst_frm_n`` during a read, it presents again each beat that was on ``mc_rd`` at an edge with ``mc_rd_ready`` low, once the read is complete and a beat has passed with ``mc_rd_ready`` high. ``BEAT_DROP`` must read 0 before the strays and then count each of them, no other counter may move, and the next READ must take the same slot and be released whole.
 - ``rsp_drop``. A CFG_RD of ``ID`` is held 1500 frames ahead. 12 frames later an offset write adds 200, a SYNC moves the counter by 200, or a change of the chain-end bit relocks the north phase, and ``rst_mem_n`` falls 8.5 cycles before to 1.95 cycles after its e7, for 16 cycles of the slower clock. After 1 us ``CFG_RSP_DROP`` must read 1, and every north frame must be idle up to frame S of the old count, frame S of the new count included.
 - ``counts``. ``rst_mem_n`` falls 0.02 to 1.02 cycles after the edge that decides a second READ for a live tag (e7, ``TAG_BAD``), the release of a READ whose beats are held (E3, ``LATE``), or a READ with every slot in use (e7, ``NO_SLOT``), and each must count 1. A SYNC that moves the counter while ``rst_mem_n`` is low, or in the two cycles after it rises, must count in ``RETIRE_ALL`` as the same SYNC does outside a reset.
 
-``make -f tests/tests.mk reset-tests`` runs each at both grades and three phases of clk_mem. At commit de5061b every run passed on the RTL of this release:
+``make -f tests/tests.mk reset-tests`` runs each at both grades and three phases of clk_mem. ``BEAT_DROP`` is not cleared after the reset. At commit aff7922 every run passed on the RTL of this release:
 
 .. list-table::
    :header-rows: 1
@@ -1209,13 +1209,20 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
 
 The write beat check and the ``WSLOT_BUSY`` check were each seen to fail in that target, on a beat corrupted in the controller model (``+fault=write``) and on a WDATA sent to another slot (``+fault=busy``).
 
-``reset-stray-repeat-mutant`` builds the bench on mutant 93 of the sign-off mutant check, which ``tests/reset/mutant_claim.patch`` makes from ``rtl/`` in a copy: ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``. The claim is then taken on every beat, so a stray repeat of a read's last beat is ignored. The target passes only when every run of the normal-operation case fails with its message, and at de5061b all 18 did::
+``reset-stray-repeat-mutant`` builds the bench on mutant 93 of the sign-off mutant check, which ``tests/reset/mutant_claim.patch`` makes from ``rtl/`` in a copy: ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``. The claim is then taken on every beat, so a stray repeat of a read's last beat is ignored. The target passes only when every run of the normal-operation case fails with its message, and at aff7922 all 18 did::
 
   BENCH FAIL stray: BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1
 
 The case after ``rst_frm_n`` passes on this mutant, since its strays repeat beats other than the last one taken. It fails on a claim that never ends instead, which we ran once by hand and do not keep: every run read ``BEAT_DROP`` one short, and the next READ lost the beat that was still claimed.
 
-``reset-tests-release-1.2`` builds the bench on release 1.2's RTL, which ``tests/reset/release_1_2.patch`` makes from ``rtl/`` in a copy, and passes only when every run that release 1.2 must fail fails with its own message. Release 1.2 failed these at b18c560, and the target passed again at de5061b:
+``reset-claim-mutant`` builds the bench with the claim never set (``tests/reset/mutant_no_claim.patch``: ``1'b0 &&`` put before ``take_beat && !mc_rd_ready``). Since ``ready_taken`` is still high at the second and third edges after the fall, the beat that the controller holds there is taken again at those edges and after the walk, whether or not the controller counted the first edge's beat. The target passes only when every run of the burst (input paths 0, 2 and 4.5 ns) and of the stream across ``rst_frm_n`` alone fails with both messages below, and at aff7922 all 240 did. ``BEAT_DROP`` read 3 in the 138 runs where the controller did not count the first edge's beat and 2 in the 102 where it did::
+
+  BENCH FAIL frm_handshake: READ 1 after the reset took read slot 0, expected slot 1, with the last beat of 1 reads held back
+  BENCH FAIL frm_handshake: BEAT_DROP reads 3 once the reads outstanding at the reset are complete, expected 0
+
+The pop runs pass on this mutant, since no beat is on ``mc_rd`` near the fall, and so do the ``mem_handshake`` and ``both_handshake`` runs, whose reads the controller drops. The stray test after ``rst_frm_n`` fails in all 120 runs (``BEAT_DROP`` reads 2 or 3 before the strays). The bench of de5061b, built by hand on this mutant, passed all 300 handshake runs, the 60 stream runs of the target and the 120 stray runs after ``rst_frm_n``, since it cleared ``BEAT_DROP`` after the reset.
+
+``reset-tests-release-1.2`` builds the bench on release 1.2's RTL, which ``tests/reset/release_1_2.patch`` makes from ``rtl/`` in a copy, and passes only when every run that release 1.2 must fail fails with its own message. Release 1.2 failed these at b18c560, and the target passed again at aff7922:
 
 .. list-table::
    :header-rows: 1
