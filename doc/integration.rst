@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-Every view describes the ECO database of the current release layout. The current release is 1.2 (tag ``v1.2``, commit 9e798ad), signed off at both grades by run full-12 from a clean checkout. The views of releases 1.0 and 1.1 are those at tags ``v1.0`` and ``v1.1``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
+Every view describes the ECO database of run full-14, the layout of the reset mend after release 1.2 (RTL of commit 0ad58e9, flow of commit 4694086), signed off at both grades (runs/signoff-9.rst). It is not a tagged release. The views of releases 1.0 to 1.2 are those at tags ``v1.0``, ``v1.1`` and ``v1.2``. ``make views`` writes the views into ``build/chain_router/views/`` from the ECO database in ``build/chain_router/eco/``, and ``VIEWS_RUN`` can name another run folder that holds ``final.odb``, ``final.gds`` and ``synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ Every view describes the ECO database of the current release layout. The current
 
 Both grades share one layout, so the layout, netlist, abstract, parasitics and pin order serve both. The timing models' arcs are the block's own delays, which do not depend on the clock periods, so one set serves both grades too. The constraints differ by grade, and the hand-off SDC is written for each grade and mode: ``views/chain_router_<mode>.sdc`` for the 100 MHz grade and ``views/chain_router_g111_<mode>.sdc`` for the 111 MHz grade, with ``<mode>`` one of ``func``, ``shift`` and ``capture``.
 
-The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of g23 and rebuilt equal by the release runs full-11 and full-12, whose layout repeats g23's, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
+The files named under ``views/`` are committed. They were made by ``make views`` from the ECO database of full-14, and sign-off's rebuilt check holds them to every rebuild (byte for byte, and Liberty figures within 1%). After a change to the layout the new views are copied to ``views/`` and committed with the run's record. The GDS, netlist and SPEF stay in the build folder.
 
 The corners are ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C`` with nominal RC and ``fast_1p32V_m40C`` with minimum RC. The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
 
@@ -55,89 +55,77 @@ Constraints
 
 The flow's constraints in ``flow/sdc/`` count the port budgets from the mean clock arrival at the registers, through a helper of the installed sign-off command that the chip top does not have. ``make views`` therefore reads each mode's SDC on the ECO database as sign-off reads it at the slow corner (sign-off's extraction, the tree built, every clock propagated) and writes what the timer then holds with ``write_sdc``. The written files source nothing and set no variable. Each opens with a line that names its generator and source, followed by ``set_units -time ns -capacitance pF``.
 
-- Port delays keep the budgets of the specification, counted from a ``-reference_pin``, which is the clock pin of the register nearest the mean arrival at the slow corner. For clk_frm in func mode that is ``u_north.capture[127]$_DFF_P_/CLK``, and for clk_mem ``u_cmd_fifo.u_fifo.g_wr_gray_sync[2].u_sync.stage2$_DFF_PN0_/CLK``.
+- Port delays keep the budgets of the specification, counted from a ``-reference_pin``, which is the clock pin of the register nearest the mean arrival at the slow corner. On the layout of full-14, for clk_frm in func mode that is ``u_tracker.tag_beats[247]$_SDFF_PP0_/CLK``, and for clk_mem ``u_mem_port.skid_data[234]$_DFF_P_/CLK``, at both grades.
 - Every clock is propagated. The uncertainty, the 5% derates, the mode's case analysis and every exception with its bound are written out, as are the block's own port environment (``sg13g2_buf_4`` drivers and 20 fF loads).
-- Sign-off picks the reference register again at each corner. At the fast corner it takes another register, so the written files read hold at the fast corner up to 4.3 ps off sign-off's figure (shift, clk_scan, 0.0153 against 0.0196 ns) and setup up to 5 ps off. These fast-corner figures come from one session pair run outside the check, which times the slow corner only.
+- Sign-off picks the reference register again at each corner. At the fast corner it takes another register, so the written files read hold at the fast corner up to 4.3 ps off sign-off's figure (shift, clk_scan, 0.0153 against 0.0196 ns) and setup up to 5 ps off. These fast-corner figures come from one session pair on an earlier layout, run outside the check, which times the slow corner only, and were not measured again on full-14.
 
-The views check reads each written SDC in an OpenROAD session of its own with the netlist and the slow SPEF, and the mode's own SDC the normal way in another. The worst slack of every path group agrees to the femtosecond in every mode:
+The views check reads each written SDC in an OpenROAD session of its own with the netlist and the slow SPEF, and the mode's own SDC the normal way in another, at each grade. The worst slack of every path group agrees to the femtosecond in every mode at both grades, so one figure stands for both sessions below. Hold does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - group
-     - setup, own SDC (ns)
-     - setup, view (ns)
-     - hold, own SDC (ns)
-     - hold, view (ns)
+     - setup, 100 MHz (ns)
+     - setup, 111 MHz (ns)
+     - hold (ns)
    * - func
      - asynchronous
-     - 3.666439
-     - 3.666439
-     - 1.244361
-     - 1.244361
+     - 6.083532
+     - 5.113532
+     - 0.711382
    * - func
      - clk_frm
-     - 0.519704
-     - 0.519704
-     - 0.164319
-     - 0.164319
+     - 1.186666
+     - 0.216666
+     - 0.202043
    * - func
      - clk_mem
-     - 0.957612
-     - 0.957612
-     - 0.173336
-     - 0.173336
+     - 1.978433
+     - 0.901434
+     - 0.164957
    * - func
      - path delay
-     - 2.588518
-     - 2.588518
-     -
+     - 2.976482
+     - 2.976482
      -
    * - shift
      - clk_frm
-     - 7.117557
-     - 7.117557
-     - 0.256484
-     - 0.256484
+     - 6.806427
+     - 5.806427
+     - 0.257503
    * - shift
      - clk_mem
-     - 8.189418
-     - 8.189418
-     - 0.249518
-     - 0.249518
+     - 8.053911
+     - 6.942911
+     - 0.255967
    * - shift
      - clk_scan
-     - 19.203806
-     - 19.203806
-     - 0.164293
-     - 0.164293
+     - 21.264391
+     - 21.264391
+     - 0.164933
    * - shift
      - path delay
-     - 3.264207
-     - 3.264207
-     -
+     - 5.876691
+     - 4.876691
      -
    * - capture
      - clk_frm
-     - 0.519704
-     - 0.519704
-     - 0.164319
-     - 0.164319
+     - 1.186666
+     - 0.216666
+     - 0.202043
    * - capture
      - clk_mem
-     - 1.278703
-     - 1.278703
-     - 0.173336
-     - 0.173336
+     - 2.196943
+     - 1.119942
+     - 0.164957
    * - capture
      - path delay
-     - 2.588518
-     - 2.588518
-     -
+     - 2.976482
+     - 2.976482
      -
 
-The figures are from ``make views`` on the ECO database of full-10, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal the flow's own sign-off SDC at the slow corner.
+The figures are from ``make views`` on the ECO database of run full-14, at the slow corner only. The worst setup slack of each mode and the worst hold slack equal the flow's own sign-off SDC at the slow corner.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -147,7 +135,7 @@ Timing models
 - The arcs carry neither the block's clock uncertainty nor its derates, and the top must apply its own.
 - The models are written from a copy of ``func.sdc`` without ``set_driving_cell``, because the top times the block's ports with its own drivers.
 - The maximum-delay bounds of ``rst_frm_n``, ``rst_mem_n``, ``mod_id``, ``test_cap_frm``, ``test_cap_mem`` and ``scan_in`` (10 ns, clock latency ignored) come out as plain setup arcs to clk_frm or clk_mem. Their meaning as a bound on an asynchronous or static input is lost, and the top must constrain those inputs as the written SDC does.
-- ``max_clock_tree_path`` is the latest register of the tree (2.24 ns rise at the slow corner, without derate). ``min_clock_tree_path`` is the nearest sink, a cell of the clock controller (0.12 ns), and not the earliest register. The insertion to balance against is given under Clocks below.
+- ``max_clock_tree_path`` is the latest register of the tree (2.27 ns for clk_frm and 2.07 ns for clk_mem, rising, at the slow corner without derate). ``min_clock_tree_path`` is the nearest sink, a cell of the clock controller (0.12 and 0.13 ns), and not the earliest register. The insertion to balance against is given under Clocks below.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -218,7 +206,7 @@ Clocks
 
 A module of the 111 MHz grade carries a 100 MHz oscillator for ``clk_mem``, shared with the SDRAM controller. The host paces its READs and WRITEs by the rules of Host pacing in :doc:`interface`, which over a long run allow one in 9 south frames, 324 ns at this grade. Releases 1.0 to 1.2 gave no limit on WRITEs in a row, and a host that sends seven or more at the pacing limit can lose a command to ``CMD_FULL``. The pacing rests on the controller taking a command in 32 ``clk_mem`` cycles, which needs ``clk_mem`` at 98.8 MHz or more. The grade is timed with ``clk_mem`` at 10 ns, so the oscillator must lie between 98.8 and 100 MHz. A 90 MHz oscillator does not serve this grade, since 32 of its cycles take 356 ns. The port budgets, the insertion limit of 2.7 ns and the skew limit of 0.6 ns are the same at both grades, and the plan derives the rest (Speed grades).
 
-The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-10 (release 1.1). Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
+The chip top balances the block's clock pins against its neighbours with the insertion below, from the clock port to the block's registers at the slow corner with the 5% late derate. The limit is 2.7 ns. The figures are from ``scripts/clock_report.tcl`` on the ECO database of run full-14, and they are the same at both grades. Flops behind the functional clock gates arrive 0.15 to 0.3 ns after the others and set the latest register. In shift mode the insertion is counted from ``clk_scan``.
 
 .. list-table::
    :header-rows: 1
@@ -230,34 +218,48 @@ The chip top balances the block's clock pins against its neighbours with the ins
      - latest register (ns)
      - skew (ns)
      - SRAM clock pins (ns)
-   * - func, capture
+   * - func
      - clk_frm
-     - 4,392 (3,345)
-     - 1.739
-     - 2.391
-     - 0.466
-     - 1.828 to 2.100
-   * - func, capture
+     - 4,393 (3,345)
+     - 1.737
+     - 2.422
+     - 0.498
+     - 1.723 to 2.150
+   * - func
      - clk_mem
-     - 1,323 (773)
-     - 1.671
-     - 2.309
-     - 0.460
-     - 1.624 to 2.043
+     - 1,338 (773)
+     - 1.604
+     - 2.208
+     - 0.431
+     - 1.553 to 1.955
+   * - capture
+     - clk_frm
+     - 4,393 (3,345)
+     - 1.737
+     - 2.422
+     - 0.498
+     - 1.723 to 2.150
+   * - capture
+     - clk_mem
+     - 1,338 (773)
+     - 1.604
+     - 2.208
+     - 0.431
+     - 1.553 to 1.955
    * - shift
      - clk_frm
-     - 4,392 (3,345)
-     - 1.667
-     - 2.317
-     - 0.466
-     - 1.756 to 2.027
+     - 4,393 (3,345)
+     - 1.664
+     - 2.347
+     - 0.498
+     - 1.651 to 2.075
    * - shift
      - clk_mem
-     - 1,323 (773)
-     - 1.584
-     - 2.220
-     - 0.460
-     - 1.538 to 1.953
+     - 1,338 (773)
+     - 1.506
+     - 2.105
+     - 0.431
+     - 1.455 to 1.852
 
 At the typical and fast corners the latest register, without derate, is given by the timing models' ``max_clock_tree_path``.
 
@@ -299,7 +301,7 @@ From release 1.1 most register groups are clocked through functional clock gates
 Power
 -----
 
-The static drop limit of 3% per rail is shared between the block and the chip top, since their drops add (design review, row R8 in :doc:`design_review`). The block takes 1.5% of 1.2 V (18 mV) per rail, measured from its TopMetal2 pins, and read 0.112% (1.34 mV) in run full-5 with the grid fed over those pins. The chip top must hold its own grid and bumps to the other 1.5% (18 mV) per rail at the block's TopMetal2 pins.
+The static drop limit of 3% per rail is shared between the block and the chip top, since their drops add (design review, row R8 in :doc:`design_review`). The block takes 1.5% of 1.2 V (18 mV) per rail, measured from its TopMetal2 pins, and on the layout of run full-14, with the grid fed over those pins, the worst rail read 0.086% (1.04 mV, VDD) on the 111 MHz grade's workload and 0.078% (0.93 mV) on the 100 MHz grade's. The chip top must hold its own grid and bumps to the other 1.5% (18 mV) per rail at the block's TopMetal2 pins.
 
 Clock controller simulation with delays
 ---------------------------------------

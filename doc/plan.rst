@@ -1209,44 +1209,10 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
 
 The write beat check and the ``WSLOT_BUSY`` check were each seen to fail in that target, on a beat corrupted in the controller model (``+fault=write``) and on a WDATA sent to another slot (``+fault=busy``).
 
-``reset-stray-repeat-mutant`` builds the bench on mutant 93 of the sign-off mutant check, which ``tests/reset/mutant_claim.patch`` makes from ``rtl/`` in a copy: ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``. The claim is then taken on every beat, so a stray repeat of a read's last beat is ignored. The target passes only when every run of the normal-operation case fails with its message, and at aff7922 all 18 did::
+Three negative targets build the same bench on RTL changed in a copy of ``rtl/`` by a committed patch, and pass only when the runs named fail with their own messages:
 
-  BENCH FAIL stray: BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1
+- ``reset-stray-repeat-mutant``: mutant 93 of the sign-off mutant check (``tests/reset/mutant_claim.patch``, ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``), which claims every beat, so a stray repeat of a read's last beat is ignored. Every normal-operation stray run must fail (``BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1``).
+- ``reset-claim-mutant``: the claim never set (``tests/reset/mutant_no_claim.patch``). ``ready_taken`` is still high at the second and third edges after the fall, so the beat that the controller holds there is taken again, whether or not the controller counted the first edge's beat. Every burst run (input paths 0, 2 and 4.5 ns) and every stream run across ``rst_frm_n`` alone must fail, with the slot after the reset taken early and ``BEAT_DROP`` at 2 or 3.
+- ``reset-tests-release-1.2``: release 1.2's RTL (``tests/reset/release_1_2.patch``). Every burst run whose fall is closer to the edge than the controller's input path, every ``rsp_drop`` run with the response still held at the fall, every ``counts`` run with the fall under a cycle after the edge, and every ``RETIRE_ALL`` run must fail.
 
-The case after ``rst_frm_n`` passes on this mutant, since its strays repeat beats other than the last one taken. It fails on a claim that never ends instead, which we ran once by hand and do not keep: every run read ``BEAT_DROP`` one short, and the next READ lost the beat that was still claimed.
-
-``reset-claim-mutant`` builds the bench with the claim never set (``tests/reset/mutant_no_claim.patch``: ``1'b0 &&`` put before ``take_beat && !mc_rd_ready``). Since ``ready_taken`` is still high at the second and third edges after the fall, the beat that the controller holds there is taken again at those edges and after the walk, whether or not the controller counted the first edge's beat. The target passes only when every run of the burst (input paths 0, 2 and 4.5 ns) and of the stream across ``rst_frm_n`` alone fails with both messages below, and at aff7922 all 240 did. ``BEAT_DROP`` read 3 in the 138 runs where the controller did not count the first edge's beat and 2 in the 102 where it did::
-
-  BENCH FAIL frm_handshake: READ 1 after the reset took read slot 0, expected slot 1, with the last beat of 1 reads held back
-  BENCH FAIL frm_handshake: BEAT_DROP reads 3 once the reads outstanding at the reset are complete, expected 0
-
-The pop runs pass on this mutant, since no beat is on ``mc_rd`` near the fall, and so do the ``mem_handshake`` and ``both_handshake`` runs, whose reads the controller drops. The stray test after ``rst_frm_n`` fails in all 120 runs (``BEAT_DROP`` reads 2 or 3 before the strays). The bench of de5061b, built by hand on this mutant, passed all 300 handshake runs, the 60 stream runs of the target and the 120 stray runs after ``rst_frm_n``, since it cleared ``BEAT_DROP`` after the reset.
-
-``reset-tests-release-1.2`` builds the bench on release 1.2's RTL, which ``tests/reset/release_1_2.patch`` makes from ``rtl/`` in a copy, and passes only when every run that release 1.2 must fail fails with its own message. Release 1.2 failed these at b18c560, and the target passed again at aff7922:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - failed on release 1.2
-     - message
-   * - ``frm_handshake``, burst
-     - every fall closer to the edge than the input path (30 of 60 runs at 2 ns, 42 of 60 at 4.5 ns, none at 0 ns)
-     - slot 0 stays pending, so the 64th READ is dropped and ``NO_SLOT`` reads 1
-   * - ``frm_handshake``, pop
-     - none of 120
-     -
-   * - ``rsp_drop``, offset write and relock
-     - 96 of 96
-     - the response leaves in frame S of the new count, and until then it takes the response register, so the CFG_RD of ``CFG_RSP_DROP`` gets no response
-   * - ``rsp_drop``, SYNC
-     - 30 of 48, those with the fall at most 0.95 cycles after e7
-     - as above
-   * - ``counts``, ``TAG_BAD``, ``LATE``, ``NO_SLOT``
-     - 90 of 108, all but the falls 1.02 cycles after the edge
-     - the counter reads 0
-   * - ``counts``, ``RETIRE_ALL``
-     - 42 of 42
-     - 0 or 1 where 2 is due
-
-A zero-delay simulation cannot tear a command on ``mc_cmd``, so the pop runs pass on release 1.2 as well. The command check was seen to fail on a command that the controller model corrupts (``+fault=command``).
+A zero-delay simulation cannot tear a command on ``mc_cmd``, so the pop runs pass on release 1.2 as well and on both mutants. The command check was seen to fail on a command that the controller model corrupts (``+fault=command``).

@@ -413,6 +413,28 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed); every project check passed
      - 25,743 synthesized, 35,579 placed
      - 686,246 um2 cell area (sign-off)
+   * - full-13
+     - 0ad58e9
+     - 48
+     - the reset mend with the flow of 1.2, to the ECO and the 100 MHz sign-off run, stopped in its DRC; the reset assertion untimed, -2.115 ns at 111 MHz once timed (runs/signoff-9.rst)
+     - +0.070 / +0.950 after the ECO (flow, 111 MHz)
+     - 0
+     - +0.029 (sign-off, 100 MHz)
+     - 0
+     - 0 router markers, LVS clean; rebuilt failed (views of 1.2)
+     - 25,663 synthesized
+     -
+   * - full-14
+     - 4694086, views 5240d0b
+     - 48
+     - the flow times and repairs the reset assertion; from full-13's synthesis, the floorplan on; sign-off of both grades with ``--record`` (runs/signoff-9.rst)
+     - +0.217 / +0.901 at 111 MHz, +1.187 / +1.978 at 100 MHz (sign-off and views check); reset assertion +0.073 at 111 MHz
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - SIGNOFF PASS for chain_router_g111 (30 passed, ``--record``); chain_router failed only faults (a stale patch), then SIGNOFF PASS (32 passed) at b76fd17
+     - 25,663 synthesized, 35,478 placed
+     - 687,081 um2 cell area (sign-off)
    * - cb-1
      - 9e798ad + runs/clock-buffers.patch
      - 48
