@@ -98,13 +98,14 @@ The sign-off runs of full-14 started before its views were committed, so the mak
            error drain_ready_gap: patch exited with 1: 1 out of 1 hunk FAILED
    SIGNOFF FAIL chain_router (not signed off): 30 passed; failed: faults; not applicable: frozen, levels, record
 
-In a checkout of b76fd17 the 100 MHz run, repeated on full-14's database beside a 111 MHz run without ``--record``, passed:
+In a checkout of b76fd17 both runs were repeated on full-14's database without ``--record``, and both passed:
 
 ::
 
    PASS  faults       10 of 10 items passed, 380 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults
 
 Every project check of ``make signoff-checks`` passed on full-14's database, and the power by group ran after the sign-off runs:
 

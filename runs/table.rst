@@ -432,7 +432,7 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - 0
      - +0.029 (sign-off)
      - 0
-     - SIGNOFF PASS for chain_router_g111 (30 passed, ``--record``); chain_router failed only faults (a stale patch), then SIGNOFF PASS (32 passed) at b76fd17
+     - SIGNOFF PASS for chain_router_g111 (30 passed, ``--record``); chain_router failed only faults (a stale patch), then at b76fd17 SIGNOFF PASS for both (32 and 31 passed)
      - 25,663 synthesized, 35,478 placed
      - 687,081 um2 cell area (sign-off)
    * - cb-1
