@@ -87,7 +87,7 @@ Commit 4694086 adds ``time_reset_assertion`` to the flow (``flow/open.tcl``): th
      - +0.070 / +0.950
      - +0.080 / +0.230
 
-full-14's figures include the clear paths. The views check, which times without them, reads +0.217 / +0.901 ns in func mode at 111 MHz on sign-off's extraction.
+full-14's figures include the clear paths. Its routed worst path (-0.167 ns) runs from ``u_rst_xfrm.stage2`` through the bypass mux, a ``sg13g2_buf_16`` and four ``sg13g2_buf_1`` and ``sg13g2_buf_2`` of placement's fanout repair (2.0 ns to the clear pin), the clear of ``u_tracker.slot_free[10]`` and the free-slot search to ``u_tracker.tag_slot[169]``. That register has no reset and is read only for a live tag, so the path is judged although the same reset clears the live bits. Without the clear paths the routed clk_frm worst is +0.10 ns at ``u_cfg.counter[117]``. The views check, which times without them, reads +0.217 / +0.901 ns in func mode at 111 MHz on sign-off's extraction.
 
 The sign-off runs of full-14 started before its views were committed, so the make was stopped when they started, the views were copied to ``views/`` and committed (5240d0b), and ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` was run again in the same checkout, which rebuilt the views equal and ran both grades in turn. The 111 MHz run passed. The 100 MHz run failed only ``faults``, because the planted fault ``drain_ready_gap`` no longer applied to ``rtl/read_buffer.sv``; b76fd17 moves it onto both ready registers, and the bench fails on it as the fault expects (``read slot 0 saw mc_rd_ready low for 95 cycles, beyond the drain bound of 94``).
 

@@ -118,7 +118,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - The reset assertion is timed by the project's own check and the flow's repair, not by `signoff`, whose timing leaves the clear arcs out. On full-14 it has +0.073 ns at 111 MHz. Registers cleared by the same reset are left out of it as held for the whole pulse, and the check times the func mode only.
 - The reset testbench runs at zero delay, so it cannot tear a command on `mc_cmd` or a value on any port; that rests on the reset assertion timing. Its controller holds back the last beat of the reads outstanding at a reset, which the interface's 180-cycle rule does not allow, and the pop runs put no beat on `mc_rd` near the fall. `ready_taken` falling at the fourth clk_mem edge after a fall (the synchronizer's metastable case) was not simulated.
 - A north frame that the module is sending when the crossing reset asserts (a reset of clk_mem alone) is cut at a clk_frm edge, because the merge select is on the crossing reset, so the rest of that frame passes from the link below and the frame goes out with a bad CRC. The mend did not change this.
-- full-14's worst setup at 111 MHz is +0.217 ns (a tracker entry's count gate, from the south payload), against +0.527 ns on release 1.2, and its global-route estimate of clk_frm was 0.25 ns above the routed figure before the ECO, over the 0.2 ns target; the causes were not read.
+- full-14's worst setup at 111 MHz is +0.217 ns (a tracker entry's count gate, from the south payload), against +0.527 ns on release 1.2, and its global-route estimate of clk_frm was 0.25 ns above the routed figure before the ECO, over the 0.2 ns target. The routed worst path (-0.167 ns, read again on full-14's routed database with its extraction) runs from the crossing synchronizer through a chain of `sg13g2_buf_1` and `sg13g2_buf_2` that placement laid on the reset net, the clear of `u_tracker.slot_free[10]` and the free-slot search to `u_tracker.tag_slot[169]`, a register without reset whose content is read only for a live tag, so the check judges it although the reset also clears the live bits. Without the reset assertion paths the routed clk_frm worst is +0.10 ns (`u_cfg.counter[117]`). The ECO closed it, and the reset tree was not rebuilt as a buffered tree of its own.
 - Mutant 93 (the beat claim taken on every beat) survives the locked bench, which never reaches the claim's lines at 100 MHz; the reset testbench's `reset-stray-repeat` catches it.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA. The release 1.2 RTL keeps the same five survivors (its run numbers them 1, 5, 9, 98 and 108), and the RTL of the reset mend numbers them 1, 5, 9, 99 and 109.
 - The 111 MHz grade pairs only with a clk_mem of 98.8 to 100 MHz (pacing floor to the grade's own period). The locked bench does not check the floor (its pacing run sends only 24 commands at the limit and passes at clk_frm 9 ns with clk_mem at 11.111, 12 and 13 ns), and the grade's negative sweep target is the slot walk at clk_mem 16 ns, which is not specific to the grade. The floor is checked by the project's stream testbench (`pacing-floor`).
