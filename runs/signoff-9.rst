@@ -201,3 +201,19 @@ Sign-off's figures at the slow corner unless stated.
      - 27 of 30 and 18 of 20; 100%
 
 The worst setup path of clk_frm moved from the read macros to the tracker entries' count gates, whose enable takes a READ's tag from the south payload. The new survivor is mutant 93 (the claim taken on every beat), which the reset testbench's stray test catches (``reset-stray-repeat-mutant``). The 100 MHz bench does not reach the claim's four lines, while the 111 MHz bench does.
+
+Run full-15
+-----------
+
+A clean clone of 738f9d4 (main with the records of full-14) and an empty build folder ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` in 64 minutes on 8 threads. Synthesis, the routed slack and the ECO's DEF equal full-14's, the views rebuilt equal the committed ones, and the power by group is the same. Both sign-off runs passed under the release bars, and every project check passed:
+
+::
+
+   SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults
+   PASS reset_assert_timing (g100, g111)
+   PASS reset-assert-timing-bad: failure lines: 4
+   PASS ctl-gls-bad: at grade g111, the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench
+   PASS scan-shift: 5731 flops in 8 chains match the report and shift
+   PASS antenna-strict: no marker
+   PASS views-bad: the renamed port, the raised delay and the pin on another layer each fail the views checks

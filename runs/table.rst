@@ -435,6 +435,17 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router_g111 (30 passed, ``--record``); chain_router failed only faults (a stale patch), then at b76fd17 SIGNOFF PASS for both (32 and 31 passed)
      - 25,663 synthesized, 35,478 placed
      - 687,081 um2 cell area (sign-off)
+   * - full-15
+     - 738f9d4
+     - 48
+     - clean clone, empty build folder, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release``, 64 minutes; repeated full-14 (runs/signoff-9.rst)
+     - as full-14
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed) under the release bars; every project check passed
+     - 25,663 synthesized, 35,478 placed
+     - 687,081 um2 cell area (sign-off)
    * - cb-1
      - 9e798ad + runs/clock-buffers.patch
      - 48

@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-14, the layout of the reset mend after release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Main carries the mend of resets of one domain alone, laid out by run full-14 and signed off on it at both grades** (runs/signoff-9.rst). A pin that falls alone now reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the views of full-14 are committed (5240d0b). In a checkout of b76fd17, whose planted fault `drain_ready_gap` follows the changed RTL, the sign-off runs on full-14's database ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, against the figures that full-14's `--record` run wrote. Every project check of `make signoff-checks` passed, `reset-assert-timing` at both grades among them. CI passed at 5240d0b in 15 minutes and at 738f9d4 in 17 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
+**Main carries the mend of resets of one domain alone, laid out by run full-14 and signed off on it at both grades** (runs/signoff-9.rst). A pin that falls alone now reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the views of full-14 are committed (5240d0b). In a checkout of b76fd17, whose planted fault `drain_ready_gap` follows the changed RTL, the sign-off runs on full-14's database ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, against the figures that full-14's `--record` run wrote. Every project check of `make signoff-checks` passed, `reset-assert-timing` at both grades among them. A clean clone of 738f9d4 with an empty build folder then ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 64 minutes (run full-15): it repeated full-14's layout exactly (the ECO's DEF is equal), ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults` under the release bars, and every project check passed. CI passed at 5240d0b in 15 minutes and at 738f9d4 in 17 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
 
 **Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream and reset testbenches, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the reset mend above, which changes `rtl/`, `flow/` and `views/`, records and documents.
 
