@@ -54,7 +54,7 @@ Figures of main are from run full-14 (runs/signoff-9.rst) and those of 1.2 from 
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views. It then runs the whole `signoff` run of each speed grade side by side, `chain_router` (100 MHz) and `chain_router_g111` (111 MHz), each with its own log and exit status in `build/chain_router/logs/`, beside `make signoff-checks`. Those are the clock controller bench at RTL and on the routed netlist with SDF delays, the four-state simulation, the clock report, the `scan_en` settling check, the reset assertion timing, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults. The gate-level controller bench, the clock report, the `scan_en` settling check and the reset assertion timing run at both grades. The power by group of each grade's workload follows. `SIGNOFF_ARGS=--release` applies the release bars. The release run of 1.1 (full-10), with one grade, took 107 minutes on 8 threads, and the target runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews the rows of both names in `runs/signoff.csv` (the two runs then go one after the other, since each rewrites the file).
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views. It then runs the whole `signoff` run of each speed grade side by side, `chain_router` (100 MHz) and `chain_router_g111` (111 MHz), each with its own log and exit status in `build/chain_router/logs/`, beside `make signoff-checks`. Those are the clock controller bench at RTL and on the routed netlist with SDF delays, the four-state simulation, the clock report, the `scan_en` settling check, the reset assertion timing, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults. The gate-level controller bench, the clock report, the `scan_en` settling check and the reset assertion timing run at both grades. The power by group of each grade's workload follows. `SIGNOFF_ARGS=--release` applies the release bars. The release run of 1.1 (full-10), with one grade, took 107 minutes on 8 threads, and that of full-15, with both grades, 64 minutes. The target runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews the rows of both names in `runs/signoff.csv` (the two runs then go one after the other, since each rewrites the file).
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. The constraints are written for each grade, `chain_router_<mode>.sdc` at 100 MHz and `chain_router_g111_<mode>.sdc` at 111 MHz. One set of Liberty models, each corner written in a session of its own, serves both grades: the target writes them again with the 111 MHz constraints and fails unless they are equal but for the library name. `make views-bad` runs the views checks on three planted faults, with the 111 MHz constraints, and passes only if each is reported.
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners, at the clock periods of each grade (`GRADES`, both by default), which the bench takes from `flow/sdc/grades.sdc`. Pulses and phases are judged against the grade's period, and no phase may fall more than 150 ps under half of it. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults at the 111 MHz grade: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows at each grade. The fall window is six clk_frm cycles, so the bound from the port is 43.7 ns at 100 MHz and 37.73 ns at 111 MHz, and the rise bound is 22.8 ns at both. `scan-en-window-bad` narrows the fall window to one cycle of the 111 MHz grade, which must fail.
