@@ -53,7 +53,9 @@ module read_buffer (
   // The block takes beats on ready_taken, the value that the ready flop was given, which falls
   // an edge after the crossing reset. A beat taken while mc_rd_ready is low is claimed, and a
   // controller that did not count it holds it and presents it again, which is then ignored.
-  // The claim ends with the first beat that passes with mc_rd_ready high.
+  // The claim lasts only while mc_rd presents the claimed beat with mc_rd_ready low: it ends at
+  // the first edge at which mc_rd_valid is low, another slot or beat is presented, or the beat
+  // passes with mc_rd_ready high (its repeat, ignored at that edge).
   logic        ready_taken;
   logic        claim_valid;
   logic [5:0]  claim_slot;
@@ -81,7 +83,7 @@ module read_buffer (
       claim_valid <= 1'b1;
       claim_slot  <= mc_rd_id;
       claim_beat  <= mc_rd_beat;
-    end else if (mc_rd_valid && mc_rd_ready) begin
+    end else if (!(repeat_beat && mc_rd_valid && !mc_rd_ready)) begin
       claim_valid <= 1'b0;
     end
   end
