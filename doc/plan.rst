@@ -709,7 +709,7 @@ Left ungated:
 - the tracker's due bits, head and release pipeline, which the every-cycle compare loads, and its live, free, owned, sending and done bits (one flop each);
 - registers under five flops (``walk_busy``, ``queue_*``, ``burst_*``, the skid pointers, ``rb_rd_addr[3:0]`` and the like);
 - the synchronizers, reset synchronizers, Gray pointers and the two clock controllers;
-- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (16 words of 5 bits), under five flops a word.
+- the completion FIFO (16 words of 9 bits), which takes a word on about every beat of a read, and the write-free FIFO (16 words of 5 bits).
 
 Enable budget
 ~~~~~~~~~~~~~
@@ -921,7 +921,7 @@ The host's pacing (Pacing) rests on the controller's minimum rate of one command
 - The grade's constraints time clk_mem at 10 ns, so clk_mem must also run no faster than 100 MHz. The 111 MHz grade therefore pairs with a 100 MHz module oscillator, inside a range of 98.8 to 100 MHz.
 - At 100 MHz, Tf = 10 ns needs Tm <= 11.25 ns (88.9 MHz or faster), which the 90 MHz oscillator meets.
 
-The stream testbench (Verification) runs a stream at the host's limit against a controller at this floor, at both grades. It passes with bursts of READs and with runs of six WRITEs, and it loses commands with runs of seven or more, which ``mem_port`` issues more slowly than one in 32 clk_mem cycles (Write issue timing).
+The stream testbench (Verification) sends a burst of 8 READs and then one command every 9 frames against a controller at this floor, at both grades. It passes with bursts of READs and with runs of six WRITEs, and it loses commands with runs of seven or more, which ``mem_port`` issues more slowly than one in 32 clk_mem cycles (Write issue timing).
 
 The completion side adds no floor. clk_mem stays slower than clk_frm (10 against 9 ns), so the completion FIFO, which drains one word a clk_frm cycle, keeps up with one beat a clk_mem cycle, and ``mc_rd_ready`` stays high after the walk (N = 0 in Completion FIFO). A full-rate read stream needs 32 beats in 64 clk_frm cycles, which any clk_mem period up to 2 x 9 = 18 ns delivers.
 
@@ -1040,7 +1040,7 @@ Stream testbench
 
 A second top-level testbench (``tests/stream/``) is written from this document and :doc:`interface` alone, to check the pacing floor and to give a saturated write stream for power. Its host model sends every frame with its CRC, keeps the number of each south frame from a SYNC on, sets the chain-end bit and reads registers with CFG_RD. Its controller model checks every transfer on ``mc_cmd`` and ``mc_wd`` and returns the 32 beats of each read in a scrambled order. Every north frame must carry the release or response scheduled in it, or else be idle. The design files ``design_write_stream.json`` (111 MHz) and ``design_write_stream_g100.json`` (100 MHz) name its two runs.
 
-The ``pacing`` run sends commands at the host's limit: a burst of 8 READs in 8 frames, then 128 commands one every 9 frames, a WRITE and three READs in turn.
+The ``pacing`` run sends a burst of 8 READs in 8 frames and then, from 8 frames after the burst, 128 commands one every 9 frames, a WRITE and three READs in turn.
 
 - The mix is set by the link. The 32 frames between the commands of a group carry the WDATA that fills the next WRITE's slot, so at most every fourth command can be a WRITE.
 - Each READ is scheduled 16 frames after the one before, and at least 120 frames ahead, so that a read queued behind a full ``cmd_fifo`` is complete at its decision. Three READs in 36 frames need 48 north frames, so the schedule runs further ahead with each group. It reaches 617 frames ahead, with at most 39 reads live against 48 tags.

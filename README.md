@@ -65,7 +65,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make -f tests/tests.mk gate-activity` runs the bench's workload run with a counter bound into every `clock_gate` and writes `build/checks/gating/activity.txt`: each gate's domain, its clock edges and the share of them with the enable high, and with `SYNTH=build/chain_router/synth.v` the flops behind each gate. It fails while the design has no functional gate, as on the 1.0 RTL.
 - `make antenna-strict-bad` runs the strict antenna check on the ECO database without its SRAM diodes, which must fail (about 25 minutes).
 - `make ci` is the test command: the lock, design file and bench of both configurations and the coverage and mutants of `chain_router` in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on at both grades (`period-sweep` at clk_frm 10 ns, `period-sweep-g111` at 9 ns with clk_mem up to the pacing floor of 10.125 ns) and their negative targets, the stream testbench's pacing and write-stream targets with their negative targets, the reset testbench with its negative targets, the flow through detailed placement and scan stitching (once, at the 111 MHz grade), the floorplan check, `signoff --early` of both configurations on that placed database and the gate enable cones. `.ci/run` calls it.
-- `make -f tests/tests.mk pacing-floor` runs the stream testbench (`tests/stream/`, the project's own, written from the specification) with commands at the host's limit against a controller that takes one command in 32 clk_mem cycles, at clk_frm 9 ns with clk_mem 10.125 and 10 ns and at clk_frm 10 ns with 11.25 and 11.111 ns, seven clock phases each; `pacing-floor-bad` runs clk_mem 10.5 ns and must see the dropped commands. `pacing-write-rule` runs the same stream with runs of six WRITEs, the most the host's rule allows, with two controller models, and `pacing-write-rule-bad` runs of seven and eight, which must drop. `pacing-write-burst`, a burst of 8 WRITEs under the rule of releases 1.0 to 1.2, is kept as a failing target. `write-stream` checks a saturated write stream at both grades, and `write-stream-bad` plants a wrong word and a missing `mc_wd_last`.
+- `make -f tests/tests.mk pacing-floor` runs the stream testbench (`tests/stream/`, the project's own, written from the specification) with a burst of 8 READs and then one command every 9 frames against a controller that takes one command in 32 clk_mem cycles, at clk_frm 9 ns with clk_mem 10.125 and 10 ns and at clk_frm 10 ns with 11.25 and 11.111 ns, seven clock phases each; `pacing-floor-bad` runs clk_mem 10.5 ns and must see the dropped commands. `pacing-write-rule` runs the same stream with runs of six WRITEs, the most the host's rule allows, with two controller models, and `pacing-write-rule-bad` runs of seven and eight, which must drop. `pacing-write-burst`, a burst of 8 WRITEs under the rule of releases 1.0 to 1.2, is kept as a failing target. `write-stream` checks a saturated write stream at both grades, and `write-stream-bad` plants a wrong word and a missing `mc_wd_last`.
 - `make power-write-stream` runs sign-off's power check alone at each grade with the stream testbench's `write_stream` run as the workload (`signoff/write_stream.toml`, `signoff/write_stream_g100.toml`) on the ECO database (`WRITE_STREAM_RUN` names another run folder), and the power by group of each.
 - `make -f tests/tests.mk reset-tests` runs the reset testbench (`tests/reset/`, the project's own, written from the specification): resets of one domain or both in mid-traffic at several phases of the other clock, with a controller that sees the block's pins through an input delay inside the port budget, judged at the ports and in the registers, at both grades. `reset-tests-release-1.2`, `reset-stray-repeat-mutant` and `reset-claim-mutant` build the same bench on release 1.2's RTL and on two mutants of the beat claim, from committed patches, and pass only if the runs named fail with their own messages.
 - `make reset-assert-timing` times, at each grade on the ECO database with sign-off's parasitics, the assertion of the crossing resets: from the second flop of each crossing synchronizer through the clear of every flop it resets to every register, gate enable, macro pin and port behind it that the same reset does not clear, setup at the slow corner and hold at the fast one, with OpenSTA's clear arcs enabled. `reset-assert-timing-bad` asks for 9 ns of slack at 111 MHz, which must fail. Both run in `make signoff-checks`.
