@@ -128,7 +128,7 @@ Each of ``mc_cmd``, ``mc_wd`` and ``mc_rd`` transfers at a rising edge of clk_me
 - A write takes 32 beats on ``mc_wd`` in beat order, ``mc_wd_last`` on beat 31. The beats of a write follow the acceptance of its command, and writes stream in command order. Commands are issued in the order they were taken from the south link.
 - The controller accepts at least one command in 32 clk_mem cycles and returns a read's last beat within 180 clk_mem cycles of taking its command. Neither count includes cycles in which ``mc_rd_ready`` is low, since the block then holds the beats back. That happens in a reset, in the slot walk after it, and when clk_mem runs faster than clk_frm.
 - The controller shares ``rst_mem_n``, and drops its outstanding reads and writes when it is asserted.
-- ``mc_rd_ready`` falls as soon as either reset pin falls. After a fall of ``rst_frm_n`` alone, the controller may count a beat at the first rising edge of clk_mem as taken or not, as its input path sees the fall. The block keeps the slot whole either way, since it takes that beat and ignores the same beat when the controller presents it again. From the second edge on, no beat is taken until the slot walk after the reset has ended. A command on ``mc_cmd`` and a write burst go on through a reset of clk_frm alone.
+- ``mc_rd_ready`` falls as soon as either reset pin falls. After a fall of ``rst_frm_n`` alone, the controller may count a beat at the first rising edge of clk_mem as taken or not, as its input path sees the fall. The block keeps the slot whole either way, since it takes that beat and ignores the same beat while the controller holds it on ``mc_rd`` and at the edge at which it passes with ``mc_rd_ready`` high. From the second edge on, no beat is taken until the slot walk after the reset has ended. A command on ``mc_cmd`` and a write burst go on through a reset of clk_frm alone.
 
 The block bounds those cycles. After a reset, ``mc_rd_ready`` first rises when the slot walk has ended. From then on it is low in at most N clk_mem cycles between a read's command (or that first rise, if later) and its last beat. With Tf and Tm the clk_frm and clk_mem periods, N = floor(192 Tf / Tm) - 180 when clk_mem is faster than clk_frm, and N = 0 when it is not (Tm up to 13 ns). The last beat is therefore taken within 180 + N clk_mem cycles of the command, which is at most 192 Tf when clk_mem is faster and 180 Tm when it is not. The host's drain time for a late read rests on this bound. The plan derives N (Read buffer, Completion FIFO).
 

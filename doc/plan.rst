@@ -271,7 +271,7 @@ The read-return buffer is four 1024x32 macros organized as two 64-bit banks: eve
 - A beat for a pending slot is written into its bank one cycle after the input register, and its completion word (beat, or last beat for the 32nd) is pushed into the completion FIFO in the same cycle. The SRAM write is therefore done before the completion can pass the synchronizer, so the north reader never reads a row early.
 - A beat for a slot that is not pending is dropped, and a dropped-beat word counts ``BEAT_DROP`` in clk_frm.
 - ``mc_rd_ready`` is a register. It is low while either domain is in reset, until the read-slot walk after a reset has ended, and while the completion FIFO has fewer than four free entries. Its own ``reset_sync`` (``u_rst_ready``) takes the AND of both pins as its clear, so it falls as soon as either pin does.
-- Beats are taken on a copy of that register which only ``rst_mem_n`` clears (``ready_taken``). After a fall of ``rst_frm_n`` the copy falls an edge after the crossing reset has cleared the walk, at the third or fourth clk_mem edge after the fall. A controller whose input path still sees ``mc_rd_ready`` high at the first edge after a late fall counts that beat as taken, and the block has taken it. A controller that sees it low holds the beat and presents it again once ``mc_rd_ready`` rises. A beat that the block takes while ``mc_rd_ready`` is low is claimed, and a repeat of the claimed beat is ignored, until the first beat that passes with ``mc_rd_ready`` high ends the claim. Either way the slot gets each of its 32 beats once.
+- Beats are taken on a copy of that register which only ``rst_mem_n`` clears (``ready_taken``). After a fall of ``rst_frm_n`` the copy falls an edge after the crossing reset has cleared the walk, at the third or fourth clk_mem edge after the fall. A controller whose input path still sees ``mc_rd_ready`` high at the first edge after a late fall counts that beat as taken, and the block has taken it. A controller that sees it low holds the beat and presents it again once ``mc_rd_ready`` rises. A beat that the block takes while ``mc_rd_ready`` is low is claimed, and the claim lasts only while ``mc_rd`` presents that slot and beat with ``mc_rd_valid`` high and ``mc_rd_ready`` low. The held beat is ignored at each of those edges and at the edge at which it passes with ``mc_rd_ready`` high, which ends the claim. A controller that counted the beat never presents it again, so its claim ends at the next edge, and a later read's beat of the same slot and number is taken. Either way the slot gets each of its 32 beats once.
 
 Completion FIFO
 ~~~~~~~~~~~~~~~
