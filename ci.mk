@@ -21,7 +21,8 @@ ci-checks:
 	python3 model/chain_router_model.py
 	$(MAKE) -f tests/tests.mk ctl-sim xsim period-sweep period-sweep-bad period-sweep-g111 period-sweep-g111-bad
 	$(MAKE) -f tests/tests.mk pacing-floor pacing-floor-bad pacing-write-rule pacing-write-rule-bad write-stream write-stream-bad \
-	  reset-tests reset-tests-release-1.2 reset-stray-repeat reset-stray-repeat-mutant reset-claim-mutant
+	  reset-tests reset-tests-release-1.2 reset-stray-repeat reset-stray-repeat-mutant reset-claim-mutant \
+	  reset-claim-outlives
 
 ci-flow: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

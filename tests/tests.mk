@@ -520,7 +520,8 @@ RESET_SYNC_OFFSETS  ?= 0.5 0.02 -0.05 -2.5 -8.5 -17 -18.5
 RESET_PIN_OFFSETS   ?= 0.25 1 3 5
 
 .PHONY: reset-tests reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-read-stream reset-both-pins \
-        reset-write-burst reset-tests-release-1.2 reset-stray-repeat-mutant reset-claim-mutant FORCE
+        reset-write-burst reset-claim-reuse reset-tests-release-1.2 reset-stray-repeat-mutant reset-claim-mutant \
+        reset-claim-outlives FORCE
 
 $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	@test -n "$(XSIM_RTL)" || { echo "FAIL reset bench: no file list in design.json"; exit 1; }
@@ -534,7 +535,7 @@ $(RESET_BINARY): $(RESET_BENCH) $(XSIM_RTL) design.json
 	  { tail -20 $(@D)/build.log; echo "FAIL reset bench: $(RESET_BENCH) does not build"; exit 1; }
 
 reset-tests: reset-frm-handshake reset-rsp-drop reset-counts reset-stray-repeat reset-read-stream reset-both-pins \
-  reset-write-burst
+  reset-write-burst reset-claim-reuse
 
 # rst_frm_n alone, while a read streams its beats (after the controller has counted 10) and in the
 # cycle where mem_port pops a command onto mc_cmd. The controller holds back the last beat of each
@@ -619,14 +620,31 @@ reset-write-burst: $(RESET_BINARY)
 	  --expect "^BENCH FAIL frm_handshake: WSLOT_BUSY reads 0 after a WDATA to write slot 5 while its burst is held" || status=1; \
 	exit $$status
 
+# A read whose last beat b the controller counts at the first clk_mem edge after a fall of
+# rst_frm_n, which the block takes and claims, with nothing else outstanding. After the walk, a
+# SYNC and the chain-end bit, a READ takes the same slot and the controller returns beat b first.
+# Its release must carry the beats as sent with a good CRC on every row, LATE must read 0, and the
+# READ after that release must take the slot again. Each beat b runs with the fall closer to the
+# edge than the controller's input path, of 2 ns or 4.5 ns.
+RESET_REUSE_BEATS        ?= $(shell seq 0 31)
+RESET_REUSE_OFFSETS      ?= 0.25 0.5 1 1.5 1.9
+RESET_REUSE_SLOW_OFFSETS ?= 0.25 0.5 1 1.5 1.9 2.1 3 4
+RESET_REUSE_RUNS          = $(foreach offset,$(RESET_REUSE_OFFSETS),"+test=claim_reuse +offset_ns=$(offset)") \
+                            $(foreach offset,$(RESET_REUSE_SLOW_OFFSETS),"+test=claim_reuse +seen_ns=4.5 +offset_ns=$(offset)")
+
+reset-claim-reuse: $(RESET_BINARY)
+	@$(RESET_SWEEP) --bench $< --name reset-claim-reuse --out $(RESET_DIR)/claim_reuse \
+	  --run $(RESET_REUSE_RUNS) --sweep beat $(RESET_REUSE_BEATS) --seeds $(RESET_SEEDS)
+
 # BENCH ON PATCHED RTL
 # The bench is built on a copy of rtl/ in $(RESET_DIR)/NAME, with the patch RESET_PATCH_NAME
 # applied. The copy is made afresh on every run and replaces the last one only when it differs,
 # so the binary follows both rtl/ and the patch that is given.
-RESET_PATCHED               := release_1_2 mutant_claim mutant_no_claim
+RESET_PATCHED               := release_1_2 mutant_claim mutant_no_claim claim_outlives
 RESET_PATCH_release_1_2      = $(RESET_OLD_PATCH)
 RESET_PATCH_mutant_claim    ?= tests/reset/mutant_claim.patch
 RESET_PATCH_mutant_no_claim ?= tests/reset/mutant_no_claim.patch
+RESET_PATCH_claim_outlives  ?= tests/reset/claim_outlives.patch
 
 FORCE:
 
@@ -722,3 +740,21 @@ reset-claim-mutant: $(RESET_NO_CLAIM_BINARY)
 	           "^BENCH FAIL frm_handshake: BEAT_DROP reads [1-9][0-9]* once the reads outstanding at the reset are complete, expected 0$$" || \
 	  { echo "FAIL reset-claim-mutant: a run on the mutant passed or failed without both messages"; exit 1; }; \
 	echo "PASS reset-claim-mutant: with the claim never set, every burst and stream across rst_frm_n takes a beat twice, and the test fails"
+
+# The claim reuse test on the claim's clear of commit 9950f30 (tests/reset/claim_outlives.patch),
+# which ends the claim only with a beat that passes with mc_rd_ready high. The claim of the beat
+# that the controller counted outlives the reset, and the same beat of the next read of the slot
+# is ignored as its repeat. Every run must fail with each of the four messages.
+RESET_OUTLIVES_DIR    := $(RESET_DIR)/claim_outlives
+RESET_OUTLIVES_BINARY := $(RESET_OUTLIVES_DIR)/bench/bench
+
+reset-claim-outlives: $(RESET_OUTLIVES_BINARY)
+	@rm -rf $(RESET_OUTLIVES_DIR)/runs
+	@$(RESET_SWEEP) --bench $< --name reset-claim-outlives --out $(RESET_OUTLIVES_DIR)/runs \
+	  --run $(RESET_REUSE_RUNS) --sweep beat $(RESET_REUSE_BEATS) --seeds $(RESET_SEEDS) \
+	  --expect "^BENCH FAIL claim_reuse: row [0-9]+ of READ 1 after the reset \(north frame [0-9]+\): beat [0-9]+ reads [0-9a-f]+, expected [0-9a-f]+ as sent, the data of READ 0 before the reset$$" \
+	           "^BENCH FAIL claim_reuse: 16 of 16 rows of READ 1 after the reset have a bad CRC, 16 of them inverted, expected none$$" \
+	           "^BENCH FAIL claim_reuse: LATE reads 1 after the release of READ 1, expected 0$$" \
+	           "^BENCH FAIL claim_reuse: READ 2 after the release of READ 1 took read slot 1, expected slot 0$$" || \
+	  { echo "FAIL reset-claim-outlives: a run on the old clear passed or failed without all four messages"; exit 1; }; \
+	echo "PASS reset-claim-outlives: with the claim's clear of 9950f30, every claim reuse run fails"

@@ -28,6 +28,8 @@ module chain_router_reset_tb;
   localparam int  STREAM_READS  = 4;            // READs outstanding in the stream case
   localparam int  WRITE_SLOT    = 5;            // write slot of the write case
   localparam int  SLOT_FREE_FRAMES = 4;         // from the last beat at mc_wd to a WDATA for that slot
+  localparam int  REUSE_FIRST_AHEAD  = 600;     // frames ahead of the READ cut by the reset
+  localparam int  REUSE_SECOND_AHEAD = 120;     // frames ahead of the READ of the same slot after it
 
   // Registers
   localparam logic [7:0] REG_ID           = 8'h00;
@@ -59,6 +61,7 @@ module chain_router_reset_tb;
   localparam int PLAN_ROW      = 1;             // row of a release with a good CRC
   localparam int PLAN_RESPONSE = 2;             // configuration read response
   localparam int PLAN_BAD      = 3;             // any frame with a bad CRC
+  localparam int PLAN_KEEP     = 4;             // row of a release, kept for the test to judge
 
   localparam int SENT  = 0;
   localparam int TAKEN = 1;
@@ -80,6 +83,7 @@ module chain_router_reset_tb;
   int    stray_gap;                             // stray test: clk_mem cycles from the last beat to the stray
   real   apart_ns;                              // both pins: rst_mem_n after rst_frm_n
   real   wd_hold_ns;                            // write case: mc_wd_ready low this long from the fall
+  int    reuse_beat;                            // claim reuse test: the beat offered at the fall
 
   // CLOCKS
   // Edges are placed from absolute times, so that a period such as 11.111 ns is kept exactly.
@@ -119,6 +123,7 @@ module chain_router_reset_tb;
     if (!$value$plusargs("stray_gap=%d", stray_gap)) stray_gap = 0;
     if (!$value$plusargs("apart_ns=%f", apart_ns)) apart_ns = 0.0;
     if (!$value$plusargs("wd_hold_ns=%f", wd_hold_ns)) wd_hold_ns = 0.0;
+    if (!$value$plusargs("beat=%d", reuse_beat)) reuse_beat = 0;
     mem_hold_ns = 16.0 * (frm_period > mem_period ? frm_period : mem_period);
     fork
       run_clock_frm();
@@ -314,10 +319,20 @@ module chain_router_reset_tb;
   bit          command_hold       [MAX_COMMANDS];
   bit          hold_new_reads = 1'b0;           // the controller holds the beats of the next READs
 
+  // The controller returns beat move_beat of the next READs last, or first, when it is set.
+  int          command_moved      [MAX_COMMANDS];
+  bit          command_moved_last [MAX_COMMANDS];
+  int          move_beat = -1;
+  bit          move_last = 1'b0;
+
+  logic [143:0] kept_frame [4096];
+  bit           kept_seen  [4096];
+
   function automatic void clear_plan();
     for (int frame = 0; frame < 4096; frame++) begin
       plan_kind[frame] = PLAN_NONE;
       response_seen[frame] = 1'b0;
+      kept_seen[frame] = 1'b0;
     end
   endfunction
 
@@ -377,6 +392,8 @@ module chain_router_reset_tb;
     command_slot[index]   = -1;
     command_expect[index] = expect_slot;
     command_hold[index]   = hold_new_reads;
+    command_moved[index]  = move_beat;
+    command_moved_last[index] = move_last;
     command_count++;
     for (int row = 0; row < RELEASE; row++) begin
       plan_kind[(frame + row) % 4096] = plan;
@@ -397,6 +414,7 @@ module chain_router_reset_tb;
     command_slot[index]   = slot;
     command_expect[index] = -1;
     command_hold[index]   = 1'b0;
+    command_moved[index]  = -1;
     command_count++;
     for (int beat = 0; beat < 32; beat++)
       send_frame(payload_wdata(4'(slot), 5'(beat), write_word(command_addr[index], beat)));
@@ -548,6 +566,10 @@ module chain_router_reset_tb;
       end
       PLAN_BAD: begin
         if (crc_good) fail($sformatf("north frame %0d: %h has a good CRC where no data could be complete", number, frame));
+      end
+      PLAN_KEEP: begin
+        kept_frame[number] = frame;
+        kept_seen[number] = 1'b1;
       end
       default: begin
         if (!idle) begin
@@ -785,6 +807,14 @@ module chain_router_reset_tb;
   bit          claim_watch = 1'b0;
   beat_t       claim_beats [$];
 
+  // The claim reuse test cuts the read of this command with a fall of rst_frm_n before the edge
+  // at which its last beat is offered.
+  int          reuse_command = -1;
+  int          reuse_edge = -1;                 // clk_mem cycle of that edge
+  realtime     reuse_edge_at = -1;
+  bit          reuse_ready = 1'b0;              // mc_rd_ready just before the edge
+  int          reuse_counted = -1;              // clk_mem cycle at which the controller counted the last beat
+
   function automatic int reads_outstanding();
     int count = 0;
     for (int read = 0; read < read_count; read++) if (read_live[read]) count++;
@@ -842,6 +872,19 @@ module chain_router_reset_tb;
     read_count++;
   endfunction
 
+  // A moved beat goes last or first, and the others keep their order.
+  function automatic int beat_of(input int read, input int index);
+    int moved;
+    int position;
+    moved = command_moved[read_command[read]];
+    if (moved < 0) return beat_order(index);
+    position = 0;
+    while (beat_order(position) != moved) position++;
+    if (command_moved_last[read_command[read]])
+      return index == 31 ? moved : beat_order(index < position ? index : index + 1);
+    return index == 0 ? moved : beat_order(index <= position ? index - 1 : index);
+  endfunction
+
   function automatic bit last_beat_held(input int read);
     return read_live[read] && read_last_hold[read] && !last_beats_go && read_beats[read] == 31;
   endfunction
@@ -897,8 +940,8 @@ module chain_router_reset_tb;
     beat_t stray;
     if (variant == "last") begin
       stray.id   = 6'(read_slot[read]);
-      stray.beat = 5'(beat_order(31));
-      stray.data = read_word(command_addr[read_command[read]], beat_order(31));
+      stray.beat = 5'(beat_of(read, 31));
+      stray.data = read_word(command_addr[read_command[read]], beat_of(read, 31));
       stray_queue.push_back(stray);
     end else begin
       foreach (claim_beats[i]) stray_queue.push_back(claim_beats[i]);
@@ -914,6 +957,11 @@ module chain_router_reset_tb;
     seen = pins_seen($realtime - seen_ns);
     held = pins_seen($realtime - 0.01);
     mem_cycle++;
+
+    if (mem_cycle == reuse_edge) begin
+      reuse_edge_at = $realtime;
+      reuse_ready = held.rd_ready;
+    end
 
     if (claim_watch && frm_fell >= 0 && mc_rd_valid) begin
       if (held.rd_ready) begin
@@ -970,6 +1018,13 @@ module chain_router_reset_tb;
           slot_pending[read_slot[presenting]] = 1'b0;
           if (read_command[presenting] == stray_command) queue_strays(presenting);
         end
+        if (read_command[presenting] == reuse_command && read_beats[presenting] == 31) begin
+          reuse_edge = mem_cycle + 1;
+          request_frm($realtime + mem_period - offset_ns, mem_hold_ns);
+          note($sformatf("31 beats of read slot %0d taken, rst_frm_n falls %0.3f ns before the clk_mem edge at %0.3f ns, where beat %0d is offered",
+                         read_slot[presenting], offset_ns, $realtime + mem_period, beat_of(presenting, 31)));
+        end
+        if (read_command[presenting] == reuse_command && read_beats[presenting] == 32) reuse_counted = mem_cycle;
         if (presenting == burst_read && read_beats[presenting] == 10) begin
           burst_read = -1;
           request_reset($realtime + mem_period - offset_ns);
@@ -992,8 +1047,8 @@ module chain_router_reset_tb;
         if (presenting >= 0) begin
           rd_valid_next = 1'b1;
           rd_id_next    = 6'(read_slot[presenting]);
-          rd_beat_next  = 5'(beat_order(read_beats[presenting]));
-          rd_data_next  = read_word(command_addr[read_command[presenting]], beat_order(read_beats[presenting]));
+          rd_beat_next  = 5'(beat_of(presenting, read_beats[presenting]));
+          rd_data_next  = read_word(command_addr[read_command[presenting]], beat_of(presenting, read_beats[presenting]));
         end else begin
           rd_valid_next = 1'b0;
         end
@@ -1473,6 +1528,127 @@ module chain_router_reset_tb;
     check_status(BEAT_DROP, "at the end");
   endtask
 
+  // 5. A beat claimed at a fall of rst_frm_n, and the same slot and beat in a later read
+  task automatic wait_taken(input int index, input string what);
+    int frames = 0;
+    while (command_state[index] != TAKEN && frames < 32) begin
+      send_idle(1);
+      frames++;
+    end
+    if (command_state[index] != TAKEN) fail($sformatf("READ %0d %s never reached mc_cmd", index, what));
+  endtask
+
+  // The controller counts the last beat of the first read at the edge after the fall, and the block
+  // takes and claims it. The second read of the slot opens with the same beat, which must be
+  // written as new data.
+  task automatic run_claim_reuse();
+    int          earlier;
+    int          later;
+    int          following;
+    int          first;
+    int          frame;
+    int          count;
+    int          bad_crcs;
+    int          inverted;
+    int          rows_before;
+    logic [15:0] crc;
+    logic [63:0] word;
+    logic [63:0] expected;
+
+    if (reuse_beat < 0 || reuse_beat > 31) begin
+      fail($sformatf("beat %0d is no beat of a read", reuse_beat));
+      return;
+    end
+    start_up(1'b1, 1'b1);
+
+    // First read, beat b last and cut by the reset
+    reuse_command = command_count;
+    move_beat = reuse_beat;
+    move_last = 1'b1;
+    send_read(0, ahead(REUSE_FIRST_AHEAD), -1, PLAN_ROW, earlier);
+    wait_taken(earlier, "before the reset");
+    if (command_state[earlier] != TAKEN) return;
+    if (command_slot[earlier] != 0)
+      fail($sformatf("READ %0d before the reset took read slot %0d, expected slot 0", earlier, command_slot[earlier]));
+
+    for (int frames = 0; frm_pulses < 1 && frames < frames_for(3000.0); frames++) send_idle(1);
+    if (frm_pulses < 1) begin
+      fail($sformatf("rst_frm_n never fell, with %0d beats of READ %0d counted", read_beats[0], earlier));
+      return;
+    end
+    if (reuse_counted != reuse_edge)
+      fail($sformatf("beat %0d of READ %0d was not counted at the clk_mem edge at %0.3f ns, %0.3f ns after rst_frm_n fell, with an input path of %0.3f ns",
+                     reuse_beat, earlier, reuse_edge_at, offset_ns, seen_ns));
+    if (reuse_ready)
+      fail($sformatf("mc_rd_ready still high at the clk_mem edge at %0.3f ns, %0.3f ns after rst_frm_n fell",
+                     reuse_edge_at, offset_ns));
+    if (reads_outstanding() > 0)
+      fail($sformatf("%0d reads outstanding at the controller after the fall, expected none", reads_outstanding()));
+
+    clear_plan();
+    start_up(1'b0, 1'b1);
+
+    // Second read of slot 0, beat b first
+    move_last = 1'b0;
+    first = ahead(REUSE_SECOND_AHEAD);
+    send_read(1, first, -1, PLAN_KEEP, later);
+    move_beat = -1;
+    wait_taken(later, "after the reset");
+    if (command_state[later] != TAKEN) return;
+    if (command_slot[later] != 0)
+      fail($sformatf("READ %0d after the reset took read slot %0d, expected slot 0", later, command_slot[later]));
+    wait_reads_returned();
+    wait_release(first);
+
+    bad_crcs = 0;
+    inverted = 0;
+    for (int row = 0; row < RELEASE; row++) begin
+      frame = (first + row) % 4096;
+      if (!kept_seen[frame]) begin
+        fail($sformatf("row %0d of READ %0d after the reset (north frame %0d) never came", row, later, frame));
+        continue;
+      end
+      crc = crc16(kept_frame[frame][143:16], 128);
+      if (kept_frame[frame][15:0] != crc) bad_crcs++;
+      if (kept_frame[frame][15:0] == ~crc) inverted++;
+      for (int half = 0; half < 2; half++) begin
+        word = half == 0 ? kept_frame[frame][143:80] : kept_frame[frame][79:16];
+        expected = read_word(command_addr[later], 2 * row + half);
+        if (word != expected)
+          fail($sformatf("row %0d of READ %0d after the reset (north frame %0d): beat %0d reads %h, expected %h as sent%s",
+                         row, later, frame, 2 * row + half, word, expected,
+                         word == read_word(command_addr[earlier], 2 * row + half) ?
+                           $sformatf(", the data of READ %0d before the reset", earlier) : ""));
+      end
+    end
+    if (bad_crcs > 0)
+      fail($sformatf("%0d of %0d rows of READ %0d after the reset have a bad CRC, %0d of them inverted, expected none",
+                     bad_crcs, RELEASE, later, inverted));
+    else
+      note($sformatf("READ %0d after the reset: %0d rows with good CRCs", later, RELEASE));
+    read_counter(LATE, count);
+    if (count != 0)
+      fail($sformatf("LATE reads %0d after the release of READ %0d, expected 0", count, later));
+    else
+      note($sformatf("LATE reads 0 after the release of READ %0d", later));
+
+    // The release frees slot 0.
+    first = ahead(STRAY_AHEAD);
+    send_read(2, first, -1, PLAN_ROW, following);
+    wait_taken(following, "after the release");
+    if (command_state[following] == TAKEN && command_slot[following] != 0)
+      fail($sformatf("READ %0d after the release of READ %0d took read slot %0d, expected slot 0",
+                     following, later, command_slot[following]));
+    else if (command_state[following] == TAKEN)
+      note($sformatf("READ %0d after the release of READ %0d took read slot 0", following, later));
+    rows_before = rows_checked;
+    wait_reads_returned();
+    wait_release(first);
+    if (command_state[following] == TAKEN && rows_checked - rows_before != RELEASE)
+      fail($sformatf("%0d release rows of READ %0d checked, expected %0d", rows_checked - rows_before, following, RELEASE));
+    check_status(LATE, "at the end");
+  endtask
+
   initial begin
     clear_plan();
     #1;
@@ -1482,6 +1658,7 @@ module chain_router_reset_tb;
     else if (test == "rsp_drop") run_rsp_drop();
     else if (test == "counts") run_counts();
     else if (test == "stray") run_stray();
+    else if (test == "claim_reuse") run_claim_reuse();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test, errors);
