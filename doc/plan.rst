@@ -1174,6 +1174,7 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
 - ``mem_handshake`` and ``both_handshake``. The same checks, with no beat held, after ``rst_mem_n`` alone, whose reads the controller drops, during the stream and in the pop cycle, and after both pins during the burst and in the pop cycle. Both pins fall together, or ``rst_mem_n`` falls 3 ns after or before ``rst_frm_n``.
 - Write burst. ``rst_frm_n`` falls after 10 beats of a write burst. The burst must complete whole and in order on ``mc_wd``, and its slot must then take a new WRITE with every counter at 0. With ``mc_wd_ready`` held low for 5 us from the fall, the burst outlasts the walk, and a WDATA to its slot after the walk must count 1 in ``WSLOT_BUSY``.
 - ``stray``. In normal operation, once a read has its 32 beats taken, the controller presents its last beat again, 0 to 4 cycles later. After a fall of ``rst_frm_n`` during a read, it presents again each beat that was on ``mc_rd`` at an edge with ``mc_rd_ready`` low, once the read is complete and a beat has passed with ``mc_rd_ready`` high. ``BEAT_DROP`` must read 0 before the strays and then count each of them, no other counter may move, and the next READ must take the same slot and be released whole.
+- ``claim_reuse``. A READ 600 frames ahead takes slot 0, and the controller returns its beats with beat b last and nothing else outstanding. ``rst_frm_n`` falls 0.25 to 1.9 ns before the clk_mem edge that offers beat b and stays low for 16 cycles of the slower clock. The fall is closer to the edge than the controller's input path, so the controller counts the beat. After the walk, a SYNC and the chain-end bit, a READ 120 frames ahead must take slot 0 again, and the controller returns beat b of it first. Its release must carry every beat as sent with a good CRC on every row, ``LATE`` must read 0, and the READ after that release must take slot 0. It runs for every b, and also with an input path of 4.5 ns and falls up to 4 ns before the edge.
 - ``rsp_drop``. A CFG_RD of ``ID`` is held 1500 frames ahead. 12 frames later an offset write adds 200, a SYNC moves the counter by 200, or a change of the chain-end bit relocks the north phase, and ``rst_mem_n`` falls 8.5 cycles before to 1.95 cycles after its e7, for 16 cycles of the slower clock. After 1 us ``CFG_RSP_DROP`` must read 1, and every north frame must be idle up to frame S of the old count, frame S of the new count included.
 - ``counts``. ``rst_mem_n`` falls 0.02 to 1.02 cycles after the edge that decides a second READ for a live tag (e7, ``TAG_BAD``), the release of a READ whose beats are held (E3, ``LATE``), or a READ with every slot in use (e7, ``NO_SLOT``), and each must count 1. A SYNC that moves the counter while ``rst_mem_n`` is low, or in the two cycles after it rises, must count in ``RETIRE_ALL`` as the same SYNC does outside a reset.
 
@@ -1207,12 +1208,15 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
      - 48
      - 48
 
+``reset-claim-reuse`` came later. Its 2,496 runs (32 beats, five falls with the 2 ns path and eight with the 4.5 ns path, three seeds, two grades) passed on the RTL of commit c78c484.
+
 The write beat check and the ``WSLOT_BUSY`` check were each seen to fail in that target, on a beat corrupted in the controller model (``+fault=write``) and on a WDATA sent to another slot (``+fault=busy``).
 
-Three negative targets build the same bench on RTL changed in a copy of ``rtl/`` by a committed patch, and pass only when the runs named fail with their own messages:
+Four negative targets build the same bench on RTL changed in a copy of ``rtl/`` by a committed patch, and pass only when the runs named fail with their own messages:
 
 - ``reset-stray-repeat-mutant``: mutant 93 of the sign-off mutant check (``tests/reset/mutant_claim.patch``, ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``), which claims every beat, so a stray repeat of a read's last beat is ignored. Every normal-operation stray run must fail (``BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1``).
 - ``reset-claim-mutant``: the claim never set (``tests/reset/mutant_no_claim.patch``). ``ready_taken`` is still high at the second and third edges after the fall, so the beat that the controller holds there is taken again, whether or not the controller counted the first edge's beat. Every burst run (input paths 0, 2 and 4.5 ns) and every stream run across ``rst_frm_n`` alone must fail, with the slot after the reset taken early and ``BEAT_DROP`` at 2 or 3.
+- ``reset-claim-outlives``: the claim's clear of commit 9950f30 (``tests/reset/claim_outlives.patch``), which ends the claim only with a beat that passes with ``mc_rd_ready`` high. The claim of the beat that the controller counted outlives the reset, and beat b of the next read of the slot is ignored as its repeat. Every ``claim_reuse`` run must fail with four messages: the row that holds beat b carries the first read's data, all 16 rows carry the inverted CRC, ``LATE`` reads 1 and the next READ takes slot 1.
 - ``reset-tests-release-1.2``: release 1.2's RTL (``tests/reset/release_1_2.patch``). Every burst run whose fall is closer to the edge than the controller's input path, every ``rsp_drop`` run with the response still held at the fall, every ``counts`` run with the fall under a cycle after the edge, and every ``RETIRE_ALL`` run must fail.
 
 A zero-delay simulation cannot tear a command on ``mc_cmd``, so the pop runs pass on release 1.2 as well and on both mutants. The command check was seen to fail on a command that the controller model corrupts (``+fault=command``).

@@ -67,7 +67,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `make ci` is the test command: the lock, design file and bench of both configurations and the coverage and mutants of `chain_router` in `signoff`, the reference model's self test, the controller and four-state simulations, the clk_mem period sweep with assertions on at both grades (`period-sweep` at clk_frm 10 ns, `period-sweep-g111` at 9 ns with clk_mem up to the pacing floor of 10.125 ns) and their negative targets, the stream testbench's pacing and write-stream targets with their negative targets, the reset testbench with its negative targets, the flow through detailed placement and scan stitching (once, at the 111 MHz grade), the floorplan check, `signoff --early` of both configurations on that placed database and the gate enable cones. `.ci/run` calls it.
 - `make -f tests/tests.mk pacing-floor` runs the stream testbench (`tests/stream/`, the project's own, written from the specification) with commands at the host's limit against a controller that takes one command in 32 clk_mem cycles, at clk_frm 9 ns with clk_mem 10.125 and 10 ns and at clk_frm 10 ns with 11.25 and 11.111 ns, seven clock phases each; `pacing-floor-bad` runs clk_mem 10.5 ns and must see the dropped commands. `pacing-write-rule` runs the same stream with runs of six WRITEs, the most the host's rule allows, with two controller models, and `pacing-write-rule-bad` runs of seven and eight, which must drop. `pacing-write-burst`, a burst of 8 WRITEs under the rule of releases 1.0 to 1.2, is kept as a failing target. `write-stream` checks a saturated write stream at both grades, and `write-stream-bad` plants a wrong word and a missing `mc_wd_last`.
 - `make power-write-stream` runs sign-off's power check alone at each grade with the stream testbench's `write_stream` run as the workload (`signoff/write_stream.toml`, `signoff/write_stream_g100.toml`) on the ECO database (`WRITE_STREAM_RUN` names another run folder), and the power by group of each.
-- `make -f tests/tests.mk reset-tests` runs the reset testbench (`tests/reset/`, the project's own, written from the specification): resets of one domain or both in mid-traffic at several phases of the other clock, with a controller that sees the block's pins through an input delay inside the port budget, judged at the ports and in the registers, at both grades. `reset-tests-release-1.2`, `reset-stray-repeat-mutant` and `reset-claim-mutant` build the same bench on release 1.2's RTL and on two mutants of the beat claim, from committed patches, and pass only if the runs named fail with their own messages.
+- `make -f tests/tests.mk reset-tests` runs the reset testbench (`tests/reset/`, the project's own, written from the specification): resets of one domain or both in mid-traffic at several phases of the other clock, with a controller that sees the block's pins through an input delay inside the port budget, judged at the ports and in the registers, at both grades. `reset-tests-release-1.2`, `reset-stray-repeat-mutant`, `reset-claim-mutant` and `reset-claim-outlives` build the same bench on release 1.2's RTL, on two mutants of the beat claim and on the claim's clear of 9950f30, from committed patches, and pass only if the runs named fail with their own messages.
 - `make reset-assert-timing` times, at each grade on the ECO database with sign-off's parasitics, the assertion of the crossing resets: from the second flop of each crossing synchronizer through the clear of every flop it resets to every register, gate enable, macro pin and port behind it that the same reset does not clear, setup at the slow corner and hold at the fast one, with OpenSTA's clear arcs enabled. `reset-assert-timing-bad` asks for 9 ns of slack at 111 MHz, which must fail. Both run in `make signoff-checks`.
 - `make -f tests/tests.mk bench-one TEST=writes` runs one bench run built as the period sweep builds it (`PERIOD` and `SEED` choose the clk_mem period and the seed, 11.111 ns and 1 by default) and prints every failure line. The bench's own planted faults are run this way.
 - `make -f model/murphi/model.mk model` runs the Murphi models (outside CI; needs the Debian package rumur).
@@ -77,7 +77,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 - `rtl/`: one module per file. `chain_router.sv` is the top; kit cells and macros sit behind the wrappers `ram_2p_1024x32`, `ram_2p_512x32`, `clock_gate`, `clock_mux`, `sync_2ff` and `reset_sync`.
 - `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`. It is locked and unchanged since release 1.0.
-- `tests/`: the reset testbench (`tests/reset/`, with the patches that make release 1.2's RTL and two mutants of the beat claim for its negative targets), the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, the stream testbench (`tests/stream/`, with its trace of `mem_port`'s write timing and the lag model `write_lag.py`), and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
+- `tests/`: the reset testbench (`tests/reset/`, with the patches that make release 1.2's RTL, two mutants of the beat claim and the claim's earlier clear for its negative targets), the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, the stream testbench (`tests/stream/`, with its trace of `mem_port`'s write timing and the lag model `write_lag.py`), and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
 - `flow/`: Yosys and OpenROAD stage scripts, `flow/open.tcl` with the timing of the crossing resets' assertion that the stages repair (`time_reset_assertion`), `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface, whose periods come from the table of speed grades in `flow/sdc/grades.sdc` (the variable `GRADE` chooses `g100` or `g111`; the flow builds at `g111`).
 - `scripts/`: the floorplan check, the clock report, the reset assertion timing, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check, the layout picture, the setup paths by class (`gap_report.tcl` and `gap_paths.py`, used for runs/gap-111.rst), and the tree-stage estimate of clock buffer power (`clock_power_estimate.tcl`, used for runs/clock-buffers.rst).
