@@ -1207,14 +1207,15 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
    * - ``reset-write-burst``
      - 48
      - 48
-
-``reset-claim-reuse`` came later. Its 2,496 runs (32 beats, five falls with the 2 ns path and eight with the 4.5 ns path, three seeds, two grades) passed on the RTL of commit c78c484.
+   * - ``reset-claim-reuse``
+     - 2,496 (32 beats, five falls with the 2 ns path and eight with the 4.5 ns path)
+     - 2,496
 
 The write beat check and the ``WSLOT_BUSY`` check were each seen to fail in that target, on a beat corrupted in the controller model (``+fault=write``) and on a WDATA sent to another slot (``+fault=busy``).
 
 Four negative targets build the same bench on RTL changed in a copy of ``rtl/`` by a committed patch, and pass only when the runs named fail with their own messages:
 
-- ``reset-stray-repeat-mutant``: mutant 93 of the sign-off mutant check (``tests/reset/mutant_claim.patch``, ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``), which claims every beat, so a stray repeat of a read's last beat is ignored. Every normal-operation stray run must fail (``BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1``).
+- ``reset-stray-repeat-mutant``: mutant 93 of the sign-off mutant check (``tests/reset/mutant_claim.patch``, ``!mc_rd_ready`` stuck at 1 in ``take_beat && !mc_rd_ready``), which claims every beat. The claim ends at the next edge unless the beat is still on ``mc_rd``, so the mutant ignores a stray repeat of a read's last beat only at the edge after it. Every normal-operation stray run at that edge must fail (``BEAT_DROP reads 0 after stray repeats of slot 0 beat 24, expected 1``). The runs with the stray 1 and 4 cycles later pass on the mutant.
 - ``reset-claim-mutant``: the claim never set (``tests/reset/mutant_no_claim.patch``). ``ready_taken`` is still high at the second and third edges after the fall, so the beat that the controller holds there is taken again, whether or not the controller counted the first edge's beat. Every burst run (input paths 0, 2 and 4.5 ns) and every stream run across ``rst_frm_n`` alone must fail, with the slot after the reset taken early and ``BEAT_DROP`` at 2 or 3.
 - ``reset-claim-outlives``: the claim's clear of commit 9950f30 (``tests/reset/claim_outlives.patch``), which ends the claim only with a beat that passes with ``mc_rd_ready`` high. The claim of the beat that the controller counted outlives the reset, and beat b of the next read of the slot is ignored as its repeat. Every ``claim_reuse`` run must fail with four messages: the row that holds beat b carries the first read's data, all 16 rows carry the inverted CRC, ``LATE`` reads 1 and the next READ takes slot 1.
 - ``reset-tests-release-1.2``: release 1.2's RTL (``tests/reset/release_1_2.patch``). Every burst run whose fall is closer to the edge than the controller's input path, every ``rsp_drop`` run with the response still held at the fall, every ``counts`` run with the fall under a cycle after the edge, and every ``RETIRE_ALL`` run must fail.

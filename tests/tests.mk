@@ -709,18 +709,19 @@ reset-tests-release-1.2: $(RESET_OLD_BINARY) $(RESET_BINARY)
 	echo "PASS reset-tests-release-1.2: every reset test fails on release 1.2 with its own message"
 
 # The stray test on mutant 93 of the sign-off mutant check, which claims every beat taken
-# (tests/reset/mutant_claim.patch), so that a stray repeat of a read's last beat is ignored.
-# Every run of that case must fail with its message.
+# (tests/reset/mutant_claim.patch). The claim of a beat taken with mc_rd_ready high ends at the
+# next edge unless the beat is still on mc_rd, so the mutant ignores a stray repeat of a read's last
+# beat only at the edge after it. Every run with the stray at that edge must fail with its message.
 RESET_MUTANT_DIR    := $(RESET_DIR)/mutant_claim
 RESET_MUTANT_BINARY := $(RESET_MUTANT_DIR)/bench/bench
 
 reset-stray-repeat-mutant: $(RESET_MUTANT_BINARY)
 	@rm -rf $(RESET_MUTANT_DIR)/runs
 	@$(RESET_SWEEP) --bench $< --name reset-stray-repeat-mutant --out $(RESET_MUTANT_DIR)/runs \
-	  --run "+test=stray +case=last" --sweep stray_gap $(RESET_STRAY_GAPS) --seeds $(RESET_SEEDS) \
+	  --run "+test=stray +case=last" --sweep stray_gap 0 --seeds $(RESET_SEEDS) \
 	  --expect "^BENCH FAIL stray: BEAT_DROP reads 0 after stray repeats of slot 0 beat [0-9]+, expected 1$$" || \
 	  { echo "FAIL reset-stray-repeat-mutant: a run on the mutant passed or failed without its message"; exit 1; }; \
-	echo "PASS reset-stray-repeat-mutant: every stray repeat of a last beat goes uncounted on the mutant, and the test fails"
+	echo "PASS reset-stray-repeat-mutant: a stray repeat of a last beat at the next edge goes uncounted on the mutant, and the test fails"
 
 # The handshake test on the claim never set (tests/reset/mutant_no_claim.patch). ready_taken stays
 # high up to the third clk_mem edge after the fall, so the beat that the controller holds is taken
