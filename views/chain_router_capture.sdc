@@ -16,24 +16,25 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -41,7 +42,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
@@ -49,25 +49,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP__5267}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -75,12 +76,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
@@ -98,69 +96,68 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP__3033}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP__3042}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP__3046}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -171,20 +168,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
@@ -200,7 +197,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -211,22 +207,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP__3106}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP__3110}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP__3114}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -238,18 +234,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP__3133}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -257,7 +252,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -271,13 +265,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP__3159}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
@@ -292,30 +287,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P__1255}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
@@ -323,42 +321,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P__1274}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -369,25 +364,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P__1294}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P__1298}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -397,6 +391,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
@@ -416,6 +411,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -428,14 +424,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P__1348}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P__1355}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
@@ -449,9 +447,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
@@ -467,6 +465,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -475,26 +474,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
@@ -507,7 +503,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
@@ -518,23 +513,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P__1432}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P__1442}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
@@ -547,10 +541,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P__1457}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
@@ -558,24 +554,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
@@ -585,34 +580,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P__1493}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P__1501}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P__1510}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
@@ -629,8 +622,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P__1527}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
@@ -643,14 +636,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P__1538}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
@@ -1055,54 +1049,55 @@ set_false_path -hold\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP__3033}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP__3042}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP__3046}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -1113,20 +1108,20 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
@@ -1142,7 +1137,6 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -1153,22 +1147,22 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP__3106}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP__3110}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP__3114}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -1180,18 +1174,17 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP__3133}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -1199,7 +1192,6 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -1213,35 +1205,37 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP__3159}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -1249,7 +1243,6 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
@@ -1257,25 +1250,26 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP__5267}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -1283,12 +1277,9 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
@@ -1306,16 +1297,14 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
     -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
@@ -1329,30 +1318,33 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P__1255}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
@@ -1360,42 +1352,39 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P__1274}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1406,25 +1395,24 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P__1294}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P__1298}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -1434,6 +1422,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
@@ -1453,6 +1442,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1465,14 +1455,16 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P__1348}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P__1355}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
@@ -1486,9 +1478,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
@@ -1504,6 +1496,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -1512,26 +1505,23 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
@@ -1544,7 +1534,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
@@ -1555,23 +1544,22 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P__1432}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P__1442}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
@@ -1584,10 +1572,12 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P__1457}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
@@ -1595,24 +1585,23 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
@@ -1622,34 +1611,32 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P__1493}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P__1501}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P__1510}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
@@ -1666,8 +1653,8 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P__1527}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
@@ -1680,14 +1667,15 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P__1538}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\

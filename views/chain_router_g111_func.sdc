@@ -12,696 +12,697 @@ create_clock -name clk_mem -period 10.000000 [get_ports {clk_mem}]
 set_clock_uncertainty -setup 0.300000 clk_mem
 set_clock_uncertainty -hold 0.050000 clk_mem
 set_propagated_clock [get_clocks {clk_mem}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
-set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[0]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[10]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[11]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[12]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[13]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[14]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[15]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[16]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[17]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[18]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[19]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[1]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[20]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[21]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[22]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[23]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[24]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[25]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[26]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[27]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[28]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[29]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[2]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[30]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[31]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[32]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[33]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[34]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[35]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[3]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[4]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[5]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[6]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[7]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[8]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[9]}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_sof}]
-set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbi_sof}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[10]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[11]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[12]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[13]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[14]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[15]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[16]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[17]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[18]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[19]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[20]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[21]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[22]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[23]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[3]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[4]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[5]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[6]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[7]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[8]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[9]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_sof}]
-set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbi_sof}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
-set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
-set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[234]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[0]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[10]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[11]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[12]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[13]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[14]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[15]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[16]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[17]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[18]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[19]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[1]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[20]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[21]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[22]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[23]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[24]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[25]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[26]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[27]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[28]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[29]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[2]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[30]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[31]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[32]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[33]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[34]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[35]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[3]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[4]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[5]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[6]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[7]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[8]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[9]}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_sof}]
-set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {nbo_sof}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[0]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[10]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[11]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[12]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[13]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[14]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[15]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[16]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[17]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[18]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[19]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[1]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[20]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[21]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[22]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[23]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[2]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[3]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[4]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[5]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[6]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[7]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[8]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[9]}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_sof}]
-set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_tracker.tag_beats[247]$_SDFF_PP0_/CLK}] [get_ports {sbo_sof}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_ready}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_beat[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_id[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
+set_input_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_ready}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[0]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[10]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[11]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[12]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[13]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[14]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[15]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[16]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[17]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[18]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[19]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[1]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[20]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[21]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[22]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[23]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[24]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[25]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[26]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[27]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[28]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[29]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[2]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[30]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[31]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[32]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[33]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[34]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[35]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[3]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[4]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[5]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[6]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[7]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[8]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[9]}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_sof}]
+set_input_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbi_sof}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[10]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[11]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[12]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[13]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[14]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[15]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[16]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[17]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[18]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[19]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[20]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[21]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[22]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[23]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[3]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[4]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[5]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[6]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[7]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[8]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[9]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_sof}]
+set_input_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbi_sof}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_cmd_valid}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_rd_ready}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_last}]
+set_output_delay 0.000000 -clock [get_clocks {clk_mem}] -min -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
+set_output_delay 5.500000 -clock [get_clocks {clk_mem}] -max -add_delay -reference_pin [get_pins {u_mem_port.skid_data[69]$_DFF_P_/CLK}] [get_ports {mc_wd_valid}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[0]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[10]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[11]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[12]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[13]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[14]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[15]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[16]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[17]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[18]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[19]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[1]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[20]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[21]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[22]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[23]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[24]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[25]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[26]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[27]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[28]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[29]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[2]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[30]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[31]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[32]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[33]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[34]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[35]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[3]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[4]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[5]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[6]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[7]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[8]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[9]}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_sof}]
+set_output_delay 4.000000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {nbo_sof}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[0]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[10]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[11]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[12]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[13]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[14]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[15]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[16]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[17]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[18]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[19]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[1]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[20]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[21]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[22]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[23]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[2]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[3]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[4]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[5]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[6]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[7]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[8]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[9]}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_frm}] -min -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_sof}]
+set_output_delay 4.500000 -clock [get_clocks {clk_frm}] -max -add_delay -reference_pin [get_pins {u_write_buffer.fill_mask[28]$_DFFE_PN0P_/CLK}] [get_ports {sbo_sof}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -709,7 +710,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
@@ -717,25 +717,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP__5267}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -743,12 +744,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
@@ -766,69 +764,68 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP__3033}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP__3042}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP__3046}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -839,20 +836,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
@@ -868,7 +865,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -879,22 +875,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP__3106}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP__3110}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP__3114}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -906,18 +902,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP__3133}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -925,7 +920,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -939,13 +933,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP__3159}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}] 9.000000
 set_max_delay -ignore_clock_latency\
@@ -960,30 +955,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P__1255}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
@@ -991,42 +989,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P__1274}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1037,25 +1032,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P__1294}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P__1298}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -1065,6 +1059,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
@@ -1084,6 +1079,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1096,14 +1092,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P__1348}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P__1355}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
@@ -1117,9 +1115,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
@@ -1135,6 +1133,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -1143,26 +1142,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
@@ -1175,7 +1171,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
@@ -1186,23 +1181,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P__1432}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P__1442}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
@@ -1215,10 +1209,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P__1457}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
@@ -1226,24 +1222,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
@@ -1253,34 +1248,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P__1493}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P__1501}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P__1510}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
@@ -1297,8 +1290,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P__1527}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
@@ -1311,14 +1304,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P__1538}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
@@ -1388,54 +1382,55 @@ set_false_path -hold\
     -from [list [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][0]$_DFFE_PP__3023}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][1]$_DFFE_PP__3024}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][2]$_DFFE_PP__3025}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][3]$_DFFE_PP__3026}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][4]$_DFFE_PP__3027}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][7]$_DFFE_PP__3030}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[0][8]$_DFFE_PP__3031}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][1]$_DFFE_PP__3033}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][5]$_DFFE_PP__3037}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[10][6]$_DFFE_PP__3038}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[10][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][1]$_DFFE_PP__3042}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][5]$_DFFE_PP__3046}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][7]$_DFFE_PP__3048}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[11][8]$_DFFE_PP__3049}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][0]$_DFFE_PP__3050}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][1]$_DFFE_PP__3051}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][3]$_DFFE_PP__3053}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][4]$_DFFE_PP__3054}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[12][7]$_DFFE_PP__3057}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[12][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][0]$_DFFE_PP__3059}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[13][3]$_DFFE_PP__3062}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[13][6]$_DFFE_PP_}]\
@@ -1446,20 +1441,20 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][4]$_DFFE_PP__3072}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][5]$_DFFE_PP__3073}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[14][8]$_DFFE_PP__3076}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][0]$_DFFE_PP__3077}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][1]$_DFFE_PP__3078}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[15][6]$_DFFE_PP__3083}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[15][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[1][0]$_DFFE_PP_}]\
@@ -1475,7 +1470,6 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][0]$_DFFE_PP__3095}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[2][1]$_DFFE_PP__3096}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[2][4]$_DFFE_PP_}]\
@@ -1486,22 +1480,22 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][2]$_DFFE_PP__3106}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][3]$_DFFE_PP__3107}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[3][6]$_DFFE_PP__3110}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[3][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][1]$_DFFE_PP__3114}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][2]$_DFFE_PP__3115}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[4][6]$_DFFE_PP__3119}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[4][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][0]$_DFFE_PP_}]\
@@ -1513,18 +1507,17 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[5][8]$_DFFE_PP__3130}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][2]$_DFFE_PP__3133}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][3]$_DFFE_PP__3134}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][6]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][7]$_DFFE_PP__3138}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[6][8]$_DFFE_PP__3139}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][1]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][2]$_DFFE_PP_}]\
@@ -1532,7 +1525,6 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[7][6]$_DFFE_PP__3146}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][7]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[7][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][0]$_DFFE_PP_}]\
@@ -1546,35 +1538,37 @@ set_false_path -hold\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[8][8]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][0]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][1]$_DFFE_PP__3159}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][3]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][4]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][5]$_DFFE_PP_}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP_}]\
+           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][6]$_DFFE_PP__3164}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_buffer.u_cpl_fifo.storage[9][7]$_DFFE_PP__3165}]\
            [get_cells {u_read_buffer.u_cpl_fifo.storage[9][8]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][0]$_DFFE_PP__5235}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][1]$_DFFE_PP__5236}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[0][4]$_DFFE_PP__5239}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[10][0]$_DFFE_PP__5240}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[10][2]$_DFFE_PP__5242}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[10][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][0]$_DFFE_PP__5245}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[11][1]$_DFFE_PP__5246}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[11][3]$_DFFE_PP__5248}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[11][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[12][0]$_DFFE_PP__5250}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[12][3]$_DFFE_PP_}]\
@@ -1582,7 +1576,6 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[13][2]$_DFFE_PP__5257}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[13][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][0]$_DFFE_PP_}]\
@@ -1590,25 +1583,26 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[14][4]$_DFFE_PP__5264}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][0]$_DFFE_PP__5265}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[15][2]$_DFFE_PP__5267}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[15][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[1][1]$_DFFE_PP__5271}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[1][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][0]$_DFFE_PP__5275}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[2][2]$_DFFE_PP__5277}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[2][4]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[3][0]$_DFFE_PP__5280}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[3][3]$_DFFE_PP_}]\
@@ -1616,12 +1610,9 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][2]$_DFFE_PP__5287}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[4][4]$_DFFE_PP__5289}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[5][0]$_DFFE_PP__5290}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[5][3]$_DFFE_PP_}]\
@@ -1639,16 +1630,14 @@ set_false_path -hold\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][0]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP_}]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[8][2]$_DFFE_PP__5307}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][3]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[8][4]$_DFFE_PP__5309}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][0]$_DFFE_PP__5310}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][1]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][2]$_DFFE_PP_}]\
            [get_cells {u_write_buffer.u_free_fifo.storage[9][3]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]\
-           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP__5314}]]\
+           [get_cells {u_write_buffer.u_free_fifo.storage[9][4]$_DFFE_PP_}]]\
     -to [get_clocks {clk_frm}]
 set_false_path -hold\
     -from [list [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[0]$_DFF_P_}]\
@@ -1662,30 +1651,33 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[13]$_DFF_P__1239}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[14]$_DFF_P__1240}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[15]$_DFF_P__1241}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[16]$_DFF_P__1242}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[17]$_DFF_P__1243}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[18]$_DFF_P__1244}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[19]$_DFF_P__1245}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[1]$_DFF_P__1246}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[20]$_DFF_P__1247}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[21]$_DFF_P__1248}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[22]$_DFF_P__1249}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[23]$_DFF_P__1250}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[24]$_DFF_P__1251}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[25]$_DFF_P__1252}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[26]$_DFF_P__1253}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[27]$_DFF_P__1254}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[28]$_DFF_P__1255}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[29]$_DFF_P__1256}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[2]$_DFF_P_}]\
@@ -1693,42 +1685,39 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[30]$_DFF_P__1258}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[31]$_DFF_P__1259}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[4]$_DFF_P__1261}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[56]$_DFF_P__1262}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[57]$_DFF_P__1263}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[58]$_DFF_P__1264}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[59]$_DFF_P__1265}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[5]$_DFF_P__1266}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[60]$_DFF_P__1267}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[61]$_DFF_P__1268}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[62]$_DFF_P__1269}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[63]$_DFF_P__1270}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[7]$_DFF_P__1272}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[8]$_DFF_P__1273}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[0].word[9]$_DFF_P__1274}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[13]$_DFF_P__1279}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[16]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[18]$_DFF_P__1284}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[20]$_DFF_P_}]\
@@ -1739,25 +1728,24 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[27]$_DFF_P__1294}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[30]$_DFF_P__1298}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[3]$_DFF_P__1300}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[56]$_DFF_P__1302}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[58]$_DFF_P__1304}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[59]$_DFF_P__1305}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[5]$_DFF_P__1306}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[61]$_DFF_P__1308}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[1].word[6]$_DFF_P_}]\
@@ -1767,6 +1755,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[11]$_DFF_P__1317}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[14]$_DFF_P_}]\
@@ -1786,6 +1775,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[27]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[29]$_DFF_P__1336}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[31]$_DFF_P_}]\
@@ -1798,14 +1788,16 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[61]$_DFF_P__1348}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[62]$_DFF_P__1349}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[2].word[9]$_DFF_P__1354}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[0]$_DFF_P__1355}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[12]$_DFF_P_}]\
@@ -1819,9 +1811,9 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[21]$_DFF_P__1368}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[23]$_DFF_P__1370}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[26]$_DFF_P_}]\
@@ -1837,6 +1829,7 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[59]$_DFF_P__1385}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[61]$_DFF_P_}]\
@@ -1845,26 +1838,23 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[8]$_DFF_P__1393}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[3].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[10]$_DFF_P__1396}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[11]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[16]$_DFF_P__1402}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[17]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[1]$_DFF_P__1406}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[22]$_DFF_P__1409}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[25]$_DFF_P_}]\
@@ -1877,7 +1867,6 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[4]$_DFF_P__1421}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[58]$_DFF_P_}]\
@@ -1888,23 +1877,22 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[6]$_DFF_P__1431}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[7]$_DFF_P__1432}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[8]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[4].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[0]$_DFF_P__1435}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[11]$_DFF_P__1437}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[13]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[14]$_DFF_P__1440}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[15]$_DFF_P__1441}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[16]$_DFF_P__1442}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[17]$_DFF_P__1443}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[1]$_DFF_P_}]\
@@ -1917,10 +1905,12 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[26]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[27]$_DFF_P__1454}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[28]$_DFF_P__1455}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[2]$_DFF_P__1457}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[30]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[3]$_DFF_P_}]\
@@ -1928,24 +1918,23 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[58]$_DFF_P__1464}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[60]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[62]$_DFF_P__1469}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[63]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[8]$_DFF_P__1473}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[5].word[9]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[0]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[10]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[11]$_DFF_P__1477}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[12]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[13]$_DFF_P__1479}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[14]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[15]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[16]$_DFF_P_}]\
@@ -1955,34 +1944,32 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[1]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[20]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[21]$_DFF_P__1488}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[23]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[24]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[25]$_DFF_P__1492}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[26]$_DFF_P__1493}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[27]$_DFF_P__1494}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[28]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[29]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[30]$_DFF_P__1498}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[4]$_DFF_P__1501}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[56]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[58]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[5]$_DFF_P__1506}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[60]$_DFF_P__1507}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[61]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[62]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[63]$_DFF_P__1510}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[6]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[7]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[6].word[8]$_DFF_P_}]\
@@ -1999,8 +1986,8 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[18]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[19]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[1]$_DFF_P__1526}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[20]$_DFF_P__1527}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[21]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[22]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[23]$_DFF_P_}]\
@@ -2013,14 +2000,15 @@ set_false_path -hold\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[2]$_DFF_P__1537}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[30]$_DFF_P__1538}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[31]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[3]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[4]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P_}]\
+           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[56]$_DFF_P__1542}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[57]$_DFF_P__1543}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P_}]\
-           [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[58]$_DFF_P__1544}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[59]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[5]$_DFF_P_}]\
            [get_cells {u_cmd_fifo.u_fifo.g_gated.g_word[7].word[60]$_DFF_P_}]\
