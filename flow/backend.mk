@@ -98,7 +98,7 @@ $(REPORTS)/eco/shift_hold_pins.txt: $(STAMPS)/eco_shift
 	@tail -1 $(LOGS)/11_eco_shift.log
 
 $(STAMPS)/eco: $(REPORTS)/eco/shift_hold_pins.txt FORCE
-	$(call fingerprint,flow/eco.tcl flow/eco_size.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<,GRADE=$(GRADE))
+	$(call fingerprint,flow/eco.tcl flow/eco_antenna_pins.txt flow/eco_size.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb $(BUILD)/signoff_spef/*.spef $<,GRADE=$(GRADE))
 
 $(BUILD)/eco/final.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || { tail -20 $(LOGS)/11_eco.log; exit 1; }

@@ -59,6 +59,42 @@ foreach name $shift_pins {
 }
 puts "shift hold delay cells: $delayed"
 
+# STRICT ANTENNA DIODES
+# check_antennas judges a gate by the LEF's gate area and counts a driver that
+# a higher metal joins as protection, so the strict deck (make antenna-strict)
+# can still mark a gate whose net runs far on Metal4 and Metal5. Each gate pin
+# in flow/eco_antenna_pins.txt gets a diode beside its cell, and its net is
+# routed again. The list holds the pins that the strict deck marked on the
+# routed layout without it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set channel [open flow/eco_antenna_pins.txt]
+set diodes 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> inst_name pin_name]} {
+    error "flow/eco_antenna_pins.txt: no instance and pin in '$line'"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "flow/eco_antenna_pins.txt names $inst_name $pin_name, which is not in the design"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    error "$inst_name $pin_name is on no signal net"
+  }
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+  $diode setLocation {*}[$inst getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr diodes
+}
+close $channel
+global_connect
+puts "strict antenna diodes: $diodes"
+
 # Locking the routed cells left no legal site for the delay cells beside the
 # synchronizers (DPL-0036), so neighbours may move a little.
 detailed_placement
