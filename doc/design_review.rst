@@ -125,8 +125,8 @@ The clock-gating section of the plan was reviewed against the requirements and t
    * - N3
      - The crossing resets assert asynchronously into the surviving domain mid-cycle. ``cmd_pop`` and the tracker's event pulses can then fall between edges, while a gate's latch is open, so one latch decision clocks 16 to 40 flops together on a short pulse.
      - medium
-     - Closed. A pin that falls alone reaches the crossing state of the other domain only through the two flops of that domain's crossing ``reset_sync``, which assert the reset at an edge of its clock. With both pins low the crossing resets assert at once, since no domain then keeps state. Only ``mc_rd_ready`` still falls at once with either pin, through ``u_rst_ready``, and the beats are taken on a copy of it that falls at an edge (specification, Read buffer). The clear from the crossing flop to every cleared flop's Q and on to the registers and gate enables behind it is timed with the clear arcs enabled.
-     - ``make -f tests/tests.mk reset-tests`` (resets of one domain alone at several phases of the other clock, with a controller that samples through a 2 ns input delay) and its negative target on the RTL of release 1.2; ``make reset-assert-timing`` at both grades and ``reset-assert-timing-bad``
+     - Closed. A pin that falls alone reaches the crossing state of the other domain only through the two flops of that domain's crossing ``reset_sync``, which assert the reset at an edge of its clock. With both pins low the crossing resets assert at once, since no domain then keeps state. Only ``mc_rd_ready`` still falls at once with either pin, through ``u_rst_ready``, and the beats are taken on a copy of it that falls at an edge, with a claim on a beat taken while ``mc_rd_ready`` is low that lasts only while the controller holds that beat (specification, Read buffer). The clear from the crossing flop to every cleared flop's Q and on to the registers and gate enables behind it is timed with the clear arcs enabled.
+     - ``make -f tests/tests.mk reset-tests`` (resets of one domain alone at several phases of the other clock, with a controller that samples through a 2 ns input delay) and its negative targets on the RTL of release 1.2 and on a claim that outlives the reset (``reset-claim-outlives``); ``make reset-assert-timing`` at both grades and ``reset-assert-timing-bad``
    * - N4
      - The gate-level controller bench searches its probes through buffers and inverters only and counts a gate's clock pin as a leaf, so no gated flop is probed.
      - medium

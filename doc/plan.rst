@@ -1178,7 +1178,7 @@ A third top-level testbench (``tests/reset/``) resets one domain or both in mid-
 - ``rsp_drop``. A CFG_RD of ``ID`` is held 1500 frames ahead. 12 frames later an offset write adds 200, a SYNC moves the counter by 200, or a change of the chain-end bit relocks the north phase, and ``rst_mem_n`` falls 8.5 cycles before to 1.95 cycles after its e7, for 16 cycles of the slower clock. After 1 us ``CFG_RSP_DROP`` must read 1, and every north frame must be idle up to frame S of the old count, frame S of the new count included.
 - ``counts``. ``rst_mem_n`` falls 0.02 to 1.02 cycles after the edge that decides a second READ for a live tag (e7, ``TAG_BAD``), the release of a READ whose beats are held (E3, ``LATE``), or a READ with every slot in use (e7, ``NO_SLOT``), and each must count 1. A SYNC that moves the counter while ``rst_mem_n`` is low, or in the two cycles after it rises, must count in ``RETIRE_ALL`` as the same SYNC does outside a reset.
 
-``make -f tests/tests.mk reset-tests`` runs each at both grades and three phases of clk_mem. ``BEAT_DROP`` is not cleared after the reset. At commit aff7922 every run passed on the RTL of this release:
+``make -f tests/tests.mk reset-tests`` runs each at both grades and three phases of clk_mem. ``BEAT_DROP`` is not cleared after the reset. At commit 8c842ce every run passed:
 
 .. list-table::
    :header-rows: 1

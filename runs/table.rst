@@ -446,6 +446,28 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed) under the release bars; every project check passed
      - 25,663 synthesized, 35,478 placed
      - 687,081 um2 cell area (sign-off)
+   * - full-16
+     - 0f753f1, views fa6feb3
+     - 48
+     - the claim mend (RTL of c78c484) with the flow of full-14, clean clone, empty build folder; ``--record``; the 100 MHz sign-off passed, the strict antenna check found 8 markers on one gate, and the 111 MHz run did not start (runs/signoff-10.rst)
+     - +0.284 / +1.173 at 111 MHz, +1.254 / +2.250 at 100 MHz (views check); flow's figures -0.42 / +0.23 after the ECO, with clear paths that cannot occur
+     - 0
+     - +0.007 (sign-off, 100 MHz)
+     - 0
+     - SIGNOFF PASS for chain_router (31 passed, ``--record``); ``antenna-strict`` failed (ratio 200.45 of 200)
+     - 25,590 synthesized, 35,419 placed
+     - 686,876 um2 cell area (sign-off)
+   * - full-17
+     - a37ef1e (ECO of eb3a9af)
+     - 48
+     - full-16's build with the ECO's strict antenna diode, from the ECO on; ``make signoff --record``, 76 minutes (runs/signoff-10.rst)
+     - +0.279 / +1.173 at 111 MHz, +1.249 / +2.250 at 100 MHz (sign-off and views check); reset assertion +0.054 at 111 MHz
+     - 0
+     - +0.007 (sign-off, shift)
+     - 0
+     - SIGNOFF PASS for chain_router (31 passed) and chain_router_g111 (30 passed), ``--record``; every project check passed, no strict antenna marker
+     - 25,590 synthesized, 35,419 placed
+     - 686,876 um2 cell area (sign-off)
    * - cb-1
      - 9e798ad + runs/clock-buffers.patch
      - 48

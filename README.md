@@ -4,50 +4,50 @@
 
 ![routed layout](runs/layout.png)
 
-The picture is the ECO database of run full-14, the layout of the reset mend after release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
+The picture is the ECO database of run full-17, the layout of the claim mend after release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Main carries the mend of resets of one domain alone, laid out by run full-14 and signed off on it at both grades** (runs/signoff-9.rst). A pin that falls alone now reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the views of full-14 are committed (5240d0b). In a checkout of b76fd17, whose planted fault `drain_ready_gap` follows the changed RTL, the sign-off runs on full-14's database ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, against the figures that full-14's `--record` run wrote. Every project check of `make signoff-checks` passed, `reset-assert-timing` at both grades among them. A clean clone of 738f9d4 with an empty build folder then ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 64 minutes (run full-15): it repeated full-14's layout exactly (the ECO's DEF is equal), ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults` under the release bars, and every project check passed. CI passed at 5240d0b in 15 minutes and at 738f9d4 in 17 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
+**Main carries the mend of resets of one domain alone and of its beat claim, laid out by run full-17 and signed off on it at both grades** (runs/signoff-10.rst, and runs/signoff-9.rst for the reset mend). A pin that falls alone reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9), and the claim on a beat taken while `mc_rd_ready` is low lasts only while the controller holds that beat, so a beat that the controller counted no longer drops a later read's beat (c78c484). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the ECO puts a diode on each gate pin that the strict antenna check marks, from a committed list (eb3a9af). full-17 is run full-16's routed database (a clean clone of 0f753f1) with that ECO, in a checkout of a37ef1e. Its `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and `SIGNOFF PASS chain_router_g111: 30 passed; not applicable: frozen, levels, faults, record`, and every project check of `make signoff-checks` passed, `reset-assert-timing` and `antenna-strict` among them. CI passed at fa6feb3 in 22 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
 
-**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream and reset testbenches, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the reset mend above, which changes `rtl/`, `flow/` and `views/`, records and documents.
+**Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream and reset testbenches, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the reset mend and its claim above, which change `rtl/`, `flow/` and `views/`, records and documents.
 
 Release 1.1 is commit c18f5a1 (tag `v1.1`), signed off at 100 MHz by run full-10 (runs/signoff-7.rst), and release 1.0 is commit 13711ee (tag `v1.0`), signed off by run full-9 (runs/signoff-5.rst). Both stay buildable from their tags with the same `make signoff`.
 
-**RTL freeze** for release 1.2 is declared at commit dbaf442, the last change to `rtl/`. The freeze of 1.1 (ffabf33) was reopened by the timing of 1.1's routed database at the 111 MHz grade (runs/gap-111.rst), which failed on 61 endpoints by up to 0.45 ns. The changed RTL passed the locked testbench unchanged at both grades (17 of 17 items each, 3.2 and 3.556 Gb/s), mutants (27 of 30 and 18 of 20), coverage (100% of lines and branches), the clk_mem period sweep with assertions at clk_frm 10 and 9 ns, and the Murphi models, whose release table is unchanged. Later RTL changes need a reason from a report, a review or a failing test. The reset mend (e7fbf16, 0ad58e9) has the reset testbench's failing runs on release 1.2's RTL for its reason. The changed RTL passes the locked testbench unchanged at both grades (17 of 17 items each, 3.2 and 3.556 Gb/s), mutants (27 of 30 and 17 of 20 at each grade), coverage (100% at 111 MHz; 99.48% of lines and 99.64% of branches at 100 MHz, where the bench does not reach the four lines of the claim), the clk_mem period sweep with assertions at clk_frm 10 and 9 ns (252 and 180 runs), the four-state simulation and the Murphi models.
+**RTL freeze** for release 1.2 is declared at commit dbaf442, the last change to `rtl/`. The freeze of 1.1 (ffabf33) was reopened by the timing of 1.1's routed database at the 111 MHz grade (runs/gap-111.rst), which failed on 61 endpoints by up to 0.45 ns. The changed RTL passed the locked testbench unchanged at both grades (17 of 17 items each, 3.2 and 3.556 Gb/s), mutants (27 of 30 and 18 of 20), coverage (100% of lines and branches), the clk_mem period sweep with assertions at clk_frm 10 and 9 ns, and the Murphi models, whose release table is unchanged. Later RTL changes need a reason from a report, a review or a failing test. The reset mend (e7fbf16, 0ad58e9) has the reset testbench's failing runs on release 1.2's RTL for its reason, and the claim's mend (c78c484) the `claim_reuse` runs that fail on 9950f30. The changed RTL passes the locked testbench unchanged at both grades (17 of 17 items each, 3.2 and 3.556 Gb/s), mutants (27 of 30 and 17 of 20 at each grade), coverage (100% at 111 MHz; 99.48% of lines and 99.27% of branches at 100 MHz, where the bench does not reach the claim's lines), the clk_mem period sweep with assertions at clk_frm 10 and 9 ns, the four-state simulation and the reset testbench. The Murphi models passed on the reset mend and hold no rule of the beat handshake, so they were not run on c78c484.
 
 ## Targets and results
 
-Figures of main are from run full-14 (runs/signoff-9.rst) and those of 1.2 from its release run full-12 (commit 9e798ad, runs/signoff-8.rst), unless the row says otherwise. Where a limit differs by grade, the 111 MHz grade's is given second.
+Figures of main are from run full-17 (runs/signoff-10.rst) and those of 1.2 from its release run full-12 (commit 9e798ad, runs/signoff-8.rst), unless the row says otherwise. Where a limit differs by grade, the 111 MHz grade's is given second.
 
-| target | limit (100 / 111 MHz) | main at 111 MHz (full-14) | main at 100 MHz (full-14) | 1.2 at 111 MHz (full-12) |
+| target | limit (100 / 111 MHz) | main at 111 MHz (full-17) | main at 100 MHz (full-17) | 1.2 at 111 MHz (full-12) |
 |---|---|---|---|---|
 | clocks clk_frm / clk_mem | 10 / 11.111 ns; 9 / 10 ns | 9 / 10 ns | 10 / 11.111 ns | 9 / 10 ns |
-| power on the workload, typical corner | <= 35 / 38.9 mW (goal) | 36.37 mW: clock 20.72, sequential 11.14, combinational 2.54, SRAMs 1.96 | 32.76 mW: clock 18.65, sequential 10.04, combinational 2.30, SRAMs 1.77 | 36.22 mW |
-| cell area | <= 699,526 um2 (goal) | 687,081 um2 | the same layout | 686,246 um2 |
+| power on the workload, typical corner | <= 35 / 38.9 mW (goal) | 36.36 mW: clock 20.67, sequential 11.16, combinational 2.58, SRAMs 1.96 | 32.75 mW: clock 18.60, sequential 10.05, combinational 2.32, SRAMs 1.77 | 36.22 mW |
+| cell area | <= 699,526 um2 (goal) | 686,876 um2 | the same layout | 686,246 um2 |
 | die area (outline goal) | <= 3,640,000 um2 | 3,634,334 um2 (2328 x 1561.14 um), the outline of 1.0 | the same | the same |
 | read throughput | >= 3.2 / 3.555 Gb/s | 3.556 Gb/s | 3.2 Gb/s | 3.556 Gb/s |
 | south / north pass-through latency | <= 3 / 4 cycles | 3 / 4 | 3 / 4 | 3 / 4 |
-| synthesized cells | at most 1.5 x 62,000 | 25,663 | the same netlist | 25,743 |
-| gated flops | | 4,118 of 5,731 behind 285 gates, 1,803 gate cells in the layout | the same | 4,118 of 5,728, 1,767 gate cells |
-| setup, every mode and corner | >= 0 | +0.217 ns (`u_south.payload` to a tracker entry's count gate) | +1.187 ns (the same path) | +0.527 ns (read macro DOUT to `u_north.capture`) |
-| setup clk_mem (views check, func) | >= 0 | +0.901 ns | +1.978 ns | +1.479 ns |
-| crossing reset assertion, setup / hold (`make reset-assert-timing`) | >= 0 | +0.073 / +0.120 ns | +0.544 / +0.120 ns | not timed |
-| hold, every mode and corner | >= 0 | +0.029 ns (shift), +0.034 ns (func), fast corner | the same | +0.030 ns |
-| skew per domain, every mode | <= 0.6 ns | 0.498 / 0.431 ns clk_frm / clk_mem | the same | 0.540 / 0.413 ns |
-| insertion from the port | <= 2.7 ns | 2.422 / 2.208 ns (func and capture; shift 2.347 / 2.105) | the same | 2.485 / 2.238 ns |
-| tree-stage insertion against routed | within 0.1 ns | 2.422 / 2.258 against 2.422 / 2.208 ns | | 2.412 / 2.258 against 2.485 / 2.238 ns |
-| global-route setup slack against routed before the ECO | within 0.2 ns per clock | +0.08 / +0.22 against -0.17 / +0.23 ns: clk_frm 0.25 ns apart, missed (flow's figures with the reset assertion paths) | | +0.55 / +1.57 against +0.53 / +1.48 ns |
-| clock slew at register pins, typical corner | <= 150 ps | 130 ps | the same | 126 ps |
-| `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns; 37.73 / 22.8 ns from the port | 7.30 / 8.36 ns worst arrival (clk_frm flops' SCE); a one-cycle fall window fails | the same arrivals | 6.63 / 7.48 ns |
-| static IR drop per rail | <= 1.5% | 0.086% | 0.078% | 0.093% |
-| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets | the same layout | clean |
-| slew and capacitance, 5% margin kept | within | worst slew 0.457 of 0.595 ns (SRAM `B_ADDR`); no pin within 5% of a limit in the ECO's own extraction | the same | 0.480 of 0.595 ns, 253.9 of 300 fF |
+| synthesized cells | at most 1.5 x 62,000 | 25,590 | the same netlist | 25,743 |
+| gated flops | | 4,118 of 5,731 behind 285 gates, 1,813 gate cells in the layout | the same | 4,118 of 5,728, 1,767 gate cells |
+| setup, every mode and corner | >= 0 | +0.279 ns (`u_south.payload` to a configuration counter) | +1.249 ns (the same path) | +0.527 ns (read macro DOUT to `u_north.capture`) |
+| setup clk_mem (views check, func) | >= 0 | +1.173 ns | +2.250 ns | +1.479 ns |
+| crossing reset assertion, setup / hold (`make reset-assert-timing`) | >= 0 | +0.054 / +0.181 ns | +0.591 / +0.181 ns | not timed |
+| hold, every mode and corner | >= 0 | +0.007 ns (shift, `scan_in[0]` to the head of chain 0), +0.031 ns (func), fast corner | the same | +0.030 ns |
+| skew per domain, every mode | <= 0.6 ns | 0.415 / 0.416 ns clk_frm / clk_mem | the same | 0.540 / 0.413 ns |
+| insertion from the port | <= 2.7 ns | 2.380 / 2.262 ns (func and capture; shift 2.293 / 2.152) | the same | 2.485 / 2.238 ns |
+| tree-stage insertion against routed | within 0.1 ns | 2.340 / 2.290 against 2.380 / 2.262 ns | | 2.412 / 2.258 against 2.485 / 2.238 ns |
+| global-route setup slack against routed before the ECO | within 0.2 ns per clock | +0.04 / +0.44 against -0.26 / +0.23 ns: 0.30 and 0.21 ns apart, missed (flow's figures, which include clear paths that cannot occur; see Open) | | +0.55 / +1.57 against +0.53 / +1.48 ns |
+| clock slew at register pins, typical corner | <= 150 ps | 134 ps | the same | 126 ps |
+| `scan_en` settling after its fall / rise | <= 43.7 / 22.8 ns; 37.73 / 22.8 ns from the port | 6.81 / 7.82 ns worst arrival (clk_frm gates' SCE); a one-cycle fall window fails | the same arrivals | 6.63 / 7.48 ns |
+| static IR drop per rail | <= 1.5% | 0.110% | 0.099% | 0.093% |
+| DRC, LVS, router markers, antennas | clean | 0 DRC, LVS clean, 0 router markers, 0 antenna nets, no strict antenna marker | the same layout | clean |
+| slew and capacitance, 5% margin kept | within | worst slew 0.464 of 0.595 ns (SRAM `B_ADDR`); no pin within 5% of a limit in the ECO's own extraction | the same | 0.480 of 0.595 ns, 253.9 of 300 fF |
 | mutants, locked bench | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 (survivors under Open) | the same | 27 of 30, 18 of 20 |
-| coverage, locked bench | 90% lines and branches | 100% of lines and branches | 99.48% of lines, 99.64% of branches | 100% / 100% |
+| coverage, locked bench | 90% lines and branches | 100% of lines and branches | 99.48% of lines, 99.27% of branches | 100% / 100% |
 | gate-level bench (`signoff` gatesim) | every run, both netlists | 24 of 24 items | 24 of 24 | 24 of 24 |
-| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; all four planted faults fail | pass; shortest 4.945 ns at the clk_frm leaf (slow, limit 4.850) | pass |
-| reset testbench (`make -f tests/tests.mk reset-tests`) | every run | 996 of 996 runs at both grades; its negative targets fail as they must | | 1.2's RTL fails it (runs/signoff-9.rst) |
+| clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; all four planted faults fail | pass; shortest 4.967 ns at the clk_frm gated register (slow, limit 4.850) | pass |
+| reset testbench (`make -f tests/tests.mk reset-tests`) | every run | 3,496 of 3,496 runs at both grades; its negative targets fail as they must | | 1.2's RTL fails it (runs/signoff-9.rst) |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8 in each configuration | | 8 of 8 |
-| CI | near 20 minutes | pass in 15 and 17 minutes on 4 threads at 5240d0b and 738f9d4 (clean clone, empty HOME) | | 23 minutes |
+| CI | near 20 minutes | pass in 22 minutes on 4 threads at fa6feb3 (clean clone, empty HOME) | | 23 minutes |
 
 ## Using it
 
@@ -79,7 +79,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - `tb/`: the top-level testbench, written from the specification, with its test-mode host in `test_modes.sv`. It is locked and unchanged since release 1.0.
 - `tests/`: the reset testbench (`tests/reset/`, with the patches that make release 1.2's RTL, two mutants of the beat claim and the claim's earlier clear for its negative targets), the clock controller bench, its gate-level form with SDF delays (`tests/gls/`), the four-state check with a probe of every clock gate, the gate activity counter (`tests/gating/`), the scan shift simulation, the clk_mem period sweep, the stream testbench (`tests/stream/`, with its trace of `mem_port`'s write timing and the lag model `write_lag.py`), and `tests/faults/` with the planted faults that `signoff`'s faults check and the negative targets run against the project's own checks.
 - `model/`: the Python reference model and the Murphi models.
-- `flow/`: Yosys and OpenROAD stage scripts, `flow/open.tcl` with the timing of the crossing resets' assertion that the stages repair (`time_reset_assertion`), `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database, `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface, whose periods come from the table of speed grades in `flow/sdc/grades.sdc` (the variable `GRADE` chooses `g100` or `g111`; the flow builds at `g111`).
+- `flow/`: Yosys and OpenROAD stage scripts, `flow/open.tcl` with the timing of the crossing resets' assertion that the stages repair (`time_reset_assertion`), `flow/gated_tree.tcl` with the placement and copying of the clock gates, `flow/eco.tcl` and `flow/eco_size.tcl` with the ECO on the routed database (`flow/eco_antenna_pins.txt` lists the gate pins that get a diode there), `flow/rc.tcl` with the parasitics of each corner and stage, and `flow/sdc/` with the constraints of each mode by clock and interface, whose periods come from the table of speed grades in `flow/sdc/grades.sdc` (the variable `GRADE` chooses `g100` or `g111`; the flow builds at `g111`).
 - `scripts/`: the floorplan check, the clock report, the reset assertion timing, the `scan_en` settling check, the gate enable cones, the power by group, the checks of the hand-off views, the marker count of the strict antenna check, the layout picture, the setup paths by class (`gap_report.tcl` and `gap_paths.py`, used for runs/gap-111.rst), and the tree-stage estimate of clock buffer power (`clock_power_estimate.tcl`, used for runs/clock-buffers.rst).
 - `signoff/`: the sign-off configurations of the two speed grades, `chain_router.toml` (100 MHz, design file `design.json`) and `chain_router_g111.toml` (111 MHz, design file `design_g111.json`), with their shared settings in `chain_router.common.toml`, their goals and the locked limits of each. `writes.toml`, `write_stream.toml` and `write_stream_g100.toml` are measurement configurations of the power check alone, with their own workloads (design files `design_write_stream.json` and `design_write_stream_g100.json` for the stream testbench).
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table (`design_review.rst`).
@@ -105,8 +105,10 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Closed after release 1.2
 
-- Resets of one domain alone (review row N3). A fall of `rst_frm_n` late in a clk_mem cycle no longer loses a beat that the controller took through its input delay (1.2 kept the slot pending until `rst_mem_n`), `mc_cmd` and the slot state change only at clk_mem edges, a retirement of every tag while clk_mem is in reset drops a held response and counts it in `CFG_RSP_DROP` and in `RETIRE_ALL`, and `TAG_BAD`, `LATE` and `NO_SLOT` decided just before a fall of `rst_mem_n` are counted. The crossing resets assert through their synchronizers at an edge of each domain's clock (at once with both pins low), the event registers and `rsp_late` keep the clk_frm reset, and `mc_rd_ready` still falls at once with either pin while the beats are taken on a copy that falls at an edge, with a claim on a beat taken while `mc_rd_ready` is low. The interface states that a beat at the first clk_mem edge after a fall of `rst_frm_n` may count as taken or not and none from the second. The reset testbench fails on release 1.2's RTL at each defect and passes on the mend (996 runs). The flow repairs the reset assertion through the cleared flops, which OpenSTA leaves untimed by default: on the first layout of the mend (full-13) the clear reached a configuration counter 2.115 ns late at 111 MHz, on full-14 it has +0.073 ns. Laid out and signed off by run full-14 (runs/signoff-9.rst).
-- The documents: the hand-off views, the clock insertion table, the IR figure and the views check table name full-14's database; `UNKNOWN_TYPE` counts only frames addressed to this module; the write-free FIFO has 16 words; the interface gives the outcome of a READ that meets its tag's release or retirement, which events count in `RETIRE_ALL` (a SYNC that moves the counter counts twice), that a `STATUS` bit is set by every event of a saturated counter, and the host's limit over any run of south frames (at most 8 + floor((n - 1) / 9) READs and WRITEs in n frames); the specification states that a frame in a gap of the north frame starts has no specified outcome, and at which edge a retirement of every tag acts and which decisions it clears.
+- Resets of one domain alone (review row N3). A fall of `rst_frm_n` late in a clk_mem cycle no longer loses a beat that the controller took through its input delay (1.2 kept the slot pending until `rst_mem_n`), `mc_cmd` and the slot state change only at clk_mem edges, a retirement of every tag while clk_mem is in reset drops a held response and counts it in `CFG_RSP_DROP` and in `RETIRE_ALL`, and `TAG_BAD`, `LATE` and `NO_SLOT` decided just before a fall of `rst_mem_n` are counted. The crossing resets assert through their synchronizers at an edge of each domain's clock (at once with both pins low), the event registers and `rsp_late` keep the clk_frm reset, and `mc_rd_ready` still falls at once with either pin while the beats are taken on a copy that falls at an edge, with a claim on a beat taken while `mc_rd_ready` is low. The interface states that a beat at the first clk_mem edge after a fall of `rst_frm_n` may count as taken or not and none from the second. The reset testbench fails on release 1.2's RTL at each defect and passes on the mend. The flow repairs the reset assertion through the cleared flops, which OpenSTA leaves untimed by default: on the first layout of the mend (full-13) the clear reached a configuration counter 2.115 ns late at 111 MHz, on full-17 it has +0.054 ns. First laid out and signed off by run full-14 (runs/signoff-9.rst).
+- The beat claim of that mend ends at the first clk_mem edge at which `mc_rd` does not hold the claimed beat with `mc_rd_ready` low (c78c484). Before, a beat that the controller counted at the first edge after a fall of `rst_frm_n`, with nothing else in flight, kept its claim through the reset, and the same beat of the slot's next read was ignored: that read left with inverted CRCs and stale data in one row, `LATE` counted 1 and the slot stayed pending. The reset testbench's `claim_reuse` runs (2,496, every beat at both grades) fail on the old claim and pass now, and `reset-claim-outlives` keeps that failure as a negative target. Laid out and signed off at both grades by run full-17 (runs/signoff-10.rst).
+- The strict antenna check marked one gate on the first layout of the claim mend (full-16, a ratio of 200.45 against 200 on the tag gate enable of tracker slot 2, which `check_antennas` reads at 47.5). The ECO puts a diode beside each gate pin listed in `flow/eco_antenna_pins.txt` (eb3a9af), and full-17 has no strict antenna marker.
+- The documents: the hand-off views, the clock insertion table, the IR figure, the views check table and the clock controller simulation with delays name the signed-off database (full-17's); `UNKNOWN_TYPE` counts only frames addressed to this module; the write-free FIFO has 16 words; the interface gives the outcome of a READ that meets its tag's release or retirement, which events count in `RETIRE_ALL` (a SYNC that moves the counter counts twice), that a `STATUS` bit is set by every event of a saturated counter, and the host's limit over any run of south frames (at most 8 + floor((n - 1) / 9) READs and WRITEs in n frames); the specification states that a frame in a gap of the north frame starts has no specified outcome, and at which edge a retirement of every tag acts and which decisions it clears.
 - The stream testbench (`tests/stream/`), written from the specification, checks the pacing floor at both grades (`pacing-floor`, 28 of 28 runs with no command dropped; at clk_mem 10.5 ns with clk_frm 9 ns `pacing-floor-bad` sees 4 dropped, as `CMD_FULL` counts), and the host's write rule (`pacing-write-rule`, 56 of 56 runs). runs/stream.rst has the runs.
 - Review row N6: a saturated write stream (1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, set by the south link) drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz in sign-off's power check on the release 1.2 layout (`make power-write-stream`), under the read workload's 36.22 and 32.62 mW.
 - The specification's Completion FIFO section states its bound on unseen pops at both grades.
@@ -115,20 +117,22 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 
 ## Open
 
-- The reset assertion is timed by the project's own check and the flow's repair, not by `signoff`, whose timing leaves the clear arcs out. On full-14 it has +0.073 ns at 111 MHz. Registers cleared by the same reset are left out of it as held for the whole pulse, and the check times the func mode only.
+- The reset assertion is timed by the project's own check and the flow's repair, not by `signoff`, whose timing leaves the clear arcs out. On full-17 it has +0.054 ns at 111 MHz (`u_tracker.beat_tag[2]`). Registers cleared by the same reset are left out of it as held for the whole pulse, and the check times the func mode only.
 - The reset testbench runs at zero delay, so it cannot tear a command on `mc_cmd` or a value on any port; that rests on the reset assertion timing. Its controller holds back the last beat of the reads outstanding at a reset, which the interface's 180-cycle rule does not allow, and the pop runs put no beat on `mc_rd` near the fall. `ready_taken` falling at the fourth clk_mem edge after a fall (the synchronizer's metastable case) was not simulated.
 - A north frame that the module is sending when the crossing reset asserts (a reset of clk_mem alone) is cut at a clk_frm edge, because the merge select is on the crossing reset, so the rest of that frame passes from the link below and the frame goes out with a bad CRC. The mend did not change this.
-- full-14's worst setup at 111 MHz is +0.217 ns (a tracker entry's count gate, from the south payload), against +0.527 ns on release 1.2, and its global-route estimate of clk_frm was 0.25 ns above the routed figure before the ECO, over the 0.2 ns target. The routed worst path (-0.167 ns, read again on full-14's routed database with its extraction) runs from the crossing synchronizer through a chain of `sg13g2_buf_1` and `sg13g2_buf_2` that placement laid on the reset net, the clear of `u_tracker.slot_free[10]` and the free-slot search to `u_tracker.tag_slot[169]`, a register without reset whose content is read only for a live tag, so the check judges it although the reset also clears the live bits. Without the reset assertion paths the routed clk_frm worst is +0.10 ns (`u_cfg.counter[117]`). The ECO closed it, and the reset tree was not rebuilt as a buffered tree of its own.
-- Mutant 93 (the beat claim taken on every beat) survives the locked bench, which never reaches the claim's lines at 100 MHz; the reset testbench's `reset-stray-repeat` catches it.
+- The flow's timing with the clear arcs enabled (`time_reset_assertion`, from 4694086) also launches a fall at the clock pins of `u_rst_frm`, `u_rst_mem` and `u_rst_ready`, whose Q cannot fall at a clock edge. Those paths set the flow's worst figures on full-16 and full-17 (clk_frm -0.42 and -0.40 ns after the ECO, `u_rst_frm` through a cleared flop to `u_cfg.counter[107]`), so the placement, tree, global-route and ECO repairs spent effort on them, and the global-route estimate against the routed figure (0.30 and 0.21 ns apart, over the 0.2 ns target) compares figures that both include them. With a `set_false_path -fall_through` on those flops' Q, in a session of its own on full-17's ECO database, the flow reads +0.06 / +1.18 ns. The flow was not changed. Sign-off, `reset-assert-timing` and the views check do not time these paths.
+- full-17's worst setup at 111 MHz is +0.279 ns (`u_south.payload[69]` to `u_cfg.counter[121]`), against +0.527 ns on release 1.2. The crossing reset net keeps placement's chain of `sg13g2_buf_1` and `sg13g2_buf_2`, and was not rebuilt as a buffered tree of its own.
+- Hold in shift mode at the fast corner has +0.007 ns on full-17, from `scan_in[0]` to the head of chain 0 (`u_north.capture[64]` SCD), against +0.029 ns on full-14. It meets the limit. The ECO's shift-hold stage adds a delay cell only to endpoints that its own session reads under 0.03 ns.
+- Mutant 93 (the beat claim taken on every beat) survives the locked bench, which never reaches the claim's lines at 100 MHz. With the claim of c78c484 it differs from the design only when a beat repeats at the very next edge, which the reset testbench's stray runs with that gap catch (`reset-stray-repeat-mutant`); the stray runs 1 and 4 cycles later pass on it.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA. The release 1.2 RTL keeps the same five survivors (its run numbers them 1, 5, 9, 98 and 108), and the RTL of the reset mend numbers them 1, 5, 9, 99 and 109.
 - The 111 MHz grade pairs only with a clk_mem of 98.8 to 100 MHz (pacing floor to the grade's own period). The locked bench does not check the floor (its pacing run sends only 24 commands at the limit and passes at clk_frm 9 ns with clk_mem at 11.111, 12 and 13 ns), and the grade's negative sweep target is the slot walk at clk_mem 16 ns, which is not specific to the grade. The floor is checked by the project's stream testbench (`pacing-floor`).
 - The read macros' DOUT path set the grade on release 1.2 (+0.527 ns at 111 MHz), and the plan's arithmetic leaves nothing at 120 MHz.
-- clk_frm skew is 0.498 ns against 0.6 ns on full-14 (0.540 ns on release 1.2), with the gated flops 0.2 to 0.3 ns after the ungated ones.
+- clk_frm skew is 0.415 ns against 0.6 ns on full-17 (0.540 ns on release 1.2), with the gated flops 0.15 to 0.25 ns after the ungated ones.
 - Repair at global route may lay delay cells as repeaters on long nets; in run g22 two of them in a row took 2.1 ns on the worst routed path. With the long-net drivers held (the release flow) one such cell remains, on no failing path. A bar on delay cells outside hold repair (run g24) routed to +0.53 / +1.53 ns and was not taken into the release, because it had not been judged after the ECO.
 - The locked limits now include the 111 MHz grade's file, so the `lock` check of a checkout of v1.1 or v1.0 reports that file as missing until the lock is copied into the checkout again; the builds themselves are unchanged.
 - Host pacing of releases 1.0 to 1.2 (review row F6): the rule they shipped with, one READ or WRITE in 9 south frames on average and bursts of up to 8, lets a host send WRITEs in a row, and `mem_port` issues those at one in 37 clk_mem cycles, so a host that keeps it can lose a command to `CMD_FULL` (counted, not silent). The specification now adds that the host sends at most six WRITEs in a row. `pacing-write-burst` (a burst of 8 WRITEs) stays as a failing target of the old rule: it dropped a command in 11 of 28 runs, also at the grades' own clocks. The new rule rests on the controller counting its 32 cycles from its previous acceptance and taking a command presented later than that at once, which the interface now states and the controller's owners have not confirmed; a controller that takes early and then keeps 32-cycle points from there falls behind with runs of three WRITEs in the lag model (`tests/stream/write_lag.py`), and no rule on the order of commands alone protects the floor against it. A run of seven WRITEs also drops a command in 14 of 64 phases without losing an acceptance cycle, because the word waits longer in `cmd_fifo`; the margin of runs of six against that effect rests on the phase sweep, not on a derivation. Presenting the next WRITE while an earlier one waits for its burst, or starting back-to-back bursts without the 5 idle cycles, would lift the rule; that RTL change was not made.
-- The `mem_port` output register's gate still takes `mc_wd_ready` from its port (review row N2). From 1.2 the skid gates do not, and the output gate's check had +1.652 ns at the 111 MHz grade on release 1.2 (not read on full-14).
-- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones. The clock buffers, nearly all `sg13g2_buf_16`, draw the most power (17.20 of 36.22 mW at 111 MHz). A study on a copy of the release's build (runs/clock-buffers.rst) swapped the leaf buffers off the latest branches to `sg13g2_buf_8` and read 33.42 mW at 111 MHz and 30.10 mW at 100 MHz in sign-off's power check, with clk_frm skew 0.567 ns (run cb-2). A whole sign-off run of the 111 MHz configuration on it failed only `record`, since the power moved from the recorded figure, and every project check of `make signoff-checks` passed. It is in neither release 1.2's layout nor full-14's, and the 100 MHz configuration was run on it for timing and power only. Its change to the tree stage is kept outside the flow as runs/clock-buffers.patch, made at and for commit 9e798ad (release 1.2), and the study's figures are of that commit's layout. A tree built without `sg13g2_buf_16` read 30.89 mW but failed the 0.6 ns skew limit (0.642 ns).
+- The `mem_port` output register's gate still takes `mc_wd_ready` from its port (review row N2). From 1.2 the skid gates do not, and the output gate's check had +1.652 ns at the 111 MHz grade on release 1.2 (not read on full-14 or full-17).
+- The tree builder balances the gates' tree against the registers' tree at the roots only, and gated flops arrive 0.15 to 0.3 ns after ungated ones. The clock buffers, nearly all `sg13g2_buf_16`, draw the most power (17.20 of 36.22 mW at 111 MHz). A study on a copy of the release's build (runs/clock-buffers.rst) swapped the leaf buffers off the latest branches to `sg13g2_buf_8` and read 33.42 mW at 111 MHz and 30.10 mW at 100 MHz in sign-off's power check, with clk_frm skew 0.567 ns (run cb-2). A whole sign-off run of the 111 MHz configuration on it failed only `record`, since the power moved from the recorded figure, and every project check of `make signoff-checks` passed. It is in neither release 1.2's layout nor full-17's, and the 100 MHz configuration was run on it for timing and power only. Its change to the tree stage is kept outside the flow as runs/clock-buffers.patch, made at and for commit 9e798ad (release 1.2), and the study's figures are of that commit's layout. A tree built without `sg13g2_buf_16` read 30.89 mW but failed the 0.6 ns skew limit (0.642 ns).
 - The IR figure feeds the grid at the block's TopMetal2 pins; the chip top's bump plan is not known.
 - The signoff bench is built without assertions, so the RTL's assertions are checked only by the period sweep, in CI.
 - The gate-level controller bench annotates only the clock cone (1,136 IOPATH and 1,158 INTERCONNECT entries), since Icarus did not finish annotating the whole SDF in 20 minutes; the rest of the netlist runs without delays, with both resets held. A copy of the kit's cell models takes the unconditional delay of each pin pair, because Icarus drops the kit's `ifnone` edge paths and reads no `COND` entry. Icarus checks no setup or hold, and the SRAMs have no delays.
