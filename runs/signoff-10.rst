@@ -60,7 +60,7 @@ Commit 0f753f1 (the RTL of c78c484 with the flow of full-14) in a clean clone wi
    * - after the ECO (the ECO's extraction)
      - -0.42 / +0.23
 
-The flow's worst paths both before and after the ECO start at ``u_rst_frm.stage2`` and ``u_rst_mem.stage2``, the synchronizers of each pin's own reset, and run through the clear of a flop to a register that the same reset clears (``u_rst_frm.stage2`` through ``u_south.dsp_wdata`` to ``u_cfg.counter[107]``, -0.42 ns after the ECO). ``time_reset_assertion`` enables every clear arc and takes out only the synchronizers' own clears, so the timer also launches a fall at those flops' clock pins. Their Q cannot fall at a clock edge, since the first flop's D is tied high and the pin clears both asynchronously, so these paths do not exist. With ``set_false_path -fall_through`` on the Q of ``u_rst_frm``, ``u_rst_mem`` and ``u_rst_ready`` added in a session of its own on full-17's ECO database, the flow's figures read +0.06 / +1.18 ns, the worst being the crossing reset's clear of ``u_tracker`` to ``u_tracker.beat_tag[2]``, a register without reset. Sign-off, which leaves the clear arcs out, and ``make reset-assert-timing``, which launches only at the crossing synchronizers, are not affected. The flow was not changed, so the ECO spent its repair on those paths, and the global-route estimate against the routed figure (0.30 ns apart on clk_frm, 0.21 on clk_mem) compares figures that both include them.
+The flow's worst paths both before and after the ECO start at ``u_rst_frm.stage2`` and ``u_rst_mem.stage2``, the synchronizers of each pin's own reset, and run through the clear of a flop to a register that the same reset clears (``u_rst_frm.stage2`` through ``u_south.dsp_wdata`` to ``u_cfg.counter[107]``, -0.42 ns after the ECO). ``time_reset_assertion`` enables every clear arc and takes out only the synchronizers' own clears, so the timer also launches a fall at those flops' clock pins. Their Q cannot fall at a clock edge, since the first flop's D is tied high and the pin clears both asynchronously, so these paths do not exist. With ``set_false_path -fall_through`` on the Q of ``u_rst_frm``, ``u_rst_mem`` and ``u_rst_ready`` added in a session of its own on full-17's ECO database (``scripts/own_reset_falls.tcl``), the flow's figures read +0.06 / +1.18 ns, the worst being the crossing reset's clear of ``u_tracker`` to ``u_tracker.beat_tag[2]``, a register without reset. Sign-off, which leaves the clear arcs out, and ``make reset-assert-timing``, which launches only at the crossing synchronizers, are not affected. The flow was not changed, so the ECO spent its repair on those paths, and the global-route estimate against the routed figure (0.30 ns apart on clk_frm, 0.21 on clk_mem) compares figures that both include them.
 
 The views were committed (fa6feb3), the make was started again in the same checkout, and the 100 MHz sign-off run passed (``SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record``). The project's strict antenna check failed:
 
