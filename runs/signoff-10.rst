@@ -104,6 +104,19 @@ The assertion of the crossing resets on full-17 (``make reset-assert-timing``, 1
    u_rst_xmem.stage2$_DFF_PN0_  setup         70        101      414      0.887  u_write_buffer.u_free_fifo.g_wr_gray_sync[4].u_sync.stage1$_DFF_PN0_/D
    u_rst_xmem.stage2$_DFF_PN0_   hold         70        101      400      0.181  u_read_buffer.u_cpl_fifo.storage[3][4]$_DFFE_PP_/SCD
 
+Run full-18
+-----------
+
+A clean clone of 9fbcd2d (main with full-17's record) and an empty build folder ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` in 76 minutes on 8 threads, beside a CI run for part of it. The routed DEF and the ECO's DEF equal full-16's and full-17's, and the views rebuilt equal the committed ones. Both sign-off runs passed under the release bars, ``record`` against full-17's figures among them, and every project check passed:
+
+::
+
+   SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults
+   PASS antenna-strict: no marker
+   PASS reset-assert-timing-bad: failure lines: 4
+   PASS ctl-gls-bad: at grade g111, the late output rise, the late mux select, the late gate rise and the late test enable all fail the bench
+
 Results of full-17 and full-14
 ------------------------------
 

@@ -468,6 +468,17 @@ Each row is one run of the flow on the full-size design. Timing is at the slow c
      - SIGNOFF PASS for chain_router (31 passed) and chain_router_g111 (30 passed), ``--record``; every project check passed, no strict antenna marker
      - 25,590 synthesized, 35,419 placed
      - 686,876 um2 cell area (sign-off)
+   * - full-18
+     - 9fbcd2d
+     - 48
+     - clean clone, empty build folder, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release``, 76 minutes; repeated full-17 (runs/signoff-10.rst)
+     - as full-17
+     - 0
+     - +0.007 (sign-off, shift)
+     - 0
+     - SIGNOFF PASS for chain_router (32 passed) and chain_router_g111 (31 passed) under the release bars; every project check passed
+     - 25,590 synthesized, 35,419 placed
+     - 686,876 um2 cell area (sign-off)
    * - cb-1
      - 9e798ad + runs/clock-buffers.patch
      - 48

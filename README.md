@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-17, the layout of the claim mend after release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Main carries the mend of resets of one domain alone and of its beat claim, laid out by run full-17 and signed off on it at both grades** (runs/signoff-10.rst, and runs/signoff-9.rst for the reset mend). A pin that falls alone reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9), and the claim on a beat taken while `mc_rd_ready` is low lasts only while the controller holds that beat, so a beat that the controller counted no longer drops a later read's beat (c78c484). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the ECO puts a diode on each gate pin that the strict antenna check marks, from a committed list (eb3a9af). full-17 is run full-16's routed database (a clean clone of 0f753f1) with that ECO, in a checkout of a37ef1e. Its `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and `SIGNOFF PASS chain_router_g111: 30 passed; not applicable: frozen, levels, faults, record`, and every project check of `make signoff-checks` passed, `reset-assert-timing` and `antenna-strict` among them. CI passed at fa6feb3 in 22 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
+**Main carries the mend of resets of one domain alone and of its beat claim, laid out by run full-17 and signed off on it at both grades** (runs/signoff-10.rst, and runs/signoff-9.rst for the reset mend). A pin that falls alone reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9), and the claim on a beat taken while `mc_rd_ready` is low lasts only while the controller holds that beat, so a beat that the controller counted no longer drops a later read's beat (c78c484). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the ECO puts a diode on each gate pin that the strict antenna check marks, from a committed list (eb3a9af). full-17 is run full-16's routed database (a clean clone of 0f753f1) with that ECO, in a checkout of a37ef1e. Its `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and `SIGNOFF PASS chain_router_g111: 30 passed; not applicable: frozen, levels, faults, record`, and every project check of `make signoff-checks` passed, `reset-assert-timing` and `antenna-strict` among them. A clean clone of 9fbcd2d with an empty build folder then ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 76 minutes (run full-18): it repeated full-17's layout exactly (the routed and the ECO's DEF are equal), ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults` under the release bars, and every project check passed. CI passed at fa6feb3 in 22 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
 
 **Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream and reset testbenches, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the reset mend and its claim above, which change `rtl/`, `flow/` and `views/`, records and documents.
 
@@ -54,7 +54,7 @@ Figures of main are from run full-17 (runs/signoff-10.rst) and those of 1.2 from
 Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, tclsh, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform files at `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 - `make place` runs synthesis, floorplan, power grid, placement and scan stitching into `build/chain_router/`. Each stage reruns only when the content of its inputs changes. `NUM_THREADS` (default 8) is passed to every tool.
-- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views. It then runs the whole `signoff` run of each speed grade side by side, `chain_router` (100 MHz) and `chain_router_g111` (111 MHz), each with its own log and exit status in `build/chain_router/logs/`, beside `make signoff-checks`. Those are the clock controller bench at RTL and on the routed netlist with SDF delays, the four-state simulation, the clock report, the `scan_en` settling check, the reset assertion timing, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults. The gate-level controller bench, the clock report, the `scan_en` settling check and the reset assertion timing run at both grades. The power by group of each grade's workload follows. `SIGNOFF_ARGS=--release` applies the release bars. The release run of 1.1 (full-10), with one grade, took 107 minutes on 8 threads, and that of full-15, with both grades, 64 minutes. The target runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews the rows of both names in `runs/signoff.csv` (the two runs then go one after the other, since each rewrites the file).
+- `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the ECO on the routed database and the hand-off views. It then runs the whole `signoff` run of each speed grade side by side, `chain_router` (100 MHz) and `chain_router_g111` (111 MHz), each with its own log and exit status in `build/chain_router/logs/`, beside `make signoff-checks`. Those are the clock controller bench at RTL and on the routed netlist with SDF delays, the four-state simulation, the clock report, the `scan_en` settling check, the reset assertion timing, the gate enable cones, the gate activity, the scan shift simulation, the strict antenna check and the views check, each with its planted faults. The gate-level controller bench, the clock report, the `scan_en` settling check and the reset assertion timing run at both grades. The power by group of each grade's workload follows. `SIGNOFF_ARGS=--release` applies the release bars. The release run of 1.1 (full-10), with one grade, took 107 minutes on 8 threads, and those of full-15 and full-18, with both grades, 64 and 76 minutes. The target runs outside CI. After a change to the layout, the views in `build/chain_router/views/` are copied to `views/` and committed, and `SIGNOFF_ARGS=--record` renews the rows of both names in `runs/signoff.csv` (the two runs then go one after the other, since each rewrites the file).
 - `make views` writes the hand-off views of the ECO database (`VIEWS_RUN` names another run folder) and checks them. The constraints are written for each grade, `chain_router_<mode>.sdc` at 100 MHz and `chain_router_g111_<mode>.sdc` at 111 MHz. One set of Liberty models, each corner written in a session of its own, serves both grades: the target writes them again with the 111 MHz constraints and fails unless they are equal but for the library name. `make views-bad` runs the views checks on three planted faults, with the 111 MHz constraints, and passes only if each is reported.
 - `make -f tests/tests.mk ctl-gls` runs the clock controller bench on the routed netlist with the delays of sign-off's extraction at the slow and fast corners, at the clock periods of each grade (`GRADES`, both by default), which the bench takes from `flow/sdc/grades.sdc`. Pulses and phases are judged against the grade's period, and no phase may fall more than 150 ps under half of it. Each tree is probed at its root, at the latest ungated register and at the latest register behind a functional gate, whose enable the bench holds open except for one capture that must show no pulse. `ctl-gls-bad` runs four planted faults at the 111 MHz grade: a late rise at the clk_frm controller output, a late mux select, and at the probed clk_frm gate a late GCLK rise and a late SCE fall. The integration notes say how the chip top runs it.
 - `make scan-en-window` times the `scan_en` tree, the scan flops' and the clock gates' SCE pins included, against its settling windows at each grade. The fall window is six clk_frm cycles, so the bound from the port is 43.7 ns at 100 MHz and 37.73 ns at 111 MHz, and the rise bound is 22.8 ns at both. `scan-en-window-bad` narrows the fall window to one cycle of the 111 MHz grade, which must fail.
@@ -106,8 +106,8 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 ## Closed after release 1.2
 
 - Resets of one domain alone (review row N3). A fall of `rst_frm_n` late in a clk_mem cycle no longer loses a beat that the controller took through its input delay (1.2 kept the slot pending until `rst_mem_n`), `mc_cmd` and the slot state change only at clk_mem edges, a retirement of every tag while clk_mem is in reset drops a held response and counts it in `CFG_RSP_DROP` and in `RETIRE_ALL`, and `TAG_BAD`, `LATE` and `NO_SLOT` decided just before a fall of `rst_mem_n` are counted. The crossing resets assert through their synchronizers at an edge of each domain's clock (at once with both pins low), the event registers and `rsp_late` keep the clk_frm reset, and `mc_rd_ready` still falls at once with either pin while the beats are taken on a copy that falls at an edge, with a claim on a beat taken while `mc_rd_ready` is low. The interface states that a beat at the first clk_mem edge after a fall of `rst_frm_n` may count as taken or not and none from the second. The reset testbench fails on release 1.2's RTL at each defect and passes on the mend. The flow repairs the reset assertion through the cleared flops, which OpenSTA leaves untimed by default: on the first layout of the mend (full-13) the clear reached a configuration counter 2.115 ns late at 111 MHz, on full-17 it has +0.054 ns. First laid out and signed off by run full-14 (runs/signoff-9.rst).
-- The beat claim of that mend ends at the first clk_mem edge at which `mc_rd` does not hold the claimed beat with `mc_rd_ready` low (c78c484). Before, a beat that the controller counted at the first edge after a fall of `rst_frm_n`, with nothing else in flight, kept its claim through the reset, and the same beat of the slot's next read was ignored: that read left with inverted CRCs and stale data in one row, `LATE` counted 1 and the slot stayed pending. The reset testbench's `claim_reuse` runs (2,496, every beat at both grades) fail on the old claim and pass now, and `reset-claim-outlives` keeps that failure as a negative target. Laid out and signed off at both grades by run full-17 (runs/signoff-10.rst).
-- The strict antenna check marked one gate on the first layout of the claim mend (full-16, a ratio of 200.45 against 200 on the tag gate enable of tracker slot 2, which `check_antennas` reads at 47.5). The ECO puts a diode beside each gate pin listed in `flow/eco_antenna_pins.txt` (eb3a9af), and full-17 has no strict antenna marker.
+- The beat claim of that mend lasts only while `mc_rd` holds the claimed beat with `mc_rd_ready` low (c78c484), so a beat that the controller counted at the first clk_mem edge after a fall of `rst_frm_n` no longer drops the same beat of the slot's next read. The reset testbench's `claim_reuse` runs (2,496, every beat at both grades) check it, and `reset-claim-outlives` must fail on the earlier claim. Laid out and signed off at both grades by run full-17 (runs/signoff-10.rst).
+- The ECO puts a diode beside each gate pin listed in `flow/eco_antenna_pins.txt` (eb3a9af), for gates that the strict antenna check marks while `check_antennas` passes them. full-17 lists one, the tag gate enable of tracker slot 2, and has no strict antenna marker.
 - The documents: the hand-off views, the clock insertion table, the IR figure, the views check table and the clock controller simulation with delays name the signed-off database (full-17's); `UNKNOWN_TYPE` counts only frames addressed to this module; the write-free FIFO has 16 words; the interface gives the outcome of a READ that meets its tag's release or retirement, which events count in `RETIRE_ALL` (a SYNC that moves the counter counts twice), that a `STATUS` bit is set by every event of a saturated counter, and the host's limit over any run of south frames (at most 8 + floor((n - 1) / 9) READs and WRITEs in n frames); the specification states that a frame in a gap of the north frame starts has no specified outcome, and at which edge a retirement of every tag acts and which decisions it clears.
 - The stream testbench (`tests/stream/`), written from the specification, checks the pacing floor at both grades (`pacing-floor`, 28 of 28 runs with no command dropped; at clk_mem 10.5 ns with clk_frm 9 ns `pacing-floor-bad` sees 4 dropped, as `CMD_FULL` counts), and the host's write rule (`pacing-write-rule`, 56 of 56 runs). runs/stream.rst has the runs.
 - Review row N6: a saturated write stream (1.724 Gb/s at 111 MHz and 1.551 Gb/s at 100 MHz, set by the south link) drew 33.16 mW at 111 MHz and 29.84 mW at 100 MHz in sign-off's power check on the release 1.2 layout (`make power-write-stream`), under the read workload's 36.22 and 32.62 mW.
