@@ -6,7 +6,7 @@
 
 The picture is the ECO database of run full-17, the layout of the claim mend after release 1.2: read macros west, write macros east, in a north and a south row, with the standard cells in the band between them.
 
-**Main carries the mend of resets of one domain alone and of its beat claim, laid out by run full-17 and signed off on it at both grades** (runs/signoff-10.rst, and runs/signoff-9.rst for the reset mend). A pin that falls alone reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9), and the claim on a beat taken while `mc_rd_ready` is low lasts only while the controller holds that beat, so a beat that the controller counted no longer drops a later read's beat (c78c484). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the ECO puts a diode on each gate pin that the strict antenna check marks, from a committed list (eb3a9af). full-17 is run full-16's routed database (a clean clone of 0f753f1) with that ECO, in a checkout of a37ef1e. Its `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and `SIGNOFF PASS chain_router_g111: 30 passed; not applicable: frozen, levels, faults, record`, and every project check of `make signoff-checks` passed, `reset-assert-timing` and `antenna-strict` among them. A clean clone of 9fbcd2d with an empty build folder then ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 76 minutes (run full-18): it repeated full-17's layout exactly (the routed and the ECO's DEF are equal), ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults` under the release bars, and every project check passed. CI passed at fa6feb3 in 22 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
+**Main carries the mend of resets of one domain alone and of its beat claim, laid out by run full-17 and signed off on it at both grades** (runs/signoff-10.rst, and runs/signoff-9.rst for the reset mend). A pin that falls alone reaches the other domain's crossing state only through that domain's crossing synchronizer, at an edge of its clock. The tracker's event registers and the drop of a held response keep the clk_frm reset. Beats around a fall of `rst_frm_n` are taken so that the block agrees on every beat with a controller of any input delay inside the port budget (commits e7fbf16 and 0ad58e9), and the claim on a beat taken while `mc_rd_ready` is low lasts only while the controller holds that beat, so a beat that the controller counted no longer drops a later read's beat (c78c484). The flow times and repairs the assertion of the crossing resets through the flops that they clear (4694086), and the ECO puts a diode on each gate pin that the strict antenna check marks, from a committed list (eb3a9af). full-17 is run full-16's routed database (a clean clone of 0f753f1) with that ECO, in a checkout of a37ef1e. Its `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ended `SIGNOFF PASS chain_router: 31 passed; not applicable: frozen, levels, record` and `SIGNOFF PASS chain_router_g111: 30 passed; not applicable: frozen, levels, faults, record`, and every project check of `make signoff-checks` passed, `reset-assert-timing` and `antenna-strict` among them. A clean clone of 9fbcd2d with an empty build folder then ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 76 minutes (run full-18): it repeated full-17's layout exactly (the routed and the ECO's DEF are equal), ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults` under the release bars, and every project check passed. CI passed at fa6feb3 in 22 minutes and at 06628bd in 18 minutes. This layout is not a tagged release, and release 1.2 below is the last one.
 
 **Release 1.2 (the 111 MHz speed grade) is commit 9e798ad, tag `v1.2`, signed off at both grades by run full-12** (runs/signoff-8.rst). A clean clone of 9e798ad with an empty build folder ran `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in 126 minutes and ended `SIGNOFF PASS chain_router: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS chain_router_g111: 31 passed; not applicable: frozen, levels, faults`, with nothing pending. Every project check of `make signoff-checks` passed, at both grades where the period matters, and the views were rebuilt equal to the committed ones. Its layout repeats the candidate run full-11 (commit 09e1912) exactly, whose own negative target `ctl-gls-bad` had matched its planted fault too narrowly. CI (`.ci/run`) passed at 09e1912 and at 9e798ad, each in 23 minutes on 4 threads with an empty HOME. Later commits on main add the project's own stream and reset testbenches, a correction of the host's pacing rule (review row F6, below), a study of the clock buffers, the reset mend and its claim above, which change `rtl/`, `flow/` and `views/`, records and documents.
 
@@ -47,7 +47,7 @@ Figures of main are from run full-17 (runs/signoff-10.rst) and those of 1.2 from
 | clock controllers with SDF delays | two pulses, no phase under half a period less 150 ps | pass at slow and fast, 15 offsets of the `scan_en` fall; all four planted faults fail | pass; shortest 4.967 ns at the clk_frm gated register (slow, limit 4.850) | pass |
 | reset testbench (`make -f tests/tests.mk reset-tests`) | every run | 3,496 of 3,496 runs at both grades; its negative targets fail as they must | | 1.2's RTL fails it (runs/signoff-9.rst) |
 | hand-off views | equal to the rebuild | `rebuilt` 8 of 8 in each configuration | | 8 of 8 |
-| CI | near 20 minutes | pass in 22 minutes on 4 threads at fa6feb3 (clean clone, empty HOME) | | 23 minutes |
+| CI | near 20 minutes | pass in 22 and 18 minutes on 4 threads at fa6feb3 and 06628bd (clean clone, empty HOME) | | 23 minutes |
 
 ## Using it
 
@@ -122,6 +122,7 @@ Tools needed: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLay
 - A north frame that the module is sending when the crossing reset asserts (a reset of clk_mem alone) is cut at a clk_frm edge, because the merge select is on the crossing reset, so the rest of that frame passes from the link below and the frame goes out with a bad CRC. The mend did not change this.
 - The flow's timing with the clear arcs enabled (`time_reset_assertion`, from 4694086) also launches a fall at the clock pins of `u_rst_frm`, `u_rst_mem` and `u_rst_ready`, whose Q cannot fall at a clock edge. Those paths set the flow's worst figures on full-16 and full-17 (clk_frm -0.42 and -0.40 ns after the ECO, `u_rst_frm` through a cleared flop to `u_cfg.counter[107]`), so the placement, tree, global-route and ECO repairs spent effort on them, and the global-route estimate against the routed figure (0.30 and 0.21 ns apart, over the 0.2 ns target) compares figures that both include them. With a `set_false_path -fall_through` on those flops' Q, in a session of its own on full-17's ECO database, the flow reads +0.06 / +1.18 ns. The flow was not changed. Sign-off, `reset-assert-timing` and the views check do not time these paths.
 - full-17's worst setup at 111 MHz is +0.279 ns (`u_south.payload[69]` to `u_cfg.counter[121]`), against +0.527 ns on release 1.2. The crossing reset net keeps placement's chain of `sg13g2_buf_1` and `sg13g2_buf_2`, and was not rebuilt as a buffered tree of its own.
+- The ECO's list of gate pins for the strict antenna diodes (`flow/eco_antenna_pins.txt`) is made from the strict check's markers on this routed layout. A flow change that moves the routing must make it again: a listed cell that is gone stops the ECO, and a new marker fails `antenna-strict`.
 - Hold in shift mode at the fast corner has +0.007 ns on full-17, from `scan_in[0]` to the head of chain 0 (`u_north.capture[64]` SCD), against +0.029 ns on full-14. It meets the limit. The ECO's shift-hold stage adds a delay cell only to endpoints that its own session reads under 0.03 ns.
 - Mutant 93 (the beat claim taken on every beat) survives the locked bench, which never reaches the claim's lines at 100 MHz. With the claim of c78c484 it differs from the design only when a beat repeats at the very next edge, which the reset testbench's stray runs with that gap catch (`reset-stray-repeat-mutant`); the stray runs 1 and 4 cycles later pass on it.
 - Mutant survivors on the locked bench (the bars hold): 1, `dsp_tag == i` stuck at 1 in a tracker entry's accept enable, which loads every idle entry on any READ and changes no output while entries are read only when live, so only the gate activity (the accept gates' share) would show it; 9, the enable of read slot 33's beat-count gate stuck at 1, which only clocks the counter more often and changes no output, likewise seen only in power; 5 and 98, the slot and address compare of a write slot's fill-mask update stuck at 1, caught only by a WDATA frame with a bad CRC for beat k of slot s while a macro write to another slot, or a free report, opens slot s's gate with `wb_wr_addr[4:0] = k`, followed by a WRITE to slot s, which must be dropped; 107, `wb_wr_en` without a reset, caught only by a start from a random state that writes the macro before the first WDATA. The release 1.2 RTL keeps the same five survivors (its run numbers them 1, 5, 9, 98 and 108), and the RTL of the reset mend numbers them 1, 5, 9, 99 and 109.
